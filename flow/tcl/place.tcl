@@ -1,4 +1,4 @@
-read_db $::env(VCQ_BUILD)/global_place.odb
+read_db $::env(VCQ_BUILD)/stitched.odb
 source $::env(VCQ_SETTINGS)
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] read_constraints.tcl]

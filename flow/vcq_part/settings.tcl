@@ -40,6 +40,10 @@ set feed_layer M7
 set feed_pitch 10.0
 set feed_offset {VDD 2.5 VSS 7.5}
 
+# scan: four chains on the one clock, scan_in[0] to scan_in[3]
+set scan_chains {clk 4 0}
+set scan_not_last {}
+
 # placement
 set place_density 0.62
 set place_pad 1

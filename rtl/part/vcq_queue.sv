@@ -155,7 +155,7 @@ module vcq_queue #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!alloc_valid || (alloc_ready && 9'(alloc_size) <= free_words));
-      assert (!alloc_valid || alloc_size inside {6'd1, 6'd2, 6'd3, 6'd9, 6'd45});
+      assert (!alloc_valid || (alloc_size == 6'd1 || alloc_size == 6'd2 || alloc_size == 6'd3 || alloc_size == 6'd9 || alloc_size == 6'd45));
       assert (!write || region_filled[write_id] < region_size[write_id]);
       assert (!write || {1'b0, write_rank} < region_count);
     end

@@ -162,7 +162,7 @@ module vcq_rx #(
   } header_t;
 
   function automatic header_t header_of(input beat_t beat);
-    return '{start: beat.start, kind: beat.kind, head: beat.head, mode: beat.mode, last: beat.last, pos: beat.pos};
+    return {beat.start, beat.kind, beat.head, beat.mode, beat.last, beat.pos};
   endfunction
 
   header_t          incoming;
@@ -175,8 +175,7 @@ module vcq_rx #(
   logic [DEPTH-1:0] next_select;
   logic [DEPTH-1:0] filled;
 
-  assign incoming    = '{start: in_start, kind: in_hdr[63:62], head: in_hdr[61], mode: in_hdr[60], last: in_hdr[59],
-                         pos: in_hdr[58:55]};
+  assign incoming    = {in_start, in_hdr[63:55]};
   assign next_select = {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
   assign filled      = slot_valid | write_mask;
   assign keep_valid  = |(filled & rd_select);

@@ -138,7 +138,7 @@ module vcq_stats #(
     after_negative = negative ? four + triple : four - single;
     after_positive = negative ? four + single : four - triple;
     second         = first[11] ? after_negative : after_positive;
-    return '{partial: second, bits: {!first[11], !second[11]}};
+    return {second, !first[11], !second[11]};
   endfunction
 
   // largest and smallest of every four values

@@ -1,0 +1,135 @@
+PART_CONFIG ?= flow/vcq_part/config.mk
+PART_SETTINGS ?= flow/vcq_part/settings.tcl
+PART_BUILD ?= build/vcq_part
+PART_ORFS = $(PART_BUILD)/orfs
+PART_RESULTS = $(PART_ORFS)/results/asap7/vcq_part/base
+PART_REPORTS = $(PART_ORFS)/reports/asap7/vcq_part/base
+PART_VT = $(shell sed -n "s/^export ASAP7_USE_VT *= *//p" flow/vcq_part/config.mk)
+PART_RTL = $(sort $(wildcard rtl/lib/*.sv rtl/part/*.sv))
+
+# the platform sets its own list, so this one must come from the command line
+PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+PART_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+           VCQ_DESIGN=vcq_part \
+           VCQ_BUILD=$(PART_BUILD) \
+           VCQ_SETTINGS=$(PART_SETTINGS) \
+           VCQ_VT="$(PART_VT)" \
+           VCQ_MACROS="fakeram7_64x256 fakeram_256x64" \
+           VCQ_SDC=constraints/vcq_part_flow.sdc \
+           VCQ_DONT_USE="$(PART_DONT_USE)"
+PART_OPENROAD = $(PART_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: part-synth part-floorplan part-pdn part-global-place part-stitch part-place part-sources part-ci part-early check-floorplan check-floorplan-fails FORCE
+
+part-synth: $(PART_BUILD)/synth.v
+part-floorplan: $(PART_BUILD)/floorplan.odb
+part-pdn: $(PART_BUILD)/pdn.odb
+part-global-place: $(PART_BUILD)/global_place.odb
+part-stitch: $(PART_BUILD)/stitched.odb
+part-place: $(PART_BUILD)/placed.odb
+
+define openroad_stage
+	$(PART_OPENROAD) -log $(PART_BUILD)/logs/$(2).log $(1)
+endef
+
+$(PART_BUILD)/synth.digest: $(PART_CONFIG) $(PART_RTL) FORCE
+	$(call digest,$(PART_DONT_USE))
+
+$(PART_BUILD)/synth.v: $(PART_BUILD)/synth.digest
+	rm -rf $(PART_ORFS)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(PART_CONFIG)) WORK_HOME=$(abspath $(PART_ORFS)) \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(PART_DONT_USE)" $(abspath $(PART_RESULTS))/1_2_yosys.v
+	cp $(PART_REPORTS)/synth_stat.txt $(PART_BUILD)/synth_stat.txt
+	cp $(PART_RESULTS)/1_2_yosys.v $@
+
+$(PART_BUILD)/scan.digest: $(PART_BUILD)/synth.v flow/tcl/scan.tcl flow/tcl/libraries.tcl FORCE
+	$(call digest,$(PART_VT))
+
+$(PART_BUILD)/scan.odb: $(PART_BUILD)/scan.digest
+	$(call openroad_stage,flow/tcl/scan.tcl,scan)
+
+$(PART_BUILD)/floorplan.digest: $(PART_BUILD)/scan.odb flow/tcl/part_floorplan.tcl $(PART_SETTINGS) FORCE
+	$(call digest)
+
+$(PART_BUILD)/floorplan.odb: $(PART_BUILD)/floorplan.digest
+	$(call openroad_stage,flow/tcl/part_floorplan.tcl,floorplan)
+
+$(PART_BUILD)/pdn.digest: $(PART_BUILD)/floorplan.odb flow/tcl/part_pdn.tcl flow/tcl/power_sources.tcl $(PART_SETTINGS) FORCE
+	$(call digest)
+
+$(PART_BUILD)/pdn.odb: $(PART_BUILD)/pdn.digest
+	$(call openroad_stage,flow/tcl/part_pdn.tcl,pdn)
+
+$(PART_BUILD)/global_place.digest: $(PART_BUILD)/pdn.odb flow/tcl/global_place.tcl flow/tcl/libraries.tcl flow/tcl/read_constraints.tcl \
+                                   constraints/vcq_part_flow.sdc constraints/vcq_part_func.sdc $(PART_SETTINGS) FORCE
+	$(call digest,$(PART_VT))
+
+$(PART_BUILD)/global_place.odb: $(PART_BUILD)/global_place.digest
+	$(call openroad_stage,flow/tcl/global_place.tcl,global_place)
+
+$(PART_BUILD)/stitch.digest: $(PART_BUILD)/global_place.odb flow/tcl/scan_stitch.tcl $(PART_SETTINGS) FORCE
+	$(call digest,$(PART_VT))
+
+$(PART_BUILD)/stitched.odb: $(PART_BUILD)/stitch.digest
+	$(call openroad_stage,flow/tcl/scan_stitch.tcl,stitch)
+
+$(PART_BUILD)/placed.digest: $(PART_BUILD)/stitched.odb flow/tcl/place.tcl flow/tcl/libraries.tcl flow/tcl/read_constraints.tcl \
+                             constraints/vcq_part_flow.sdc constraints/vcq_part_func.sdc $(PART_SETTINGS) FORCE
+	$(call digest,$(PART_VT))
+
+$(PART_BUILD)/placed.odb: $(PART_BUILD)/placed.digest
+	$(call openroad_stage,flow/tcl/place.tcl,place)
+
+# the feed sites are signoff's power sources for the partition, kept under signoff/ and rewritten when they move
+part-sources: $(PART_BUILD)/pdn.odb
+	cmp -s $(PART_BUILD)/power_sources.toml signoff/vcq_part.sources.toml || cp $(PART_BUILD)/power_sources.toml signoff/vcq_part.sources.toml
+
+# ci: the partition through global placement, its floorplan check and the early sign-off of its constraints
+part-ci: check-floorplan part-early
+
+PART_CHECKED ?= $(PART_BUILD)/global_place.odb
+
+check-floorplan: $(PART_CHECKED)
+	VCQ_ODB=$< VCQ_SETTINGS=$(PART_SETTINGS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+part-early: $(PART_CHECKED)
+	signoff run signoff/vcq_part.toml --early $< --out $(PART_BUILD)/signoff_early -j $(NUM_CORES)
+
+# the check must reject a floorplan with an sram turned over and a pin on the north edge
+check-floorplan-fails: $(PART_CHECKED)
+	printf '%s\n' 'read_db $<' \
+	  'set block [ord::get_db_block]' \
+	  'foreach inst [$$block getInsts] {if {[[$$inst getMaster] isBlock] && [string match u_tail0* [$$inst getName]]} {$$inst setPlacementStatus PLACED; $$inst setOrient R180}}' \
+	  'place_pin -pin_name rx_valid -layer M5 -location [list 20 [expr {[[$$block getDieArea] yMax] / 1000.0}]] -force_to_die_boundary' \
+	  'write_db $(PART_BUILD)/bad_floorplan.odb' > $(PART_BUILD)/bad_floorplan.tcl
+	openroad -no_init -no_splash -exit $(PART_BUILD)/bad_floorplan.tcl
+	! VCQ_ODB=$(PART_BUILD)/bad_floorplan.odb VCQ_SETTINGS=$(PART_SETTINGS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+PART_VIEWS ?= $(PART_BUILD)/views
+
+# the partition's views are written one corner a session, from its placed database
+VIEWS_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+            VCQ_BUILD=$(PART_BUILD) \
+            VCQ_SETTINGS=$(UNIT_SETTINGS) \
+            VCQ_VT="$(PART_VT)" \
+            VCQ_MACROS="fakeram7_64x256 fakeram_256x64" \
+            VCQ_SDC=constraints/vcq_part_flow.sdc \
+            VCQ_VIEWS=$(PART_VIEWS)
+
+.PHONY: part-views
+
+part-views: $(PART_VIEWS)/vcq_part.lef $(PART_VIEWS)/vcq_part_slow.lib $(PART_VIEWS)/vcq_part_typical.lib $(PART_VIEWS)/vcq_part_fast.lib
+
+$(PART_BUILD)/power_sources.toml: $(PART_BUILD)/pdn.odb ;
+
+$(PART_BUILD)/views.digest: $(PART_BUILD)/placed.odb $(PART_BUILD)/power_sources.toml flow/tcl/part_views.tcl $(UNIT_SETTINGS) \
+                            constraints/vcq_part_flow.sdc constraints/vcq_part_func.sdc FORCE
+	$(call digest,$(PART_VT))
+
+$(PART_VIEWS)/vcq_part_%.lib: $(PART_BUILD)/views.digest
+	@mkdir -p $(PART_VIEWS)
+	$(VIEWS_ENV) VCQ_CORNER=$* openroad -no_init -no_splash -exit -threads 2 -log $(PART_BUILD)/logs/views_$*.log flow/tcl/part_views.tcl
+
+# the slow session writes the abstract too
+$(PART_VIEWS)/vcq_part.lef: $(PART_VIEWS)/vcq_part_slow.lib ;
