@@ -144,12 +144,15 @@ module vcq_fwht_cross_stage #(
 
   for (genvar i = 0; i < STRIDE; i++) begin : g_entry
     logic               entry_clk;
+    logic               entry_enable;
     logic [VALUE_W-1:0] entry_values;
     logic [TAG_W-1:0]   entry_tag;
 
+    assign entry_enable = store_valid && store_index == INDEX_W'(i);
+
     vcq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (store_valid && store_index == INDEX_W'(i)),
+      .enable      (entry_enable),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

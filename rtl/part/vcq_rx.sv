@@ -292,8 +292,8 @@ module vcq_rx #(
 
   // exponent and range of each lane
   logic [LANES*16-1:0] raw;
-  lane_t               lane_next [LANES];
-  lane_t               lane_q [LANES];
+  lane_t [0:LANES-1]   lane_next;
+  lane_t [0:LANES-1]   lane_q;
   logic                conv_valid;
   logic [4:0]          conv_slot;
   logic                conv_head;

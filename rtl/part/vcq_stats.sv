@@ -145,11 +145,11 @@ module vcq_stats #(
   logic       a1_valid;
   logic       a1_head;
   logic [1:0] a1_group;
-  range_t     a1_range [QUADS_A];
+  range_t [0:QUADS_A-1] a1_range;
   logic       b1_valid;
   logic       b1_head;
   logic [1:0] b1_group;
-  range_t     b1_range [4];
+  range_t [0:3] b1_range;
   logic       c1_valid;
   logic       c1_head;
   logic       f1_valid;
@@ -243,7 +243,7 @@ module vcq_stats #(
   // Accumulators, one entry per head and channel group. Each port fetches its entry a cycle ahead,
   // which keeps the entry multiplexer out of the compare. The fetch takes the contents that the entry
   // will hold after this cycle, which covers a write or a clear in the same cycle.
-  range_t             entry_range [ENTRIES];
+  range_t [0:ENTRIES-1] entry_range;
   logic [ENTRIES-1:0] entry_empty;
   logic [ENTRIES-1:0] hit_a;
   logic [ENTRIES-1:0] hit_b;
@@ -353,8 +353,8 @@ module vcq_stats #(
     logic [16:0]        min_rounded;
   } finish_t;
 
-  finish_t           stage [STAGES];
-  finish_t           stage_next [STAGES];
+  finish_t [0:STAGES-1] stage;
+  finish_t [0:STAGES-1] stage_next;
   logic [STAGES-1:0] stage_valid;
 
   always_ff @(posedge clk) begin
@@ -588,14 +588,17 @@ module vcq_stats #(
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_result
     logic        result_clk;
+    logic        result_enable;
     logic [15:0] result_scale;
     logic [15:0] result_min_half;
     logic [16:0] result_min;
     logic [13:0] result_recip;
 
+    assign result_enable = rst_n && stage_valid[STAGES-1] && {stage[STAGES-1].head, stage[STAGES-1].group} == 3'(i);
+
     vcq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (rst_n && stage_valid[STAGES-1] && {stage[STAGES-1].head, stage[STAGES-1].group} == 3'(i)),
+      .enable      (result_enable),
       .test_enable (scan_en),
       .gated_clk   (result_clk)
     );

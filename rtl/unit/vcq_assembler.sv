@@ -78,13 +78,15 @@ module vcq_assembler (
 
   for (genvar index = 0; index < 8; index++) begin : g_lane
     logic        lane_clk;
+    logic        lane_enable;
     logic [63:0] lane_word;
 
     assign beat_data[64*index +: 64] = lane_word;
+    assign lane_enable = data_take && lane == index;
 
     vcq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (data_take && lane == index),
+      .enable      (lane_enable),
       .test_enable (test_enable),
       .gated_clk   (lane_clk)
     );

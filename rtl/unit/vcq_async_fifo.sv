@@ -110,13 +110,15 @@ module vcq_async_fifo #(
   // making it visible, and a later push of the same slot makes it so.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic             entry_clk;
+    logic             entry_enable;
     logic [WIDTH-1:0] word;
 
     assign storage[entry] = word;
+    assign entry_enable   = (wr_write || wr_push) && wr_bin[ADDR_BITS-1:0] == entry;
 
     vcq_clock_gate u_gate (
       .clk         (wr_clk),
-      .enable      ((wr_write || wr_push) && wr_bin[ADDR_BITS-1:0] == entry),
+      .enable      (entry_enable),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -145,9 +147,12 @@ module vcq_async_fifo #(
     end
 
     always_comb begin
+      logic [WIDTH-1:0] entry_data;
+
       slice_data = '0;
       for (int entry = 0; entry < DEPTH; entry++) begin
-        slice_data |= {(HIGH - LOW + 1){select[entry]}} & storage[entry][HIGH:LOW];
+        entry_data  = storage[entry];
+        slice_data |= {(HIGH - LOW + 1){select[entry]}} & entry_data[HIGH:LOW];
       end
     end
 

@@ -328,6 +328,9 @@ module vcq_merge (
   );
 
   always_comb begin
+    logic [8:0]   select;
+    logic [511:0] beat;
+
     w_port    = '0;
     w_head    = 1'b0;
     w_address = '0;
@@ -336,14 +339,16 @@ module vcq_merge (
     w_old     = 1'b0;
     w_data    = '0;
     for (int part = 0; part < 8; part++) begin
-      w_old     |= w_select[part][FIELDS] & epoch_old[part];
-      w_port    |= {3{w_select[part][FIELDS]}} & 3'(part);
-      w_head    |= w_select[part][FIELDS] & header_head[part];
-      w_address |= {40{w_select[part][FIELDS]}} & header_address[part];
-      w_offset  |= {34{w_select[part][FIELDS]}} & offsets[part];
-      w_lanes   |= {8{w_select[part][FIELDS]}} & beat_lanes[part];
+      select     = w_select[part];
+      beat       = beat_data[part];
+      w_old     |= select[FIELDS] & epoch_old[part];
+      w_port    |= {3{select[FIELDS]}} & 3'(part);
+      w_head    |= select[FIELDS] & header_head[part];
+      w_address |= {40{select[FIELDS]}} & header_address[part];
+      w_offset  |= {34{select[FIELDS]}} & offsets[part];
+      w_lanes   |= {8{select[FIELDS]}} & beat_lanes[part];
       for (int lane = 0; lane < 8; lane++) begin
-        w_data[64*lane +: 64] |= {64{w_select[part][lane]}} & beat_data[part][64*lane +: 64];
+        w_data[64*lane +: 64] |= {64{select[lane]}} & beat[64*lane +: 64];
       end
     end
   end
@@ -362,6 +367,8 @@ module vcq_merge (
   );
 
   always_comb begin
+    logic [1:0] select;
+
     ar_port    = '0;
     ar_head    = 1'b0;
     ar_address = '0;
@@ -369,12 +376,13 @@ module vcq_merge (
     ar_beats   = '0;
     ar_old     = 1'b0;
     for (int part = 0; part < 8; part++) begin
-      ar_old     |= ar_select[part][1] & epoch_old[part];
-      ar_port    |= {3{ar_select[part][1]}} & 3'(part);
-      ar_head    |= ar_select[part][1] & header_head[part];
-      ar_address |= {40{ar_select[part][0]}} & header_address[part];
-      ar_offset  |= {34{ar_select[part][0]}} & offsets[part];
-      ar_beats   |= {8{ar_select[part][1]}} & header_length[part];
+      select      = ar_select[part];
+      ar_old     |= select[1] & epoch_old[part];
+      ar_port    |= {3{select[1]}} & 3'(part);
+      ar_head    |= select[1] & header_head[part];
+      ar_address |= {40{select[0]}} & header_address[part];
+      ar_offset  |= {34{select[0]}} & offsets[part];
+      ar_beats   |= {8{select[1]}} & header_length[part];
     end
   end
 

@@ -81,13 +81,15 @@ module vcq_rq_stage (
   // entries
   for (genvar index = 0; index < 2; index++) begin : g_entry
     logic        entry_clk;
+    logic        entry_enable;
     logic [67:0] word;
 
     assign entry[index] = word;
+    assign entry_enable = take && write_index == index;
 
     vcq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (take && write_index == index),
+      .enable      (entry_enable),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );

@@ -1,20 +1,16 @@
 package bist_fault_pkg;
 
-  typedef struct {
-    string instance_name;
-    int    address;
-    int    position;
-    bit    value;
-  } fault_t;
-
   bit     active = 1'b0;
   string  instance_name = "";
   int     address = 0;
   int     position = 0;
   bit     value = 1'b0;
 
-  // more stuck bits by word address, applied after the single one above
-  fault_t faults [int][$];
+  // further stuck bits in the order they were added, applied after the single one above
+  string  fault_instance [$];
+  int     fault_address [$];
+  int     fault_position [$];
+  bit     fault_value [$];
 
   function automatic bit path_contains(string path, string part);
     for (int start = 0; start + part.len() <= path.len(); start++) begin
@@ -26,17 +22,18 @@ package bist_fault_pkg;
   endfunction
 
   function automatic void add_fault(string where, int word_address, int bit_position, bit stuck_value);
-    fault_t fault;
-    fault.instance_name = where;
-    fault.address = word_address;
-    fault.position = bit_position;
-    fault.value = stuck_value;
-    faults[word_address].push_back(fault);
+    fault_instance.push_back(where);
+    fault_address.push_back(word_address);
+    fault_position.push_back(bit_position);
+    fault_value.push_back(stuck_value);
   endfunction
 
   function automatic void clear_faults();
     active = 1'b0;
-    faults.delete();
+    fault_instance.delete();
+    fault_address.delete();
+    fault_position.delete();
+    fault_value.delete();
   endfunction
 
   // a read of the faulty word returns the stuck bit
@@ -46,11 +43,9 @@ package bist_fault_pkg;
     if (active && word_address == address && path_contains(path, instance_name)) begin
       result[position] = value;
     end
-    if (faults.exists(word_address)) begin
-      foreach (faults[word_address][i]) begin
-        if (path_contains(path, faults[word_address][i].instance_name)) begin
-          result[faults[word_address][i].position] = faults[word_address][i].value;
-        end
+    for (int i = 0; i < fault_address.size(); i++) begin
+      if (fault_address[i] == word_address && path_contains(path, fault_instance[i])) begin
+        result[fault_position[i]] = fault_value[i];
       end
     end
     return result;
