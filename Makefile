@@ -2,8 +2,9 @@ SHELL := /bin/bash
 JOBS ?= 4
 NUM_CORES ?= 8
 
--include flow/flow.mk
--include model/model.mk
+include flow/flow.mk
+include model/model.mk
+include tests/fourstate/fourstate.mk
 
 .PHONY: ci ci-function ci-part ci-unit lock bench mutants unit-early unit-tests
 
@@ -43,3 +44,14 @@ build/unit-tests/%.log: tests/unit/%.sv $(wildcard rtl/lib/*.sv rtl/part/*.sv rt
 	build/unit-tests/$*/V$* > $@.new
 	grep -Eq '^[0-9]+ passed, 0 failed' $@.new
 	mv $@.new $@
+
+# sign-off: every level from its committed files to GDS, the command on each, then the project's own checks
+.PHONY: signoff signoff-part signoff-unit
+
+signoff: signoff-part signoff-unit
+
+signoff-part: part-gds part-final-views
+	signoff run signoff/vcq_part.toml --out build/signoff/vcq_part -j $(JOBS)
+
+signoff-unit: signoff-part unit-gds
+	signoff run signoff/vcq_unit.toml --out build/signoff/vcq_unit -j $(JOBS)

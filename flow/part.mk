@@ -1,5 +1,6 @@
 PART_CONFIG ?= flow/vcq_part/config.mk
 PART_SETTINGS ?= flow/vcq_part/settings.tcl
+PART_CLOSURE ?= flow/vcq_part/closure.tcl
 PART_BUILD ?= build/vcq_part
 PART_ORFS = $(PART_BUILD)/orfs
 PART_RESULTS = $(PART_ORFS)/results/asap7/vcq_part/base
@@ -14,6 +15,7 @@ PART_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
            VCQ_DESIGN=vcq_part \
            VCQ_BUILD=$(PART_BUILD) \
            VCQ_SETTINGS=$(PART_SETTINGS) \
+           VCQ_CLOSURE=$(PART_CLOSURE) \
            VCQ_VT="$(PART_VT)" \
            VCQ_MACROS="fakeram7_64x256 fakeram_256x64" \
            VCQ_SDC=constraints/vcq_part_flow.sdc \
@@ -88,7 +90,7 @@ part-sources: $(PART_BUILD)/pdn.odb
 # ci: the partition through global placement, its floorplan check and the early sign-off of its constraints
 part-ci: check-floorplan part-early
 
-PART_CHECKED ?= $(PART_BUILD)/global_place.odb
+PART_CHECKED ?= $(PART_BUILD)/stitched.odb
 
 check-floorplan: $(PART_CHECKED)
 	VCQ_ODB=$< VCQ_SETTINGS=$(PART_SETTINGS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -96,26 +98,29 @@ check-floorplan: $(PART_CHECKED)
 part-early: $(PART_CHECKED)
 	signoff run signoff/vcq_part.toml --early $< --out $(PART_BUILD)/signoff_early -j $(NUM_CORES)
 
-# the check must reject a floorplan with an sram turned over and a pin on the north edge
+# the check must reject a floorplan with an sram turned over, a pin on the north edge and a broken chain
 check-floorplan-fails: $(PART_CHECKED)
 	printf '%s\n' 'read_db $<' \
 	  'set block [ord::get_db_block]' \
 	  'foreach inst [$$block getInsts] {if {[[$$inst getMaster] isBlock] && [string match u_tail0* [$$inst getName]]} {$$inst setPlacementStatus PLACED; $$inst setOrient R180}}' \
 	  'place_pin -pin_name rx_valid -layer M5 -location [list 20 [expr {[[$$block getDieArea] yMax] / 1000.0}]] -force_to_die_boundary' \
+	  'foreach inst [$$block getInsts] {if {[string match SDFH* [[$$inst getMaster] getName]]} {[$$inst findITerm SI] disconnect; break}}' \
 	  'write_db $(PART_BUILD)/bad_floorplan.odb' > $(PART_BUILD)/bad_floorplan.tcl
 	openroad -no_init -no_splash -exit $(PART_BUILD)/bad_floorplan.tcl
-	! VCQ_ODB=$(PART_BUILD)/bad_floorplan.odb VCQ_SETTINGS=$(PART_SETTINGS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	! VCQ_ODB=$(PART_BUILD)/bad_floorplan.odb VCQ_SETTINGS=$(PART_SETTINGS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(PART_BUILD)/logs/bad_floorplan.log
+	for check in sram_u_tail0_orientation pins_south scan_chains; do grep -q "FAIL  $$check:" $(PART_BUILD)/logs/bad_floorplan.log || exit 1; done
 
 PART_VIEWS ?= $(PART_BUILD)/views
 
-# the partition's views are written one corner a session, from its placed database
+# the partition's views are written one corner a session: early ones from its placed database for the top's
+# synthesis and CI, final ones from the routed database with its extracted parasitics
 VIEWS_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
             VCQ_BUILD=$(PART_BUILD) \
             VCQ_SETTINGS=$(UNIT_SETTINGS) \
             VCQ_VT="$(PART_VT)" \
             VCQ_MACROS="fakeram7_64x256 fakeram_256x64" \
-            VCQ_SDC=constraints/vcq_part_flow.sdc \
-            VCQ_VIEWS=$(PART_VIEWS)
+            VCQ_SDC=constraints/vcq_part_flow.sdc
 
 .PHONY: part-views
 
@@ -129,7 +134,68 @@ $(PART_BUILD)/views.digest: $(PART_BUILD)/placed.odb $(PART_BUILD)/power_sources
 
 $(PART_VIEWS)/vcq_part_%.lib: $(PART_BUILD)/views.digest
 	@mkdir -p $(PART_VIEWS)
-	$(VIEWS_ENV) VCQ_CORNER=$* openroad -no_init -no_splash -exit -threads 2 -log $(PART_BUILD)/logs/views_$*.log flow/tcl/part_views.tcl
+	$(VIEWS_ENV) VCQ_VIEWS=$(PART_VIEWS) VCQ_VIEWS_DB=$(PART_BUILD)/placed.odb VCQ_CORNER=$* openroad -no_init -no_splash -exit -threads 2 -log $(PART_BUILD)/logs/views_$*.log flow/tcl/part_views.tcl
 
 # the slow session writes the abstract too
 $(PART_VIEWS)/vcq_part.lef: $(PART_VIEWS)/vcq_part_slow.lib ;
+
+# clock tree, routing and the final database
+PART_FINAL_VIEWS ?= $(PART_BUILD)/final_views
+PART_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+PART_LEFS = $(PART_TECH_LEF) $(foreach vt,$(PART_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+            $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+PART_GDS = $(foreach vt,$(PART_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+
+.PHONY: part-cts part-groute part-route part-final part-gds part-final-views
+
+part-cts: $(PART_BUILD)/cts.odb
+part-groute: $(PART_BUILD)/groute.odb
+part-route: $(PART_BUILD)/routed.odb
+part-final: $(PART_BUILD)/final.odb
+part-gds: $(PART_BUILD)/final.gds
+part-final-views: $(PART_FINAL_VIEWS)/vcq_part.lef $(PART_FINAL_VIEWS)/vcq_part_slow.lib $(PART_FINAL_VIEWS)/vcq_part_typical.lib \
+                  $(PART_FINAL_VIEWS)/vcq_part_fast.lib
+
+$(PART_BUILD)/cts.digest: $(PART_BUILD)/placed.odb flow/tcl/cts.tcl flow/tcl/scan_reorder.tcl flow/tcl/corners.tcl constraints/vcq_part_flow.sdc \
+                          constraints/vcq_part_func.sdc $(PART_CLOSURE) FORCE
+	$(call digest,$(PART_VT) $(PART_DONT_USE))
+
+$(PART_BUILD)/cts.odb: $(PART_BUILD)/cts.digest
+	$(call openroad_stage,flow/tcl/cts.tcl,cts)
+
+$(PART_BUILD)/groute.digest: $(PART_BUILD)/cts.odb flow/tcl/route.tcl flow/tcl/corners.tcl constraints/vcq_part_flow.sdc \
+                             constraints/vcq_part_func.sdc $(PART_SETTINGS) $(PART_CLOSURE) FORCE
+	$(call digest,$(PART_VT) $(PART_DONT_USE))
+
+$(PART_BUILD)/groute.odb: $(PART_BUILD)/groute.digest
+	$(call openroad_stage,flow/tcl/route.tcl,groute)
+
+$(PART_BUILD)/routed.digest: $(PART_BUILD)/groute.odb flow/tcl/droute.tcl $(PART_SETTINGS) $(PART_CLOSURE) FORCE
+	$(call digest)
+
+$(PART_BUILD)/routed.odb: $(PART_BUILD)/routed.digest
+	$(call openroad_stage,flow/tcl/droute.tcl,droute)
+
+$(PART_BUILD)/final.digest: $(PART_BUILD)/routed.odb flow/tcl/finish.tcl $(PART_CLOSURE) FORCE
+	$(call digest)
+
+$(PART_BUILD)/final.odb: $(PART_BUILD)/final.digest
+	$(call openroad_stage,flow/tcl/finish.tcl,finish)
+
+$(PART_BUILD)/final.def $(PART_BUILD)/final.v $(PART_BUILD)/final.spef: $(PART_BUILD)/final.odb ;
+
+# sram layouts are not in the kit, so their cells stay empty in the stream
+$(PART_BUILD)/final.gds: $(PART_BUILD)/final.def flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py --def $< --top vcq_part --out $@ --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(PART_LEFS)) $(addprefix --gds ,$(PART_GDS)) --allow-empty 'fakeram.*' > $(PART_BUILD)/logs/stream.log
+
+$(PART_BUILD)/final_views.digest: $(PART_BUILD)/final.odb $(PART_BUILD)/final.spef $(PART_BUILD)/power_sources.toml \
+                                  flow/tcl/part_views.tcl $(UNIT_SETTINGS) constraints/vcq_part_flow.sdc constraints/vcq_part_func.sdc FORCE
+	$(call digest,$(PART_VT))
+
+$(PART_FINAL_VIEWS)/vcq_part_%.lib: $(PART_BUILD)/final_views.digest
+	@mkdir -p $(PART_FINAL_VIEWS)
+	$(VIEWS_ENV) VCQ_VIEWS=$(PART_FINAL_VIEWS) VCQ_VIEWS_DB=$(PART_BUILD)/final.odb VCQ_VIEWS_SPEF=$(PART_BUILD)/final.spef \
+	  VCQ_CORNER=$* openroad -no_init -no_splash -exit -threads 2 -log $(PART_BUILD)/logs/final_views_$*.log flow/tcl/part_views.tcl
+
+$(PART_FINAL_VIEWS)/vcq_part.lef: $(PART_FINAL_VIEWS)/vcq_part_slow.lib ;

@@ -230,6 +230,45 @@ foreach inst $sequential {
 result [expr {![llength $plain]}] scan_flops "[llength $sequential] registers, [llength $plain] without scan [lrange $plain 0 4]"
 result [expr {![llength $loose]}] scan_enable "[llength $loose] scan flops not enabled from scan_en [lrange $loose 0 4]"
 
+# chains: each scan_in through its flops to its scan_out, every scan flop on one of them
+set target_chains 4
+set chained 0
+set lengths {}
+set broken {}
+for {set chain 0} {$chain < $target_chains} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set ended 0
+  for {set step 0} {$net ne "NULL" && $step < 20000} {incr step} {
+    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "scan_out\[$chain\]"} {
+      set ended 1
+      break
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        set next [[[$iterm getInst] findITerm QN] getNet]
+        incr length
+        break
+      }
+      if {[string match BUF* [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  if {!$ended} {
+    lappend broken $chain
+  }
+  lappend lengths $length
+  incr chained $length
+}
+set scan_count [llength [lsearch -all -glob [lmap inst $sequential {[$inst getMaster] getName}] SDFH*]]
+result [expr {![llength $broken] && $chained == $scan_count}] scan_chains \
+  "chains of [join $lengths {, }] flops, $chained of $scan_count scan flops, broken: [expr {[llength $broken] ? $broken : "none"}]"
+
 if {$failures} {
   puts "check_floorplan: $failures checks failed"
   exit 1

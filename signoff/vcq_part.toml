@@ -1,4 +1,4 @@
-include = "signoff/vcq_part.limits.toml"
+include = ["signoff/vcq_part.limits.toml", "signoff/vcq_part.sources.toml"]
 design = "designs/vcq_part.json"
 
 [files]
@@ -27,6 +27,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+# the feed sites under the top's M7 straps are generated from the power grid (make part-sources)
+[[rebuilt]]
+committed = "signoff/vcq_part.sources.toml"
+built = "build/vcq_part/power_sources.toml"
 
 [power]
 workload = "test=virus"

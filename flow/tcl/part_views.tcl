@@ -1,4 +1,4 @@
-read_db $::env(VCQ_BUILD)/placed.odb
+read_db $::env(VCQ_VIEWS_DB)
 source $::env(VCQ_SETTINGS)
 
 # One corner a session: with several loaded, every view gets the slow corner's clock-to-output, which hides
@@ -14,15 +14,24 @@ foreach vt $::env(VCQ_VT) {
 foreach macro $::env(VCQ_MACROS) {
   read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
 }
+# a routed database brings its tree and its extracted parasitics
+set routed [info exists ::env(VCQ_VIEWS_SPEF)]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VCQ_SDC)
 
 # The top applies its own derates to the model's arcs, so they are left out here. The flow's constraints put
 # no driving cell on the clock port, which write_timing_model would count into every arc.
 unset_timing_derate
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(VCQ_VIEWS_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 file mkdir $::env(VCQ_VIEWS)
 write_timing_model -library_name vcq_part_$corner -cell_name vcq_part $::env(VCQ_VIEWS)/vcq_part_$corner.lib

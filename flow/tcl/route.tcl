@@ -1,0 +1,43 @@
+read_db $::env(VCQ_BUILD)/cts.odb
+source $::env(VCQ_SETTINGS)
+source $::env(VCQ_CLOSURE)
+source [file join [file dirname [info script]] corners.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(VCQ_SDC)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(VCQ_DONT_USE)
+
+set reports $::env(VCQ_BUILD)/reports
+file mkdir $reports
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+
+# repair on global-route parasitics, then the moved cells routed again
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/groute_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
+
+write_db $::env(VCQ_BUILD)/groute.odb
