@@ -22,8 +22,8 @@ lock:
 	signoff lock
 
 bench:
-	signoff run signoff/vcq_part.toml --only lock,design,bench --out build/signoff/ci/vcq_part.bench -j $(JOBS)
-	signoff run signoff/vcq_unit.toml --only lock,design,bench --out build/signoff/ci/vcq_unit.bench -j $(JOBS)
+	signoff run signoff/vcq_part.toml --only lock,design,bench,coverage --out build/signoff/ci/vcq_part.bench -j $(JOBS)
+	signoff run signoff/vcq_unit.toml --only lock,design,bench,coverage --out build/signoff/ci/vcq_unit.bench -j $(JOBS)
 
 mutants:
 	signoff run signoff/vcq_part.toml --only mutants --out build/signoff/ci/vcq_part.mutants -j $(JOBS)

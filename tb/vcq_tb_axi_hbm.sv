@@ -154,6 +154,7 @@ module vcq_tb_axi_hbm (
   int            errors = 0;
   longint        writes = 0;
   longint        fetches = 0;
+  logic [3:0]    ar_order [$];
   longint        w_valid_cycles = 0;
   int            b_errors = 0;
   int            r_error_fetches = 0;
@@ -442,6 +443,7 @@ module vcq_tb_axi_hbm (
     int tag = -1;
 
     fetches++;
+    ar_order.push_back(ar.id);
     if (ar.size != 3'd6 || ar.burst != 2'd1 || ar.lock != 1'b0 || ar.addr[5:0] != 0) begin
       error($sformatf("AR %010h id %0d: size %0d burst %0d lock %0d, expected aligned 64-byte INCR beats",
                       ar.addr, ar.id, ar.size, ar.burst, ar.lock));

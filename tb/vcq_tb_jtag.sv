@@ -165,6 +165,41 @@ module vcq_tb_jtag (
       step_quiet(1'b0);
     endtask
 
+    // from Exit1 through Pause to Exit2, then on to Shift or, with no bits left, to Update
+    task automatic pause_and_resume(input bit bits_left);
+      idle(3);
+      step_quiet(1'b1);
+      step_quiet(!bits_left);
+    endtask
+
+    // a scan that waits in Pause after split bits, and with split 0 goes from Capture straight to Exit1
+    task automatic paused_scan(input bit ir, input int length, input int split, input logic [63:0] data_in,
+                               output logic [63:0] data_out);
+      logic [63:0] first;
+      logic [63:0] second;
+      go_idle();
+      step_quiet(1'b1);
+      if (ir) begin
+        step_quiet(1'b1);
+      end
+      step_quiet(1'b0);
+      first = '0;
+      second = '0;
+      if (split == 0) begin
+        step_quiet(1'b1);
+      end else begin
+        step_quiet(1'b0);
+        shift(split, data_in, first);
+      end
+      pause_and_resume(split < length);
+      if (split < length) begin
+        shift(length - split, data_in >> split, second);
+        step_quiet(1'b1);
+      end
+      step_quiet(1'b0);
+      data_out = first | (second << split);
+    endtask
+
     task automatic instruction(input logic [3:0] code);
       logic [3:0] captured;
       ir_scan(code, captured);

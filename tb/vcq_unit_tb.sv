@@ -1013,9 +1013,9 @@ module vcq_unit_tb;
       logic [63:0] out;
       logic [63:0] pattern = {next_random(), next_random()};
       jtag.tap.instruction(code);
-      jtag.tap.dr_scan(33, pattern, out);
-      if (out[0] !== 1'b0 || out[32:1] !== pattern[31:0]) begin
-        fail($sformatf("instruction %04b does not act as BYPASS: shifted %09h out for %09h in", code, out[32:0], pattern[32:0]));
+      jtag.tap.dr_scan(12, pattern, out);
+      if (out[0] !== 1'b0 || out[11:1] !== pattern[10:0]) begin
+        fail($sformatf("instruction %04b does not act as BYPASS: shifted %03h out for %03h in", code, out[11:0], pattern[11:0]));
       end
     endtask
 
@@ -1048,7 +1048,7 @@ module vcq_unit_tb;
           end
           return;
         end
-        jtag.tap.idle(20);
+        jtag.tap.idle(2);
       end
       fail($sformatf("BIST did not finish within %0d polls, status %09h", polls, status));
     endtask
@@ -1077,7 +1077,7 @@ module vcq_unit_tb;
                    hbm.aw_starts - starts);
         end
       join_none
-      bist_wait(40, status);
+      bist_wait(60, status);
       $display("bist background %0d: status %09h after %0.1f ns", background, status, $realtime - started);
       if (hbm.aw_starts > starts) begin
         $display("last write presented %0.1f cycles after Update-DR",
@@ -1246,6 +1246,38 @@ module vcq_unit_tb;
         flush_plan(p);
       end
       drain(20000, "rounding boundaries");
+
+      fetch_round_robin();
+    endtask
+
+    // a decode step on every head at once, behind a slow AR channel, so that the first fetches of all partitions
+    // wait at the merge together and the second fetch of each follows SLOTS cycles later. Fetches are issued
+    // round-robin, so no partition has its second fetch issued before every partition has had its first.
+    task automatic fetch_round_robin();
+      automatic bit issued [PARTS];
+      back_pressure(100, 4, 8);
+      hbm.ar_ready_percent = 10;
+      hbm.ar_order.delete();
+      for (int p = 0; p < PARTS; p++) begin
+        for (int h = 0; h < 2; h++) begin
+          automatic head_sequence s = new_sequence(p, h, 1 + pick(0, 6));
+          plan_decode(s, 1);
+        end
+        flush_plan(p);
+      end
+      drain(20000, "fetch arbitration");
+      if (hbm.ar_order.size() != 2 * PARTS) begin
+        fail($sformatf("fetch arbitration: %0d fetches on AR, expected %0d", hbm.ar_order.size(), 2 * PARTS));
+      end else begin
+        for (int i = 0; i < PARTS; i++) begin
+          automatic int p = int'(hbm.ar_order[i][3:1]);
+          if (issued[p]) begin
+            fail($sformatf("fetch arbitration: partition %0d has its second fetch issued as fetch %0d, before every partition had one",
+                           p, i));
+          end
+          issued[p] = 1;
+        end
+      end
     endtask
 
     task automatic run_config();
@@ -1397,6 +1429,7 @@ module vcq_unit_tb;
 
     task automatic tap_checks();
       logic [63:0] out;
+      logic [63:0] pattern;
       check_bypass(4'b0000);
       check_bypass(4'b0111);
       check_bypass(4'b1011);
@@ -1405,6 +1438,29 @@ module vcq_unit_tb;
       jtag.tap.dr_scan(3, 64'b000, out);
       if (out[2:0] !== 3'b110) begin
         fail($sformatf("BIST_CTRL read back %03b, expected 110", out[2:0]));
+      end
+
+      // scans that stop in Pause-IR and Pause-DR and go on
+      for (int split = 0; split <= 4; split += 2) begin
+        jtag.tap.paused_scan(1'b1, 4, split, {60'd0, IR_BIST_CTRL}, out);
+        if (out[3:0] !== 4'b0001) begin
+          fail($sformatf("IR captured %04b in a scan paused after %0d bits, expected 0001", out[3:0], split));
+        end
+      end
+      jtag.tap.paused_scan(1'b0, 3, 1, 64'b100, out);
+      jtag.tap.paused_scan(1'b0, 3, 3, 64'b010, out);
+      if (out[2:0] !== 3'b100) begin
+        fail($sformatf("BIST_CTRL read back %03b through a paused scan, expected 100", out[2:0]));
+      end
+      jtag.tap.paused_scan(1'b0, 3, 0, 64'b000, out);
+      if (out[2:0] !== 3'b010) begin
+        fail($sformatf("BIST_CTRL read back %03b through a paused scan, expected 010", out[2:0]));
+      end
+      jtag.tap.paused_scan(1'b1, 4, 1, {60'd0, IR_BYPASS}, out);
+      pattern = {next_random(), next_random()};
+      jtag.tap.paused_scan(1'b0, 12, 5, pattern, out);
+      if (out[0] !== 1'b0 || out[11:1] !== pattern[10:0]) begin
+        fail($sformatf("BYPASS through a paused scan shifted %03h out for %03h in", out[11:0], pattern[11:0]));
       end
       jtag.tap.tms_reset();
       jtag.tap.step_quiet(1'b0);
@@ -1441,8 +1497,7 @@ module vcq_unit_tb;
     task automatic run_bist_idle();
       style = STYLE_RANDOM;
       back_pressure(90, 8, 12);
-      fresh_traffic("traffic before BIST");
-      tap_checks();
+      fresh_traffic("traffic before BIST", 0);
       inject_faults(FAULTS_IDLE);
       bist_run(2'b00, FAULTS_IDLE, 1'b0);
       bist_fault_pkg::clear_faults();
@@ -1488,6 +1543,7 @@ module vcq_unit_tb;
       style = STYLE_RANDOM;
       back_pressure(90, 8, 12);
       fresh_traffic("traffic after power-on");
+      tap_checks();
 
       // engine reset inside the core reset
       core_reset(16, 3, 1);
@@ -1729,7 +1785,7 @@ module vcq_unit_tb;
       jtag.tap.idle(40);
       jtag.tap.pulse_trst(1'b1, TRST_LENGTH);
       jtag.tap.step_quiet(1'b0);
-      bist_wait(40, status);
+      bist_wait(60, status);
       bist_fault_pkg::clear_faults();
       if (status[33:2] !== ~FAULTS_IDLE) begin
         fail($sformatf("BIST fail flags %08h after TRST, expected %08h", status[33:2], ~FAULTS_IDLE));
@@ -1750,13 +1806,15 @@ module vcq_unit_tb;
       wait_sent();
       core_cycles(delay);
       #(fraction);
+      // the partitions run on through a NoC reset, so the fresh step on the other head goes at once, beside what is
+      // left of the cut one, and the lossy expectations are settled when both are done.
       if (noc) begin
         noc_reset(16);
       end else begin
         core_reset(16);
+        wait_quiet(4000, $sformatf("step cut by core reset %0d", step), 120);
+        hbm.settle_expectations();
       end
-      wait_quiet(4000, $sformatf("step cut by %s reset %0d", noc ? "NoC" : "core", step), noc ? 500 : 120);
-      hbm.settle_expectations();
       phase_lossy = 0;
 
       for (int p = 0; p < PARTS; p++) begin
