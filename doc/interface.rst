@@ -241,7 +241,9 @@ after every earlier write of the same head queue has received its B response (th
 always returns the latest tail. Until then the unit holds the fetch, and every later word of the port, behind
 it, and ``rq_ready`` falls once the words behind the fetch have filled the unit's buffers. A fetch is issued only
 after the previous fetch of its queue has ended, and a write of a queue waits while a fetch of that queue is
-outstanding. A write that is being assembled when ``rst_noc_n`` asserts is completed after the reset, and a later
+outstanding. Fetches of different partitions are issued round-robin: once a fetch of partition ``p`` has been
+issued, every other partition with a fetch waiting at the unit has one issued before the next fetch of ``p``.
+A write that is being assembled when ``rst_noc_n`` asserts is completed after the reset, and a later
 fetch of its queue still waits for its B response. The NoC side keeps at most three fetches and 31 writes of one
 ID outstanding on AXI, counting those issued before a core reset, so after core resets a fetch may wait for the R
 responses of earlier fetches of its ID. Each R beat gives two read-return words, bits 255:0 first. Each head has at most one fetch
@@ -365,3 +367,12 @@ In mode ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) every functional clock is
 every domain's reset comes from its reset pin. Each partition has 4 scan chains and the unit 4 of its own; the
 unit's ``scan_in[35:0]`` and ``scan_out[35:0]`` carry all 36, chain ``4p + c`` for partition ``p`` and 32 to 35
 for the unit. Leaving test mode, every domain is in reset.
+
+Scan data is captured on the rising edge of ``clk_test``. Every scan flop has only an inverting output and the
+buffers of a chain do not invert, so a chain of L flops gives at ``scan_out`` the bit shifted in L cycles
+earlier, inverted when L is odd. The chains are stitched by location after placement, so their lengths are a
+property of the layout: the scan shift simulation reads them from the netlist.
+
+The unit drives ``jtag_tdo`` in every TAP state and has no output enable. It is 0 from ``jtag_trst_n`` until the
+first Capture state, and it changes on the falling edge of ``jtag_tck``. After ``rst_core_n``, ``BIST_STATUS``
+reads 0 (not busy, not done, no fail flag) until a run starts.
