@@ -5,6 +5,8 @@ NUM_CORES ?= 8
 include flow/flow.mk
 include model/model.mk
 include tests/fourstate/fourstate.mk
+include tests/scan/scan.mk
+include scripts/signoff/signoff.mk
 
 .PHONY: ci ci-function ci-part ci-unit lock bench mutants unit-early unit-tests
 
@@ -45,13 +47,21 @@ build/unit-tests/%.log: tests/unit/%.sv $(wildcard rtl/lib/*.sv rtl/part/*.sv rt
 	grep -Eq '^[0-9]+ passed, 0 failed' $@.new
 	mv $@.new $@
 
-# sign-off: every level from its committed files to GDS, the command on each, then the project's own checks
-.PHONY: signoff signoff-part signoff-unit
+# sign-off: every level from its committed files to GDS, the command on each, then the project's own checks.
+# Every step runs even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff signoff-part signoff-unit own-signoff
 
-signoff: signoff-part signoff-unit
+signoff:
+	status=0; \
+	$(MAKE) signoff-part || status=1; \
+	$(MAKE) signoff-unit || status=1; \
+	$(MAKE) -k own-signoff || status=1; \
+	exit $$status
 
 signoff-part: part-gds part-final-views
 	signoff run signoff/vcq_part.toml --out build/signoff/vcq_part -j $(JOBS)
 
-signoff-unit: signoff-part unit-gds
+signoff-unit: unit-gds
 	signoff run signoff/vcq_unit.toml --out build/signoff/vcq_unit -j $(JOBS)
+
+own-signoff: fourstate fourstate-fails scan-shift scan-shift-fails own-checks own-checks-fails

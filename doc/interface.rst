@@ -28,7 +28,9 @@ Credits
 
 The receive buffer has 8 slots. The engine may send a beat only while it holds a credit, and it spends one
 credit for each beat. A slot is freed when its beat leaves the buffer, and ``ss<p>_credit`` pulses for one
-cycle exactly once for each freed slot, no later than 4 cycles after the slot was freed.
+cycle exactly once for each freed slot, no later than 4 cycles after the slot was freed. A slot counts as freed
+at the rising ``clk_core`` edge at which its beat leaves the receive buffer, and the credit is back when the
+engine can sample the pulse on ``ss<p>_credit`` at one of the four rising edges that follow.
 
 The engine starts every reset with zero credits. After the core reset of the unit is released, each receiver
 returns its whole depth, one credit per cycle, so 8 pulses follow within 16 cycles of the release.

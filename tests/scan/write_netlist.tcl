@@ -1,0 +1,2 @@
+read_db $::env(VCQ_ODB)
+write_verilog $::env(VCQ_NETLIST)
