@@ -85,6 +85,11 @@ must therefore be balanced to the unit's registers, not to its clock pins.
 The unit is timed with each input driven by BUFx4_ASAP7_75t_R and each output loaded with 5 fF. The cluster must
 buffer each port close to its pin to stay within these.
 
+``axi_rready`` rises only in the cycle after an R beat is first offered, so the unit takes an R beat in every
+second ``clk_noc`` cycle at most, and the read data of a decode fetch reaches its partition at one 256-bit word
+every other ``clk_core`` cycle. ``axi_bready`` is a flop that falls when fewer than two entries of the response
+FIFO are free. Both readies and all valids are low while ``rst_noc_n`` is asserted.
+
 The receive buffer of 8 slots covers a credit round trip of 8 cycles. The unit uses 5 of them and the engine at
 least one, as derived in the specification (Performance). A register between the engine and the unit on either
 path, or an engine that takes more than one cycle to turn a credit into a beat, spends the other 2, and beyond

@@ -245,7 +245,8 @@ it, and ``rq_ready`` falls once the words behind the fetch have filled the unit'
 after the previous fetch of its queue has ended, and a write of a queue waits while a fetch of that queue is
 outstanding. Fetches of different partitions are issued round-robin: once a fetch of partition ``p`` has been
 issued, every other partition with a fetch waiting at the unit has one issued before the next fetch of ``p``.
-A write that is being assembled when ``rst_noc_n`` asserts is completed after the reset, and a later
+After a reset of either side, the unit issues no new write until every write that it issued before the
+reset has received its B response, whatever its ID. A write that is being assembled when ``rst_noc_n`` asserts is completed after the reset, and a later
 fetch of its queue still waits for its B response. The NoC side keeps at most three fetches and 31 writes of one
 ID outstanding on AXI, counting those issued before a core reset, so after core resets a fetch may wait for the R
 responses of earlier fetches of its ID. Each R beat gives two read-return words, bits 255:0 first. Each head has at most one fetch

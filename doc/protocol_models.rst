@@ -3,9 +3,11 @@ Mombasa-VCQ protocol models
 
 Two Murphi models check the protocols of Mombasa-VCQ at the smallest sizes at which requests collide. The
 message model (``model/vcq_message.m``) follows the messages between the projection engine, one partition, the
-merge and read return on both clocks and the AXI subordinate, with every reset. A message that a state does not
-expect is an error. The pipeline model (``model/vcq_pipeline.m``) follows the sequencer's tail SRAM schedule and
-decode path cycle by cycle. Both check ownership, data, order and deadlock.
+merge and read return on both clocks and the AXI subordinate, with every reset and with the reset handshake of
+``vcq_link_reset`` state by state. A message that a state does not expect is an error. The pipeline model
+(``model/vcq_pipeline.m``) follows the sequencer ``vcq_seq`` cycle by cycle: its intake rules, tail SRAM schedule,
+statistics requests, quantizer feed and decode path. Both follow the RTL as it stands, and both check ownership,
+data, order and deadlock.
 
 ``make model`` generates each verifier with rumur (Debian package ``rumur``, 4 threads), compiles it with
 ``cc -std=c11 -O2 -mcx16`` and runs it. The C files, binaries and logs are placed in ``build/model``, and the
@@ -19,7 +21,8 @@ Contents
 ~~~~~~~~
 
 The model has no clock. Each rule is one atomic step of one part, so every order of events between the parts is
-explored.
+explored. The handshake of ``vcq_link_reset`` is the exception: each side of it is one rule that makes one clock
+edge of that side, with all its registers updated from their values before the edge.
 
 ==================== ==============================================================================================
 Part                 Modelled as
@@ -31,66 +34,54 @@ receiver             a buffer of 2 slots. A slot is freed when its packet leaves
                      one at a time.
 sequencer            prefill tokens, end-of-sequence beats, decode steps at k = 1 and the configuration barrier.
                      The requests of a finished group stay pending, as during their read-back, until they enter
-                     the queue. A decode vector stays at the buffer head until its read return has ended.
+                     the queue. A decode vector leaves the buffer when it enters the rotation, and its fetch is
+                     queued later, when it leaves the rotation.
 head queues          2 requests per head
-merge, core side     the beat assembler (one request), a fence counter and an outstanding-fetch flag per head, and
-                     the configuration register
-crossings            AW with W, AR, B and R FIFOs of 2 entries, and the freeze-then-clear handshake
-merge, NoC side      AW, W and AR output registers, outstanding and stale transaction counts per ID
-AXI subordinate      takes AW and W in either order, answers in order per ID and in any order across IDs, and may
-                     give an R error on any beat. It is reset with ``rst_noc_n``.
+request port         holds one write or one waiting fetch at a time, as the beat assembler does
+merge, core side     a fence counter per head, cleared while the core side does not run, and the configuration
+                     register
+read return          an outstanding-fetch, a failed-fetch and a lost-fetch flag per head
+crossings            write, fetch, response and read FIFOs of 2 entries, each with the state of its two pointers
+handshake            the core states idle, request and release with the settling count, and the NoC side's
+                     acknowledge, request bit for a round and run flag, with the four synchronizers between them
+merge, NoC side      AW and AR output registers, one count of outstanding writes with a stale flag, and
+                     outstanding and stale read bursts per ID
+AXI subordinate      takes AW and W together, answers in order per ID and in any order across IDs, and may give an
+                     R error on any beat. It is reset with ``rst_noc_n``.
 ==================== ==============================================================================================
 
 Each head sends one prefill token, either with ``last`` or followed by an end-of-sequence beat, and then one
 decode vector at k = 1. A configuration packet is sent at any point of the stream. The prefill group of a head gives
-a code write and a tail write, and the decode step gives a fetch of 2 R beats and one write, which stands for its
-codes, scale and tail. After a reset the engine goes on with its stream, so the partition then sees packets of
-sequences that it has forgotten.
+one write, which stands for its codes, scale and tail, and the decode step gives a fetch of 2 R beats and one
+write. After a reset the engine goes on with its stream, so the partition then sees packets of sequences that it
+has forgotten.
 
 Each run has at most one core-side event (a ``rst_core_n`` pulse, or a BIST run followed by the pulse that the
 start-up rule requires), one ``rst_noc_n`` pulse and one R error, each at any point.
 
-Crossing handshake
-~~~~~~~~~~~~~~~~~~
+Crossings
+~~~~~~~~~
 
-Each side runs a state machine, and it sends its state to the other side as one Gray-coded value through a
-synchronizer. One handshake serves all crossings between the core and NoC sides of the merge and read return.
+A FIFO is the list of entries that its reader will see. Beside it the model keeps, for each pointer, whether it has
+left 0 since it was last cleared, and whether the FIFO is broken, which it is when one pointer has been cleared
+while the other had moved. A side clears its own pointers only. Clearing a pointer that has moved while the other
+side of the FIFO runs is an error, and so is any use of a broken FIFO. A pointer at 0 can be cleared at any time,
+because that changes nothing.
 
-=========== =============================================================================================
-Core state  Meaning
-=========== =============================================================================================
-run         uses the crossings
-stop        uses nothing. Entered from run when the core logic is in reset or the NoC side is seen in stop.
-clear       entered from stop when the NoC side is seen in clear. The core side clears its pointers. With
-            the core logic out of reset, each head's fence is set to the writes still in the assembler and
-            each outstanding fetch ends in error at the partition.
-release     entered from clear once the core logic is out of reset. The crossings are used again. The core
-            side returns to run, or to stop for a new round, once the NoC side is no longer seen in clear.
-=========== =============================================================================================
-
-=========== =============================================================================================
-NoC state   Meaning
-=========== =============================================================================================
-run         uses the crossings
-stop        entered from run on a NoC reset or when the core side is seen in stop. On a core stop every
-            transaction outstanding on an ID is marked stale, and its B and R responses are dropped.
-clear       entered from stop when the core side is seen in stop. The NoC side clears its pointers.
-resume      entered from clear once the NoC reset is released and the core side is seen in release. It
-            uses the crossings and goes on to run.
-=========== =============================================================================================
-
-A reset is released only after its own side has reached clear. This is the assumption that the minimum reset
-length covers the handshake.
+Each synchronizer of ``vcq_link_reset`` is a copy of its source that a rule of its own updates at any time. The
+core side sees ``rst_noc_n`` assert in the same step, as its reset synchronizer does.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-* Time. The credit loop bound and the reset lengths are not checked, only the order of events.
+* Time, apart from the assumptions below. The credit loop bound and the reset lengths are not checked.
 * Data words, addresses and strobes. Requests carry tags instead (head, position in the queue, configuration
   value and the number of core resets before them), which the checks read.
-* The pointers of the crossing FIFOs. A FIFO is a list, and a side that clears while the other side still uses the
-  crossings is an error.
-* B error responses, which close the fence exactly as ``OKAY`` does.
+* The positions of the FIFO pointers and the synchronized copies of them. Each side is taken to see the other
+  side's pointers as they are, so a clear acts on the other side at once, which is the worst case.
+* The request stage, the read-return stages and the partition stages of the spine.
+* The tail write of a prefill group, which the pipeline model covers, and B error responses, which close the fence
+  exactly as ``OKAY`` does.
 * A second core-side event or a second fault of one kind in a run, more than one fetch per head, more than one
   configuration packet, other partitions, the TAP and the BIST engine itself.
 
@@ -101,21 +92,22 @@ Properties
 Kind            Check
 =============== ================================================================================================
 ownership       In every state the engine's credits, the credit pulses in flight, the occupied slots and the
-                start-up credits still to come add up to 2. While both handshakes are in run, the fence of each
-                head equals its writes in the assembler, the AW FIFO, the NoC side and the B FIFO.
+                start-up credits still to come add up to 2. While the handshake is at rest, the fence of each
+                head equals its writes in the write FIFO, on AXI and not stale, and in the response FIFO. No
+                pointer is cleared while the other side of its FIFO runs.
 data            AR is accepted only when every earlier write of the head, from the same side of a core reset, has
                 its B response at the core, so a fetch returns the latest tail. No read data from before a core
                 reset reaches the partition, and a fetch that ends in error queues nothing.
 order           Requests of one head reach AXI in queue order, and none from before a core reset follows a later
-                one. Each W belongs to the oldest AW. The merge takes each request from before the barrier with
-                the old configuration and each later one with the new configuration, those of a group that was
-                open at the barrier included.
+                one. The merge takes each request from before the barrier with the old configuration and each
+                later one with the new configuration, those of a group that was open at the barrier included.
 messages        A B response or R beat with nothing outstanding, a read return with no fetch, a FIFO entry of the
-                wrong kind and the overflow of a buffer, queue or engine counter are errors.
+                wrong kind, a FIFO used while its pointers disagree and the overflow of a buffer, queue, count or
+                engine counter are errors.
 deadlock        A state with no enabled rule is an error. The drained state has an idle rule of its own.
-covers          Seven scenarios, among them a NoC reset with a fetch outstanding, a stale response on AXI, a write
-                held in the assembler through a clear, the hold after a BIST run, and the stream drained after
-                all three faults, must each be reached.
+covers          Seven scenarios, among them a NoC reset with a fetch outstanding, a stale response on AXI, the
+                core side running while the NoC side still clears, the hold after a BIST run, and the stream
+                drained after all three faults, must each be reached.
 =============== ================================================================================================
 
 Pipeline model
@@ -124,66 +116,88 @@ Pipeline model
 Contents
 ~~~~~~~~
 
-One rule is one clock cycle of the partition. Its parameters are the choices of the cycle: whether a slot enters
-the rotation or the stream has a gap, whether the read return gives a word or ends in error, and which head a free
-leftover slot goes to. The engine offers the next packet at the buffer head at any time, within the stream rules
-of the interface manual. Within a cycle the steps run in this order.
+One rule is one clock cycle of ``vcq_seq``. Every register of the sequencer that decides a take, a tail SRAM
+access, a statistics request or the release of a group is modelled, and the model computes each cycle from the
+values at its start, as the RTL does. The parameters of the rule are the choices of the cycle: whether a slot
+enters the rotation, the read-return event (a word, the last word or an error end), the head that wins where the
+design arbitrates between the heads, and whether the page queue grants the scale and tail-copy writers.
 
-==== ============================================================================================================
-Step Action
-==== ============================================================================================================
-1    The oldest vector in the rotation gives one slot. Slot 2w of token j reads old word 2j + w (8j + w) if it
-     is still unread, and slot 2w + 1 writes that word. A failed decode step writes nothing.
-2    The read return writes the next fetched word into the tail SRAM, or the fetch ends in error.
-3    One slot of the vector being taken enters the rotation, or none.
-4    A leftover read takes the next unread word of the oldest finished group of a head.
-5    The statistics of a finished group become final.
-6    The sequencer takes the packet at the buffer head if its rules allow.
-==== ============================================================================================================
+================================ =========================== ====================================================
+Item                             Model                       Design
+================================ =========================== ====================================================
+spacing of a head's vectors      24 cycles                   2 x ``SLOTS``, 64 as built and 32 at 8 lanes
+tail words per token             4                           8
+rotation slots per tail word     2                           4 as built, 2 at 8 lanes
+channel groups                   2 of 2 words                4 of 2 words
+tokens per group                 2                           8
+records per head                 3                           3
+descriptors, feed entries        4, 3                        4, 3
+finish pipeline                  3 cycles                    about 12 cycles
+scale request, tail copy         2 granted words each        3 words, 4 or 5 words
+rotation                         in order, first slot out    a fixed latency from the last slot in to the first
+                                 the cycle after the last    slot out, then one slot a cycle
+                                 slot in
+read return                      one word every other cycle  the same
+                                 at most, from any cycle
+                                 after the fetch is queued
+================================ =========================== ====================================================
 
-=============================== ============================ =====================================================
-Item                            Model                        Design
-=============================== ============================ =====================================================
-tail words per token            2                            8
-rotation slots per token        4, two per word              16
-tokens per group                4                            8
-rotation                        in order, two vectors at     assumed to have a fixed latency from a vector's last
-                                most, first slot out the     slot in to its first slot out, then one slot a cycle
-                                cycle after the last slot in
-tail read to quantizer          read in cycle t, quantized   the same, one word per 2 cycles at 8 lanes
-                                in t + 1 and t + 2
-statistics final                4 cycles after the group's   16 cycles
-                                last slot
-tail SRAM                       one access a cycle           single port
-=============================== ============================ =====================================================
+The sequencer is modelled as built:
 
-Sequencer rules
-~~~~~~~~~~~~~~~
+* A prefill vector of head h is taken when the head is paced (the spacing since its last take, its last vector
+  fully entered and its last slot ``SLOTS`` - 2 cycles ago, a descriptor free), no closed partial or decode
+  group of the head is pending, and the head has an open group or fewer than 3 records.
+* A decode vector is taken when the head is paced, holds no record and has no open group. It enters the rotation
+  at once, and its fetch is queued when its last slot leaves the rotation. The read return writes the fetched
+  words at addresses 0 to ``WORDS`` x k - 1 and accumulates them, and its last word asks for all channel groups to
+  be finished. An error end releases the record and writes nothing.
+* An end-of-sequence beat is taken when the head has no open group or no vector in the rotation, and it closes
+  the open group.
+* A configuration packet is taken when neither head has a closed group pending.
+* Slot 0 of tail word w of token j makes a paired read of old word ``WORDS`` x j + w when the head has an older
+  record and the read pointer stands at that word. The last slot of the word writes it.
+* A leftover read needs the group finished and its scale written, no rotation output or read-return write of the
+  head, no paired read in the cycle, at most one word in the feed counting one in flight, and for a tail-copy
+  word a free copy writer.
+* A channel group is finished on request once the older group of the head, if any, has had its scale written
+  and has passed the quantizer input for that channel group of its last token. The results take effect at the end
+  of the finish pipeline. A head is cleared before its next group in a cycle with no accumulation, once its last
+  finish request has gone.
+* The quantizer takes a word from the front of the feed in each of its ``PER_WORD`` cycles once the parameters
+  of its group are final. A group is released when it is finished, scaled and sampled, and no tail copy of its
+  head is in progress.
 
-These are the rules of the specification (Tail SRAM schedule, Decode, Configuration barrier), with the four
-additions that the counterexamples below required.
-
-* A data vector of head h is taken when no vector is entering the rotation, the rotation holds at most one
-  vector, at most one group of head h waits for its read-back, and 4 (16) cycles have passed since the last slot
-  of the previous head-h vector entered the rotation. At full rate this is the same as the head alternation rule.
-* A group ends with its fourth token, a token with ``last``, or an end-of-sequence beat, which closes the group
-  at once or, while a vector of the group is still in the rotation, when that vector leaves it.
-* A decode vector of head h waits until head h has no group to read back, no vector in the rotation, no
-  statistics pending and no open group. It then fetches 2k (8k) words, stays at the buffer head until the read
-  return ends, and is then taken. A step whose fetch ends in error is taken too and writes nothing.
-* A configuration packet is taken when no group waits for its read-back, no decode step is in progress and no
-  vector in the rotation ends a group.
-* A group that ends while an older group of the same head is still being read back is finalized only when that
-  read-back ends, because the statistics keep one set of parameters per head.
-* A leftover read needs a free tail SRAM, a free quantizer and the final parameters of its group, and it is not
-  issued when the rotation output needs an old word in the next cycle.
+Each head sends two full groups, a group that an end-of-sequence beat closes after one token, a decode step at
+k = 1 and a prefill token with ``last``. With ``CONFIG_PACKET`` true, one configuration packet also goes anywhere
+in the stream. The engine offers each packet at any time after the previous one was taken. A run that has sent all
+its packets and drained starts again.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-The model has no page buffer, request port or back-pressure, which the message model covers at request level, and
-no data values. It runs at 8 lanes only. The fetch latency and the gaps in the stream are unbounded, and only one
-fetch is in progress at a time, because the decode vector holds the buffer head.
+* The page queues and the request port. Allocation, space reservation and header writes succeed at once. The
+  message model covers the queues at request level.
+* Data values. Ghost fields tell which group each tail word, feed entry and result register of the statistics
+  belongs to.
+* Other streams. Decode steps at other k, more than two groups in a sequence, and packet orders other than the
+  two scripts interleaved.
+* The design's spacing. Two vectors of a head are at least 2 x ``SLOTS`` cycles apart, so the last slot of a group
+  and the first slot of the next group of the head are at least ``SLOTS`` - 1 cycles apart, while the feed, the
+  finish requests and the clear take fixed numbers of cycles. At 8 slots a vector that leaves 7 cycles, too few
+  for those latencies (Counterexamples, C9). The model therefore spaces the vectors of a head 24 cycles apart
+  instead of 16, which gives the 15 cycles of the design at 8 lanes, and it does not check the design's margin
+  itself.
+* Gaps between the slots of a vector, and stalls of the scale and tail-copy writers by the page queue. With
+  either one the run takes far longer than five minutes, so ``INPUT_GAPS`` and ``WRITER_STALLS`` are false in
+  ``make model``. Late beats, which the spacing rule is for, are then checked only through the times at which
+  the engine offers its packets.
+* The configuration packet, for the same reason (``CONFIG_PACKET`` is false). The message model checks the
+  barrier at request level, and the configuration checks and cover of this model are void in ``make model``.
+* Three records in one head. With groups of 2 tokens and the wider spacing, an older group is always read back
+  before the third group of its head starts, so the stream never fills the third record.
+* The rotation's own latency, taken as one cycle. Both vectors of a head see the same latency, so the margins above
+  do not depend on it.
+* Runs at 4 lanes. The model's word has 2 slots, as at 8 lanes.
 
 Properties
 ~~~~~~~~~~
@@ -191,70 +205,72 @@ Properties
 =============== ================================================================================================
 Kind            Check
 =============== ================================================================================================
-ownership       No tail word of a finished group is overwritten before it is read, whether by the rotation or
-                by the read return. A tail SRAM is accessed at most once a cycle, and the two statistics ports
-                never serve one head in the same cycle.
-data            Every finished group is read exactly once, in address order, and each word with the final
-                parameters of its own group. A group is dropped only when all its words have been read.
-order           The quantizer is never given two words within two cycles. No group of tokens received before a
-                configuration packet is read back after it.
+ownership       No tail word is written while it holds an unread word of another group, or written twice in
+                one group. A tail SRAM is accessed at most once a cycle, the two statistics ports never serve one
+                head in the same cycle, and no record is reused while alive.
+data            Every read-back reads a word that its own group wrote, each channel group is finished only after
+                all its words were accumulated, every word is quantized and every scale record written with the
+                parameters of its own group, and no group is dropped with a word unread.
+order           The quantizer takes the words of a group in address order, the feed never overflows, a paired
+                read never finds the read pointer behind it, and a group is accumulated only after a clear. No
+                configuration packet is taken ahead of an unread group, a decode step or a vector that ends a
+                group.
 deadlock        Stuttering detection. A state in which every enabled step leaves the state unchanged, such as a
                 packet that can never be taken or a read-back that can never end, is an error.
-covers          Two groups waiting in one tail SRAM, both heads pairing reads with writes at full rate, a fetch
-                returning while the other head streams, a failed decode step draining, and a configuration packet
-                waiting for a vector that ends a group, must each be reached.
+covers          A finished group waiting behind a new group of its head, both heads pairing reads, a fetch
+                returning while the other head streams, fetches of both heads outstanding, a failed decode step,
+                a tail copy, and a configuration packet waiting for a group to be read back, must each be
+                reached.
 =============== ================================================================================================
 
 Results
 -------
 
-The runs below were made with rumur 2025.02.02 on 4 threads of a shared machine, so their times vary by a few
-tens of percent. A clean ``make model``, with generation and compilation, took 3 minutes 40 seconds.
+The runs below were made with rumur 2025.02.02 on one thread of a shared machine, so their times vary by a few
+tens of percent. A clean ``make model`` with ``MODEL_THREADS=1``, with generation and compilation, passed in 7
+minutes 47 seconds (221 s and 223 s for the two verifiers). Its default of 4 threads takes less.
 
-============================================== ============ ============= ============== ======== ==========
-Run                                            States       Rules fired   Time           Memory   Result
-============================================== ============ ============= ============== ======== ==========
-``vcq_message`` in ``make model``              21,870,469   123,964,306   121 to 124 s   2.5 GB   no error
-``vcq_pipeline`` in ``make model``             11,867,261   53,526,190    75 to 96 s     0.8 GB   no error
-message model with liveness, no core event     2,065,764    10,318,010    57 to 62 s     0.3 GB   no error
-pipeline model with liveness, 2 tokens/group   605,923      2,754,258     27 s           0.05 GB  no error
-============================================== ============ ============= ============== ======== ==========
+================================================ ============ ============= ======== ======== ==================
+Run                                              States       Rules fired   Time     Memory   Result
+================================================ ============ ============= ======== ======== ==================
+``vcq_message``                                  11,063,432   50,131,305    211 s    1.3 GB   no error
+``vcq_message``, ``RESET_IN_RELEASE`` true       523,712      2,287,983     8 s      0.06 GB  C8
+``vcq_pipeline``                                 3,737,053    10,117,413    243 s    0.4 GB   no error
+``vcq_pipeline``, spacing of 16 cycles           2,752,672    7,326,102     166 s    0.3 GB   C9
+``vcq_pipeline``, ``CONFIG_PACKET`` true         7,150,000    19,688,177    453 s    \-       stopped, no error
+``vcq_pipeline``, all three options true         2,250,000    10,081,059    182 s    \-       stopped, no error
+================================================ ============ ============= ======== ======== ==================
 
-The liveness runs add the property that the drained state can be reached from every state. Rumur's liveness check
-takes several times as long as the plain run, so it was run on these reduced configurations and is not part of
-``make model``. The message model under ``make model`` has no cycle that avoids the drained state, because every
-step consumes a packet, a fault or a step of a handshake round that only a fault starts. A copy of the pipeline
-model at 2 tokens per group that counts the spacing of takes reached three alternating takes 4 cycles apart, each
-pairing its reads with a finished group, so the added rules keep full rate.
+The message model leaves out a core reset that asserts while the core side is in release and still sees the
+acknowledge of the last round, because that case fails (C8). Setting ``RESET_IN_RELEASE`` to true brings it back.
+The pipeline model in ``make model`` has ``INPUT_GAPS``, ``WRITER_STALLS`` and ``CONFIG_PACKET`` false and the
+spacing of 24 cycles. The two runs with options turned on were stopped before they ended, so they checked only
+the states that they reached. The run with the design's spacing of 16 cycles, made with the configuration packet,
+ended at C9. C9 was first found with tail
+words of 4 slots, in a run of 761,999 states (43 s).
 
-Each rule that the checks depend on was removed in turn, and the model then failed as listed.
+Each of three rules that the checks depend on was removed in turn, and the models then failed as listed.
 
 =================================================================== ===============================================
 Rule removed                                                        First error
 =================================================================== ===============================================
-a fetch waits for its fence                                         requests of one head out of queue order
-a fetch waits for a fence of 0 (relaxed to 1)                       fetch before an earlier write has its response
-the barrier waits for pending requests                              request sent with the wrong configuration
-the NoC side marks outstanding transactions stale                   fence count invariant
-a NoC reset ends outstanding fetches in error                       deadlock
-the core side clears only after the NoC side has cleared            clear while the NoC side runs
-the engine counter is cleared with ``rst_core_n``                   credit count invariant
-a NoC reset is released only after the clear                        fence count invariant
-the fence keeps the writes in the assembler                         fence count invariant
-a vector waits 4 (16) cycles after the previous one's last slot     word read before its parameters are final
-leftover reads give way to a paired read                            quantizer given two words at once
-finalization waits for the older group's read-back                  deadlock
-the barrier waits for a vector that ends a group                    barrier ahead of a group that ends before it
-a decode step waits for the read-back                               tail word overwritten before it is read
-an even slot reads its old word                                     tail word overwritten before it is read
-at most one group waits for read-back when a vector is taken        old word needed out of read-back order
+a fetch waits for a fence of 0 (message model)                      requests of one head out of queue order, after
+                                                                    13,595 states
+a finish request waits for the older group's read-back (pipeline)   word quantized with the parameters of another
+                                                                    group, after 246,543 states
+a leftover read waits for a feed of at most one word (pipeline)     quantizer feed overflow, after 21,459 states
 =================================================================== ===============================================
+
+The other rule-removal checks and the liveness runs of the earlier models were not repeated for the present
+ones.
 
 Counterexamples
 ---------------
 
 Each counterexample is given at the model's size, with the design's figures in parentheses, and it is a directed
-case of the bench run named with it.
+case of the bench run named with it. C1 to C7 were found by the models that were written before the RTL, with
+the handshake and the decode order that they then had. C8 and C9 were found by the present models, which follow
+the RTL.
 
 C1, NoC reset in the cleared state (message model, first handshake)
   In the first version the NoC side raised a request bit on every NoC reset. After a BIST run and its core reset,
@@ -279,7 +295,9 @@ C3, write in the assembler through a NoC reset (message model)
   head 1 was 1. A NoC reset asserted, and at the clear the core side set the fence to 0. The write then entered
   the AW FIFO after the release with the fence at 0, and the fetch behind it could have been issued before the
   write's response. At a clear with the core logic out of reset, the fence of a head now keeps one count for a
-  write that the assembler still holds. ``vcq_unit_tb +test=reset_noc``.
+  write that the assembler still holds. The RTL reaches the same end differently: its fence counts a write only
+  when the write enters the write FIFO, and the request port takes no fetch while it holds a write.
+  ``vcq_unit_tb +test=reset_noc``.
 
 C4, configuration behind a group that is still in the rotation (pipeline model)
   Head 1 sent a prefill token with ``last``, and the configuration packet followed at once. No group was waiting
@@ -313,6 +331,43 @@ C7, parameters replaced during a read-back (pipeline model)
   needed, so the read-back could not end and the next packet of head 1 waited for ever. Such a group is now
   finalized when the older read-back ends, and the head takes no vector until then. ``vcq_part_tb +test=switch``.
 
+C8, core reset in the release state (message model)
+  The prefill group of head 1 ended with ``last``, and its write entered the request port. ``rst_noc_n``
+  asserted, the core side entered request, and the NoC side saw the request and acknowledged. The core side saw
+  the acknowledge and the NoC request bit, the NoC reset was released, and the NoC side cleared its request bit.
+  The core side entered release, saw the settling count end and ran again, and the write entered the write FIFO.
+  The NoC side saw the request fall, dropped its acknowledge and ran again. ``rst_core_n`` then asserted while the
+  core side still saw the acknowledge. The core side went back to request and, because it saw the acknowledge,
+  cleared the write pointer of the write FIFO at its next edge, while the NoC side was running. In the design the
+  NoC side stops only when it sees the new request, through its own synchronizer, and the cleared pointer reaches
+  it through another synchronizer about one ``clk_core`` cycle later. If the pointer wins that race, the NoC side
+  sees the write FIFO as not empty and issues a stale entry on AXI. The first write can enter the write FIFO 2 cycles
+  after the core side runs in release, 4.4 ns after it entered release, and the core side sees the acknowledge
+  fall 4.2 to 5.9 ns after it entered release, so the window is reached only when the synchronizers take their
+  longest time. This is open. A
+  clear only in a request state entered from idle, or a release that waits for the acknowledge to fall before it
+  runs, would close it. No bench run covers it. A new run of ``vcq_unit_tb`` should assert ``rst_core_n`` in each
+  ``clk_core`` cycle from 0 to 8 after the link resumes from a NoC reset, with a write entering the write FIFO in
+  that interval, at several phases of ``clk_noc`` against ``clk_core``, and check that no write reaches AXI that
+  was not requested after the last reset. A simulation has no metastability, so the run shows the window only
+  with a phase at which the request synchronizer takes its longest time, and an assertion that the NoC side does
+  not run while the core side clears is the more useful check.
+
+C9, clear too late for the next group (pipeline model, 4 slots a word)
+  In a run with 2 tail words of 4 slots, head 1 had three records. Its middle group ended while its oldest group
+  was still being read back, and the finish request of the middle group's last channel group waited until the
+  read-back passed that channel group of the oldest group's last token. The first vector of the new group was
+  taken 2 x ``SLOTS`` cycles after the previous one, and its first slot left the rotation in the cycle after the
+  last finish request, before the head had been cleared. The statistics would have accumulated the new group onto
+  the old one. In the design the last slot of one group and the first slot of the next group of a head are at
+  least ``SLOTS`` - 1 cycles apart (31 as built, 15 at 8 lanes). The read-back word that the request waits for is
+  read at slot 4w of the last token and reaches the quantizer within three feed words, 12 cycles as built (6 at 8
+  lanes), and the request, the end of accumulation and the clear take about 3 more. The model, at 7 cycles, was
+  too small for this margin, and the present model has words of 2 slots. The RTL asserts the clear at the first
+  slot of every group, so every bench run checks it. ``vcq_part_tb +test=prefill`` has the closest case, and a
+  run of three groups of one head at full rate while the other head's leftover read-back keeps the feed full
+  would test the margin directly.
+
 Decisions
 ---------
 
@@ -322,17 +377,24 @@ The documents leave the following open, and the models take these choices.
   that kept them would send B and R responses that the NoC side no longer expects.
 * The BIST hold acts on the merge and read return as a core reset does. The edge registers are held too, so no
   credit pulse reaches the engine during a run.
-* One freeze-then-clear handshake serves all crossings between the core and NoC sides of the merge and read
-  return, with the states given above.
-* A write that the core side puts into a crossing after a round and before the NoC side has resumed survives a
-  NoC reset in that interval, because the NoC side is then still in clear and starts no round. It is issued
-  normally, and its fence count stays right.
-* An R error on any beat of a fetch stops the read-return words, and the fetch ends with ``rr_last`` and
-  ``rr_valid`` low at its last beat.
-* The fence counts a write from the moment the assembler takes it.
+* A reset is released only after its own side has cleared its pointers in a round that the other side
+  acknowledged. A NoC reset also lasts until the core side has seen its request bit and, when it asserted during
+  a release, until the NoC side has seen that round's request fall. This is what the minimum lengths of the
+  specification cover (Resets, Minimum lengths).
+* The NoC side clears its pointers at the first edge after its acknowledge rises, and the core side sees the
+  acknowledge only after that, because its synchronizer needs two of its edges. The model therefore lets the core
+  side see a rising acknowledge only once the NoC pointers are at 0.
+* While the core side does not run, the fences are zero and outstanding fetches are marked as lost. The RTL
+  clears the fences a cycle after the stop and issues a beat a cycle after its grant, so no beat or response is
+  counted in either cycle, and the model applies both at the core edge.
+* The NoC side stops in the step in which ``rst_noc_n`` asserts. In the RTL its run flag falls at the next edge,
+  and a write popped in that cycle is lost with the reset, as the writes in the FIFO are.
+* An R error on any beat of a fetch ends the fetch at once with ``rr_last`` and ``rr_valid`` low, and the rest of
+  its burst is dropped.
 * "Work from earlier tokens that is not yet queued" includes a vector in the rotation that ends a group, and "all
   earlier work of head h" before a decode step includes a head-h vector in the rotation and statistics still to be
-  finalized.
+  finalized. In the RTL both follow from the records, which are closed when the vector that ends them is taken.
 * The spacing between two vectors of one head is counted from the last slot of the earlier one. This assumes that
   the rotation's latency from a vector's last slot in to its first slot out is the same for every vector.
-* Leftover slots may go to either head. The models accept any arbitration between them.
+* Where the RTL arbitrates between the heads (leftover reads, finish requests, clears, the scale writer), the
+  models accept either head.

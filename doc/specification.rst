@@ -132,12 +132,16 @@ certain to hold for it:
 A leftover read needs a free tail SRAM, room in the quantizer feed and the final parameters of its group. It is
 never issued in the cycle of a paired read, and only while the feed holds at most one word, counting a read in
 flight. The feed holds three words, so a paired read in the next cycle always finds room and the quantizer
-takes the words in order. The pipeline model reaches the same end by issuing no leftover read in the cycle
-before a paired read (Mombasa-VCQ protocol models, Counterexamples, C6).
+takes the words in order. This rule replaced the one that the first pipeline model found (Mombasa-VCQ protocol
+models, Counterexamples, C6), and the present model checks it.
 
 The statistics unit keeps one set of parameters per head. A group that ends while an older group of its head is
 still being read back is therefore finalized one channel group at a time, each only after the read-back of the
-older group has passed that channel group of its last token.
+older group has passed that channel group of its last token. The head is then cleared before the first slot of
+its next group leaves the rotation. The two are at least ``SLOTS`` - 1 cycles apart (31 as built, 15 at 8
+lanes), and the last read-back word, the finish requests of both heads and the clear take at most about 12 of
+them at 8 lanes. The RTL asserts the clear at that slot, and the pipeline model could check the margin only with
+a wider spacing than the design's (Mombasa-VCQ protocol models, Counterexamples, C9).
 
 At full rate the next vector of a head leaves the rotation 2 x ``SLOTS`` cycles after the previous one began,
 which is 32 cycles after its last slot as built and 16 at 8 lanes. The first read-back of a finished group needs
@@ -186,9 +190,8 @@ While a step is in progress its head takes no further vector, and the stream sto
 that head or at a configuration packet. Packets of the other head go on. Each head can have one fetch
 outstanding, so the fetches of the two heads may overlap.
 
-The pipeline model checks an earlier order, in which the vector waited in the receive buffer until its read
-return had ended, and only one fetch was in progress at a time (Mombasa-VCQ protocol models, Pipeline model). The
-order as built is covered by the testbenches only.
+The pipeline model checks this order cycle by cycle, with the fetches of both heads in progress at once
+(Mombasa-VCQ protocol models, Pipeline model).
 
 Configuration barrier
 ~~~~~~~~~~~~~~~~~~~~~
@@ -208,16 +211,20 @@ Unit                Module                     Function
 =================== ========================== ============================================================
 edge registers      ``vcq_edge`` x8            capture flops of ``ss<p>_*`` and the ``ss<p>_credit`` flop, in
                                                the spine under partition p
-partition resets    ``vcq_reset_stage`` x8     ``rst_core_n`` synchronizer and registered BIST hold, in the
-                                               spine under partition p
-spine stages        ``vcq_rq_stage`` x8,       request flop stage with skid buffer, read-return and BIST
-                    ``vcq_rr_stage`` x2,       pipeline stages
-                    ``vcq_bist_stage`` x2
+partition stages    ``vcq_part_stage`` x8      ``rst_core_n`` synchronizer, registered BIST hold, read-return
+                                               valid, last and head flops, collar bus and fail-flag flops,
+                                               in the spine under partition p
+request stages      ``vcq_rq_stage`` x8        two-entry request buffer with registered readies, under
+                                               partition p
+read-return stages  ``vcq_rr_stage`` x2        read-return valids, last bits and data, one for each half of
+                                               the spine
 configuration       ``vcq_cfg``                attribute and address offset registers, AXI error counts
-write merge         ``vcq_merge``              8 beat assemblers, write and fetch arbitration, write fence
+write merge         ``vcq_merge``              8 beat assemblers (``vcq_assembler``), write and fetch
+                                               arbitration (``vcq_arbiter``), write fence
 read return         ``vcq_rdret``              outstanding-fetch flags, R words broadcast to the partitions
-AXI manager         ``vcq_axi_write``,         AW, W and B, and AR and R, on ``clk_noc``, with the bursts in
-                    ``vcq_axi_read``           flight and the stale responses of each ID
+AXI manager         ``vcq_axi_write``,         AW, W and B with one count of outstanding writes and a stale
+                    ``vcq_axi_read``           flag, and AR and R with outstanding and stale bursts per ID,
+                                               on ``clk_noc``
 crossings           ``vcq_async_fifo`` x4,     write, response, fetch and read FIFOs, and the reset
                     ``vcq_link_reset``         handshake between the core and NoC sides
 BIST                ``vcq_tap``,               IEEE 1149.1 TAP on ``jtag_tck``, March C- on ``clk_core``
@@ -239,20 +246,37 @@ therefore issued in one order, and W data cannot interleave. The eight assembler
 FIFO        Direction      Entries   Bits    Entry
 =========== ============== ========= ======= ==================================================
 write       core to NoC    4         575     ID, address, attributes, lane bits, data
-response    NoC to core    4         5       B ID and error
+response    NoC to core    8         5       B ID and error
 fetch       core to NoC    2         63      ID, address, burst length, attributes
 read        NoC to core    2         518     R ID, error, last, data
 =========== ============== ========= ======= ==================================================
 
-The write fence keeps a counter for each of the 16 head queues. A counter is incremented when a write enters the
-write FIFO and decremented by its B response. A fetch enters the fetch FIFO once the counter of its queue is zero,
-no write of its queue waits in the assembler of its partition, and no earlier fetch of its queue is outstanding.
-A write of a queue waits while a fetch of that queue is outstanding, so that the queue reaches AXI in order. The
-NoC side counts the bursts in flight on each ID, at most 31 writes and 3 reads.
+The NoC side registers each B response as it arrives and pushes it in the next cycle, so the response FIFO keeps
+one entry spare and takes a response while at most 6 entries are in use. An R beat is written into the free entry
+of the read FIFO while it is offered and pushed in the next cycle, when ``axi_rready`` rises, so R takes a beat in
+every second NoC cycle at most.
 
-R beats cross to ``clk_core`` through the read FIFO. A beat becomes two 256-bit words on one broadcast bus with a
-valid for each partition. The core side keeps an outstanding-fetch flag for each head queue, which is used on
-a NoC reset (Resets).
+The write fence keeps a counter for each of the 16 head queues. A counter is incremented when a write enters the
+write FIFO and decremented by its B response, and it is held at zero while the crossings are stopped. A fetch
+enters the fetch FIFO once the counter of its queue is zero and no earlier fetch of its queue is outstanding or
+still to be ended in error. A request port holds either one beat or one waiting fetch and takes no further header
+meanwhile, so a fetch never waits behind a write of its own partition in the assembler. A write of a queue waits
+while a fetch of that queue is outstanding, so that the queue reaches AXI in order. A counter allows 31 writes in
+flight.
+
+The NoC side keeps one count of the writes outstanding on AXI for all IDs. When the crossings stop, all of them
+are marked stale, their B responses are dropped, and no new write is issued until the last of them has been
+answered. Reads are counted per ID, at most 3 bursts, and the bursts of an ID that were outstanding when the
+crossings stopped are counted as stale and their R beats dropped. The bursts of one ID end in order, so the
+stale ones are counted off first.
+
+R beats cross to ``clk_core`` through the read FIFO. A beat becomes two 256-bit words, bits 255:0 first, on one
+broadcast bus with a valid for each partition. The read return plans a word from the head of the read FIFO in one
+cycle and sends it in the next, so it delivers one word every other core cycle, and each word holds on the bus
+for two cycles. The partitions take the valid, last and head bits through one more flop in their partition stage
+than the data. An R error ends the fetch at once with ``rr_last`` and ``rr_valid`` low, and the rest of its burst
+is dropped. The core side keeps an outstanding-fetch flag for each head queue, which is used when the crossings
+stop (Resets).
 
 The TAP and the BIST engine exchange the start bit and status through level synchronizers, and the fail flags
 and the Gray-coded error counts reach the TCK domain through per-bit synchronizers. The BIST engine drives all
@@ -261,9 +285,10 @@ makes 10 accesses per word, and one background takes 10 x (2 x 64 + 2 x 256) = 6
 one access a cycle. This is an estimate until the BIST run on the final netlist.
 
 The spine is about 1,514 um long, and merge, read return, FIFOs and BIST are placed at its centre. The request bus
-of each partition gets one flop stage near the partition, with a two-entry skid buffer on its valid and ready,
-and the read-return broadcast and the BIST bus get pipeline stages along the spine. No top path then spans more
-than about half the spine in one cycle.
+of each partition passes a two-entry buffer near the partition, whose readies are flops. The read-return
+broadcast passes one stage in each half of the spine and its controls pass the partition stage once more, and the
+collar bus and the fail flags pass the partition stage. No top path then spans more than about half the spine in
+one cycle.
 
 Performance
 -----------
@@ -333,7 +358,7 @@ Decode
 
 Decode has no throughput target. A step of head ``h`` at position ``k`` enters the rotation in ``SLOTS``
 cycles, leaves it within 2 x ``SLOTS`` + 8 cycles of its last slot, and then queues its fetch, which waits for
-the write fence of its queue. The fetch returns 8k words at one a cycle, the statistics take up to 12 cycles,
+the write fence of its queue. The fetch returns 8k words, one every other cycle, the statistics take up to 12 cycles,
 the read-back takes k + 1 tokens at ``SLOTS`` cycles each, and 9k + 48 words are queued. The latency of the NoC
 and HBM comes on top. The other head streams on meanwhile.
 
@@ -570,11 +595,12 @@ control state is reset. ``jtag_trst_n`` resets the TAP and its data registers di
 no synchronizer, because the TAP must act on the first TCK edge after the release. They are asynchronously
 reset flops (DFFASRHQNx1), outside the scan chains, and ``jtag_trst_n`` works with TCK stopped.
 
-Each partition takes its synchronous ``rst_n`` from a reset stage of its own in the spine under it
-(``vcq_reset_stage``). The stage synchronizes ``rst_core_n`` and holds ``rst_n`` low while a registered copy of
-the BIST hold is set. The partition leaves only 40% of the period outside for ``rst_n`` (Timing budgets), which a
-path from the centre of the spine cannot meet. The eight stages are alike and are kept as modules of their own,
-so that synthesis does not merge them into one. One cycle with ``rst_n`` low clears a partition.
+Each partition takes its synchronous ``rst_n`` from a partition stage of its own in the spine under it
+(``vcq_part_stage``). The stage synchronizes ``rst_core_n`` and holds ``rst_n`` low while a registered copy of the
+BIST hold is set. The edge registers and the request stage of the partition take the same ``rst_n``. The partition
+leaves only 40% of the period outside for ``rst_n`` (Timing budgets), which a path from the centre of the spine cannot
+meet. The eight stages are alike and are kept as modules of their own, so that synthesis does not merge them into one.
+One cycle with ``rst_n`` low clears a partition.
 
 Valid and ready outputs are gated by the synchronized reset of their domain, which asserts at once.
 
@@ -584,50 +610,75 @@ One domain alone
 What each reset clears and loses is listed in the interface manual (Resets). Across the clocks it works as
 follows.
 
-* Each crossing FIFO and the fence counters are reset from either side, and each side takes the reset of the
-  other through a synchronizer. The side in reset freezes its pointer. The other side stops reading or writing
-  and acknowledges through a synchronizer, and only then are both pointers cleared. A pointer is not cleared
-  while the other side can still act on it, and a stale entry cannot be issued.
-* One freeze-then-clear handshake serves all crossings. Each side sends its handshake state to the other as one
-  Gray-coded value through a synchronizer, so that neither side can see the states of the other out of order. A
-  NoC reset that asserts while the NoC side is still in its cleared state starts no new round, because all that
-  it would lose is already stale. These two rules come from the message model (Mombasa-VCQ protocol models,
-  Counterexamples, C1 and C2). ``vcq_link_reset`` still exchanges separate request, acknowledge and NoC-reset
-  bits, and a NoC reset in the cleared state can start a second round there. Bringing it to these rules is open.
-* After a NoC reset the core side ends each fetch whose outstanding-fetch flag is set in error at its partition,
-  and the write fence opens. Requests are assembled on the core side, and one that was half assembled is
-  completed after the reset. A write is one beat, and no write is cut. A write that the assembler holds through
-  the round enters the write FIFO after it and is counted by the fence then, and a fetch of its queue waits while
-  the assembler holds it. The fence therefore still covers that write.
-* Whenever the crossings stop, the NoC side marks the transactions outstanding on each ID as stale and drops
-  their B and R responses, which it can count off because the responses of one ID arrive in order. A write
-  already presented on AXI is completed.
+* Each crossing FIFO is cleared from either side, and each side takes the reset of the other through a
+  synchronizer. The side in reset stops using the crossings, the other side stops reading and writing and
+  acknowledges, and each side clears only its own pointers while the other side is stopped. A FIFO pointer is not
+  reset by its domain's reset, only by the handshake.
+* One request and acknowledge handshake in ``vcq_link_reset`` serves all crossings. Its core side has the states
+  below. The NoC side registers the request as seen through its synchronizer as its acknowledge, clears its pointers
+  while the acknowledge is high, and runs again one cycle after the request, the acknowledge and its own request bit
+  have all fallen. Each NoC reset sets a request bit for a round, which is cleared once the NoC side acknowledges a
+  request after the reset. The core side takes ``rst_noc_n`` through a reset synchronizer of its own, which asserts at
+  once, and that request bit through a synchronizer.
+* While the core side does not run, every fence counter is held at zero and every outstanding fetch is marked to
+  end in error. The read return ends these fetches at their partitions one at a time, with or without the
+  crossings. Requests are assembled on the core side, and one that was half assembled is completed after the
+  round. A write is one beat, and no write is cut. A write that the assembler holds through the round enters the
+  write FIFO after it and is counted by the fence then, and its port takes no fetch while it holds the write.
+* While the NoC side does not run, it marks the writes outstanding on AXI and the read bursts outstanding on each
+  ID as stale and drops their responses (Top level). A write already presented on AXI is completed.
+
+=========== ======================================================================================================
+Core state  Meaning
+=========== ======================================================================================================
+idle        The crossings are in use from the cycle after entry. The core side enters request when its logic is in
+            reset (``rst_core_n`` or the BIST hold), while ``rst_noc_n`` is seen asserted, or when the NoC request
+            bit is seen.
+request     The request is high, and the core side stops using the crossings. While it sees the acknowledge it
+            clears its pointers (write pointers of the write and fetch FIFOs, read pointers of the response and read
+            FIFOs). It enters release once it sees the acknowledge and none of the reasons above is left.
+release     The request is low. The core side uses the crossings again 3 cycles after entry, when its view of the
+            cleared NoC pointers has settled, and enters idle once it sees the acknowledge fall. A core reset takes
+            it back to request.
+=========== ======================================================================================================
+
+The message model checks this handshake (Mombasa-VCQ protocol models, Message model). It found that a core reset
+that asserts in release while the core side still sees the acknowledge of the last round clears the core pointers
+at once, while the NoC side may already be running again (Mombasa-VCQ protocol models, Counterexamples, C8).
+Whether the NoC side can act on those pointers first depends on the race between two synchronizers, and this is
+open.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
 A level that crosses a two-stage synchronizer is seen within three periods of the receiving clock. The longest
-task of a reset is the freeze-then-clear handshake of the crossing FIFOs. The stop and the clear must end while
-the reset is still asserted. The FIFOs then resume a few cycles after the release (about 5.4 ns on the core side
-and 8 ns on the NoC side in the unit testbench), and no port refuses a transfer meanwhile, because the FIFO
-simply looks full or empty until it resumes.
+task of a reset is the handshake of the crossing FIFOs. The side in reset must have cleared its pointers in a
+round that the other side acknowledged before the reset is released, and a NoC reset must also last until the core
+side has seen its request bit. The FIFOs then resume a few cycles after the release, and no port refuses a
+transfer meanwhile, because the FIFO simply looks full or empty until it resumes.
 
 ======================================================== ========================= =========================
 Step                                                     ``rst_core_n`` alone      ``rst_noc_n`` alone
 ======================================================== ========================= =========================
-side in reset freezes its pointer (one period)           0.89 ns                   0.80 ns
-other side sees the reset (three of its periods)         2.40 ns                   2.67 ns
-other side stops and registers its acknowledge           0.80 ns                   0.89 ns
-side in reset sees the acknowledge (three periods)       2.67 ns                   2.40 ns
-side in reset clears its pointer                         0.89 ns                   0.80 ns
-cleared pointer seen by the other side (three periods)   2.40 ns                   2.67 ns
-handshake                                                10.05 ns                  10.23 ns
-in periods of the clock of the reset                     11.3 ``clk_core``         12.8 ``clk_noc``
+core side enters request (one ``clk_core`` period)       0.89 ns                   0.89 ns
+NoC side sees the request (three ``clk_noc`` periods)    2.40 ns                   2.40 ns
+NoC side registers its acknowledge                       0.80 ns                   0.80 ns
+NoC side clears its pointers                             within the next step      0.80 ns
+core side sees the acknowledge (three periods)           2.67 ns
+core side clears its pointers                            0.89 ns
+handshake                                                7.65 ns                   4.89 ns
+in periods of the clock of the reset                     8.6 ``clk_core``          6.1 ``clk_noc``
 ======================================================== ========================= =========================
+
+A NoC reset that asserts while the core side is in release must first let the round in progress end. The NoC
+side sees the request fall (2.40 ns) and drops its acknowledge (0.80 ns), the core side sees that (2.67 ns) and
+enters idle and then request (0.89 ns), and the handshake above follows from the NoC side seeing the request. This
+takes 10.76 ns, 13.5 ``clk_noc`` cycles, and it is the longest case. The request bit is seen by the core side
+within 0.80 + 2.67 = 3.47 ns, well inside it.
 
 The partitions, the spine stages and the fence counters clear within a few cycles of the synchronized reset, well
 inside the handshake. A minimum length of 16 cycles of the clock of the reset, with the other clock running,
-leaves 4.7 ``clk_core`` or 3.2 ``clk_noc`` cycles of margin.
+leaves 7.4 ``clk_core`` or 2.5 ``clk_noc`` cycles of margin.
 
 ``jtag_trst_n`` clears the TAP flops directly. It has only to exceed their minimum reset pulse width and the
 spread of its net, a small fraction of a nanosecond. No handshake leaves the TCK domain on a TAP reset, because
@@ -653,7 +704,7 @@ are of about equal length, and a chain stays inside one clock domain. The asynch
 no chain.
 
 A BIST run sets a hold flag that only ``rst_core_n`` clears. The flag holds the merge and the read return in reset
-and reaches each partition through the registered copy in its reset stage, and it keeps them in reset during the
+and reaches each partition through the registered copy in its partition stage, and it keeps them in reset during the
 run and after it. The engine must be held in reset during a run.
 
 Verification
@@ -711,12 +762,12 @@ Each reset run ends with an access in the first cycle after the release and with
 bit-exactly. The AXI subordinate of the unit bench asserts the AXI4 rules that the design relies on (no
 interleaved W, ``AWLEN`` = 0, ``WLAST``, stable payload, ``ARLEN``, no transfer during ``rst_noc_n``).
 
-The stream, request and write-fence protocols are model-checked in Murphi before their RTL, and ``make model``
-runs the models outside CI. The message model has one partition, two heads, credits, both queues, the
-configuration barrier, the merge, the fence, fetch and read return, and the resets. The pipeline model follows
-the tail SRAM schedule and the decode path cycle by cycle. Their sizes, what they leave out, what they found and
-what had to be decided are given in Mombasa-VCQ protocol models, and each counterexample is a directed case in a
-bench run.
+The stream, request and write-fence protocols are model-checked in Murphi before their RTL, and ``make model`` runs
+the models outside CI. The message model has one partition, two heads, credits, both queues, the configuration
+barrier, the merge, the fence, fetch and read return, and the resets. The pipeline model follows the sequencer's tail
+SRAM schedule, statistics requests and decode path cycle by cycle. Their sizes, what they leave out, what they found
+and what had to be decided are given in Mombasa-VCQ protocol models, and each counterexample is a directed case in a
+bench run, except C8 and C9, whose runs are still to be written.
 
 Each level is signed off by the sign-off command. Scripts of the project cover the rest, namely a scan shift
 simulation through all chains, a short four-state simulation in Icarus in which no control output is unknown

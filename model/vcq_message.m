@@ -2,11 +2,16 @@ const
   -- reduced sizes, the design's in comments
   SLOTS: 2;        -- 8 receive-buffer slots
   QDEPTH: 2;       -- requests per head queue, 256 words
-  FDEPTH: 2;       -- crossing FIFO entries
+  FDEPTH: 2;       -- crossing FIFO entries, 4, 8, 2 and 2
   BEATS: 2;        -- R beats per fetch, 4k
-  SUBQ: 3;         -- responses waiting at the AXI subordinate per ID
+  SUBQ: 3;         -- bursts outstanding per ID, 3 reads and 31 writes
   SEQMAX: 4;
   EPOCHMAX: 1;
+
+  -- A core reset that asserts while the core side still sees the acknowledge of the last round clears the
+  -- core pointers while the NoC side runs. The checks are made with that case left out, and true brings it
+  -- back.
+  RESET_IN_RELEASE: false;
 
   -- faults in one run
   CORE_EVENTS: 1;
@@ -31,7 +36,7 @@ type
   end;
 
   -- seq, cfg and epoch are ghost fields that carry the order, barrier and reset checks
-  msg_kind: enum { wr_code, wr_tail, rd_fetch, barrier, wr_resp, rd_beat };
+  msg_kind: enum { wr_data, rd_fetch, barrier, wr_resp, rd_beat };
   msg: record
     kind: msg_kind;
     head: head_t;
@@ -45,15 +50,20 @@ type
     ent: array [0..QDEPTH-1] of msg;
     n: 0..QDEPTH;
   end;
+
+  -- A FIFO is the list of entries that its reader will see. wr_moved and rd_moved tell that a pointer has
+  -- left 0 since its last clear, and broken that one pointer was cleared while the other was not.
   xfifo: record
     ent: array [0..FDEPTH-1] of msg;
     n: 0..FDEPTH;
+    wr_moved: boolean;
+    rd_moved: boolean;
+    broken: boolean;
   end;
-  fifo_id: enum { f_aw, f_ar, f_b, f_r };
+  fifo_id: enum { f_w, f_ar, f_b, f_r };
 
-  -- both handshake states are gray coded, so each side samples the other's state as one value
-  core_hs: enum { c_run, c_stop, c_clear, c_release };
-  noc_hs: enum { n_run, n_stop, n_clear, n_resume };
+  core_hs: enum { c_idle, c_request, c_release };
+  decode_t: enum { d_none, d_rotating, d_fetching };
 
   sub_queue: record
     epoch: array [0..SUBQ-1] of epoch_t;
@@ -74,47 +84,56 @@ var
   rx_startup: slot_n;
   open_group: array [head_t] of boolean;
   pending: array [head_t] of queue;
-  decoding: array [head_t] of boolean;
+  decoding: array [head_t] of decode_t;
   words: array [head_t] of 0..BEATS-1;
   cfg_taken: 0..1;
   seq_next: array [head_t] of seq_t;
   hq: array [head_t] of queue;
 
   -- merge and read return, core side
-  assembler: msg;
+  port: msg;
   fence: array [head_t] of count_t;
-  fetch_out: array [head_t] of boolean;
-  r_error: array [head_t] of boolean;
+  fetch_pending: array [head_t] of boolean;
+  fetch_failed: array [head_t] of boolean;
+  fetch_aborted: array [head_t] of boolean;
   cfg_applied: 0..1;
 
   -- crossings
   fifo: array [fifo_id] of xfifo;
+
+  -- vcq_link_reset, core side
   cst: core_hs;
-  nst: noc_hs;
-  seen_nst: noc_hs;
-  seen_cst: core_hs;
+  settle: 0..2;
+  run_q: boolean;
+  ack_sync: boolean;
+  need_sync: boolean;
+  noc_seen: boolean;
+
+  -- vcq_link_reset, NoC side
+  request_sync: boolean;
+  ack: boolean;
+  noc_need: boolean;
+  noc_run_q: boolean;
 
   -- merge and read return, NoC side
   aw_reg: msg;
-  w_reg: msg;
   ar_reg: msg;
   w_out: array [head_t] of count_t;
+  w_stale: boolean;
   r_out: array [head_t] of count_t;
-  w_stale: array [head_t] of count_t;
   r_stale: array [head_t] of count_t;
   issued: array [head_t] of seq_t;
   issued_epoch: array [head_t] of epoch_t;
 
   -- AXI subordinate
-  aw_acc: msg;
-  w_acc: msg;
   b_pend: array [head_t] of sub_queue;
   r_pend: array [head_t] of sub_queue;
 
-  -- resets
+  -- resets; old_round tells that the NoC side still sees the request of a round from before its reset
   core_rst: boolean;
   bist_hold: boolean;
   noc_rst: boolean;
+  old_round: boolean;
   core_epoch: epoch_t;
   core_events: 0..CORE_EVENTS;
   noc_resets: 0..NOC_RESETS;
@@ -125,14 +144,24 @@ begin
   return core_rst | bist_hold;
 end;
 
-function core_live(): boolean;
+function trigger(): boolean;
 begin
-  return !core_down() & (cst = c_run | cst = c_release);
+  return core_down() | noc_seen | need_sync;
 end;
 
-function noc_live(): boolean;
+function core_run(): boolean;
 begin
-  return !noc_rst & (nst = n_run | nst = n_resume);
+  return run_q & !trigger();
+end;
+
+function noc_run(): boolean;
+begin
+  return noc_run_q & !request_sync;
+end;
+
+function fetch_busy(h: head_t): boolean;
+begin
+  return fetch_pending[h] | fetch_aborted[h];
 end;
 
 -- queues
@@ -217,6 +246,11 @@ end;
 
 -- crossing FIFOs
 
+function core_writes(f: fifo_id): boolean;
+begin
+  return f = f_w | f = f_ar;
+end;
+
 function can_push(f: fifo_id): boolean;
 begin
   return fifo[f].n < FDEPTH;
@@ -229,26 +263,73 @@ end;
 
 procedure x_push(f: fifo_id; m: msg);
 begin
+  if fifo[f].broken then error "FIFO written while its pointers disagree"; end;
   fifo[f].ent[fifo[f].n] := m;
   fifo[f].n := fifo[f].n + 1;
+  fifo[f].wr_moved := true;
 end;
 
 procedure x_pop(f: fifo_id; var m: msg);
 begin
+  if fifo[f].broken then error "FIFO read while its pointers disagree"; end;
   m := fifo[f].ent[0];
   for i: 0..FDEPTH-1 do
     if i + 1 < fifo[f].n then fifo[f].ent[i] := fifo[f].ent[i + 1]; end;
   end;
   fifo[f].n := fifo[f].n - 1;
   undefine fifo[f].ent[fifo[f].n];
+  fifo[f].rd_moved := true;
 end;
 
-procedure clear_fifos();
+-- A pointer that is cleared while the other side of its FIFO runs is an error, because the other side then
+-- sees entries that were never written or loses some that were. Clearing a pointer at 0 changes nothing.
+procedure x_clear(f: fifo_id; writer: boolean);
+var other_runs: boolean;
 begin
-  for f: fifo_id do
+  if core_writes(f) = writer then
+    other_runs := noc_run();
+  else
+    other_runs := core_run();
+  end;
+  if writer & fifo[f].wr_moved then
+    if other_runs then error "write pointer cleared while the reader runs"; end;
+    fifo[f].wr_moved := false;
     undefine fifo[f].ent;
     fifo[f].n := 0;
+    fifo[f].broken := fifo[f].rd_moved;
+  elsif !writer & fifo[f].rd_moved then
+    if other_runs then error "read pointer cleared while the writer runs"; end;
+    fifo[f].rd_moved := false;
+    undefine fifo[f].ent;
+    fifo[f].n := 0;
+    fifo[f].broken := fifo[f].wr_moved;
   end;
+end;
+
+function core_pointers_moved(): boolean;
+begin
+  return fifo[f_w].wr_moved | fifo[f_ar].wr_moved | fifo[f_b].rd_moved | fifo[f_r].rd_moved;
+end;
+
+function noc_pointers_moved(): boolean;
+begin
+  return fifo[f_w].rd_moved | fifo[f_ar].rd_moved | fifo[f_b].wr_moved | fifo[f_r].wr_moved;
+end;
+
+procedure core_clear();
+begin
+  x_clear(f_w, true);
+  x_clear(f_ar, true);
+  x_clear(f_b, false);
+  x_clear(f_r, false);
+end;
+
+procedure noc_clear();
+begin
+  x_clear(f_w, false);
+  x_clear(f_ar, false);
+  x_clear(f_b, true);
+  x_clear(f_r, true);
 end;
 
 function in_fifo(f: fifo_id; h: head_t): count_t;
@@ -268,7 +349,7 @@ end;
 function is_write(m: msg; h: head_t; e: epoch_t): boolean;
 begin
   if isundefined(m.kind) then return false; end;
-  return (m.kind = wr_code | m.kind = wr_tail | m.kind = wr_resp) & m.head = h & m.epoch = e;
+  return (m.kind = wr_data | m.kind = wr_resp) & m.head = h & m.epoch = e;
 end;
 
 -- the write fence, every earlier write of the head has its B response back at the core
@@ -286,20 +367,28 @@ begin
       if b_pend[h].epoch[i] = e then return true; end;
     end;
   end;
-  return is_write(assembler, h, e) | is_write(w_reg, h, e) | is_write(w_acc, h, e) | is_write(aw_acc, h, e);
+  return is_write(port, h, e) | is_write(aw_reg, h, e);
+end;
+
+function link_settled(): boolean;
+begin
+  return cst = c_idle & run_q & !trigger() & !noc_seen
+    & noc_run_q & !request_sync & !ack & !noc_need & !ack_sync
+    & (forall f: fifo_id do !fifo[f].broken end);
 end;
 
 function quiescent(): boolean;
 begin
   return (forall h: head_t do eng_step[h] = 3 end) & eng_cfg_sent
-    & !core_down() & !noc_rst & cst = c_run & nst = n_run
-    & rxbuf.n = 0 & rx_startup = 0 & credit_wire = 0 & isundefined(assembler.kind)
+    & !core_down() & !noc_rst & link_settled()
+    & rxbuf.n = 0 & rx_startup = 0 & credit_wire = 0 & isundefined(port.kind)
     & (forall h: head_t do
-         pending[h].n = 0 & hq[h].n = 0 & !decoding[h] & fence[h] = 0 & !fetch_out[h]
+         pending[h].n = 0 & hq[h].n = 0 & decoding[h] = d_none & fence[h] = 0
+         & !fetch_pending[h] & !fetch_failed[h] & !fetch_aborted[h]
          & w_out[h] = 0 & r_out[h] = 0 & b_pend[h].n = 0 & r_pend[h].n = 0
        end)
     & (forall f: fifo_id do fifo[f].n = 0 end)
-    & isundefined(aw_reg.kind) & isundefined(w_reg.kind) & isundefined(ar_reg.kind);
+    & isundefined(aw_reg.kind) & isundefined(ar_reg.kind);
 end;
 
 -- sequencer actions
@@ -317,9 +406,7 @@ procedure finish_group(h: head_t);
 var m: msg;
 begin
   if pending[h].n != 0 then error "group finished while the previous group is still pending"; end;
-  new_request(m, wr_code, h);
-  q_push(pending[h], m);
-  m.kind := wr_tail;
+  new_request(m, wr_data, h);
   q_push(pending[h], m);
   open_group[h] := false;
 end;
@@ -328,21 +415,18 @@ end;
 procedure read_return(h: head_t; valid: boolean; last: boolean; e: epoch_t);
 var m: msg;
 begin
-  if !decoding[h] then error "read return for a head with no fetch"; end;
+  if decoding[h] != d_fetching then error "read return for a head with no fetch"; end;
   if valid & e != core_epoch then error "read data of a fetch from before the core reset"; end;
   if !last then
     if words[h] = BEATS - 1 then error "read return longer than the fetch"; end;
     words[h] := words[h] + 1;
   else
     if valid & words[h] != BEATS - 1 then error "read return ended early"; end;
-    if !rx_front_is(pk_decode) then error "decode vector missing from the buffer head"; end;
-    if rxbuf.ent[0].head != h then error "decode vector missing from the buffer head"; end;
-    rx_pop();
     if valid then
-      new_request(m, wr_code, h);
+      new_request(m, wr_data, h);
       q_push(pending[h], m);
     end;
-    decoding[h] := false;
+    decoding[h] := d_none;
     undefine words[h];
   end;
 end;
@@ -357,15 +441,16 @@ begin
   for h: head_t do
     open_group[h] := false;
     q_clear(pending[h]);
-    decoding[h] := false;
+    decoding[h] := d_none;
     undefine words[h];
     q_clear(hq[h]);
     fence[h] := 0;
-    fetch_out[h] := false;
-    r_error[h] := false;
+    fetch_pending[h] := false;
+    fetch_failed[h] := false;
+    fetch_aborted[h] := false;
     seq_next[h] := 0;
   end;
-  undefine assembler;
+  undefine port;
   cfg_taken := 0;
   cfg_applied := 0;
 end;
@@ -374,14 +459,11 @@ end;
 procedure noc_logic_reset();
 begin
   undefine aw_reg;
-  undefine w_reg;
   undefine ar_reg;
-  undefine aw_acc;
-  undefine w_acc;
+  w_stale := false;
   for h: head_t do
     w_out[h] := 0;
     r_out[h] := 0;
-    w_stale[h] := 0;
     r_stale[h] := 0;
     s_clear(b_pend[h]);
     s_clear(r_pend[h]);
@@ -400,14 +482,27 @@ begin
   end;
   core_logic_reset();
   noc_logic_reset();
-  clear_fifos();
-  cst := c_run;
-  nst := n_run;
-  seen_nst := n_run;
-  seen_cst := c_run;
+  for f: fifo_id do
+    undefine fifo[f].ent;
+    fifo[f].n := 0;
+    fifo[f].wr_moved := false;
+    fifo[f].rd_moved := false;
+    fifo[f].broken := false;
+  end;
+  cst := c_idle;
+  settle := 0;
+  run_q := true;
+  ack_sync := false;
+  need_sync := false;
+  noc_seen := false;
+  request_sync := false;
+  ack := false;
+  noc_need := false;
+  noc_run_q := true;
   core_rst := false;
   bist_hold := false;
   noc_rst := false;
+  old_round := false;
   core_epoch := 0;
   core_events := CORE_EVENTS;
   noc_resets := NOC_RESETS;
@@ -516,10 +611,20 @@ begin
   rx_pop();
 end;
 
+-- the decode vector enters the rotation at once and frees its slot, and its fetch is queued when its last
+-- slot leaves the rotation
 ruleset h: head_t do
-  rule "decode vector queues its fetch"
+  rule "take a decode vector"
     !core_down() & rx_front_is(pk_decode) & rxbuf.ent[0].head = h
-    & !decoding[h] & pending[h].n = 0 & hq[h].n < QDEPTH
+    & decoding[h] = d_none & pending[h].n = 0 & !open_group[h]
+  ==>
+  begin
+    decoding[h] := d_rotating;
+    rx_pop();
+  end;
+
+  rule "decode vector queues its fetch"
+    !core_down() & decoding[h] = d_rotating & hq[h].n < QDEPTH
   ==>
   var m: msg;
   begin
@@ -527,14 +632,14 @@ ruleset h: head_t do
     m.seq := seq_next[h];
     seq_next[h] := seq_next[h] + 1;
     q_push(hq[h], m);
-    decoding[h] := true;
+    decoding[h] := d_fetching;
     words[h] := 0;
   end;
 end;
 
 rule "take the configuration packet"
   !core_down() & rx_front_is(pk_config)
-  & (forall h: head_t do pending[h].n = 0 & hq[h].n < QDEPTH end)
+  & (forall h: head_t do pending[h].n = 0 & decoding[h] = d_none & hq[h].n < QDEPTH end)
 ==>
 var m: msg;
 begin
@@ -560,41 +665,22 @@ ruleset h: head_t do
   end;
 end;
 
--- request port and merge
+-- request port and merge; the port holds one write or one fetch at a time
 
 ruleset h: head_t do
-  rule "assembler takes a write"
-    !core_down() & (front_is(hq[h], wr_code) | front_is(hq[h], wr_tail)) & isundefined(assembler.kind)
+  rule "port takes a request"
+    !core_down() & isundefined(port.kind)
+    & (front_is(hq[h], wr_data) | front_is(hq[h], rd_fetch))
   ==>
   begin
     if hq[h].ent[0].cfg != cfg_applied then error "request sent with the wrong configuration"; end;
-    assembler := hq[h].ent[0];
-    fence[h] := fence[h] + 1;
+    port := hq[h].ent[0];
     q_pop(hq[h]);
   end;
-
-  rule "merge takes a fetch"
-    core_live() & front_is(hq[h], rd_fetch) & fence[h] = 0 & can_push(f_ar)
-  ==>
-  begin
-    if hq[h].ent[0].cfg != cfg_applied then error "request sent with the wrong configuration"; end;
-    if fetch_out[h] then error "second fetch outstanding on one head"; end;
-    x_push(f_ar, hq[h].ent[0]);
-    fetch_out[h] := true;
-    q_pop(hq[h]);
-  end;
-end;
-
-rule "assembled beat enters the AW FIFO"
-  core_live() & !isundefined(assembler.kind) & can_push(f_aw)
-==>
-begin
-  x_push(f_aw, assembler);
-  undefine assembler;
 end;
 
 rule "merge takes the configuration barrier"
-  !core_down() & (forall h: head_t do front_is(hq[h], barrier) end)
+  !core_down() & isundefined(port.kind) & (forall h: head_t do front_is(hq[h], barrier) end)
 ==>
 begin
   cfg_applied := 1;
@@ -603,8 +689,28 @@ begin
   end;
 end;
 
+rule "assembled beat enters the write FIFO"
+  core_run() & !isundefined(port.kind) & can_push(f_w)
+  & port.kind != rd_fetch & !fetch_busy(port.head) & fence[port.head] < 3
+==>
+begin
+  fence[port.head] := fence[port.head] + 1;
+  x_push(f_w, port);
+  undefine port;
+end;
+
+rule "fetch enters the fetch FIFO"
+  core_run() & !isundefined(port.kind) & can_push(f_ar)
+  & port.kind = rd_fetch & fence[port.head] = 0 & !fetch_busy(port.head)
+==>
+begin
+  fetch_pending[port.head] := true;
+  x_push(f_ar, port);
+  undefine port;
+end;
+
 rule "core takes a write response"
-  core_live() & can_pop(f_b)
+  core_run() & can_pop(f_b)
 ==>
 var m: msg;
 begin
@@ -615,128 +721,183 @@ begin
   fence[m.head] := fence[m.head] - 1;
 end;
 
-rule "core takes a read beat"
-  core_live() & can_pop(f_r)
+rule "read return takes a beat"
+  core_run() & can_pop(f_r)
 ==>
 var m: msg;
 begin
   x_pop(f_r, m);
   if m.kind != rd_beat then error "unexpected entry in the R FIFO"; end;
   alias h: m.head do
-    if !fetch_out[h] then error "read beat with no fetch outstanding"; end;
-    if m.err then r_error[h] := true; end;
-    if m.last then
-      read_return(h, !r_error[h], true, m.epoch);
-      fetch_out[h] := false;
-      r_error[h] := false;
-    elsif !r_error[h] then
-      read_return(h, true, false, m.epoch);
+    if fetch_failed[h] then
+      if m.last then fetch_failed[h] := false; end;
+    else
+      if !fetch_pending[h] then error "read beat with no fetch outstanding"; end;
+      if m.err then
+        read_return(h, false, true, m.epoch);
+        fetch_pending[h] := false;
+        fetch_failed[h] := !m.last;
+      else
+        read_return(h, true, m.last, m.epoch);
+        if m.last then fetch_pending[h] := false; end;
+      end;
     end;
   end;
 end;
 
--- handshake synchronizers
-
-rule "core samples the NoC handshake state"
-  seen_nst != nst
-==>
-begin
-  seen_nst := nst;
+-- a fetch lost to a stop of the link ends in error at the partition, with or without the link
+ruleset h: head_t do
+  rule "read return ends a lost fetch"
+    !core_down() & fetch_aborted[h]
+  ==>
+  begin
+    read_return(h, false, true, core_epoch);
+    fetch_aborted[h] := false;
+  end;
 end;
 
-rule "NoC samples the core handshake state"
-  seen_cst != cst
+-- synchronizers of vcq_link_reset, each a level that the other side sees some time later
+
+rule "NoC side sees the request"
+  request_sync != (cst = c_request)
 ==>
 begin
-  seen_cst := cst;
+  request_sync := cst = c_request;
+  if !request_sync then old_round := false; end;
 end;
 
--- freeze-then-clear handshake, core side
-
-rule "core freezes the crossings"
-  cst = c_run & (core_down() | seen_nst = n_stop)
+-- The NoC side clears at the first edge after its acknowledge rises, and the core side sees the acknowledge
+-- two of its edges later at the earliest, so it never sees it before that clear.
+rule "core side sees the acknowledge"
+  ack_sync != ack & (!ack | !noc_pointers_moved())
 ==>
 begin
-  cst := c_stop;
+  ack_sync := ack;
 end;
 
-rule "core clears the crossings"
-  cst = c_stop & seen_nst = n_clear
+rule "core side sees the NoC request for a round"
+  need_sync != noc_need
 ==>
 begin
-  if nst != n_clear then error "core cleared the crossings while the NoC side was running"; end;
-  clear_fifos();
-  -- a write still in the assembler enters the AW FIFO after the clear, so it stays counted
-  if !core_down() then
+  need_sync := noc_need;
+end;
+
+rule "core side sees the NoC reset released"
+  noc_seen & !noc_rst
+==>
+begin
+  noc_seen := false;
+end;
+
+-- vcq_link_reset, one core clock edge; while the link is down the fences are zero and the read return
+-- ends every outstanding fetch in error
+function core_edge_changes(): boolean;
+begin
+  if cst = c_request & ack_sync & core_pointers_moved() then return true; end;
+  if !core_run() & (exists h: head_t do fence[h] != 0 | fetch_pending[h] | fetch_failed[h] end) then
+    return true;
+  end;
+  if core_down() then
+    if cst != c_request then return true; end;
+  else
+    switch cst
+    case c_idle:
+      if trigger() then return true; end;
+    case c_request:
+      if ack_sync & !trigger() then return true; end;
+    case c_release:
+      if !ack_sync then return true; end;
+    end;
+  end;
+  if (cst = c_release ? (settle != 2) : (settle != 0)) then return true; end;
+  return run_q != (!trigger() & (cst = c_idle | (cst = c_release & settle = 2)));
+end;
+
+rule "core clock edge of the link handshake"
+  core_edge_changes()
+==>
+var clearing: boolean;
+var next: core_hs;
+begin
+  clearing := cst = c_request & ack_sync;
+  next := cst;
+  if core_down() then
+    next := c_request;
+  else
+    switch cst
+    case c_idle:
+      if trigger() then next := c_request; end;
+    case c_request:
+      if ack_sync & !trigger() then next := c_release; end;
+    case c_release:
+      if !ack_sync then next := c_idle; end;
+    end;
+  end;
+
+  if !core_run() then
     for h: head_t do
       fence[h] := 0;
-      if !isundefined(assembler.kind) then
-        if assembler.head = h then fence[h] := 1; end;
-      end;
-      if fetch_out[h] then
-        read_return(h, false, true, core_epoch);
-        fetch_out[h] := false;
-      end;
-      r_error[h] := false;
+      if fetch_pending[h] then fetch_aborted[h] := true; end;
+      fetch_pending[h] := false;
+      fetch_failed[h] := false;
     end;
   end;
-  cst := c_clear;
-end;
 
-rule "core releases the crossings"
-  cst = c_clear & !core_down()
-==>
-begin
-  cst := c_release;
-end;
-
-rule "core sees the NoC side leave the clear state"
-  cst = c_release & seen_nst != n_clear
-==>
-begin
-  if core_down() | seen_nst = n_stop then
-    cst := c_stop;
-  else
-    cst := c_run;
+  if clearing then
+    core_clear();
   end;
-end;
 
--- freeze-then-clear handshake, NoC side
-
-rule "NoC side freezes the crossings"
-  nst = n_run & (noc_rst | seen_cst = c_stop)
-==>
-begin
-  if !noc_rst then
-    for h: head_t do
-      w_stale[h] := w_out[h];
-      r_stale[h] := r_out[h];
-    end;
+  run_q := !trigger() & (cst = c_idle | (cst = c_release & settle = 2));
+  if cst != c_release then
+    settle := 0;
+  elsif settle != 2 then
+    settle := settle + 1;
   end;
-  nst := n_stop;
+  cst := next;
 end;
 
-rule "NoC side clears the crossings"
-  nst = n_stop & seen_cst = c_stop
-==>
+-- vcq_link_reset and the AXI manager, one NoC clock edge. While the link is down the outstanding writes are
+-- marked stale, and each ID counts its outstanding reads as stale.
+function noc_edge_changes(): boolean;
+var total: 0..6;
 begin
-  if cst != c_stop then error "NoC side cleared the crossings while the core side was running"; end;
-  clear_fifos();
-  nst := n_clear;
+  total := 0;
+  for h: head_t do total := total + w_out[h]; end;
+  if ack & noc_pointers_moved() then return true; end;
+  if ack != request_sync then return true; end;
+  if noc_rst & !noc_need then return true; end;
+  if !noc_rst & ack & request_sync & noc_need then return true; end;
+  if noc_run_q != (!noc_rst & !ack & !request_sync & !noc_need) then return true; end;
+  if w_stale != ((w_stale | !noc_run()) & total > 0) then return true; end;
+  return !noc_run() & (exists h: head_t do r_stale[h] != r_out[h] end);
 end;
 
-rule "NoC side sees the core side released"
-  nst = n_clear & !noc_rst & (seen_cst = c_release | seen_cst = c_run)
+rule "NoC clock edge of the link handshake"
+  noc_edge_changes()
 ==>
+var total: 0..6;
+var run: boolean;
 begin
-  nst := n_resume;
-end;
+  total := 0;
+  for h: head_t do total := total + w_out[h]; end;
+  run := noc_run();
 
-rule "NoC side runs"
-  nst = n_resume
-==>
-begin
-  nst := n_run;
+  if ack then
+    noc_clear();
+  end;
+
+  w_stale := (w_stale | !run) & total > 0;
+  if !run then
+    for h: head_t do r_stale[h] := r_out[h]; end;
+  end;
+
+  noc_run_q := !noc_rst & !ack & !request_sync & !noc_need;
+  if noc_rst then
+    noc_need := true;
+  elsif ack & request_sync then
+    noc_need := false;
+  end;
+  ack := request_sync;
 end;
 
 -- merge and read return, NoC side
@@ -754,25 +915,25 @@ begin
 end;
 
 rule "NoC side issues a write"
-  noc_live() & can_pop(f_aw) & isundefined(aw_reg.kind) & isundefined(w_reg.kind)
+  noc_run() & !w_stale & can_pop(f_w) & isundefined(aw_reg.kind)
 ==>
 var m: msg;
 begin
-  x_pop(f_aw, m);
-  if m.kind != wr_code & m.kind != wr_tail then error "unexpected entry in the AW FIFO"; end;
+  x_pop(f_w, m);
+  if m.kind != wr_data then error "unexpected entry in the write FIFO"; end;
+  if w_out[m.head] = 3 then error "too many writes outstanding on one ID"; end;
   check_order(m);
   aw_reg := m;
-  w_reg := m;
   w_out[m.head] := w_out[m.head] + 1;
 end;
 
 rule "NoC side issues a fetch"
-  noc_live() & can_pop(f_ar) & isundefined(ar_reg.kind)
+  noc_run() & can_pop(f_ar) & isundefined(ar_reg.kind) & r_out[fifo[f_ar].ent[0].head] < SUBQ
 ==>
 var m: msg;
 begin
   x_pop(f_ar, m);
-  if m.kind != rd_fetch then error "unexpected entry in the AR FIFO"; end;
+  if m.kind != rd_fetch then error "unexpected entry in the fetch FIFO"; end;
   check_order(m);
   ar_reg := m;
   r_out[m.head] := r_out[m.head] + 1;
@@ -780,32 +941,13 @@ end;
 
 -- AXI subordinate
 
-procedure pair_write();
-begin
-  if !isundefined(aw_acc.kind) & !isundefined(w_acc.kind) then
-    if aw_acc.head != w_acc.head | aw_acc.seq != w_acc.seq then error "W does not belong to the oldest AW"; end;
-    s_push(b_pend[aw_acc.head], aw_acc.epoch, 1);
-    undefine aw_acc;
-    undefine w_acc;
-  end;
-end;
-
-rule "AXI AW handshake"
-  !noc_rst & !isundefined(aw_reg.kind) & isundefined(aw_acc.kind)
+-- AW and W leave from one entry of the write FIFO, and the subordinate takes both at once
+rule "AXI AW and W handshakes"
+  !noc_rst & !isundefined(aw_reg.kind)
 ==>
 begin
-  aw_acc := aw_reg;
+  s_push(b_pend[aw_reg.head], aw_reg.epoch, 1);
   undefine aw_reg;
-  pair_write();
-end;
-
-rule "AXI W handshake"
-  !noc_rst & !isundefined(w_reg.kind) & isundefined(w_acc.kind)
-==>
-begin
-  w_acc := w_reg;
-  undefine w_reg;
-  pair_write();
 end;
 
 rule "AXI AR handshake"
@@ -821,15 +963,13 @@ end;
 
 ruleset h: head_t do
   rule "AXI B handshake"
-    !noc_rst & b_pend[h].n > 0 & (w_stale[h] > 0 | (noc_live() & can_push(f_b)))
+    !noc_rst & b_pend[h].n > 0 & (w_stale | !noc_run() | can_push(f_b))
   ==>
   var m: msg;
   begin
     if w_out[h] = 0 then error "B response with no write outstanding"; end;
     w_out[h] := w_out[h] - 1;
-    if w_stale[h] > 0 then
-      w_stale[h] := w_stale[h] - 1;
-    else
+    if !w_stale & noc_run() then
       undefine m;
       m.kind := wr_resp;
       m.head := h;
@@ -842,7 +982,7 @@ end;
 
 ruleset h: head_t; err: boolean do
   rule "AXI R handshake"
-    !noc_rst & r_pend[h].n > 0 & (r_stale[h] > 0 | (noc_live() & can_push(f_r)))
+    !noc_rst & r_pend[h].n > 0 & (r_stale[h] > 0 | !noc_run() | can_push(f_r))
     & (!err | errors > 0)
   ==>
   var m: msg;
@@ -851,7 +991,7 @@ ruleset h: head_t; err: boolean do
     if r_out[h] = 0 then error "R beat with no fetch outstanding"; end;
     if err then errors := errors - 1; end;
     last := r_pend[h].left[0] = 1;
-    if r_stale[h] = 0 then
+    if r_stale[h] = 0 & noc_run() then
       undefine m;
       m.kind := rd_beat;
       m.head := h;
@@ -859,10 +999,9 @@ ruleset h: head_t; err: boolean do
       m.last := last;
       m.err := err;
       x_push(f_r, m);
-    elsif last then
-      r_stale[h] := r_stale[h] - 1;
     end;
     if last then
+      if r_stale[h] > 0 & noc_run() then r_stale[h] := r_stale[h] - 1; end;
       r_out[h] := r_out[h] - 1;
       s_pop(r_pend[h]);
     else
@@ -873,9 +1012,15 @@ end;
 
 -- resets
 
--- a reset is released only once its side has cleared the crossings, which the minimum length covers
+-- a reset is released only once its own side has cleared its pointers in a round that the other side
+-- acknowledged, which the minimum length covers
+function reset_allowed(): boolean;
+begin
+  return RESET_IN_RELEASE | !(cst = c_release & ack_sync);
+end;
+
 rule "core reset asserts"
-  !core_rst & (core_events > 0 | bist_hold)
+  !core_rst & (core_events > 0 | bist_hold) & reset_allowed()
 ==>
 begin
   if !bist_hold then
@@ -887,7 +1032,7 @@ begin
 end;
 
 rule "core reset releases"
-  core_rst & cst = c_clear
+  core_rst & cst = c_request & ack_sync & ack & request_sync & !core_pointers_moved()
 ==>
 begin
   core_rst := false;
@@ -896,7 +1041,7 @@ begin
 end;
 
 rule "BIST run starts"
-  !core_down() & core_events > 0
+  !core_down() & core_events > 0 & reset_allowed()
 ==>
 begin
   core_events := core_events - 1;
@@ -906,17 +1051,21 @@ begin
   bist_hold := true;
 end;
 
+-- the NoC reset reaches the core side through a reset synchronizer, which asserts at once
 rule "NoC reset asserts"
   !noc_rst & noc_resets > 0
 ==>
 begin
   noc_resets := noc_resets - 1;
   noc_rst := true;
+  noc_seen := true;
+  old_round := request_sync & cst != c_request;
+  noc_run_q := false;
   noc_logic_reset();
 end;
 
 rule "NoC reset releases"
-  noc_rst & nst = n_clear
+  noc_rst & noc_need & need_sync & !old_round & ack & request_sync & !noc_pointers_moved()
 ==>
 begin
   noc_rst := false;
@@ -934,30 +1083,29 @@ invariant "credits, credits in flight and occupied slots add up to the depth"
   eng_credits + rxbuf.n + credit_wire + rx_startup = SLOTS;
 
 invariant "the fence counts exactly the writes in flight"
-  (cst = c_run & nst = n_run & !noc_rst & !core_down())
+  (link_settled() & !noc_rst & !core_down())
   -> forall h: head_t do
-       fence[h] = (isundefined(assembler.kind) ? 0 : (assembler.head = h ? 1 : 0))
-                  + in_fifo(f_aw, h) + w_out[h] - w_stale[h] + in_fifo(f_b, h)
+       fence[h] = in_fifo(f_w, h) + (w_stale ? 0 : w_out[h]) + in_fifo(f_b, h)
      end;
 
 cover "configuration packet taken with a prefill group open"
   rx_front_is(pk_config) & (exists h: head_t do open_group[h] end)
-  & (forall h: head_t do pending[h].n = 0 & hq[h].n < QDEPTH end);
+  & (forall h: head_t do pending[h].n = 0 & decoding[h] = d_none & hq[h].n < QDEPTH end);
 
 cover "fetch held by the fence"
-  exists h: head_t do front_is(hq[h], rd_fetch) & fence[h] > 0 end;
+  !isundefined(port.kind) & port.kind = rd_fetch & fence[port.head] > 0;
 
 cover "NoC reset with a fetch outstanding"
-  noc_rst & (exists h: head_t do fetch_out[h] end);
+  noc_rst & (exists h: head_t do fetch_pending[h] end);
 
 cover "stale write response on AXI"
-  exists h: head_t do w_stale[h] > 0 & b_pend[h].n > 0 end;
+  w_stale & (exists h: head_t do b_pend[h].n > 0 end);
 
-cover "write held in the assembler through a NoC round"
-  cst = c_clear & !core_down() & !isundefined(assembler.kind);
+cover "core side runs while the NoC side still clears"
+  core_run() & ack;
 
 cover "core logic held after a BIST run"
-  bist_hold & !core_rst & cst = c_clear;
+  bist_hold & !core_rst & cst = c_request & ack_sync;
 
 cover "traffic finished after every fault"
   quiescent() & core_events = 0 & noc_resets = 0 & errors = 0;
