@@ -65,12 +65,15 @@ set_output_delay {*}$outside -max $outside_delay [get_ports {bist_fail[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {bist_fail[*]}]
 
 # test ports, idle in functional operation but timed like the rest
-if {[info exists ::vcq_flow]} {
-  set test_in [get_ports {test_mode scan_en scan_in[*]}]
-} else {
-  set test_in [get_ports {test_mode scan_in[*]}]
-}
+set test_in [get_ports {test_mode scan_in[*]}]
 set_input_delay {*}$outside -max $outside_delay $test_in
 set_input_delay {*}$outside -min 0 $test_in
+
+# The flow times scan_en against the functional clock only so that its hold is repaired. It changes between
+# cycles of the 200 MHz test clock, so it gets the whole functional cycle here, not the functional budget.
+if {[info exists ::vcq_flow]} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
 set_output_delay {*}$outside -max $outside_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -59,16 +59,39 @@ set_input_delay {*}$tck -clock_fall -min 0 [get_ports {jtag_tms jtag_tdi}]
 set_output_delay {*}$tck -max 5000 [get_ports jtag_tdo]
 set_output_delay {*}$tck -min 0 [get_ports jtag_tdo]
 
-# test ports, idle in functional operation, on the core clock like the partitions' chains
-if {[info exists ::vcq_flow]} {
-  set test_in [get_ports {scan_en scan_in[*]}]
-} else {
-  set test_in [get_ports {scan_in[*]}]
+# Test ports, idle in functional operation, each on the clock of its chain with 40% of the period outside. The
+# partitions' chains 0 to 31 and the top's 32 and 33 shift core flops, chain 34 noc flops and chain 35 tck flops.
+set core_in {}
+set core_out {}
+for {set chain 0} {$chain < 34} {incr chain} {
+  lappend core_in "scan_in\[$chain\]"
+  lappend core_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 355.6 $test_in
-set_input_delay {*}$core -min 0 $test_in
-set_output_delay {*}$core -max 355.6 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max 355.6 [get_ports $core_in]
+set_input_delay {*}$core -min 0 [get_ports $core_in]
+set_output_delay {*}$core -max 355.6 [get_ports $core_out]
+set_output_delay {*}$core -min 0 [get_ports $core_out]
+set_input_delay {*}$noc -max 320 [get_ports {scan_in[34]}]
+set_input_delay {*}$noc -min 0 [get_ports {scan_in[34]}]
+set_output_delay {*}$noc -max 320 [get_ports {scan_out[34]}]
+set_output_delay {*}$noc -min 0 [get_ports {scan_out[34]}]
+set_input_delay {*}$tck -max 8000 [get_ports {scan_in[35]}]
+set_input_delay {*}$tck -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$tck -max 8000 [get_ports {scan_out[35]}]
+set_output_delay {*}$tck -min 0 [get_ports {scan_out[35]}]
+
+# The scan paths are deselected in functional operation, where scan_en is low, and mode shift times them on
+# clk_test. Here their setup would only hold the routes between the mid-edge pins and the far partitions to
+# the core period, so only their hold checks are kept.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# The flow leaves scan_en free, so that the scan paths are repaired too. The enable itself switches only in
+# shift, where its tree to every scan flop of the three domains has 2,850 ps inside the test period (5 ns, less
+# 2 ns outside and 150 ps uncertainty), so it is bounded by that and not by the core clock.
+if {[info exists ::vcq_flow]} {
+  set_max_delay 2850 -from [get_ports scan_en]
+}
 
 # resets assert asynchronously and are released through a synchronizer in each domain, so they are bounded
 # to one period of the fastest clock that they reach and carry no hold check
@@ -113,6 +136,20 @@ set_max_delay -ignore_clock_latency 800 -from [fifo_storage clk_core] -to [get_c
 set_false_path -hold -from [fifo_storage clk_core] -to [get_clocks clk_noc]
 set_max_delay -ignore_clock_latency 800 -from [fifo_storage clk_noc] -to [get_clocks clk_core]
 set_false_path -hold -from [fifo_storage clk_noc] -to [get_clocks clk_core]
+
+# bist background from the tap, written in the same update as the start bit and sampled by the bist only
+# once that bit has passed its synchronizer, so it crosses like the fifo words
+proc bist_background {} {
+  set cells {}
+  foreach cell [all_registers -clock jtag_tck -cells] {
+    if {[regexp {u_tap\.control\[[12]\]} [get_full_name $cell]]} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+set_max_delay -ignore_clock_latency 888.889 -from [bist_background] -to [get_clocks clk_core]
+set_false_path -hold -from [bist_background] -to [get_clocks clk_core]
 
 # bist start into the core domain, bist status and error counts into the tap
 set_max_delay -ignore_clock_latency 888.889 -from [get_clocks jtag_tck] -to [synchronizer_inputs clk_core]

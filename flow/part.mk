@@ -1,6 +1,7 @@
 PART_CONFIG ?= flow/vcq_part/config.mk
 PART_SETTINGS ?= flow/vcq_part/settings.tcl
 PART_CLOSURE ?= flow/vcq_part/closure.tcl
+PART_ECO_SETTINGS ?= flow/vcq_part/eco_settings.tcl
 PART_BUILD ?= build/vcq_part
 PART_ORFS = $(PART_BUILD)/orfs
 PART_RESULTS = $(PART_ORFS)/results/asap7/vcq_part/base
@@ -16,6 +17,7 @@ PART_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
            VCQ_BUILD=$(PART_BUILD) \
            VCQ_SETTINGS=$(PART_SETTINGS) \
            VCQ_CLOSURE=$(PART_CLOSURE) \
+           VCQ_ECO_SETTINGS=$(PART_ECO_SETTINGS) \
            VCQ_VT="$(PART_VT)" \
            VCQ_MACROS="fakeram7_64x256 fakeram_256x64" \
            VCQ_SDC=constraints/vcq_part_flow.sdc \
@@ -146,11 +148,12 @@ PART_LEFS = $(PART_TECH_LEF) $(foreach vt,$(PART_VT),$(FLOW_HOME)/platforms/asap
             $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 PART_GDS = $(foreach vt,$(PART_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 
-.PHONY: part-cts part-groute part-route part-final part-gds part-final-views
+.PHONY: part-cts part-groute part-route part-eco part-final part-gds part-final-views
 
 part-cts: $(PART_BUILD)/cts.odb
 part-groute: $(PART_BUILD)/groute.odb
 part-route: $(PART_BUILD)/routed.odb
+part-eco: $(PART_BUILD)/eco.odb
 part-final: $(PART_BUILD)/final.odb
 part-gds: $(PART_BUILD)/final.gds
 part-final-views: $(PART_FINAL_VIEWS)/vcq_part.lef $(PART_FINAL_VIEWS)/vcq_part_slow.lib $(PART_FINAL_VIEWS)/vcq_part_typical.lib \
@@ -176,7 +179,14 @@ $(PART_BUILD)/routed.digest: $(PART_BUILD)/groute.odb flow/tcl/droute.tcl $(PART
 $(PART_BUILD)/routed.odb: $(PART_BUILD)/routed.digest
 	$(call openroad_stage,flow/tcl/droute.tcl,droute)
 
-$(PART_BUILD)/final.digest: $(PART_BUILD)/routed.odb flow/tcl/finish.tcl $(PART_CLOSURE) FORCE
+$(PART_BUILD)/eco.digest: $(PART_BUILD)/routed.odb flow/tcl/eco.tcl flow/tcl/corners.tcl constraints/vcq_part_flow.sdc \
+                          constraints/vcq_part_func.sdc $(PART_SETTINGS) $(PART_CLOSURE) $(PART_ECO_SETTINGS) FORCE
+	$(call digest,$(PART_VT) $(PART_DONT_USE))
+
+$(PART_BUILD)/eco.odb: $(PART_BUILD)/eco.digest
+	$(call openroad_stage,flow/tcl/eco.tcl,eco)
+
+$(PART_BUILD)/final.digest: $(PART_BUILD)/eco.odb flow/tcl/finish.tcl $(PART_CLOSURE) FORCE
 	$(call digest)
 
 $(PART_BUILD)/final.odb: $(PART_BUILD)/final.digest

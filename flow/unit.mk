@@ -1,6 +1,8 @@
 # top level: partition views, synthesis with the partitions as black boxes, floorplan, power grid, bumps and placement
 UNIT_CONFIG ?= flow/vcq_unit/config.mk
 UNIT_SETTINGS ?= flow/vcq_unit/settings.tcl
+UNIT_CLOSURE ?= flow/vcq_unit/closure.tcl
+UNIT_SCAN_SETTINGS ?= flow/vcq_unit/scan.tcl
 UNIT_BUILD ?= build/vcq_unit
 UNIT_ORFS = $(UNIT_BUILD)/orfs
 UNIT_RESULTS = $(UNIT_ORFS)/results/asap7/vcq_unit/base
@@ -9,23 +11,30 @@ UNIT_VT = $(shell sed -n "s/^export ASAP7_USE_VT *= *//p" $(UNIT_CONFIG))
 UNIT_RTL = $(sort $(wildcard rtl/lib/*.sv rtl/unit/*.sv))
 UNIT_SDC ?= constraints/vcq_unit_flow.sdc
 
+# The routed partition's views once they exist, the placed partition's until then. A run that must leave the
+# partition's build alone names a copy of either as UNIT_VIEWS, which no rule of the partition makes.
+PART_FINAL_VIEWS ?= $(PART_BUILD)/final_views
+UNIT_VIEWS ?= $(if $(wildcard $(PART_FINAL_VIEWS)/vcq_part_slow.lib),$(PART_FINAL_VIEWS),$(PART_VIEWS))
+
 UNIT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
            VCQ_DESIGN=vcq_unit \
            VCQ_BUILD=$(UNIT_BUILD) \
            VCQ_SETTINGS=$(UNIT_SETTINGS) \
+           VCQ_CLOSURE=$(UNIT_CLOSURE) \
            VCQ_VT="$(UNIT_VT)" \
            VCQ_MACROS= \
-           VCQ_PART_VIEWS=$(PART_VIEWS) \
+           VCQ_PART_VIEWS=$(UNIT_VIEWS) \
            VCQ_SDC=$(UNIT_SDC) \
            VCQ_DONT_USE="$(PART_DONT_USE)"
 UNIT_OPENROAD = $(UNIT_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: unit-synth unit-floorplan unit-pdn unit-bumps unit-global-place unit-place unit-timing
+.PHONY: unit-synth unit-floorplan unit-pdn unit-bumps unit-global-place unit-stitch unit-place unit-timing
 
 unit-synth: $(UNIT_BUILD)/synth.v
 unit-floorplan: $(UNIT_BUILD)/floorplan.odb
 unit-pdn: $(UNIT_BUILD)/pdn.odb
 unit-global-place: $(UNIT_BUILD)/global_place.odb
+unit-stitch: $(UNIT_BUILD)/stitched.odb
 unit-place: $(UNIT_BUILD)/placed.odb
 unit-timing: $(UNIT_BUILD)/reports/func_groups.rpt
 
@@ -33,18 +42,18 @@ define unit_stage
 	$(UNIT_OPENROAD) -log $(UNIT_BUILD)/logs/$(2).log $(1)
 endef
 
-$(UNIT_BUILD)/synth.digest: $(UNIT_CONFIG) $(UNIT_RTL) $(UNIT_SDC) constraints/vcq_unit_func.sdc $(PART_VIEWS)/vcq_part_slow.lib FORCE
+$(UNIT_BUILD)/synth.digest: $(UNIT_CONFIG) $(UNIT_RTL) $(UNIT_SDC) constraints/vcq_unit_func.sdc $(UNIT_VIEWS)/vcq_part_slow.lib FORCE
 	$(call digest,$(PART_DONT_USE))
 
 $(UNIT_BUILD)/synth.v: $(UNIT_BUILD)/synth.digest
 	rm -rf $(UNIT_ORFS)
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(UNIT_CONFIG)) WORK_HOME=$(abspath $(UNIT_ORFS)) \
-	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(PART_DONT_USE)" PART_VIEWS=$(abspath $(PART_VIEWS)) \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(PART_DONT_USE)" PART_VIEWS=$(abspath $(UNIT_VIEWS)) \
 	  SDC_FILE=$(abspath $(UNIT_SDC)) $(abspath $(UNIT_RESULTS))/1_2_yosys.v
 	cp $(UNIT_REPORTS)/synth_stat.txt $(UNIT_BUILD)/synth_stat.txt
 	cp $(UNIT_RESULTS)/1_2_yosys.v $@
 
-$(UNIT_BUILD)/scan.digest: $(UNIT_BUILD)/synth.v $(PART_VIEWS)/vcq_part.lef $(PART_VIEWS)/vcq_part_slow.lib \
+$(UNIT_BUILD)/scan.digest: $(UNIT_BUILD)/synth.v $(UNIT_VIEWS)/vcq_part.lef $(UNIT_VIEWS)/vcq_part_slow.lib \
                            flow/tcl/unit_scan.tcl flow/tcl/libraries.tcl FORCE
 	$(call digest,$(UNIT_VT))
 
@@ -73,7 +82,7 @@ $(UNIT_BUILD)/bumps.toml: $(UNIT_BUILD)/bumps.digest
 unit-bumps: $(UNIT_BUILD)/bumps.toml
 	cmp -s $< signoff/vcq_unit.bumps.toml || cp $< signoff/vcq_unit.bumps.toml
 
-$(UNIT_BUILD)/global_place.digest: $(UNIT_BUILD)/pdn.odb $(PART_VIEWS)/vcq_part_slow.lib flow/tcl/unit_global_place.tcl flow/tcl/unit_pins.tcl \
+$(UNIT_BUILD)/global_place.digest: $(UNIT_BUILD)/pdn.odb $(UNIT_VIEWS)/vcq_part_slow.lib flow/tcl/unit_global_place.tcl flow/tcl/unit_pins.tcl \
                                    flow/tcl/libraries.tcl flow/tcl/unit_constraints.tcl $(UNIT_SDC) constraints/vcq_unit_func.sdc \
                                    $(UNIT_SETTINGS) FORCE
 	$(call digest,$(UNIT_VT))
@@ -81,7 +90,15 @@ $(UNIT_BUILD)/global_place.digest: $(UNIT_BUILD)/pdn.odb $(PART_VIEWS)/vcq_part_
 $(UNIT_BUILD)/global_place.odb: $(UNIT_BUILD)/global_place.digest
 	$(call unit_stage,flow/tcl/unit_global_place.tcl,global_place)
 
-$(UNIT_BUILD)/placed.digest: $(UNIT_BUILD)/global_place.odb $(PART_VIEWS)/vcq_part_slow.lib flow/tcl/unit_place.tcl \
+# the chains have settings of their own, so that a change to them reruns the stitch and what follows only
+$(UNIT_BUILD)/stitch.digest: $(UNIT_BUILD)/global_place.odb flow/tcl/scan_stitch.tcl $(UNIT_SCAN_SETTINGS) FORCE
+	$(call digest,$(UNIT_VT))
+
+$(UNIT_BUILD)/stitched.odb: $(UNIT_BUILD)/stitch.digest
+	$(UNIT_ENV) VCQ_SETTINGS=$(UNIT_SCAN_SETTINGS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  -log $(UNIT_BUILD)/logs/stitch.log flow/tcl/scan_stitch.tcl
+
+$(UNIT_BUILD)/placed.digest: $(UNIT_BUILD)/stitched.odb $(UNIT_VIEWS)/vcq_part_slow.lib flow/tcl/unit_place.tcl \
                              flow/tcl/libraries.tcl flow/tcl/unit_constraints.tcl $(UNIT_SDC) constraints/vcq_unit_func.sdc \
                              $(UNIT_SETTINGS) FORCE
 	$(call digest,$(UNIT_VT))
@@ -90,10 +107,85 @@ $(UNIT_BUILD)/placed.odb: $(UNIT_BUILD)/placed.digest
 	$(call unit_stage,flow/tcl/unit_place.tcl,place)
 
 # placed timing in the functional mode that sign-off judges, with scan_en and test_mode held low
-$(UNIT_BUILD)/timing.digest: $(UNIT_BUILD)/placed.odb $(PART_VIEWS)/vcq_part_slow.lib flow/tcl/unit_timing.tcl \
+$(UNIT_BUILD)/timing.digest: $(UNIT_BUILD)/placed.odb $(UNIT_VIEWS)/vcq_part_slow.lib flow/tcl/unit_timing.tcl \
                              flow/tcl/libraries.tcl flow/tcl/unit_constraints.tcl constraints/vcq_unit_func.sdc FORCE
 	$(call digest,$(UNIT_VT))
 
 $(UNIT_BUILD)/reports/func_groups.rpt: $(UNIT_BUILD)/timing.digest
 	$(UNIT_ENV) VCQ_SDC=constraints/vcq_unit_func.sdc openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  -log $(UNIT_BUILD)/logs/timing.log flow/tcl/unit_timing.tcl
+
+# clock tree, routing and the final database, by the stages that the partition uses
+UNIT_PART_GDS ?= $(PART_BUILD)/final.gds
+UNIT_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+UNIT_LEFS = $(UNIT_TECH_LEF) $(foreach vt,$(UNIT_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+            $(UNIT_VIEWS)/vcq_part.lef
+UNIT_GDS = $(foreach vt,$(UNIT_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds) $(UNIT_PART_GDS)
+UNIT_CORNER_VIEWS = $(UNIT_VIEWS)/vcq_part_slow.lib $(UNIT_VIEWS)/vcq_part_fast.lib
+UNIT_CONSTRAINTS = $(UNIT_SDC) constraints/vcq_unit_func.sdc
+
+.PHONY: unit-cts unit-groute unit-route unit-final unit-gds
+
+unit-cts: $(UNIT_BUILD)/cts.odb
+unit-groute: $(UNIT_BUILD)/groute.odb
+unit-route: $(UNIT_BUILD)/routed.odb
+unit-final: $(UNIT_BUILD)/final.odb $(UNIT_BUILD)/final.gds
+unit-gds: $(UNIT_BUILD)/final.gds
+
+$(UNIT_BUILD)/cts.digest: $(UNIT_BUILD)/placed.odb $(UNIT_CORNER_VIEWS) flow/tcl/cts.tcl flow/tcl/scan_reorder.tcl flow/tcl/corners.tcl \
+                          $(UNIT_CONSTRAINTS) $(UNIT_CLOSURE) FORCE
+	$(call digest,$(UNIT_VT) $(PART_DONT_USE))
+
+$(UNIT_BUILD)/cts.odb: $(UNIT_BUILD)/cts.digest
+	$(call unit_stage,flow/tcl/cts.tcl,cts)
+
+$(UNIT_BUILD)/groute.digest: $(UNIT_BUILD)/cts.odb $(UNIT_CORNER_VIEWS) flow/tcl/route.tcl flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
+                             $(UNIT_SETTINGS) $(UNIT_CLOSURE) FORCE
+	$(call digest,$(UNIT_VT) $(PART_DONT_USE))
+
+$(UNIT_BUILD)/groute.odb: $(UNIT_BUILD)/groute.digest
+	$(call unit_stage,flow/tcl/route.tcl,groute)
+
+$(UNIT_BUILD)/routed.digest: $(UNIT_BUILD)/groute.odb flow/tcl/droute.tcl $(UNIT_SETTINGS) $(UNIT_CLOSURE) FORCE
+	$(call digest)
+
+$(UNIT_BUILD)/routed.odb: $(UNIT_BUILD)/routed.digest
+	$(call unit_stage,flow/tcl/droute.tcl,droute)
+
+$(UNIT_BUILD)/final.digest: $(UNIT_BUILD)/routed.odb flow/tcl/finish.tcl $(UNIT_CLOSURE) FORCE
+	$(call digest)
+
+$(UNIT_BUILD)/final.odb: $(UNIT_BUILD)/final.digest
+	$(call unit_stage,flow/tcl/finish.tcl,finish)
+
+$(UNIT_BUILD)/final.def $(UNIT_BUILD)/final.v $(UNIT_BUILD)/final.spef: $(UNIT_BUILD)/final.odb ;
+
+# the partitions' layout comes from their own stream, whose sram cells are empty since the kit has no layout for them
+$(UNIT_BUILD)/gds.digest: $(UNIT_BUILD)/final.def $(UNIT_LEFS) $(UNIT_GDS) flow/stream_gds.py FORCE
+	$(call digest)
+
+$(UNIT_BUILD)/final.gds: $(UNIT_BUILD)/gds.digest
+	$(PYTHON_EXE) flow/stream_gds.py --def $(UNIT_BUILD)/final.def --top vcq_unit --out $@ \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(UNIT_LEFS)) $(addprefix --gds ,$(UNIT_GDS)) \
+	  --allow-empty 'fakeram.*' > $(UNIT_BUILD)/logs/stream.log
+
+# functional timing after the tree and on the final layout, one corner a session as sign-off reads it
+.PHONY: unit-cts-timing unit-final-timing
+
+unit-cts-timing: $(UNIT_BUILD)/reports/cts_slow.rpt $(UNIT_BUILD)/reports/cts_fast.rpt
+unit-final-timing: $(UNIT_BUILD)/reports/final_slow.rpt $(UNIT_BUILD)/reports/final_fast.rpt
+
+$(UNIT_BUILD)/cts_timing.digest: $(UNIT_BUILD)/cts.odb $(UNIT_CORNER_VIEWS) flow/tcl/unit_corner_timing.tcl constraints/vcq_unit_func.sdc FORCE
+	$(call digest,$(UNIT_VT))
+
+$(UNIT_BUILD)/final_timing.digest: $(UNIT_BUILD)/final.odb $(UNIT_BUILD)/final.spef $(UNIT_CORNER_VIEWS) flow/tcl/unit_corner_timing.tcl \
+                                   constraints/vcq_unit_func.sdc FORCE
+	$(call digest,$(UNIT_VT))
+
+$(UNIT_BUILD)/reports/cts_%.rpt: $(UNIT_BUILD)/cts_timing.digest
+	$(UNIT_ENV) VCQ_DB=$(UNIT_BUILD)/cts.odb VCQ_STAGE=cts VCQ_CORNER=$* openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  -log $(UNIT_BUILD)/logs/cts_timing_$*.log flow/tcl/unit_corner_timing.tcl
+
+$(UNIT_BUILD)/reports/final_%.rpt: $(UNIT_BUILD)/final_timing.digest
+	$(UNIT_ENV) VCQ_DB=$(UNIT_BUILD)/final.odb VCQ_SPEF=$(UNIT_BUILD)/final.spef VCQ_STAGE=final VCQ_CORNER=$* \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(UNIT_BUILD)/logs/final_timing_$*.log flow/tcl/unit_corner_timing.tcl

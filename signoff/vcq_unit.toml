@@ -2,6 +2,11 @@ include = ["signoff/vcq_unit.limits.toml", "signoff/vcq_unit.bumps.toml"]
 design = "designs/vcq_unit.json"
 patience = 4
 
+# the partitions' views: those of the placed partition for the early checks, the routed partition's
+# (-D part_views=build/vcq_part/final_views) for a run on the final layout, which is built with them
+[vars]
+part_views = "build/vcq_part/views"
+
 [files]
 synth = "build/vcq_unit/synth.v"
 odb = "build/vcq_unit/final.odb"
@@ -17,9 +22,9 @@ sdc = ["constraints/vcq_unit_shift.sdc"]
 
 [[macro]]
 name = "vcq_part"
-lef = "build/vcq_part/views/vcq_part.lef"
+lef = "$part_views/vcq_part.lef"
 gds = "build/vcq_part/final.gds"
-lib = { slow = "build/vcq_part/views/vcq_part_slow.lib", typical = "build/vcq_part/views/vcq_part_typical.lib", fast = "build/vcq_part/views/vcq_part_fast.lib" }
+lib = { slow = "$part_views/vcq_part_slow.lib", typical = "$part_views/vcq_part_typical.lib", fast = "$part_views/vcq_part_fast.lib" }
 report = "build/signoff/vcq_part/report.json"
 
 [[macro]]

@@ -83,7 +83,9 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# a level may allow hold repair more buffers than the tool's default share of its cells
+set hold_limit [expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations {*}$hold_limit
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,4 +1,4 @@
-read_db $::env(VCQ_BUILD)/routed.odb
+read_db $::env(VCQ_BUILD)/eco.odb
 source $::env(VCQ_CLOSURE)
 
 # fill, and every new cell on the supplies

@@ -128,17 +128,24 @@ foreach {port count first} $scan_chains {
       lappend order [lindex $flop 0]
     }
 
-    # no chain may end on a synchronizer's first stage, whose output would then leave the domain
-    foreach pattern $scan_not_last {
-      for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
-        if {![string match $pattern [[lindex $order end] getName]]} break
-        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    # No chain may end on a synchronizer's first stage, whose output would then leave the domain. The last flop
+    # that no pattern names is moved to the end.
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+      set named 0
+      foreach pattern $scan_not_last {
+        if {[string match $pattern [[lindex $order $index] getName]]} {
+          set named 1
+        }
       }
+      if {!$named} break
+    }
+    if {$index >= 0 && $index < [llength $order] - 1} {
+      set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     }
 
     set index [expr {$first + $chain}]
     set buffer [port_buffer $block $buffer_master "scan_in\[$index\]" A]
-    set previous [odb::dbNet_create $block [$buffer getName]]
+    set previous [odb::dbNet_create $block scan_entry_$index]
     [$buffer findITerm Y] connect $previous
     foreach inst $order {
       set scan_input [$inst findITerm SI]

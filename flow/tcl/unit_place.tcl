@@ -1,4 +1,4 @@
-read_db $::env(VCQ_BUILD)/global_place.odb
+read_db $::env(VCQ_BUILD)/stitched.odb
 source $::env(VCQ_SETTINGS)
 source [file join [file dirname [info script]] libraries.tcl]
 read_liberty $::env(VCQ_PART_VIEWS)/vcq_part_slow.lib

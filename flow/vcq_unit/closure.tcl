@@ -1,0 +1,21 @@
+# clock tree: the partitions stay on a macro tree of their own, balanced to the insertion delay of their views
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 10
+
+# The stream and axi capture flops and the spine's partition interfaces need about 3,500 endpoints of hold
+# repair at ff, more than the default cap of 20% of the cells allows.
+set hold_buffer_percent 40
+
+# the scan reorder after the tree keeps each chain's last flop, which the stitch chose
+set scan_keep_last 1
+
+# routing
+set routing_adjustment 0.25
+
+# Detailed routing stops after 20 iterations, so that a spot it cannot clear shows as markers in the report
+# instead of holding the run for hours.
+set route_iterations 20
+
+# fill without decaps, which the deck's spacing to routed wires can break
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
