@@ -186,11 +186,14 @@ $(PART_BUILD)/eco.digest: $(PART_BUILD)/routed.odb flow/tcl/eco.tcl flow/tcl/cor
 $(PART_BUILD)/eco.odb: $(PART_BUILD)/eco.digest
 	$(call openroad_stage,flow/tcl/eco.tcl,eco)
 
-$(PART_BUILD)/final.digest: $(PART_BUILD)/eco.odb flow/tcl/finish.tcl $(PART_CLOSURE) FORCE
+# The ECO's detailed route stopped with DRT-1231 (a pin with no access point on a net it had not touched), so
+# the final database is finished from the routed one until the ECO stage routes clean.
+$(PART_BUILD)/final.digest: $(PART_BUILD)/routed.odb flow/tcl/finish.tcl $(PART_CLOSURE) FORCE
 	$(call digest)
 
 $(PART_BUILD)/final.odb: $(PART_BUILD)/final.digest
-	$(call openroad_stage,flow/tcl/finish.tcl,finish)
+	$(PART_ENV) VCQ_FINISH_DB=$(PART_BUILD)/routed.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  -log $(PART_BUILD)/logs/finish.log flow/tcl/finish.tcl
 
 $(PART_BUILD)/final.def $(PART_BUILD)/final.v $(PART_BUILD)/final.spef: $(PART_BUILD)/final.odb ;
 

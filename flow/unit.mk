@@ -3,6 +3,7 @@ UNIT_CONFIG ?= flow/vcq_unit/config.mk
 UNIT_SETTINGS ?= flow/vcq_unit/settings.tcl
 UNIT_CLOSURE ?= flow/vcq_unit/closure.tcl
 UNIT_SCAN_SETTINGS ?= flow/vcq_unit/scan.tcl
+UNIT_ECO_SETTINGS ?= flow/vcq_unit/eco_settings.tcl
 UNIT_BUILD ?= build/vcq_unit
 UNIT_ORFS = $(UNIT_BUILD)/orfs
 UNIT_RESULTS = $(UNIT_ORFS)/results/asap7/vcq_unit/base
@@ -21,6 +22,7 @@ UNIT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
            VCQ_BUILD=$(UNIT_BUILD) \
            VCQ_SETTINGS=$(UNIT_SETTINGS) \
            VCQ_CLOSURE=$(UNIT_CLOSURE) \
+           VCQ_ECO_SETTINGS=$(UNIT_ECO_SETTINGS) \
            VCQ_VT="$(UNIT_VT)" \
            VCQ_MACROS= \
            VCQ_PART_VIEWS=$(UNIT_VIEWS) \
@@ -124,11 +126,12 @@ UNIT_GDS = $(foreach vt,$(UNIT_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_
 UNIT_CORNER_VIEWS = $(UNIT_VIEWS)/vcq_part_slow.lib $(UNIT_VIEWS)/vcq_part_fast.lib
 UNIT_CONSTRAINTS = $(UNIT_SDC) constraints/vcq_unit_func.sdc
 
-.PHONY: unit-cts unit-groute unit-route unit-final unit-gds
+.PHONY: unit-cts unit-groute unit-route unit-eco unit-final unit-gds
 
 unit-cts: $(UNIT_BUILD)/cts.odb
 unit-groute: $(UNIT_BUILD)/groute.odb
 unit-route: $(UNIT_BUILD)/routed.odb
+unit-eco: $(UNIT_BUILD)/eco.odb
 unit-final: $(UNIT_BUILD)/final.odb $(UNIT_BUILD)/final.gds
 unit-gds: $(UNIT_BUILD)/final.gds
 
@@ -152,11 +155,19 @@ $(UNIT_BUILD)/routed.digest: $(UNIT_BUILD)/groute.odb flow/tcl/droute.tcl $(UNIT
 $(UNIT_BUILD)/routed.odb: $(UNIT_BUILD)/routed.digest
 	$(call unit_stage,flow/tcl/droute.tcl,droute)
 
-$(UNIT_BUILD)/final.digest: $(UNIT_BUILD)/routed.odb flow/tcl/finish.tcl $(UNIT_CLOSURE) FORCE
+$(UNIT_BUILD)/eco.digest: $(UNIT_BUILD)/routed.odb $(UNIT_CORNER_VIEWS) flow/tcl/eco.tcl flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
+                          $(UNIT_SETTINGS) $(UNIT_CLOSURE) $(UNIT_ECO_SETTINGS) FORCE
+	$(call digest,$(UNIT_VT) $(PART_DONT_USE))
+
+$(UNIT_BUILD)/eco.odb: $(UNIT_BUILD)/eco.digest
+	$(call unit_stage,flow/tcl/eco.tcl,eco)
+
+$(UNIT_BUILD)/final.digest: $(UNIT_BUILD)/eco.odb flow/tcl/finish.tcl $(UNIT_CLOSURE) FORCE
 	$(call digest)
 
 $(UNIT_BUILD)/final.odb: $(UNIT_BUILD)/final.digest
-	$(call unit_stage,flow/tcl/finish.tcl,finish)
+	$(UNIT_ENV) VCQ_FINISH_DB=$(UNIT_BUILD)/eco.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  -log $(UNIT_BUILD)/logs/finish.log flow/tcl/finish.tcl
 
 $(UNIT_BUILD)/final.def $(UNIT_BUILD)/final.v $(UNIT_BUILD)/final.spef: $(UNIT_BUILD)/final.odb ;
 

@@ -1,8 +1,16 @@
-read_db $::env(VCQ_BUILD)/eco.odb
+read_db $::env(VCQ_FINISH_DB)
 source $::env(VCQ_CLOSURE)
 
-# fill, and every new cell on the supplies
-filler_placement $fill_cells
+# Fill in every threshold voltage in use, since a gap takes the implant of the cells beside it. Every new cell
+# joins the supplies.
+set fillers {}
+foreach cell $fill_cells {
+  regsub {_[A-Z]+$} $cell {} base
+  foreach vt $::env(VCQ_VT) {
+    lappend fillers ${base}_[string range $vt 0 end-2]
+  }
+}
+filler_placement [lsort -unique $fillers]
 global_connect
 check_placement -verbose
 

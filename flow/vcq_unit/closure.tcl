@@ -1,7 +1,9 @@
 # clock tree: the partitions stay on a macro tree of their own, balanced to the insertion delay of their views
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set hold_margin 10
+# The top is timed flat with its own paths, so its hold is repaired to the constraints' uncertainty alone; a
+# margin of 10 ps took 14,947 hold buffers, which crowded the spine.
+set hold_margin 0
 
 # The stream and axi capture flops and the spine's partition interfaces need about 3,500 endpoints of hold
 # repair at ff, more than the default cap of 20% of the cells allows.

@@ -40,5 +40,8 @@ set bump_pad 16.0
 set bump_step 2.0
 
 # placement
-set place_density 0.60
+# The merge, the crossing FIFOs and the AXI ports sit together at mid-edge. At a density of 0.60 they were packed
+# into 200 um of the spine, whose global route then overflowed 20,733 times on M2 and M4, so they are spread
+# over more of the spine, which holds little else.
+set place_density 0.30
 set place_pad 1
