@@ -179,12 +179,21 @@ $(PART_BUILD)/routed.digest: $(PART_BUILD)/groute.odb flow/tcl/droute.tcl $(PART
 $(PART_BUILD)/routed.odb: $(PART_BUILD)/routed.digest
 	$(call openroad_stage,flow/tcl/droute.tcl,droute)
 
-$(PART_BUILD)/eco.digest: $(PART_BUILD)/routed.odb flow/tcl/eco.tcl flow/tcl/corners.tcl constraints/vcq_part_flow.sdc \
+# the ECO repairs on sign-off's parasitics of the routed database
+PART_ECO_PARASITICS = $(PART_BUILD)/eco_signoff/parasitics
+
+$(PART_ECO_PARASITICS)/SS.spef: $(PART_BUILD)/routed.odb
+	signoff run signoff/vcq_part.toml --only parasitics -D part_odb=$< --out $(PART_BUILD)/eco_signoff -j $(NUM_CORES)
+
+$(PART_ECO_PARASITICS)/FF.spef: $(PART_ECO_PARASITICS)/SS.spef ;
+
+$(PART_BUILD)/eco.digest: $(PART_BUILD)/routed.odb $(PART_ECO_PARASITICS)/SS.spef $(PART_ECO_PARASITICS)/FF.spef flow/tcl/eco.tcl flow/tcl/corners.tcl constraints/vcq_part_flow.sdc \
                           constraints/vcq_part_func.sdc $(PART_SETTINGS) $(PART_CLOSURE) $(PART_ECO_SETTINGS) FORCE
 	$(call digest,$(PART_VT) $(PART_DONT_USE))
 
 $(PART_BUILD)/eco.odb: $(PART_BUILD)/eco.digest
-	$(call openroad_stage,flow/tcl/eco.tcl,eco)
+	$(PART_ENV) VCQ_ECO_PARASITICS=$(PART_ECO_PARASITICS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  -log $(PART_BUILD)/logs/eco.log flow/tcl/eco.tcl
 
 # The ECO's detailed route stopped with DRT-1231 (a pin with no access point on a net it had not touched), so
 # the final database is finished from the routed one until the ECO stage routes clean.

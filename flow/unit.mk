@@ -143,11 +143,12 @@ $(UNIT_BUILD)/cts.odb: $(UNIT_BUILD)/cts.digest
 	$(call unit_stage,flow/tcl/cts.tcl,cts)
 
 $(UNIT_BUILD)/groute.digest: $(UNIT_BUILD)/cts.odb $(UNIT_CORNER_VIEWS) flow/tcl/route.tcl flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
-                             $(UNIT_SETTINGS) $(UNIT_CLOSURE) FORCE
+                             $(UNIT_SETTINGS) $(UNIT_CLOSURE) flow/vcq_unit/route_settings.tcl FORCE
 	$(call digest,$(UNIT_VT) $(PART_DONT_USE))
 
 $(UNIT_BUILD)/groute.odb: $(UNIT_BUILD)/groute.digest
-	$(call unit_stage,flow/tcl/route.tcl,groute)
+	$(UNIT_ENV) VCQ_ROUTE_SETTINGS=flow/vcq_unit/route_settings.tcl openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  -log $(UNIT_BUILD)/logs/groute.log flow/tcl/route.tcl
 
 $(UNIT_BUILD)/routed.digest: $(UNIT_BUILD)/groute.odb flow/tcl/droute.tcl $(UNIT_SETTINGS) $(UNIT_CLOSURE) FORCE
 	$(call digest)
@@ -155,18 +156,29 @@ $(UNIT_BUILD)/routed.digest: $(UNIT_BUILD)/groute.odb flow/tcl/droute.tcl $(UNIT
 $(UNIT_BUILD)/routed.odb: $(UNIT_BUILD)/routed.digest
 	$(call unit_stage,flow/tcl/droute.tcl,droute)
 
-$(UNIT_BUILD)/eco.digest: $(UNIT_BUILD)/routed.odb $(UNIT_CORNER_VIEWS) flow/tcl/eco.tcl flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
+# the ECO repairs on sign-off's parasitics of the routed database
+UNIT_ECO_PARASITICS = $(UNIT_BUILD)/eco_signoff/parasitics
+
+$(UNIT_ECO_PARASITICS)/SS.spef: $(UNIT_BUILD)/routed.odb
+	signoff run signoff/vcq_unit.toml --only parasitics -D unit_odb=$< -D part_views=$(UNIT_VIEWS) --out $(UNIT_BUILD)/eco_signoff \
+	  -j $(NUM_CORES)
+
+$(UNIT_ECO_PARASITICS)/FF.spef: $(UNIT_ECO_PARASITICS)/SS.spef ;
+
+$(UNIT_BUILD)/eco.digest: $(UNIT_BUILD)/routed.odb $(UNIT_ECO_PARASITICS)/SS.spef $(UNIT_ECO_PARASITICS)/FF.spef $(UNIT_CORNER_VIEWS) flow/tcl/eco.tcl flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
                           $(UNIT_SETTINGS) $(UNIT_CLOSURE) $(UNIT_ECO_SETTINGS) FORCE
 	$(call digest,$(UNIT_VT) $(PART_DONT_USE))
 
 $(UNIT_BUILD)/eco.odb: $(UNIT_BUILD)/eco.digest
-	$(call unit_stage,flow/tcl/eco.tcl,eco)
+	$(UNIT_ENV) VCQ_ECO_PARASITICS=$(UNIT_ECO_PARASITICS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  -log $(UNIT_BUILD)/logs/eco.log flow/tcl/eco.tcl
 
-$(UNIT_BUILD)/final.digest: $(UNIT_BUILD)/eco.odb flow/tcl/finish.tcl $(UNIT_CLOSURE) FORCE
+# the top is finished from its routed database; its ECO stage is run by hand until it routes clean
+$(UNIT_BUILD)/final.digest: $(UNIT_BUILD)/routed.odb flow/tcl/finish.tcl $(UNIT_CLOSURE) FORCE
 	$(call digest)
 
 $(UNIT_BUILD)/final.odb: $(UNIT_BUILD)/final.digest
-	$(UNIT_ENV) VCQ_FINISH_DB=$(UNIT_BUILD)/eco.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	$(UNIT_ENV) VCQ_FINISH_DB=$(UNIT_BUILD)/routed.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  -log $(UNIT_BUILD)/logs/finish.log flow/tcl/finish.tcl
 
 $(UNIT_BUILD)/final.def $(UNIT_BUILD)/final.v $(UNIT_BUILD)/final.spef: $(UNIT_BUILD)/final.odb ;

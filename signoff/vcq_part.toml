@@ -1,9 +1,13 @@
 include = ["signoff/vcq_part.limits.toml", "signoff/vcq_part.sources.toml"]
 design = "designs/vcq_part.json"
 
+# the ECO stage reads sign-off's parasitics of the routed database (-D part_odb=build/vcq_part/routed.odb)
+[vars]
+part_odb = "build/vcq_part/final.odb"
+
 [files]
 synth = "build/vcq_part/synth.v"
-odb = "build/vcq_part/final.odb"
+odb = "$part_odb"
 gds = "build/vcq_part/final.gds"
 
 [[mode]]
@@ -28,13 +32,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
 
+# Header bits 46:40 are reserved and ignored (interface manual, Beats and packets), and the partition has no
+# clock mux or reset synchronizer, so test_mode is only passed to it for a uniform test interface.
+[[allow]]
+what = "unread_input"
+names = ["rx_hdr[40]", "rx_hdr[41]", "rx_hdr[42]", "rx_hdr[43]", "rx_hdr[44]", "rx_hdr[45]", "rx_hdr[46]", "test_mode"]
+reason = "reserved header bits, and a test pin that the partition does not need"
+
 # the feed sites under the top's M7 straps are generated from the power grid (make part-sources)
 [[rebuilt]]
 committed = "signoff/vcq_part.sources.toml"
 built = "build/vcq_part/power_sources.toml"
 
 [power]
-workload = "test=virus"
+workload = "test=virus,seed=1"
 
 # partition ports: 40% of the period outside, the rest is the top's route, checked flat
 [[timing.port]]

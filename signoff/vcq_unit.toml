@@ -6,10 +6,11 @@ patience = 4
 # (-D part_views=build/vcq_part/final_views) for a run on the final layout, which is built with them
 [vars]
 part_views = "build/vcq_part/views"
+unit_odb = "build/vcq_unit/final.odb"
 
 [files]
 synth = "build/vcq_unit/synth.v"
-odb = "build/vcq_unit/final.odb"
+odb = "$unit_odb"
 gds = "build/vcq_unit/final.gds"
 
 [[mode]]
@@ -47,7 +48,7 @@ committed = "signoff/vcq_unit.bumps.toml"
 built = "build/vcq_unit/bumps.toml"
 
 [power]
-workload = "test=virus"
+workload = "test=virus,seed=1"
 
 # jtag: the probe launches tms and tdi 5 ns after the falling edge of tck and samples tdo 5 ns before its edge
 [[timing.port]]

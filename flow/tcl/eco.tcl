@@ -12,9 +12,10 @@ set reports $::env(VCQ_BUILD)/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
-# timing on the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Timing on the routed wires, as sign-off extracted them from the database before the ECO. The flow's own
+# extraction read the worst setup path 160 ps better than sign-off did.
+read_spef -corner slow $::env(VCQ_ECO_PARASITICS)/SS.spef
+read_spef -corner fast $::env(VCQ_ECO_PARASITICS)/FF.spef
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/routed_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/routed_hold.rpt
 report_worst_slack -max
@@ -29,16 +30,23 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
+repair_design
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
-detailed_placement
-check_placement -verbose
 
-# the wires of every net on a new, moved or resized cell are taken up and routed again
+# Only new and resized cells may move. A routed cell that the legalizer moved kept its old wires, and the
+# router then stopped on one of its pins (DRT-1231).
 set touched [dict create]
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -46,6 +54,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the wires of every net on a new or resized cell are taken up and routed again
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -53,9 +68,37 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -or_seed 42 -verbose 1
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# A pin of a rerouted net can find every access point taken by the kept wires of its neighbours (DRT-1231). The
+# wires of every net within a few microns of that pin are then taken up too, and the route is run again.
+set dbu [$block getDbUnitsPerMicron]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -or_seed 42 -verbose 1}]
+  set messages [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $messages -> pin_name]} {
+    error "eco: detailed route failed: [lindex [split [string trim $messages] \n] end]"
+  }
+  set pin_inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  lassign [$pin_inst getLocation] px py
+  set reach [expr {3 * $dbu}]
+  set cleared 0
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    if {abs($x - $px) > $reach || abs($y - $py) > $reach} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "eco: $pin_name had no access point, $cleared nets near it taken up"
+}
+
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/eco_setup.rpt

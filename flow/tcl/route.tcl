@@ -14,14 +14,21 @@ file mkdir $reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+# A level may go on with overflow left, so that detailed routing shows where it stays.
+if {[info exists ::env(VCQ_ROUTE_SETTINGS)]} {
+  source $::env(VCQ_ROUTE_SETTINGS)
+}
+set congestion_args [expr {[info exists route_allow_congestion] && $route_allow_congestion ? "-allow_congestion" : ""}]
+set congestion_iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 50}]
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/congestion.rpt -verbose \
+  {*}$congestion_args
 
 # repair on global-route parasitics, then the moved cells routed again
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt {*}$congestion_args
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -repair_tns 100
@@ -30,7 +37,7 @@ set hold_limit [expr {[info exists hold_buffer_percent] ? [list -max_buffer_perc
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations {*}$hold_limit
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt {*}$congestion_args
 check_placement -verbose
 
 estimate_parasitics -global_routing
