@@ -1,9 +1,10 @@
 Mombasa-VCQ runs
 ================
 
-Every run that decided something, in order. Timing is setup at SS (0.63 V, 100 C) with 5% OCV and the
-specification's uncertainty, ideal clocks, and scan flops in place of plain flops. Hold, overflow and DRC come
-with the clock tree and routing, which no run has reached yet.
+Every run that decided something, in order. Timing is setup at SS (0.63 V, 100 C) and hold at FF with 5% OCV and
+the specification's uncertainty, and scan flops in place of plain flops. Up to placement the clocks are ideal;
+the figures of P4 are those of the sign-off command on the routed layout, and those of U4 the flow's estimate
+after its clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -80,5 +81,27 @@ with the clock tree and routing, which no run has reached yet.
      - not run
      - 29,577 top cells, 1,491 x 199 um die
 
+   * - P4
+     - vcq_part, 4
+     - 0c1267b, flow 2729624
+     - routed, filled, GDS, sign-off
+     - -62.0
+     - -741 (60 endpoints)
+     - -0.7 at FF
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 53,936 cells synthesized, 8,807 um2 of cells, 53%
+   * - U4
+     - vcq_unit, 4
+     - 0c1267b, flow 3d770cd, partition views after P4's clock tree
+     - global route (not finished)
+     - -633.6 after the tree
+     - -362,590
+     - -5.1 at FF, 18,475 hold buffers
+     - left to detailed routing
+     - not routed
+     - 29,427 top cells, 1,491 x 199 um die
+
 Records: P1, P2 and P3 in `partition placement <p2_partition_placement.rst>`_, U1, U2 and U3 in `top placement
-<u2_unit_placement.rst>`_.
+<u2_unit_placement.rst>`_, P4 in `partition to routed GDS <p4_partition_route.rst>`_, U4 in `top level toward
+routing <u4_unit_route.rst>`_.

@@ -44,8 +44,11 @@ reason = "reserved header bits, and a test pin that the partition does not need"
 committed = "signoff/vcq_part.sources.toml"
 built = "build/vcq_part/power_sources.toml"
 
+# the specification's estimate of SRAM power at full access, which the fakeram models do not carry
 [power]
 workload = "test=virus,seed=1"
+macro_mw.fakeram7_64x256 = 3.5
+macro_mw.fakeram_256x64 = 2.0
 
 # partition ports: 40% of the period outside, the rest is the top's route, checked flat
 [[timing.port]]

@@ -8,86 +8,108 @@ buffers), under a top level with the sub-stream edge registers, in-band configur
 and read return on the NoC clock, and a JTAG port that runs March C- over all 32 SRAMs. It is built in ASAP7 for
 1.125 GHz at the SS corner.
 
-![vcq_part after detailed placement, run P3](doc/layout_partition.png)
+![vcq_part after routing, run P4](runs/pictures/p4_part_routed.png)
 
-The picture, drawn by scripts/layout_picture.py from the placed database, is the partition after detailed
-placement (run P3): the four SRAMs along the north edge, the
-receiver (pink) along the south edge where its ports are, the rotation (orange), statistics (olive), quantizer
-(brown) and sequencer (cyan) between them.
+The picture, drawn by scripts/layout_picture.py from the final database of run P4, is the routed partition: the
+four SRAMs along the north edge, the receiver (pink) along the south edge where its ports are, the rotation
+(orange), statistics (olive), quantizer (brown) and sequencer (cyan) between them.
 
-The design is **not signed off**. The RTL, benches, protocol models, constraints and the flow through placement
-are in place; clock trees, routing, GDS and the sign-off runs at both levels are not done yet.
+The design is **not signed off**. In a first full pass the partition has been taken to a routed, filled GDS and
+through `signoff`, and the top through scan stitching and its clock tree into global routing; the open items
+below say what failed and what has not run.
+
+RTL freeze: the RTL is frozen at commit 0c1267b. A later RTL change needs a reason from a report, a review or a
+failing test, given in its commit.
 
 ## Targets against results
 
-Figures come from the runs listed in [runs/runs.rst](runs/runs.rst); each names its run. Timing figures are at
-placement with ideal clocks, and any figure on a path through an SRAM rests on its typical-only model, so it is
-an estimate.
+Figures come from the runs listed in [runs/runs.rst](runs/runs.rst); each names its run. Sign-off figures are
+those of `signoff run`, with its own extraction, each mode and corner in a session of its own. Any figure on a
+path through an SRAM rests on its typical-only model, so it is an estimate.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition throughput, cycles per vector x lanes | at most 128 | 32 x 4 = 128 | vcq_part_tb +test=virus under `signoff run --only bench`, c6ff506 |
-| Unit throughput, cycles per vector x lanes | at most 16 | 4 x 4 = 16 | vcq_unit_tb +test=virus under `signoff run --only bench`, c6ff506 |
-| Credit loop | credit within 4 cycles of the slot freeing | 2 cycles (slot to rx_credit 1, edge flop 1), asserted in vcq_rx in every run | both benches, c6ff506 |
-| Partition setup at SS, 888.9 ps, 5% OCV, scan flops in place | placed WNS no worse than -44 ps (trial), 0 at sign-off | +0.79 ps WNS (P2 before the datapath rework: -1.45 ps) | P3, aaae1bb |
-| Top setup at SS (clk_core, clk_noc) | 0 at sign-off | +35.5 ps WNS after the top's RTL rework (U2 before it: -466.6 ps) | U3, a51be47 |
-| Hold at FF | 0 | not run | |
-| Sub-stream budget, 578 ps outside | met | capture +164.1 ps, credit outputs +125.5 ps | U3, a51be47 |
-| AXI budget, 360 ps outside | met | inputs +86.0 ps, outputs +128.5 ps | U3, a51be47 |
-| Partition cells | about 27,000 (limit 54,000) | 53,626 at 4 lanes (57,931 before the datapath rework, 71,970 at 8 lanes); twice the estimate (open) | P3 aaae1bb, P2, P1 |
-| Top cells of its own | about 15,000, corrected to 24,000 (limit 30,000) | 29,577 (36,589 before the rework) | U3, U2 |
-| Partition utilization | 53% | 52.4% at floorplan, 53% placed | P3, aaae1bb |
-| SLVT share | at most 28% of cells | 20.6% of the partition's logic cells, from the flow's count (the project's own script is not written yet) | P3, aaae1bb |
-| Static IR drop per rail, 1.25 x virus power | 1.2% (8.4 mV) per level | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Partition throughput, cycles per vector x lanes | at most 128 | 32 x 4 = 128 | P4 sign-off bench, 2729624 |
+| Unit throughput, cycles per vector x lanes | at most 16 | 4 x 4 = 16 | `signoff run --only bench`, 4105061 |
+| Credit loop | credit within 4 cycles of the slot freeing | 2 register stages from the release state to `ss<p>_credit`, counted by the own check on a development netlist; asserted in vcq_rx in every bench run | ownchecks development run, bench 4105061 |
+| Partition setup at SS, 888.9 ps, 5% OCV | 0 | -62.0 ps WNS, 60 endpoints (the select of the tail SRAMs' write data, open) | P4 sign-off, 0c1267b |
+| Partition hold at FF | 0 | -0.7 ps on two page-buffer data inputs (open) | P4 sign-off, 0c1267b |
+| Top setup at SS (clk_core, clk_noc) | 0 | not signed off: -633.6 ps after the clock tree in the flow's estimate (open) | U4 |
+| Top hold at FF | 0 | not signed off: -5.1 ps after the clock tree, with 18,475 hold buffers (open) | U4 |
+| Partition cells | about 27,000 (limit 54,000 synthesized, 81,000 by the size check) | 53,936 synthesized at 4 lanes; twice the estimate (open) | P4 sign-off size, 0c1267b |
+| Top cells of its own | about 15,000, corrected to 24,000 (limit 30,000) | 29,427 synthesized | U4, 0c1267b |
+| Partition utilization | 53% | 52.5% at floorplan, 53% after the tree and routing | P4, 2729624 |
+| SLVT share | at most 28% of cells | partition 19.4% of logic cells at placement (flow count); 17.0% by the own check on a partition netlist after the tree; whole unit 15.4% on development netlists | P4, ownchecks development run |
+| Clock-pin slew at TT | 60 ps (sign-off's ASAP7 bar) | 86 ps on 37 of 10,672 register clock pins (open) | P4 sign-off, 0c1267b |
+| Static IR drop per rail, 1.25 x virus power | 1.2% (8.4 mV) per level | partition at virus power (52.2 mW at TT, SRAMs at the specification's estimate): VDD 4.55 mV (0.65%), VSS 4.84 mV (0.69%); top not run (open) | P4 sign-off, 0c1267b |
+| DRC, LVS, antennas | clean | partition: DRC and LVS pass, ASAP7 has no antenna rules; top: not routed | P4 sign-off, 0c1267b, U4 |
 
-`LANES` is 4: at 8 lanes the partition synthesized to 71,970 cells and at 4 lanes to 57,931 (53,626 after the
-datapath rework), so 4 is the accepted value nearest the plan's 27,000. Both are far above the estimate, which is
-the first open item below.
+`LANES` is 4: at 8 lanes the partition synthesized to 71,970 cells and at 4 lanes to 57,931 (53,936 now), so 4
+is the accepted value nearest the plan's 27,000. Both are far above the estimate, which is an open item
+below.
 
 ## Closed and open
 
 Closed:
-- Specification, interface manual, protocol model results and the review table in doc/.
-- Murphi message and pipeline models (`make model`), both passing in under five minutes.
-- Reference model and both testbenches; `signoff run --only lock,design,bench` passes at both levels, and the
-  mutant check passes at both (partition 29 of 30 and 18 of 20, top 26 of 30 and 20 of 20).
-- Constraints of both levels in modes `func` and `shift`; the partition through detailed placement within the
-  trial target; the top through placement with partition views from the placed partition.
+- Specification, interface manual, protocol model results and the review table in doc/. The specification's
+  top-level tables follow the present top.
+- Murphi message and pipeline models (`make model`, 7 min 47 s), which now follow the RTL's crossing handshake and
+  decode order, with the cuts that doc/protocol_models.rst lists.
+- Reference model and both testbenches; coverage in CI at both levels (partition 99.4% of lines and 99.2% of
+  branches, top 99.6% and 99.2%); mutants 29 of 30 and 19 of 20 at the partition, 27 of 30 and 20 of 20 at the top.
+- Scan: four chains in the partition and four of the top's own, stitched by location, none ending on a
+  synchronizer's first stage; the scan shift simulation passes through all four chains of the routed partition.
+- The partition from synthesis to a routed, filled GDS with no router violation; its timing views from the routed
+  database, one corner a session.
+- Four-state Icarus simulation at both levels (`make fourstate`): no control output is unknown after reset.
+- The project's own sign-off scripts (`make own-checks`), each with a failing case (`make own-checks-fails`,
+  `make fourstate-fails`, `make scan-shift-fails`, `make check-floorplan-fails`).
 
 Open (each also in signoff/pending where a sign-off check covers it):
+- The top is not routed (run U4). Its clock tree reaches the sub-stream edge registers about 270 ps after the
+  partition registers they feed, which takes 18,475 hold buffers at FF and crowds the spine's middle. The edge
+  registers need clock leaves of their own balanced to each partition's clock pin. No sign-off run, GDS, IR map,
+  flat timing, port clock check or scan shift simulation exists for the top yet, and U4 used partition views
+  written after the partition's clock tree, not the routed partition's.
+- Partition setup at SS: -62.0 ps on 60 endpoints, all from `u_seq/rr_valid_q`, which selects the write data of
+  both tail SRAMs through a buffered fan-out of 77 loads. The RTL change is a copy of the register beside each
+  SRAM.
+- Partition slew: 40 pins over the 320 ps limit at SS on the same nets, and clock-pin slew of 86 ps at TT on 37
+  register pins against 60 ps.
+- Partition hold at FF: -0.7 ps on two page-buffer data inputs. The ECO stage repairs setup, hold and slew in its
+  own timing, but its detailed route ended with 735 violations, so the final layout is the routed one without it.
+- The sign-off rtl check leaves 473 of 10,658 register next states of the partition unproved, because 63 RTL
+  registers were merged or removed in synthesis; the final netlist passes every bench run and equals the
+  synthesized one.
+- The message model finds C8: a core reset in the first cycles after the crossing resumes from a NoC reset can
+  race a synchronizer and send a stale write to AXI (Mombasa-VCQ protocol models, Counterexamples). The RTL fix
+  and the bench run that covers it are not written, and neither is the run for C9.
+- `forced_alloc` in the sequencer allocates a page-queue region without checking `alloc_ready`. No bench run reaches
+  it (12 runs and 427 extra seeds), and nothing proves it unreachable.
 - Cell counts: the partition is 2.0 times the plan's estimate, and the top 1.2 times its corrected estimate.
-- The top's two tightest paths (rq_ready and rst_n towards the end partitions, +35.5 and +48 ps in U3) depend on
-  where the placer puts their flops; no placement region holds each partition's stages under it yet. U3 ran in a
-  scratch folder with partition views of an intermediate datapath revision, so it is to be repeated from build/.
-- Scan stitching, clock trees, routing, GDS, views from the routed partition, power and IR at both levels, DRC,
-  LVS, coverage and the project's own sign-off scripts (flat timing, four-state simulation, SLVT share, scan shift).
-- The specification's top-level tables (spine stages, FIFO depths, read-return rate) describe the top before the
-  rework of U3.
-- Three unit bench runs (bist_idle, reset_sweep, reset_core) take 20,000 to 38,000 clk_core cycles; the bench stays
-  within its 40 s budget.
-- The crossing handshake of the RTL is not the one the Murphi message model checked, and the pipeline model still
-  checks the earlier decode order (doc/protocol_models.rst).
-- The four-state Icarus check cannot run yet: rtl/part does not parse in Icarus 13 (named assignment patterns in
-  vcq_stats, `inside` in vcq_queue).
+- The unit bench's reset_sweep, reset_core and bist_idle runs take 25,462, 21,199 and 22,447 clk_core cycles,
+  over the 20,000 aimed at.
+- The credit loop, SLVT share over the unit, flat timing and port clocks have been measured only on development
+  netlists by the own scripts, which wait for the routed top.
 
 ## Use
 
 The project needs the machine's EDA tools on PATH: `signoff` (the project's sign-off command; only its
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang,
-Verilator, and KLayout's Python module for the layout pictures. `make model` also needs rumur
-(`apt-get install rumur`).
+Verilator, Icarus Verilog, OpenSTA (`sta`), Python 3, and KLayout's Python module (`$PYTHON_EXE`) for the GDS
+stream and the layout pictures. `make model` also needs rumur (`apt-get install rumur`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, both benches, mutants, the partition through global placement with its floorplan check, and the early sign-off of both levels |
-| `make part-place` | partition: synthesis, scan flops, floorplan, power grid, global and detailed placement in build/vcq_part |
-| `make unit-timing` | partition views, then the top through placement and its timing groups in build/vcq_unit |
+| `make ci` | the test command: lock, both benches with coverage, mutants, the partition through scan stitching with its floorplan and chain check, and the early sign-off of both levels |
+| `make part-gds part-final-views` | partition: synthesis, scan, floorplan, power grid, placement, stitching, clock tree, routing, fill, GDS and timing views in build/vcq_part |
+| `make unit-gds` | the top from synthesis to GDS in build/vcq_unit, with the partition's views |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the four-state, scan shift and own checks with their failing cases |
 | `make model` | both Murphi models |
 | `make unit-tests` | the unit testbenches of single modules in tests/unit |
 
 `.ci/run` runs `make ci`. build/ holds every result and is rebuilt from committed files; each stage is redone when
 the content of its inputs changes.
 
-The figures above come from commits c6ff506 and aaae1bb, the top's RTL of a51be47, and the
-runs named beside them.
+The partition's figures come from the sign-off run of P4 on commit 0c1267b (RTL) with the flow of 2729624, the
+top's from U4 with the flow of 3d770cd; each table row names its run.
