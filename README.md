@@ -86,6 +86,11 @@ Open (each also in signoff/pending where a sign-off check covers it):
   and the bench run that covers it are not written, and neither is the run for C9.
 - `forced_alloc` in the sequencer allocates a page-queue region without checking `alloc_ready`. No bench run reaches
   it (12 runs and 427 extra seeds), and nothing proves it unreachable.
+- Surviving mutants with no test that catches them: at the top a constant in `vcq_fwht` (line 122) that gives the
+  same value as saturation, the clear term of `a_fresh` in `vcq_stats`, which no legal sequence exercises, and a
+  lost `out_valid` reset in `vcq_fwht_lane_stage`, flushed within 2 cycles of every legal reset; at the partition
+  the `leftover_ok` condition of the copy writer, which only delays a read-back, and a mis-set `decode_wait`,
+  which matters only for read-return words that no legal port stimulus sends.
 - Cell counts: the partition is 2.0 times the plan's estimate, and the top 1.2 times its corrected estimate.
 - The unit bench's reset_sweep, reset_core and bist_idle runs take 25,462, 21,199 and 22,447 clk_core cycles,
   over the 20,000 aimed at.
