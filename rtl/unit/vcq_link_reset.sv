@@ -18,7 +18,6 @@ module vcq_link_reset (
   } core_state_t;
 
   core_state_t state;
-  logic [1:0]  settle;
   logic        trigger;
   logic        core_run_q;
   logic        request;
@@ -29,8 +28,11 @@ module vcq_link_reset (
   logic        need_sync;
   logic        noc_run_q;
 
-  // the core side asks for a stop, clears once the NoC side has stopped, and runs again two cycles after
-  // the release, when its view of the cleared NoC pointers has settled
+  // The core side asks for a stop, clears once the NoC side has stopped, and runs again only once it sees the
+  // acknowledge fall. Running earlier in the release let a core reset there clear the write pointers on the
+  // acknowledge of the last round while the NoC side was already running (Mombasa-VCQ protocol models,
+  // Counterexamples, C8). By the time the acknowledge is seen low, the cleared NoC pointers, which changed before
+  // it through synchronizers of the same depth, have settled too.
   assign trigger = ~core_rst_n | ~noc_reset_seen_n | need_sync;
   // the request crosses straight from its state bit, so it never glitches
   assign request = state[0];
@@ -47,13 +49,7 @@ module vcq_link_reset (
       endcase
     end
 
-    if (state != RELEASE) begin
-      settle <= '0;
-    end else if (settle != 2'd2) begin
-      settle <= settle + 2'd1;
-    end
-
-    core_run_q <= !trigger && (state == IDLE || (state == RELEASE && settle == 2'd2));
+    core_run_q <= !trigger && state == IDLE;
   end
 
   assign core_run   = core_run_q & ~trigger;
