@@ -42,8 +42,8 @@ merge, core side     a fence counter per head, cleared while the core side does 
                      register
 read return          an outstanding-fetch, a failed-fetch and a lost-fetch flag per head
 crossings            write, fetch, response and read FIFOs of 2 entries, each with the state of its two pointers
-handshake            the core states idle, request and release with the settling count, and the NoC side's
-                     acknowledge, request bit for a round and run flag, with the four synchronizers between them
+handshake            the core states idle, request and release, and the NoC side's acknowledge, request bit for
+                     a round and run flag, with the four synchronizers between them
 merge, NoC side      AW and AR output registers, one count of outstanding writes with a stale flag, and
                      outstanding and stale read bursts per ID
 AXI subordinate      takes AW and W together, answers in order per ID and in any order across IDs, and may give an
@@ -94,7 +94,8 @@ Kind            Check
 ownership       In every state the engine's credits, the credit pulses in flight, the occupied slots and the
                 start-up credits still to come add up to 2. While the handshake is at rest, the fence of each
                 head equals its writes in the write FIFO, on AXI and not stale, and in the response FIFO. No
-                pointer is cleared while the other side of its FIFO runs.
+                pointer is cleared while the other side of its FIFO runs, and the core side does not run while
+                the NoC side acknowledges.
 data            AR is accepted only when every earlier write of the head, from the same side of a core reset, has
                 its B response at the core, so a fetch returns the latest tail. No read data from before a core
                 reset reaches the partition, and a fetch that ends in error queues nothing.
@@ -105,9 +106,9 @@ messages        A B response or R beat with nothing outstanding, a read return w
                 wrong kind, a FIFO used while its pointers disagree and the overflow of a buffer, queue, count or
                 engine counter are errors.
 deadlock        A state with no enabled rule is an error. The drained state has an idle rule of its own.
-covers          Seven scenarios, among them a NoC reset with a fetch outstanding, a stale response on AXI, the
-                core side running while the NoC side still clears, the hold after a BIST run, and the stream
-                drained after all three faults, must each be reached.
+covers          Seven scenarios, among them a NoC reset with a fetch outstanding, a stale response on AXI, a
+                core reset in release while the core side still sees the acknowledge, the hold after a BIST run,
+                and the stream drained after all three faults, must each be reached.
 =============== ================================================================================================
 
 Pipeline model
@@ -227,35 +228,42 @@ Results
 -------
 
 The runs below were made with rumur 2025.02.02 on one thread of a shared machine, so their times vary by a few
-tens of percent. A clean ``make model`` with ``MODEL_THREADS=1``, with generation and compilation, passed in 7
-minutes 47 seconds (221 s and 223 s for the two verifiers). Its default of 4 threads takes less.
+tens of percent. A clean ``make model`` with ``MODEL_THREADS=1``, with generation and compilation, passed in 5
+minutes 28 seconds (88 s and 219 s for the two verifiers). Its default of 4 threads takes less.
 
 ================================================ ============ ============= ======== ======== ==================
 Run                                              States       Rules fired   Time     Memory   Result
 ================================================ ============ ============= ======== ======== ==================
-``vcq_message``                                  11,063,432   50,131,305    211 s    1.3 GB   no error
-``vcq_message``, ``RESET_IN_RELEASE`` true       523,712      2,287,983     8 s      0.06 GB  C8
+``vcq_message``                                  4,804,074    20,719,404    88 s     0.56 GB  no error
+``vcq_message``, earlier core side               523,712      2,287,983     8 s      0.06 GB  C8
 ``vcq_pipeline``                                 3,737,053    10,117,413    243 s    0.4 GB   no error
 ``vcq_pipeline``, spacing of 16 cycles           2,752,672    7,326,102     166 s    0.3 GB   C9
 ``vcq_pipeline``, ``CONFIG_PACKET`` true         7,150,000    19,688,177    453 s    \-       stopped, no error
 ``vcq_pipeline``, all three options true         2,250,000    10,081,059    182 s    \-       stopped, no error
 ================================================ ============ ============= ======== ======== ==================
 
-The message model leaves out a core reset that asserts while the core side is in release and still sees the
-acknowledge of the last round, because that case fails (C8). Setting ``RESET_IN_RELEASE`` to true brings it back.
+The message model includes a core reset that asserts while the core side is in release and still sees the
+acknowledge of the last round. The earlier core side, which ran again 3 cycles after it entered release, failed
+in that case (C8), and the model then left it out unless ``RESET_IN_RELEASE`` was set. Now that the core side runs
+only in idle, the case passes and the option is gone. The run with the earlier core side is that of the model
+before the invariant that the core side does not run while the NoC side acknowledges, which such a core side breaks
+at once (see the rule removed below).
+
 The pipeline model in ``make model`` has ``INPUT_GAPS``, ``WRITER_STALLS`` and ``CONFIG_PACKET`` false and the
 spacing of 24 cycles. The two runs with options turned on were stopped before they ended, so they checked only
 the states that they reached. The run with the design's spacing of 16 cycles, made with the configuration packet,
 ended at C9. C9 was first found with tail
 words of 4 slots, in a run of 761,999 states (43 s).
 
-Each of three rules that the checks depend on was removed in turn, and the models then failed as listed.
+Each of four rules that the checks depend on was removed in turn, and the models then failed as listed.
 
 =================================================================== ===============================================
 Rule removed                                                        First error
 =================================================================== ===============================================
 a fetch waits for a fence of 0 (message model)                      requests of one head out of queue order, after
-                                                                    13,595 states
+                                                                    12,962 states
+the core side runs only in idle, the earlier core side instead      the core side runs while the NoC side
+(message model)                                                     acknowledges, after 1,898 states
 a finish request waits for the older group's read-back (pipeline)   word quantized with the parameters of another
                                                                     group, after 246,543 states
 a leftover read waits for a feed of at most one word (pipeline)     quantizer feed overflow, after 21,459 states
@@ -270,7 +278,7 @@ Counterexamples
 Each counterexample is given at the model's size, with the design's figures in parentheses, and it is a directed
 case of the bench run named with it. C1 to C7 were found by the models that were written before the RTL, with
 the handshake and the decode order that they then had. C8 and C9 were found by the present models, which follow
-the RTL.
+the RTL, C8 with the core side of the link reset as it was before its fix.
 
 C1, NoC reset in the cleared state (message model, first handshake)
   In the first version the NoC side raised a request bit on every NoC reset. After a BIST run and its core reset,
@@ -344,14 +352,19 @@ C8, core reset in the release state (message model)
   sees the write FIFO as not empty and issues a stale entry on AXI. The first write can enter the write FIFO 2 cycles
   after the core side runs in release, 4.4 ns after it entered release, and the core side sees the acknowledge
   fall 4.2 to 5.9 ns after it entered release, so the window is reached only when the synchronizers take their
-  longest time. This is open. A
-  clear only in a request state entered from idle, or a release that waits for the acknowledge to fall before it
-  runs, would close it. No bench run covers it. A new run of ``vcq_unit_tb`` should assert ``rst_core_n`` in each
-  ``clk_core`` cycle from 0 to 8 after the link resumes from a NoC reset, with a write entering the write FIFO in
-  that interval, at several phases of ``clk_noc`` against ``clk_core``, and check that no write reaches AXI that
-  was not requested after the last reset. A simulation has no metastability, so the run shows the window only
-  with a phase at which the request synchronizer takes its longest time, and an assertion that the NoC side does
-  not run while the core side clears is the more useful check.
+  longest time.
+
+  The core side now runs again only in idle, which it enters once it sees the acknowledge fall. It leaves the
+  crossings alone in release, so a core reset there finds its pointers still cleared from the round that has just
+  ended, and the clear that it makes in request changes nothing. The cleared NoC pointers change before the
+  acknowledge falls and cross through synchronizers of the same depth, so they have settled in the core side's
+  view by the time it runs. The ``vcq_message`` run of ``make model`` reaches the case (its cover of a core reset
+  in release while the acknowledge is still seen) and passes, and its invariant that the core side does not run
+  while the NoC side acknowledges fails at once with the earlier core side (Results). No bench run covers C8 yet.
+  A run of ``vcq_unit_tb`` should assert ``rst_core_n`` in each ``clk_core`` cycle from the entry to release after
+  a NoC reset until 2 cycles after the core side runs again, with a write waiting in the request port, at several
+  phases of ``clk_noc`` against ``clk_core``. It should check that no write reaches AXI that was not requested
+  after the last reset, and assert that the core side does not run while the NoC side acknowledges.
 
 C9, clear too late for the next group (pipeline model, 4 slots a word)
   In a run with 2 tail words of 4 slots, head 1 had three records. Its middle group ended while its oldest group

@@ -637,16 +637,24 @@ idle        The crossings are in use from the cycle after entry. The core side e
 request     The request is high, and the core side stops using the crossings. While it sees the acknowledge it
             clears its pointers (write pointers of the write and fetch FIFOs, read pointers of the response and read
             FIFOs). It enters release once it sees the acknowledge and none of the reasons above is left.
-release     The request is low. The core side uses the crossings again 3 cycles after entry, when its view of the
-            cleared NoC pointers has settled, and enters idle once it sees the acknowledge fall. A core reset takes
-            it back to request.
+release     The request is low, and the core side still does not use the crossings. It enters idle once it sees
+            the acknowledge fall. A core reset takes it back to request, where it finds its pointers still
+            cleared.
 =========== ======================================================================================================
 
-The message model checks this handshake (Mombasa-VCQ protocol models, Message model). It found that a core reset
-that asserts in release while the core side still sees the acknowledge of the last round clears the core pointers
-at once, while the NoC side may already be running again (Mombasa-VCQ protocol models, Counterexamples, C8).
-Whether the NoC side can act on those pointers first depends on the race between two synchronizers, and this is
-open.
+The core side runs again only in idle, after it has seen the acknowledge fall. The message model checks this
+handshake (Mombasa-VCQ protocol models, Message model), and it found that a core side which used the crossings
+again during release could be reset there while it still saw the acknowledge of the last round. It then cleared
+its pointers at once, while the NoC side could already be running (Mombasa-VCQ protocol models, Counterexamples,
+C8). Because the core side now leaves the crossings alone in release, a core reset there finds its pointers still
+cleared from that round, and the clear that it makes in request changes nothing. The NoC pointers are cleared
+before the acknowledge falls and cross through synchronizers of the same depth, so they have settled in the core
+side's view by the time it runs.
+
+The crossings are in use again at most 7.65 ns (8.6 ``clk_core`` cycles) after the core side enters release. The
+NoC side sees the request fall within three ``clk_noc`` periods (2.40 ns) and drops its acknowledge at its next
+edge (0.80 ns). The core side sees that within three ``clk_core`` periods (2.67 ns), enters idle at its next edge
+and runs from the edge after (1.78 ns).
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

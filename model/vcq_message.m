@@ -8,11 +8,6 @@ const
   SEQMAX: 4;
   EPOCHMAX: 1;
 
-  -- A core reset that asserts while the core side still sees the acknowledge of the last round clears the
-  -- core pointers while the NoC side runs. The checks are made with that case left out, and true brings it
-  -- back.
-  RESET_IN_RELEASE: false;
-
   -- faults in one run
   CORE_EVENTS: 1;
   NOC_RESETS: 1;
@@ -103,7 +98,6 @@ var
 
   -- vcq_link_reset, core side
   cst: core_hs;
-  settle: 0..2;
   run_q: boolean;
   ack_sync: boolean;
   need_sync: boolean;
@@ -490,7 +484,6 @@ begin
     fifo[f].broken := false;
   end;
   cst := c_idle;
-  settle := 0;
   run_q := true;
   ack_sync := false;
   need_sync := false;
@@ -809,8 +802,7 @@ begin
       if !ack_sync then return true; end;
     end;
   end;
-  if (cst = c_release ? (settle != 2) : (settle != 0)) then return true; end;
-  return run_q != (!trigger() & (cst = c_idle | (cst = c_release & settle = 2)));
+  return run_q != (!trigger() & cst = c_idle);
 end;
 
 rule "core clock edge of the link handshake"
@@ -847,12 +839,7 @@ begin
     core_clear();
   end;
 
-  run_q := !trigger() & (cst = c_idle | (cst = c_release & settle = 2));
-  if cst != c_release then
-    settle := 0;
-  elsif settle != 2 then
-    settle := settle + 1;
-  end;
+  run_q := !trigger() & cst = c_idle;
   cst := next;
 end;
 
@@ -1012,15 +999,8 @@ end;
 
 -- resets
 
--- a reset is released only once its own side has cleared its pointers in a round that the other side
--- acknowledged, which the minimum length covers
-function reset_allowed(): boolean;
-begin
-  return RESET_IN_RELEASE | !(cst = c_release & ack_sync);
-end;
-
 rule "core reset asserts"
-  !core_rst & (core_events > 0 | bist_hold) & reset_allowed()
+  !core_rst & (core_events > 0 | bist_hold)
 ==>
 begin
   if !bist_hold then
@@ -1031,6 +1011,8 @@ begin
   core_rst := true;
 end;
 
+-- a reset is released only once its own side has cleared its pointers in a round that the other side
+-- acknowledged, which the minimum length covers
 rule "core reset releases"
   core_rst & cst = c_request & ack_sync & ack & request_sync & !core_pointers_moved()
 ==>
@@ -1041,7 +1023,7 @@ begin
 end;
 
 rule "BIST run starts"
-  !core_down() & core_events > 0 & reset_allowed()
+  !core_down() & core_events > 0
 ==>
 begin
   core_events := core_events - 1;
@@ -1082,6 +1064,9 @@ end;
 invariant "credits, credits in flight and occupied slots add up to the depth"
   eng_credits + rxbuf.n + credit_wire + rx_startup = SLOTS;
 
+invariant "the core side never runs while the NoC side acknowledges"
+  !(core_run() & ack);
+
 invariant "the fence counts exactly the writes in flight"
   (link_settled() & !noc_rst & !core_down())
   -> forall h: head_t do
@@ -1101,8 +1086,8 @@ cover "NoC reset with a fetch outstanding"
 cover "stale write response on AXI"
   w_stale & (exists h: head_t do b_pend[h].n > 0 end);
 
-cover "core side runs while the NoC side still clears"
-  core_run() & ack;
+cover "core reset in release with the acknowledge still seen"
+  core_down() & cst = c_release & ack_sync;
 
 cover "core logic held after a BIST run"
   bist_hold & !core_rst & cst = c_request & ack_sync;
