@@ -31,7 +31,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=virus +seed=1",
-      "+test=prefill +seed=2",
+      "+test=prefill+clear_margin +seed=2",
       "+test=single_head +seed=3",
       "+test=decode +seed=4",
       "+test=switch +seed=5",

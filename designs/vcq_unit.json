@@ -71,7 +71,7 @@
       "+test=reset_core +seed=8",
       "+test=reset_noc +seed=9",
       "+test=reset_jtag +seed=10",
-      "+test=reset_sweep +seed=11",
+      "+test=reset_sweep+reset_release +seed=11",
       "+test=reset_all +seed=12 +verilator+rand+reset+2"
     ]
   },

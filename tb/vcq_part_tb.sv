@@ -79,6 +79,7 @@ module vcq_part_tb;
   // run control
 
   string test_name;
+  string tests [$];
   int    seed;
   int    cycle;
   int    cycle_limit;
@@ -106,6 +107,17 @@ module vcq_part_tb;
 
   function automatic bit [63:0] random_long();
     return {random_word(), random_word()};
+  endfunction
+
+  function automatic void split_tests(string names, ref string list [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == "+") begin
+        list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
   endfunction
 
   function automatic void finish_run();
@@ -1101,6 +1113,43 @@ module vcq_part_tb;
     drain("prefill");
   endtask
 
+  // Three groups of one head at its full rate, beside a sequence of the other head that starts late tokens
+  // later and is read back in the busy head's idle slots, so that the quantizer feed is loaded when the middle
+  // group's last finish request waits for the read-back of the oldest group. The final beat of the middle
+  // group can come late, so that the next group follows its last slot as closely as the spacing allows.
+  task automatic clear_margin_round(bit busy, int other_groups, int late, int final_delay);
+    int exponent;
+    int other_last;
+    other_last = late + other_groups * GROUP_TOKENS - 1;
+    if (other_last > 3 * GROUP_TOKENS - 1) begin
+      other_last = 3 * GROUP_TOKENS - 1;
+    end
+    start_phase();
+    begin_sequence(busy);
+    begin_sequence(!busy);
+    for (int token = 0; token < 3 * GROUP_TOKENS; token++) begin
+      if (token >= late && token <= other_last) begin
+        exponent = random_exponent();
+        send(token_packet(!busy, 1'b0, token == other_last, normal_values(exponent), exponent));
+      end
+      exponent = random_exponent();
+      send(token_packet(busy, 1'b0, token == 3 * GROUP_TOKENS - 1, normal_values(exponent), exponent), 0,
+           (token == 2 * GROUP_TOKENS - 1) ? final_delay : 0);
+    end
+    drain($sformatf("clear margin, three groups of head %0d beside %0d tokens of head %0d, final beat %0d cycles late",
+                    busy, other_last - late + 1, !busy, final_delay));
+  endtask
+
+  task automatic test_clear_margin();
+    default_knobs();
+    for (int busy = 0; busy < 2; busy++) begin
+      clear_margin_round(1'(busy), 1, 2, 0);
+      clear_margin_round(1'(busy), 1, 2, SLOTS);
+      clear_margin_round(1'(busy), 3, 0, 0);
+      clear_margin_round(1'(busy), 3, 2, SLOTS);
+    end
+  endtask
+
   task automatic test_single_head();
     start_phase();
     add_prefill(1'b1, 48, 1);
@@ -1795,8 +1844,11 @@ module vcq_part_tb;
       seed = 1;
     end
     random_state = {32'h5a17c0de, 32'(seed)} * 64'h9e3779b97f4a7c15 + 64'd1;
+
+    // a run may name several tests joined by "+", each with its own watchdog allowance
+    split_tests(test_name, tests);
     cycle = 0;
-    cycle_limit = 20000;
+    cycle_limit = 20000 * tests.size();
     errors = 0;
     engine_credits = 0;
     released = 1'b0;
@@ -1831,21 +1883,24 @@ module vcq_part_tb;
     $display("vcq_part_tb: test %s, seed %0d, clock period %0.5f ns", test_name, seed, period_ns);
 
     wait_cycles(16);
-    case (test_name)
-      "virus": test_virus();
-      "prefill": test_prefill();
-      "single_head": test_single_head();
-      "decode": test_decode();
-      "switch": test_switch();
-      "config": test_config();
-      "end_of_sequence": test_end_of_sequence();
-      "arithmetic": test_arithmetic();
-      "fetch_error": test_fetch_error();
-      "page_wrap": test_page_wrap();
-      "bist": test_bist();
-      "reset": test_reset();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      case (tests[i])
+        "virus": test_virus();
+        "prefill": test_prefill();
+        "single_head": test_single_head();
+        "decode": test_decode();
+        "switch": test_switch();
+        "config": test_config();
+        "end_of_sequence": test_end_of_sequence();
+        "arithmetic": test_arithmetic();
+        "fetch_error": test_fetch_error();
+        "page_wrap": test_page_wrap();
+        "bist": test_bist();
+        "reset": test_reset();
+        "clear_margin": test_clear_margin();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
     $display("test %s: %0d cycles", test_name, cycle);
     finish_run();
   end

@@ -247,6 +247,7 @@ module vcq_unit_tb;
 
   // run state
   string       test_name = "virus";
+  string       tests [$];
   int unsigned seed_value = 1;
   real         period_ns = 0.88889;
   int          errors = 0;
@@ -278,6 +279,16 @@ module vcq_unit_tb;
     end
   endfunction
 
+  function automatic void split_tests(input string names, ref string list [$]);
+    automatic int start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == "+") begin
+        list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   function automatic int total_errors();
     return errors + engine.errors + hbm.errors + jtag.errors;
   endfunction
@@ -293,13 +304,23 @@ module vcq_unit_tb;
     end
   end
 
+  // a shift set by the bench lengthens the next low phase of clk_noc once
+  realtime noc_shift = 0.0;
+  realtime noc_edge_last = 0.0;
+  realtime noc_edge_before = 0.0;
+
   initial begin
+    automatic realtime shift;
     #(2.0 + noc_phase);
     forever begin
       clk_noc = 1'b1;
+      noc_edge_before = noc_edge_last;
+      noc_edge_last = $realtime;
       #(NOC_PERIOD / 2);
       clk_noc = 1'b0;
-      #(NOC_PERIOD / 2);
+      shift = noc_shift;
+      noc_shift = 0.0;
+      #(NOC_PERIOD / 2 + shift);
     end
   end
 
@@ -1940,6 +1961,70 @@ module vcq_unit_tb;
       end
     endtask
 
+    // time from the last clk_noc edge to the clk_core edge that core_cycles last waited for
+    function automatic realtime noc_phase_now();
+      automatic realtime core_edge = $realtime - 0.05;
+      return core_edge - ((noc_edge_last <= core_edge) ? noc_edge_last : noc_edge_before);
+    endfunction
+
+    // a NoC reset holds a prefill group of writes of every partition at the merge. clk_noc is shifted during
+    // the reset so that a clk_core edge follows a clk_noc edge by phase ns, rst_noc_n is released just after
+    // that clk_core edge, and rst_core_n asserts delay cycles later, while the link resumes. The writes from
+    // before the core reset may be lost or completed, but none may reach AXI after the reset has ended.
+    task automatic release_trial(input realtime phase, input int delay, input int trial);
+      automatic realtime shift;
+      automatic int waited = 0;
+      phase_lossy = 1;
+      for (int p = 0; p < PARTS; p++) begin
+        automatic head_sequence s = new_sequence(p, (p + trial) % 2);
+        plan_prefill(s, 2, END_WITH_LAST);
+        flush_plan(p);
+      end
+      wait_sent();
+      core_cycles(40);
+      rst_noc_n = 1'b0;
+      core_cycles(80);
+
+      // the shift is taken at the next falling edge of clk_noc, well before the ninth clk_core edge from here
+      shift = noc_phase_now() + 9.0 * (core_high + core_low) - phase;
+      noc_shift = shift - NOC_PERIOD * $floor(shift / NOC_PERIOD);
+      core_cycles(9);
+      if (noc_phase_now() < phase - 0.002 || noc_phase_now() > phase + 0.002) begin
+        fail($sformatf("clk_noc edge %0.3f ns before the clk_core edge, expected %0.3f ns", noc_phase_now(), phase));
+      end
+      #0.05;
+      rst_noc_n = 1'b1;
+      core_cycles(delay);
+      core_reset(16);
+
+      while (axi_awvalid || axi_wvalid || hbm.aw_q.size() > 0 || hbm.w_q.size() > 0) begin
+        core_cycles(1);
+        waited++;
+        if (waited > 20) begin
+          fail($sformatf("AXI write still open 20 cycles after core reset %0d ended", trial));
+          break;
+        end
+      end
+      hbm.settle_expectations();
+      phase_lossy = 0;
+      wait_quiet(4000, $sformatf("link after core reset %0d", trial), 120);
+    endtask
+
+    task automatic run_reset_release();
+      automatic int trial = 0;
+      style = STYLE_RANDOM;
+      back_pressure(100, 2, 2);
+      for (int bin = 0; bin < 9; bin++) begin
+        automatic realtime phase = (real'(bin) + 0.5) * NOC_PERIOD / 9.0;
+        for (int delay = 4; delay <= 13; delay++) begin
+          release_trial(phase, delay, trial);
+          trial++;
+        end
+        $display("release sweep: trials %0d to %0d with clk_noc %0.3f ns ahead of clk_core", trial - 10, trial - 1, phase);
+        fresh_traffic($sformatf("traffic after the core resets at phase %0.3f ns", phase), 0);
+      end
+    endtask
+
     // HBM image against the model
     function automatic void compare_image();
       automatic int differ = 0;
@@ -2026,60 +2111,33 @@ module vcq_unit_tb;
     $display("vcq_unit_tb %s seed %0d, clk_core %0.3f ns, clk_noc %0.3f ns, TCK 20 ns", test_name, seed_value,
              core_high + core_low, NOC_PERIOD);
 
+    // a run may name several tests joined by "+", which follow one power-on
+    split_tests(test_name, tests);
     bench = new();
-    case (test_name)
-      "virus": begin
-        bench.power_on();
-        bench.run_virus();
-      end
-      "mixed": begin
-        bench.power_on();
-        bench.run_mixed();
-      end
-      "config": begin
-        bench.power_on();
-        bench.run_config();
-      end
-      "axi_error": begin
-        bench.power_on();
-        bench.run_axi_error();
-      end
-      "bist_idle": begin
-        bench.power_on();
-        bench.run_bist_idle();
-      end
-      "bist_traffic": begin
-        bench.power_on();
-        bench.run_bist_traffic();
-      end
-      "startup": begin
-        bench.power_on(30, 200, 1);
-        bench.run_startup();
-      end
-      "reset_core": begin
-        bench.power_on();
-        bench.run_reset_core();
-      end
-      "reset_noc": begin
-        bench.power_on();
-        bench.run_reset_noc();
-      end
-      "reset_jtag": begin
-        bench.power_on(-2, 2, 1);
-        bench.run_reset_jtag();
-      end
-      "reset_sweep": begin
-        bench.power_on();
-        bench.run_reset_sweep();
-      end
-      "reset_all": begin
-        bench.power_on(0, 1, 1);
-        bench.run_reset_all();
-      end
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-      end
+    case (tests[0])
+      "startup": bench.power_on(30, 200, 1);
+      "reset_jtag": bench.power_on(-2, 2, 1);
+      "reset_all": bench.power_on(0, 1, 1);
+      default: bench.power_on();
     endcase
+    foreach (tests[i]) begin
+      case (tests[i])
+        "virus": bench.run_virus();
+        "mixed": bench.run_mixed();
+        "config": bench.run_config();
+        "axi_error": bench.run_axi_error();
+        "bist_idle": bench.run_bist_idle();
+        "bist_traffic": bench.run_bist_traffic();
+        "startup": bench.run_startup();
+        "reset_core": bench.run_reset_core();
+        "reset_noc": bench.run_reset_noc();
+        "reset_jtag": bench.run_reset_jtag();
+        "reset_sweep": bench.run_reset_sweep();
+        "reset_all": bench.run_reset_all();
+        "reset_release": bench.run_reset_release();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
     bench.finish();
   end
 
