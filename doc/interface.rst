@@ -360,6 +360,11 @@ Reset             Minimum length    Clears, and what is lost
                                     A BIST run in progress continues.
 ================= ================= ====================================================================
 
+After ``rst_core_n`` asserts, the NoC side takes writes and fetches from the core side for at most one
+``clk_core`` and three ``clk_noc`` periods (3.3 ns), and each one that it takes is presented on AXI at once. No
+write or fetch from before a core reset is therefore presented on AXI for the first time after the reset ends,
+though one already presented holds its valid until the subordinate accepts it.
+
 The resets may be asserted and released in any order and at any time relative to one another, subject to the
 credit start-up rule for ``rst_core_n``.
 

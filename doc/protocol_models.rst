@@ -360,11 +360,25 @@ C8, core reset in the release state (message model)
   acknowledge falls and cross through synchronizers of the same depth, so they have settled in the core side's
   view by the time it runs. The ``vcq_message`` run of ``make model`` reaches the case (its cover of a core reset
   in release while the acknowledge is still seen) and passes, and its invariant that the core side does not run
-  while the NoC side acknowledges fails at once with the earlier core side (Results). No bench run covers C8 yet.
-  A run of ``vcq_unit_tb`` should assert ``rst_core_n`` in each ``clk_core`` cycle from the entry to release after
-  a NoC reset until 2 cycles after the core side runs again, with a write waiting in the request port, at several
-  phases of ``clk_noc`` against ``clk_core``. It should check that no write reaches AXI that was not requested
-  after the last reset, and assert that the core side does not run while the NoC side acknowledges.
+  while the NoC side acknowledges fails at once with the earlier core side (Results).
+
+  The bench case, ``reset_release``, has 90 trials. In each, every partition sends a prefill group that ends with
+  ``last``, and its writes are held at the merge under a NoC reset. During the reset ``clk_noc`` is shifted so that
+  one of its edges comes 0.044 to 0.756 ns before a ``clk_core`` edge, in 9 steps, and ``rst_noc_n`` is released
+  just after that ``clk_core`` edge. ``rst_core_n`` then asserts for 16 cycles, 4 to 13 cycles after the release,
+  so that at each step it falls in every cycle from the entry to release to 2 cycles after the core side runs again
+  (release cycles 0 to 8). The writes from before the core reset may be completed or lost. Once no write is open on
+  AXI after the reset, any write that was not requested after it fails the run, and fresh traffic is checked
+  bit-exactly after the 10 trials of each step. The bench does not assert that the core side stays stopped while
+  the NoC side acknowledges, which the model checks.
+
+  In simulation every synchronizer resolves at its second edge and the crossings have no delay. The core side then
+  enters idle 4 or 5 cycles after it enters release, and it has seen the acknowledge fall before the earlier core
+  side could have put its first write into the write FIFO. The window of the earlier core side opens only when a
+  synchronizer resolves a cycle late and a crossing takes nearly its 800 ps bound, which simulation never gives,
+  and the run passes with the earlier ``vcq_link_reset`` as well. It checks the present core side in every cycle of
+  the release, though only with the timing of simulation, and the message model remains the check of C8 itself.
+  ``vcq_unit_tb +test=reset_release``, in the run ``+test=reset_sweep+reset_release``.
 
 C9, clear too late for the next group (pipeline model, 4 slots a word)
   In a run with 2 tail words of 4 slots, head 1 had three records. Its middle group ended while its oldest group
@@ -377,9 +391,19 @@ C9, clear too late for the next group (pipeline model, 4 slots a word)
   read at slot 4w of the last token and reaches the quantizer within three feed words, 12 cycles as built (6 at 8
   lanes), and the request, the end of accumulation and the clear take about 3 more. The model, at 7 cycles, was
   too small for this margin, and the present model has words of 2 slots. The RTL asserts the clear at the first
-  slot of every group, so every bench run checks it. ``vcq_part_tb +test=prefill`` has the closest case, and a
-  run of three groups of one head at full rate while the other head's leftover read-back keeps the feed full
-  would test the margin directly.
+  slot of every group, so every bench run checks it.
+
+  The bench case, ``clear_margin``, runs 8 rounds, 4 for each head. In each round one head sends three groups at
+  its full rate, one vector per 2 x ``SLOTS`` cycles, and the other head sends a sequence of 8 to 24 tokens that
+  starts 0 or 2 tokens later. It is read back in the idle slots of the busy head, so that the quantizer feed is
+  loaded while the last finish request of the middle group waits for the read-back of the oldest group. In two
+  rounds of each head the final beat of the middle group comes ``SLOTS`` cycles late, so that the next group
+  follows its last slot as closely as the spacing allows. The least distance from the last finish request of a
+  group to the first slot of the next group of its head is 25 cycles, and 24 cycles from the clear, the same least
+  distances as in ``+test=prefill`` and ``+test=virus``. These distances were measured at 4 lanes with a probe on
+  ``vcq_seq`` that is not part of the repository. The bench itself prints no distance. A late clear fails it
+  through the assertion at the first slot and through the codes and scales, which it checks bit-exactly. The margin
+  at 8 lanes has not been measured. ``vcq_part_tb +test=clear_margin``, in the run ``+test=prefill+clear_margin``.
 
 Decisions
 ---------

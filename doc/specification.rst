@@ -733,7 +733,9 @@ of both benches, and the credit loop is also asserted in the receiver.
 Partition run                    Contents
 ================================ ===============================================================================
 ``vcq_part_tb +test=virus``      power virus, full-rate prefill with alternating heads
-``+test=prefill``                alternating-head prefill over many groups, back-pressure and idle cycles
+``+test=prefill+clear_margin``   alternating-head prefill over many groups, back-pressure and idle cycles, then
+                                 (``clear_margin``) three groups of one head at its full rate beside the other
+                                 head's read-back, in 8 rounds
 ``+test=single_head``            one head back to back, its rate printed
 ``+test=decode``                 decode at each k on both heads, fetch latency printed, then an idle stream
 ``+test=switch``                 prefill ending with ``last`` mid-group, then decode steps that fetch its tail
@@ -748,23 +750,29 @@ Partition run                    Contents
                                  cycle after, random start state
 ================================ ===============================================================================
 
-================================ ===============================================================================
-Unit run                         Contents
-================================ ===============================================================================
-``vcq_unit_tb +test=virus``      power virus on all partitions, no back-pressure
-``+test=mixed``                  prefill and decode on all partitions, back-pressure on the AXI channels, random
-                                 response order across IDs
-``+test=config``                 attributes and address offsets mid-stream, mid-group and behind a decode fetch
-``+test=axi_error``              SLVERR and DECERR on B and R, counts read over JTAG
-``+test=bist_idle``              BIST over JTAG while idle, passing and with an injected stuck bit
-``+test=bist_traffic``           BIST started in mid-traffic, then an ``rst_core_n`` pulse and fresh traffic
-``+test=startup``                reset release orders that keep the start-up rule
-``+test=reset_core``             ``rst_core_n`` alone at its minimum length in mid-traffic
-``+test=reset_noc``              ``rst_noc_n`` alone at its minimum length with a decode fetch outstanding
-``+test=reset_jtag``             ``jtag_trst_n`` with TCK stopped, during a BIST run
-``+test=reset_sweep``            each reset started in each cycle of a crossing transfer
-``+test=reset_all``              all resets together, from a random start state
-================================ ===============================================================================
+==================================== ===============================================================================
+Unit run                             Contents
+==================================== ===============================================================================
+``vcq_unit_tb +test=virus``          power virus on all partitions, no back-pressure
+``+test=mixed``                      prefill and decode on all partitions, back-pressure on the AXI channels, random
+                                     response order across IDs
+``+test=config``                     attributes and address offsets mid-stream, mid-group and behind a decode fetch
+``+test=axi_error``                  SLVERR and DECERR on B and R, counts read over JTAG
+``+test=bist_idle``                  BIST over JTAG while idle, passing and with an injected stuck bit
+``+test=bist_traffic``               BIST started in mid-traffic, then an ``rst_core_n`` pulse and fresh traffic
+``+test=startup``                    reset release orders that keep the start-up rule
+``+test=reset_core``                 ``rst_core_n`` alone at its minimum length in mid-traffic
+``+test=reset_noc``                  ``rst_noc_n`` alone at its minimum length with a decode fetch outstanding
+``+test=reset_jtag``                 ``jtag_trst_n`` with TCK stopped, during a BIST run
+``+test=reset_sweep+reset_release``  each reset started in each cycle of a crossing transfer, then
+                                     (``reset_release``) ``rst_core_n`` in each cycle of the release after a NoC
+                                     reset, at 9 phases of ``clk_noc``, with writes of every partition held at the
+                                     merge
+``+test=reset_all``                  all resets together, from a random start state
+==================================== ===============================================================================
+
+A run may join several tests with ``+``, and they then follow one power-on. Because a bench has at most 12 runs,
+``clear_margin`` runs after ``prefill`` and ``reset_release`` after ``reset_sweep``.
 
 Each reset run ends with an access in the first cycle after the release and with fresh traffic checked
 bit-exactly. The AXI subordinate of the unit bench asserts the AXI4 rules that the design relies on (no
@@ -775,7 +783,9 @@ the models outside CI. The message model has one partition, two heads, credits, 
 barrier, the merge, the fence, fetch and read return, and the resets. The pipeline model follows the sequencer's tail
 SRAM schedule, statistics requests and decode path cycle by cycle. Their sizes, what they leave out, what they found
 and what had to be decided are given in Mombasa-VCQ protocol models, and each counterexample is a directed case in a
-bench run, except C8 and C9, whose runs are still to be written.
+bench run. In simulation the case of C8 (``reset_release``) does not reach the window of the earlier link reset,
+which passes it as well, so the message model remains the check of C8 (Mombasa-VCQ protocol models,
+Counterexamples, C8).
 
 Each level is signed off by the sign-off command. Scripts of the project cover the rest, namely a scan shift
 simulation through all chains, a short four-state simulation in Icarus in which no control output is unknown
