@@ -4,11 +4,12 @@ design = "designs/vcq_part.json"
 # the ECO stage reads sign-off's parasitics of the routed database (-D part_odb=build/vcq_part/routed.odb)
 [vars]
 part_odb = "build/vcq_part/final.odb"
+part_gds = "build/vcq_part/final.gds"
 
 [files]
 synth = "build/vcq_part/synth.v"
 odb = "$part_odb"
-gds = "build/vcq_part/final.gds"
+gds = "$part_gds"
 
 [[mode]]
 name = "func"

@@ -3,15 +3,19 @@ design = "designs/vcq_unit.json"
 patience = 4
 
 # the partitions' views: those of the placed partition for the early checks, the routed partition's
-# (-D part_views=build/vcq_part/final_views) for a run on the final layout, which is built with them
+# (-D part_views=build/vcq_part/final_views) for a run on the final layout, which is built with them; a run
+# made in another folder names it as unit_build, and the partition it was built with as part_gds and part_report
 [vars]
 part_views = "build/vcq_part/views"
+part_gds = "build/vcq_part/final.gds"
+part_report = "build/signoff/vcq_part/report.json"
+unit_build = "build/vcq_unit"
 unit_odb = "build/vcq_unit/final.odb"
 
 [files]
-synth = "build/vcq_unit/synth.v"
+synth = "$unit_build/synth.v"
 odb = "$unit_odb"
-gds = "build/vcq_unit/final.gds"
+gds = "$unit_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -24,9 +28,9 @@ sdc = ["constraints/vcq_unit_shift.sdc"]
 [[macro]]
 name = "vcq_part"
 lef = "$part_views/vcq_part.lef"
-gds = "build/vcq_part/final.gds"
+gds = "$part_gds"
 lib = { slow = "$part_views/vcq_part_slow.lib", typical = "$part_views/vcq_part_typical.lib", fast = "$part_views/vcq_part_fast.lib" }
-report = "build/signoff/vcq_part/report.json"
+report = "$part_report"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -45,7 +49,7 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 # the bump sites are generated from the power grid (make unit-bumps)
 [[rebuilt]]
 committed = "signoff/vcq_unit.bumps.toml"
-built = "build/vcq_unit/bumps.toml"
+built = "$unit_build/bumps.toml"
 
 [power]
 workload = "test=virus,seed=1"

@@ -76,6 +76,13 @@ foreach {pin root_name} $sram_clocks {
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
+# a level with hardened partitions delays their clock pins to the top registers they talk to
+if {[info exists balance_cell]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  source [file join [file dirname [info script]] balance_partitions.tcl]
+}
+
 # the constraints again, now with propagated clocks and the tree's latency at the ports
 set ::clock_tree_built 1
 read_sdc $::env(VCQ_SDC)

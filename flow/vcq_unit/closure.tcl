@@ -1,6 +1,11 @@
 # clock tree: the partitions stay on a macro tree of their own, balanced to the insertion delay of their views
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# each partition's clock pin gets a chain of these after the tree, about 15 to 20 ps a stage at ss
+set balance_cell BUFx4_ASAP7_75t_R
+set balance_step 20
+set balance_max_stages 40
 # The top is timed flat with its own paths, so its hold is repaired to the constraints' uncertainty alone; a
 # margin of 10 ps took 14,947 hold buffers, which crowded the spine.
 set hold_margin 0

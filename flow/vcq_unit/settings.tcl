@@ -1,6 +1,9 @@
 # floorplan
 set core_margin 2.16
-set spine_height 45.0
+# At the plan's 45 um, global routing overflowed 4,844 times, almost all in a strip at x = 800 to 850 um inside
+# the merge, at the east end of the AXI pins, where every horizontal layer was full. 63 um gives 40% more
+# horizontal tracks and routed with no overflow.
+set spine_height 63.0
 set channel_max 10.0
 set partition_halo 2.0
 set tap_distance 25
