@@ -195,13 +195,12 @@ $(PART_BUILD)/eco.odb: $(PART_BUILD)/eco.digest
 	$(PART_ENV) VCQ_ECO_PARASITICS=$(PART_ECO_PARASITICS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  -log $(PART_BUILD)/logs/eco.log flow/tcl/eco.tcl
 
-# The ECO's detailed route stopped with DRT-1231 (a pin with no access point on a net it had not touched), so
-# the final database is finished from the routed one until the ECO stage routes clean.
-$(PART_BUILD)/final.digest: $(PART_BUILD)/routed.odb flow/tcl/finish.tcl $(PART_CLOSURE) FORCE
+# the final database is finished from the ECO's, which routes every net again
+$(PART_BUILD)/final.digest: $(PART_BUILD)/eco.odb flow/tcl/finish.tcl $(PART_CLOSURE) FORCE
 	$(call digest)
 
 $(PART_BUILD)/final.odb: $(PART_BUILD)/final.digest
-	$(PART_ENV) VCQ_FINISH_DB=$(PART_BUILD)/routed.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	$(PART_ENV) VCQ_FINISH_DB=$(PART_BUILD)/eco.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  -log $(PART_BUILD)/logs/finish.log flow/tcl/finish.tcl
 
 $(PART_BUILD)/final.def $(PART_BUILD)/final.v $(PART_BUILD)/final.spef: $(PART_BUILD)/final.odb ;

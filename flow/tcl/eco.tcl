@@ -22,6 +22,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # where every cell stands and what it is, to find the nets that the repair touches
+# (the split clock drivers below are new cells too)
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -30,8 +31,71 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
+
+# A leaf of the tree whose clock pins are over the slew limit gets a second driver of its own kind on the same
+# input, which takes the loads farther from the first, or an sram alone. The moved pins keep their arrival
+# within a few ps, where a buffer in series would have added its delay to them.
+if {[info exists eco_clock_slew]} {
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend loads $iterm
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName /]] slew_max])}]
+    }
+    if {$worst <= $eco_clock_slew || [llength $loads] < 2} continue
+    lassign [$inst getLocation] dx dy
+    set srams {}
+    foreach iterm $loads {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend srams $iterm
+      }
+    }
+    if {[llength $srams] && [llength $srams] < [llength $loads]} {
+      set moved $srams
+    } else {
+      set ranked [lsort -real -index 0 [lmap iterm $loads {
+        lassign [$iterm getAvgXY] ok x y
+        list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm
+      }]]
+      set moved [lmap pair [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $pair 1}]
+    }
+    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    set clone_net [odb::dbNet_create $block [$net getName]_split]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $moved {
+      lassign [$iterm getAvgXY] ok x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    # a clone for srams stands beside the first driver, so that their clock keeps its arrival
+    if {[llength $srams] && $moved eq $srams} {
+      $clone setLocation $dx $dy
+    } else {
+      $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    }
+    $clone setPlacementStatus PLACED
+    puts [format "eco: %s split, %.1f ps at its worst pin, %d of %d loads moved" [$inst getName] $worst \
+      [llength $moved] [llength $loads]]
+    incr split
+  }
+  global_connect
+  puts "eco: $split clock drivers split"
+}
+
 repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only new and resized cells may move. A routed cell that the legalizer moved kept its old wires, and the
@@ -68,6 +132,19 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+
+# A route that kept the other wires ended with 735 violations around pins whose access the kept wires took. With
+# eco_reroute_all, every signal wire is taken up and routed again from its guides.
+if {[info exists eco_reroute_all] && $eco_reroute_all} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: every signal wire taken up, $cleared nets"
+}
 
 # A pin of a rerouted net can find every access point taken by the kept wires of its neighbours (DRT-1231). The
 # wires of every net within a few microns of that pin are then taken up too, and the route is run again.
