@@ -4,7 +4,7 @@ set route_congestion_iterations 10
 set route_allow_congestion 1
 
 # The router took the double spacing of the tree's root nets off a few at a time, each time followed by ten more
-# rounds, and had not ended after five passes (80 minutes). The rule is taken off every clock net beforehand.
+# rounds, and had not ended after five passes (about 50 minutes). The rule is taken off every clock net beforehand.
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
