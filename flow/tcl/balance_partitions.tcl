@@ -1,7 +1,7 @@
-# The tree builder puts the partitions' clock pins on a macro tree that reached them 270 ps too early for the
-# top's registers they exchange data with, which took 18,475 hold buffers. A chain of buffers in front of each
-# clock pin now brings the partition's registers, at the pin's arrival plus the view's internal insertion, to the
-# mean arrival of those top registers at ss.
+# The tree builder puts the partitions' clock pins on a macro tree, which clocked their registers 70 to 100 ps
+# before the top's registers that exchange data with them. A chain of buffers in front of each clock pin brings
+# the partition's registers, at the pin's arrival plus the view's internal insertion, to the mean arrival of
+# those top registers at ss.
 
 set view [open $::env(VCQ_PART_VIEWS)/vcq_part_slow.lib]
 set text [read $view]

@@ -31,7 +31,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt {*}$congestion_args
 
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp -repair_tns 100
+if {![info exists route_repair_setup] || $route_repair_setup} {
+  repair_timing -setup -skip_last_gasp -repair_tns 100
+}
 # a level may allow hold repair more buffers than the tool's default share of its cells
 set hold_limit [expr {[info exists hold_buffer_percent] ? [list -max_buffer_percent $hold_buffer_percent] : {}}]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations {*}$hold_limit

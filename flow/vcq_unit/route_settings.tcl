@@ -13,3 +13,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "route: non-default rule taken off $cleared nets"
+
+# The top's setup misses after the tree are paths from the AXI ready inputs to the load clock gates, whose clock
+# arrives 210 ps before the mean, and sub-stream inputs behind hold buffers. Setup repair at global route found
+# 2,686 endpoints and had not finished its first pass after more than 10 minutes, so the top goes on to
+# detailed routing with the tree's repair alone.
+set route_repair_setup 0
