@@ -474,17 +474,20 @@ largest multiple of the grid that keeps the channels within 10 um. All ports are
 ``ss<p>`` lie under partition p, where the lanes of the engine arrive, and the AXI port lies at mid-edge between
 partitions 3 and 4, with the clocks, resets, JTAG and scan pins beside it.
 
-The band is sized for the buses that run along it. It is 167 rows high (45.09 um), the plan's 45 um rounded up to
-whole rows. In run U2 the top's own cells fill about 12% of its rows. Beside the centre, the request buses of
-four partitions (4 x 70), the read-return broadcast (262), the BIST bus with the fail flags of four partitions
-(33) and the scan connections (34) make about 610 signals. A band of 45 um has 937 M4 and 703 M6 tracks. The buses
-take about 37% of these horizontal tracks and leave the rest for local wiring and power straps.
+The band is sized for the buses that run along it. Beside the centre, the request buses of four partitions
+(4 x 70), the read-return broadcast (262), the BIST bus with the fail flags of four partitions (33) and the scan
+connections (34) make about 610 signals, which a band of the plan's 45 um (937 M4 and 703 M6 tracks) would carry
+in 37% of its horizontal tracks. The local wiring of the merge decides the height instead. At 167 rows (45.09 um)
+global routing overflowed 4,844 times, almost all in a strip at x = 800 to 850 um inside the merge, at the east
+end of the AXI pins, where every horizontal layer was full (run U5). The band is therefore 234 rows high
+(63.18 um), which has 40% more horizontal tracks and routed globally with no overflow (run U6).
 
 The plan's first estimate of the die was 1,280 x 175 um, from eight partitions of 145 um and seven channels of 10
 um. The die as built follows from the size of the partition. For the partition of run P2 the pitch is 188.352 um,
 the channels are 9.018 um and the end margins 10.368 um, and the row is 2 x 10.368 + 7 x 188.352 + 179.334 =
-1,518.534 um long. The partitions sit at 50.112 um, the first grid line at least 2 um above the spine, and the die
-is 1,518.534 x 202.230 um (run U2). Run U1, made with the partition of an earlier 8-lane netlist, had a die of
+1,518.534 um long. The partitions sat at 50.112 um, the first grid line at least 2 um above the spine, and the die
+was 1,518.534 x 202.230 um (run U2). For the partition of run P4 the die is 1,490.940 x 216.540 um with the band of
+63.18 um (run U6). Run U1, made with the partition of an earlier 8-lane netlist, had a die of
 1,559.2 x 205.7 um. Signals are routed on M1 to M7, and M8 and M9 carry power.
 
 Size

@@ -1,4 +1,4 @@
-# The tree builder puts the partitions' clock pins on a macro tree, which clocked their registers 70 to 100 ps
+# The tree builder puts the partitions' clock pins on a macro tree, which clocked their registers 54 to 113 ps
 # before the top's registers that exchange data with them. A chain of buffers in front of each clock pin brings
 # the partition's registers, at the pin's arrival plus the view's internal insertion, to the mean arrival of
 # those top registers at ss.
