@@ -61,7 +61,8 @@ signoff:
 signoff-part: part-gds part-final-views
 	signoff run signoff/vcq_part.toml --out build/signoff/vcq_part -j $(JOBS)
 
+# the top is judged with the partition views that it was built with
 signoff-unit: unit-gds
-	signoff run signoff/vcq_unit.toml --out build/signoff/vcq_unit -j $(JOBS)
+	signoff run signoff/vcq_unit.toml -D part_views=$(UNIT_VIEWS) --out build/signoff/vcq_unit -j $(JOBS)
 
 own-signoff: fourstate fourstate-fails scan-shift scan-shift-fails own-checks own-checks-fails

@@ -46,6 +46,73 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
 
+# Every write is a single-beat INCR burst of 64 bytes and every fetch an INCR burst of 64-byte beats, neither
+# locked (interface manual, Writes; Fetches and the write fence), so these request fields are constants.
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen[0]", "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]",
+         "axi_awlen[7]", "axi_awsize[0]", "axi_awsize[1]", "axi_awsize[2]", "axi_awburst[0]", "axi_awburst[1]",
+         "axi_awlock", "axi_wlast", "axi_arsize[0]", "axi_arsize[1]", "axi_arsize[2]", "axi_arburst[0]",
+         "axi_arburst[1]", "axi_arlock"]
+reason = "fixed burst type, size, length and lock of the AXI requests"
+
+# SLVERR and DECERR are both errors and OKAY success, with EXOKAY never expected (interface manual, Error
+# responses), so bit 1 of a response decides and bit 0 is not read.
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the low bit of an AXI response only tells SLVERR from DECERR, which the unit treats alike"
+
+# clock-domain crossings of the functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ar_fifo.rd_gray", "u_ar_fifo.wr_gray", "u_b_fifo.rd_gray", "u_b_fifo.wr_gray", "u_r_fifo.rd_gray",
+        "u_r_fifo.wr_gray", "u_w_fifo.rd_gray", "u_w_fifo.wr_gray", "u_cfg.read_error_gray", "u_cfg.read_errors[7]",
+        "u_cfg.write_error_gray", "u_cfg.write_errors[7]", "u_bist.busy", "u_bist.done", "u_bist.fail",
+        "u_link.noc_clear", "u_link.noc_need", "u_link.state[0]"]
+reason = "Gray pointers of the crossing FIFOs and error counts, BIST status to the TAP, and the levels of the crossing reset handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.control"]
+to = ["u_bist.u_start_sync.stage"]
+reason = "the BIST start bit of the TAP's control register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.control"]
+to = ["u_bist.pattern"]
+reason = "held in the control register and read only after the synchronized start"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ar_fifo.g_entry[*].word", "u_b_fifo.g_entry[*].word", "u_r_fifo.g_entry[*].word", "u_w_fifo.g_entry[*].word"]
+reason = "FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["g_spine[*].u_part_stage.u_sync.stage", "u_core_reset_sync.stage"]
+reason = "core reset through its synchronizers, the top's and each partition stage's"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_noc_n"]
+to = ["u_noc_reset_sync.stage", "u_noc_seen_sync.stage"]
+reason = "NoC reset through its synchronizer, and seen on the core side through another"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+to = ["u_tap.control", "u_tap.dr_shift", "u_tap.instruction", "u_tap.ir_shift", "u_tap.state", "u_tap.tdo"]
+reason = "the TAP's own asynchronous reset (interface manual, Resets); the TAP acts on the first rising edge of jtag_tck after its release"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "scan data, which the partitions take only with scan_en high in mode shift; scan_en is 0 in func"
+
 # the bump sites are generated from the power grid (make unit-bumps)
 [[rebuilt]]
 committed = "signoff/vcq_unit.bumps.toml"

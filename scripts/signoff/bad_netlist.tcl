@@ -17,9 +17,10 @@ proc clocked {inst} {
   expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}
 }
 
-# the register that a port net reaches first, through buffers and inverters
+# The register that a port net reaches first, through buffers and inverters. A routed top puts up to 20 hold
+# buffers in front of a stream input's register.
 proc port_register {net} {
-  for {set depth 0} {$depth < 6} {incr depth} {
+  for {set depth 0} {$depth < 40} {incr depth} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[clocked $inst]} {
@@ -28,6 +29,7 @@ proc port_register {net} {
     }
     set next NULL
     foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
       foreach pin [[$iterm getInst] getITerms] {
         if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
           set next [$pin getNet]
