@@ -3,8 +3,8 @@ Mombasa-VCQ runs
 
 Every run that decided something, in order. Timing is setup at SS (0.63 V, 100 C) and hold at FF with 5% OCV and
 the specification's uncertainty, and scan flops in place of plain flops. Up to placement the clocks are ideal;
-the figures of P4 are those of the sign-off command on the routed layout, and those of U4 the flow's estimate
-after its clock tree.
+the figures of P4, P5 and U6 are those of the sign-off command on the routed layout, and those of U4 and U5 the
+flow's estimate after the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,38 @@ after its clock tree.
      - left to detailed routing
      - not routed
      - 29,427 top cells, 1,491 x 199 um die
+   * - P5
+     - vcq_part, 4
+     - 0c1267b, ECO of c72dd74 on P4's routed database
+     - ECO, routed again, filled, GDS, sign-off
+     - -5.0
+     - -8.0 (2 endpoints)
+     - +1.6 at FF
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 53,936 cells synthesized, 8,813 um2 of cells, 53%
+   * - U5
+     - vcq_unit, 4
+     - 9de443d, flow 1587309 with a 45 um spine, P4's views
+     - global route
+     - -320.3 after the tree
+     - -170,384
+     - -2.7 at FF, 15,610 hold buffers
+     - 4,844
+     - not routed
+     - 1,491 x 199 um die
+   * - U6
+     - vcq_unit, 4
+     - 9de443d, flow 1587309 (63 um spine), P4's views; sign-off with P5's
+     - routed, filled, GDS, sign-off
+     - -273.1
+     - -293,400 (2,256 endpoints)
+     - -60.5 at FF, -77.5 at SS
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 1,491 x 217 um die, 19,835 hold buffers
 
 Records: P1, P2 and P3 in `partition placement <p2_partition_placement.rst>`_, U1, U2 and U3 in `top placement
 <u2_unit_placement.rst>`_, P4 in `partition to routed GDS <p4_partition_route.rst>`_, U4 in `top level toward
-routing <u4_unit_route.rst>`_.
+routing <u4_unit_route.rst>`_, P5 in `partition ECO <p5_partition_eco.rst>`_, U5 and U6 in `top level to routing
+<u6_unit_route.rst>`_.

@@ -74,6 +74,24 @@ after global route              not run                   -305.9 / -0.3 ps, 455 
 
 Setup and hold are the flow's estimate at SS and FF; utilization counts the partitions.
 
+Detailed routing
+----------------
+
+U6's detailed route took 44 minutes at 8 threads (19.6 GB at its peak), from 19,459 violations after the first
+pass to none in seven passes::
+
+    [INFO DRT-0199]   Number of violations = 19459.
+    [INFO DRT-0199]   Number of violations = 2082.
+    [INFO DRT-0199]   Number of violations = 832.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final database was filled, written with its netlist and SPEF, and streamed with the GDS of the partition of
+P5, whose abstract equals that of P4 line for line.
+
+.. image:: pictures/u6_unit_routed.png
+   :width: 700
+
 Setup
 -----
 
@@ -85,9 +103,50 @@ against 1,007 ps at the launching register). Setup repair at global route found 
 not finished its first pass after more than 10 minutes, so the top now goes on to detailed routing with the
 tree's repair alone.
 
+Sign-off
+--------
+
+``signoff run signoff/vcq_unit.toml`` on U6's final database, with the timing views and GDS of P5 and P5's
+sign-off report, gives the first verdict on the whole unit. It passes lock, rebuilt, size, design, equiv, bench,
+coverage, gatesim, rtl, mutants, grid, placement, parasitics, corners, macros, lvs, sdc, constrained and
+exceptions. Structure and crossings failed in that run because the configuration had no entries yet for the
+top's fixed AXI fields and its clock-domain crossings; with the entries written from sign-off's drafts, a
+separate run of those two checks (``--only crossings,structure``) passes both. The remaining checks:
+
+- slack: setup -273.1 ps at SS in func, on 2,256 endpoints, worst ``axi_arready`` into the AXI read load gate;
+  hold -77.5 ps at SS and -60.5 ps at FF on edge registers into the write FIFO's scan inputs; output hold
+  -0.3 ps at ``ss6_credit``. In shift, the recovery of ``jtag_trst_n`` at ``u_tap.tdo`` fails by 744 ps, the
+  hold from the TAP's control register into the BIST start synchronizer by 697 ps (in shift every functional
+  clock is replaced by ``clk_test``), and the hold of ``scan_out`` by 233 ps.
+- electrical: 259 pins over the slew limit at SS, worst 3.6 ns on ``test_mode``. The flow's constraints hold
+  ``test_mode`` at 0 by case analysis, so neither ``buffer_ports`` nor ``repair_design`` buffered its net, which
+  spans the die to the eight partition stages.
+- drc and lvs pass on the merged GDS (drc in 660 windows, 96 minutes), and power passes.
+- ir, clocks, routing and levels had not finished when this pass was landed, and the stop ended the run, so
+  they are not judged; the top has no IR map yet.
+
+The project's own checks on the final netlists of U6 and P5 (``make own-checks``):
+
+================================= ==========================================================================
+Check                             Result
+================================= ==========================================================================
+flat timing, func                 setup -273.1 ps at SS, +9.7 ps at FF; hold -77.5 ps at SS, -60.5 ps at FF
+flat timing, shift                recovery -768.9 ps at SS (``jtag_trst_n``), hold -697.2 ps at SS
+port clocks, clk_core             361 of 1,552 top port registers more than 44.4 ps from the mean at SS
+                                  (worst 114.4 ps), 131 at FF; each partition's within 34.9 ps
+port clocks, clk_noc, jtag_tck    pass (worst 37.9 ps against 40 ps for clk_noc)
+credit loop                       pass: 2 register stages from the slot release to each ``ss<p>_credit``
+SLVT share                        pass: 17.5% in the partition, 4.1% in the top's own cells, 15.9% overall
+floorplan figures                 pass: partitions in one row west to east, channels 8.96 um, every port on the
+                                  south edge, each stream under its partition, AXI at mid-edge
+scan shift                        pass: all 36 chains, no bit lost or flipped
+================================= ==========================================================================
+
 Next
 ----
 
 Clone each clock gate of the top by the location of its registers before the tree, so that each gate sits among
 the registers it drives and its clock arrives with theirs. Clock the sub-stream edge registers early within the
-44 ps that port skew allows, so that their inputs need few hold buffers.
+44 ps that port skew allows, so that their inputs need few hold buffers. Leave ``test_mode`` free in the flow's
+constraints, as ``scan_en`` already is, so that its net is buffered, and constrain the TAP's reset and the shift
+mode's crossings from the TAP.
