@@ -122,8 +122,11 @@ separate run of those two checks (``--only crossings,structure``) passes both. T
   ``test_mode`` at 0 by case analysis, so neither ``buffer_ports`` nor ``repair_design`` buffered its net, which
   spans the die to the eight partition stages.
 - drc and lvs pass on the merged GDS (drc in 660 windows, 96 minutes), and power passes.
-- ir, clocks, routing and levels had not finished when this pass was landed, and the stop ended the run, so
-  they are not judged; the top has no IR map yet.
+- clocks: clock-pin slew 149.5 ps at TT on 2,119 of 13,296 pins (limit 60 ps), clk_core port skew 115.9 ps at
+  SS on 335 of 1,552 port registers (limit 44.4 ps), and in shift the TAP's ``tdo`` register 754.5 ps from the
+  clk_test mean (limit 250 ps).
+- ir, routing and levels had not finished when this pass was landed, and the stop ended the run, so they are
+  not judged; the top has no IR map yet.
 
 The project's own checks on the final netlists of U6 and P5 (``make own-checks``):
 

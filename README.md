@@ -42,7 +42,7 @@ path through an SRAM rests on its typical-only model, so it is an estimate.
 | Top cells of its own | about 15,000, corrected to 24,000 (limit 30,000) | 29,454 synthesized, the eight partition instances among them (size check passes) | U6, 9de443d |
 | Partition utilization | 53% | 52.5% at floorplan, 53% after the tree and routing | P5 |
 | SLVT share | at most 28% of cells | 17.5% in the partition, 4.1% of the top's own cells, 15.9% over the unit, by the own check on the final netlists | U6 own checks, e065967 |
-| Clock-pin slew at TT | 60 ps (sign-off's ASAP7 bar) | partition 52.6 ps; top not judged (its clocks check had not ended when the pass was landed) | P5, U6 sign-off |
+| Clock-pin slew at TT | 60 ps (sign-off's ASAP7 bar) | partition 52.6 ps; top 149.5 ps, 2,119 of 13,296 pins over (open) | P5, U6 sign-off |
 | Static IR drop per rail, 1.25 x virus power | 1.2% (8.4 mV) per level | partition at virus power (52.3 mW at TT, SRAMs at the specification's estimate): VDD 4.57 mV (0.65%), VSS 4.86 mV (0.69%); top not judged (its ir check had not ended when the pass was landed), power check passes | P5, U6 sign-off |
 | DRC, LVS, antennas | clean | partition: DRC and LVS pass; top: DRC and LVS pass; ASAP7 has no antenna rules | P5, U6 sign-off |
 
@@ -85,8 +85,10 @@ Open (each also in signoff/pending where a sign-off check covers it):
   analysis so that no step buffered it.
 - The top's sign-off run failed structure and crossings for want of configuration entries; with them, a run of
   those two checks alone passes. The full run has not been repeated.
-- The top's sign-off run of U6 had not finished its ir, clocks, routing and levels checks when this pass was
-  landed, and the stop ended it, so those four are not judged at the top; no top IR map exists yet.
+- Top clocks: clock-pin slew of 149.5 ps at TT on 2,119 of 13,296 pins against 60 ps, and clk_core port skew of
+  115.9 ps at SS on 335 port registers; in shift the TAP's `tdo` register is 754.5 ps from the clk_test mean.
+- The top's sign-off run of U6 had not finished its ir, routing and levels checks when this pass was landed,
+  and the stop ended it, so those three are not judged at the top; no top IR map exists yet.
 - Partition setup at SS: -5.0 ps on 2 endpoints, from `u_seq/rr_valid_q` into the west tail SRAM's write data.
   The register selects the write data of both tail SRAMs through a buffered fan-out; the RTL change is a select
   register for each SRAM.
