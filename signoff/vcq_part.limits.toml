@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 27,000 cells; ceiling at twice that
+# planned size, corrected at the first synthesis at LANES = 4 from the first estimate of
+# 27,000; the size check allows 1.5 times
 cells = 54000
 
 [limits]
@@ -33,3 +34,9 @@ uncertainty_ns = [0.008, 0.15]
 figure = "lane_cycles_per_vector"
 value = "bench_cycles_per_vector * bench_lanes"
 max = 128
+
+# outline at 53% utilization, fixed at RTL freeze from the frozen design (die 25,841 um2),
+# with 2% for changes after the freeze
+[[goal]]
+figure = "die_area_um2"
+max = 26400

@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size of the top level's own logic about 15,000 cells; ceiling at twice that
+# planned size of the top level's own logic, corrected at the first synthesis from the
+# first estimate of 15,000; the size check allows 1.5 times
 cells = 30000
 
 [limits]
