@@ -118,6 +118,12 @@ Old word 8j + w is read when slot 4w of new token j leaves the rotation, and wor
 writes to a tail SRAM, those of read-return data included. A write to address ``a`` waits until the read-back of
 the old group has passed ``a``.
 
+The write data of a tail SRAM is a multiplexer of registers: the rotation output and its gather register, or the
+registered read-return word. Its select is a register of its own for each SRAM, loaded from the read-return
+port's valid and head in the cycle that the word arrives, and the word is written in the next cycle. The
+select needs no term of the fetch state, because a read-return word only arrives while its head waits for a
+fetch.
+
 The rotation output cannot stall, so the sequencer takes a data vector of head ``h`` only when the schedule is
 certain to hold for it:
 

@@ -186,6 +186,7 @@ module vcq_seq #(
   logic         decode_wait   [2];
   logic [2:0]   decode_tokens [2];
   logic [5:0]   rr_count      [2];
+  logic         rr_write      [2];
   logic         rr_valid_q;
   logic         rr_head_q;
   logic         rr_last_q;
@@ -378,7 +379,6 @@ module vcq_seq #(
   logic       read_start       [2];
   logic       read_copy        [2];
   logic       rot_busy         [2];
-  logic       rr_write         [2];
   logic [1:0] feed_count;
   logic [5:0] feed_front_tag;
   logic       feed_ready;
@@ -389,7 +389,6 @@ module vcq_seq #(
   always_comb begin
     for (int head = 0; head < 2; head++) begin
       rot_busy[head] = rot_valid && out_head == 1'(head);
-      rr_write[head] = rr_valid_q && rr_head_q == 1'(head) && decode_wait[head];
     end
   end
 
@@ -760,6 +759,7 @@ module vcq_seq #(
         decode_fetch[head]   <= 1'b0;
         decode_wait[head]    <= 1'b0;
         rr_count[head]       <= '0;
+        rr_write[head]       <= 1'b0;
         for (int index = 0; index < 3; index++) begin
           record_alive[head][index] <= 1'b0;
         end
@@ -1047,6 +1047,9 @@ module vcq_seq #(
       rr_head_q  <= rr_head;
       rr_last_q  <= rr_last;
       for (int head = 0; head < 2; head++) begin
+        // a read-return word only arrives while its head waits for the fetch, so the write select of each tail
+        // sram can be a register of the port's own valid and head
+        rr_write[head] <= rr_valid && rr_head == 1'(head);
         if (fetch_alloc[head]) begin
           decode_fetch[head] <= 1'b0;
           decode_wait[head]  <= 1'b1;
