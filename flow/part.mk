@@ -37,7 +37,7 @@ define openroad_stage
 	$(PART_OPENROAD) -log $(PART_BUILD)/logs/$(2).log $(1)
 endef
 
-$(PART_BUILD)/synth.digest: $(PART_CONFIG) $(PART_RTL) FORCE
+$(PART_BUILD)/synth.digest: $(PART_CONFIG) $(PART_RTL) flow/tcl/synth_registers.tcl FORCE
 	$(call digest,$(PART_DONT_USE))
 
 $(PART_BUILD)/synth.v: $(PART_BUILD)/synth.digest

@@ -44,7 +44,7 @@ define unit_stage
 	$(UNIT_OPENROAD) -log $(UNIT_BUILD)/logs/$(2).log $(1)
 endef
 
-$(UNIT_BUILD)/synth.digest: $(UNIT_CONFIG) $(UNIT_RTL) $(UNIT_SDC) constraints/vcq_unit_func.sdc $(UNIT_VIEWS)/vcq_part_slow.lib FORCE
+$(UNIT_BUILD)/synth.digest: $(UNIT_CONFIG) $(UNIT_RTL) flow/tcl/synth_registers.tcl $(UNIT_SDC) constraints/vcq_unit_func.sdc $(UNIT_VIEWS)/vcq_part_slow.lib FORCE
 	$(call digest,$(PART_DONT_USE))
 
 $(UNIT_BUILD)/synth.v: $(UNIT_BUILD)/synth.digest

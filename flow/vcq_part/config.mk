@@ -16,6 +16,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/tcl/synth_registers.tcl
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 

@@ -17,6 +17,7 @@ export ADDITIONAL_LIBS = $(PART_VIEWS)/vcq_part_slow.lib
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/tcl/synth_registers.tcl
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =

@@ -20,6 +20,10 @@ module vcq_quant #(
   localparam int ROWS      = 8;
   localparam int PRODUCT_W = 29;
 
+  // The carry row of the tree is 0 in bits 5:0, so bits 5:0 of the sum row give no carry and neither row
+  // keeps them.
+  localparam int KEPT_LOW = 6;
+
   if (LANES != 8 && LANES != 4) begin : g_lanes_check
     $error("vcq_quant: LANES must be 8 or 4, not %0d", LANES);
   end
@@ -48,7 +52,7 @@ module vcq_quant #(
   logic             diff_valid;
   logic [15:0]      diff [LANES];
   logic [13:0]      diff_recip;
-  logic [14:0]      diff_recip3;
+  logic [14:1]      diff_recip3;
   logic [4:0]       diff_shift;
   logic [TAG_W-1:0] diff_tag;
 
@@ -67,15 +71,16 @@ module vcq_quant #(
       diff[l] <= (!in_zero && !d[17]) ? d[15:0] : 16'd0;
     end
     diff_recip  <= in_recip;
-    diff_recip3 <= 15'(in_recip) + 15'({in_recip, 1'b0});
+    // bit 0 of 3r is that of r
+    diff_recip3 <= 14'((15'(in_recip) + 15'({in_recip, 1'b0})) >> 1);
     diff_shift  <= in_shift;
     diff_tag    <= in_tag;
   end
 
   // d x r from radix-4 digits of d, each picking 0, r, 2r or 3r, reduced to carry-save form
   logic                 product_valid;
-  logic [PRODUCT_W-1:0] product_sum [LANES];
-  logic [PRODUCT_W-1:0] product_carry [LANES];
+  logic [PRODUCT_W-1:KEPT_LOW] product_sum [LANES];
+  logic [PRODUCT_W-1:KEPT_LOW] product_carry [LANES];
   logic [4:0]           product_shift;
   logic [TAG_W-1:0]     product_tag;
 
@@ -92,7 +97,7 @@ module vcq_quant #(
         case (digit)
           2'd1:    multiple = 15'(diff_recip);
           2'd2:    multiple = {diff_recip, 1'b0};
-          2'd3:    multiple = diff_recip3;
+          2'd3:    multiple = {diff_recip3, diff_recip[0]};
           default: multiple = 15'd0;
         endcase
       end
@@ -135,8 +140,8 @@ module vcq_quant #(
     end
 
     always_ff @(posedge clk) begin
-      product_sum[l]   <= g_level[LEVELS-1].rows_out[0];
-      product_carry[l] <= g_level[LEVELS-1].rows_out[1];
+      product_sum[l]   <= g_level[LEVELS-1].rows_out[0][PRODUCT_W-1:KEPT_LOW];
+      product_carry[l] <= g_level[LEVELS-1].rows_out[1][PRODUCT_W-1:KEPT_LOW];
     end
   end
 
@@ -153,7 +158,7 @@ module vcq_quant #(
     product_tag   <= diff_tag;
   end
 
-  // Bits 7:0 of the sum only give their carry, because n is at least 9.
+  // Bits 7:6 of the kept sum only give their carry, because n is at least 9.
   logic             total_valid;
   logic [20:0]      total [LANES];
   logic [4:0]       total_shift;
@@ -169,7 +174,7 @@ module vcq_quant #(
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      logic [PRODUCT_W-1:0] sum;
+      logic [PRODUCT_W-1:KEPT_LOW] sum;
       sum = product_sum[l] + product_carry[l];
       total[l] <= sum[PRODUCT_W-1:8];
     end

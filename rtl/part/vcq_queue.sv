@@ -29,7 +29,7 @@ module vcq_queue #(
 );
 
   logic [7:0] region_base   [4];
-  logic [5:0] region_size   [4];
+  logic [4:0] region_size   [4];
   logic [5:0] region_filled [4];
   logic [1:0] alloc_index;
   logic [1:0] commit_index;
@@ -74,10 +74,15 @@ module vcq_queue #(
   assign ram_addr  = write ? region_base[write_id] + 8'(write_offset) : read_ptr[7:0];
   assign ram_wdata = write_data;
 
+  // no request size has bit 4 set, so a region keeps bits 5 and 3:0 of its size
+  function automatic logic [5:0] size_of(input logic [4:0] kept);
+    return {kept[4], 1'b0, kept[3:0]};
+  endfunction
+
   assign write_rank  = write_id - commit_index;
   assign alloc_id    = alloc_index;
   assign alloc_ready = region_count != 3'd4;
-  assign commit      = region_count != 3'd0 && region_filled[commit_index] == region_size[commit_index];
+  assign commit      = region_count != 3'd0 && region_filled[commit_index] == size_of(region_size[commit_index]);
 
   // Requests come in five sizes (1, 2, 3, 9 and 45 words), so the sums are formed ahead of the late
   // allocation decision.
@@ -114,7 +119,7 @@ module vcq_queue #(
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
       region_base[alloc_index] <= alloc_ptr[7:0];
-      region_size[alloc_index] <= alloc_size;
+      region_size[alloc_index] <= {alloc_size[5], alloc_size[3:0]};
     end
     for (int region = 0; region < 4; region++) begin
       if (alloc_valid && alloc_index == 2'(region)) begin
@@ -142,7 +147,7 @@ module vcq_queue #(
       end
       if (commit) begin
         commit_index <= commit_index + 2'd1;
-        commit_ptr   <= commit_ptr + 9'(region_size[commit_index]);
+        commit_ptr   <= commit_ptr + 9'(size_of(region_size[commit_index]));
       end
       region_count <= region_count + 3'(alloc_valid) - 3'(commit);
       if (rd_grant) begin
@@ -156,7 +161,7 @@ module vcq_queue #(
     if (rst_n) begin
       assert (!alloc_valid || (alloc_ready && 9'(alloc_size) <= free_words));
       assert (!alloc_valid || (alloc_size == 6'd1 || alloc_size == 6'd2 || alloc_size == 6'd3 || alloc_size == 6'd9 || alloc_size == 6'd45));
-      assert (!write || region_filled[write_id] < region_size[write_id]);
+      assert (!write || region_filled[write_id] < size_of(region_size[write_id]));
       assert (!write || {1'b0, write_rank} < region_count);
     end
   end

@@ -29,7 +29,7 @@ module vcq_request (
   logic [3:0]       front_count [2];
   logic [1:0]       flight [2];
   logic             flight_last;
-  logic [1:0]       drop_left;
+  logic             drop_left;
   logic             send_active;
   logic             send_head;
   logic [1:0]       send_kind;
@@ -80,13 +80,15 @@ module vcq_request (
   // reads from the page queues
   always_comb begin
     for (int head = 0; head < 2; head++) begin
-      header_need[head] = !front_valid[head] && flight[head] != FLIGHT_HEADER && !drop_left[head] &&
+      header_need[head] = !front_valid[head] && flight[head] != FLIGHT_HEADER && !drop_need[head] &&
                           !(send_active && send_head == 1'(head)) && rd_avail[head];
       data_need[head]   = send_active && send_head == 1'(head) && send_left != 4'd0 &&
                           3'(out_count) + 3'(out_pending) <= 3'd2;
-      drop_need[head]   = drop_left[head];
     end
   end
+
+  // only the barrier copy in queue 1 is dropped
+  assign drop_need = {drop_left, 1'b0};
 
   assign rd_req = header_need | data_need | drop_need;
 
@@ -130,7 +132,7 @@ module vcq_request (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       front_valid <= '0;
-      drop_left   <= '0;
+      drop_left   <= 1'b0;
       send_active <= 1'b0;
       send_head   <= 1'b0;
       send_kind   <= KIND_WRITE;
@@ -142,9 +144,9 @@ module vcq_request (
         if (flight[head] == FLIGHT_HEADER) begin
           front_valid[head] <= 1'b1;
         end
-        if (rd_grant[head] && drop_need[head]) begin
-          drop_left[head] <= 1'b0;
-        end
+      end
+      if (rd_grant[1] && drop_left) begin
+        drop_left <= 1'b0;
       end
       if (start) begin
         front_valid[pick] <= 1'b0;
@@ -155,7 +157,7 @@ module vcq_request (
         next_head         <= ~pick;
         if (config_both) begin
           front_valid[1] <= 1'b0;
-          drop_left[1]   <= 1'b1;
+          drop_left      <= 1'b1;
         end
       end else if (send_active && rd_grant[send_head] && data_need[send_head]) begin
         send_left   <= send_left - 4'd1;

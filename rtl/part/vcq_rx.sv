@@ -218,15 +218,22 @@ module vcq_rx #(
   // at most one beat 0 of a vector not yet taken, because a vector is longer than the buffer.
   // With a = e - 126 + F (k + 8, the 8 extra bits keeping the rounding position), a value is zero for
   // a < 0 and saturates for a > 15. Comparing e with these bounds leaves only a 4-bit add per lane.
+  // The zero bound lies in -1 to 254 and the saturation bound in 14 to 269. Bit 0 of both follows from
+  // bit 0 of the bias, so only bits 8:1 are kept.
+  logic signed [9:0] zero_bound;
+  logic signed [9:0] saturate_bound;
   logic [3:0]        next_bias;
-  logic signed [9:0] next_zero_below;
-  logic signed [9:0] next_saturate_above;
+  logic [8:1]        next_zero_below;
+  logic [8:1]        next_saturate_above;
+
+  assign zero_bound     = 10'sd126 - 10'($signed(in_hdr[54:47]));
+  assign saturate_bound = 10'sd141 - 10'($signed(in_hdr[54:47]));
 
   always_ff @(posedge clk) begin
     if (in_valid && in_start && in_hdr[63:62] == 2'd0) begin
       next_bias           <= in_hdr[50:47] + 4'd2;
-      next_zero_below     <= 10'sd126 - 10'($signed(in_hdr[54:47]));
-      next_saturate_above <= 10'sd141 - 10'($signed(in_hdr[54:47]));
+      next_zero_below     <= zero_bound[8:1];
+      next_saturate_above <= saturate_bound[8:1];
     end
   end
 
@@ -234,16 +241,16 @@ module vcq_rx #(
   logic [4:0]        stream_slot;
   logic              stream_head;
   logic [3:0]        stream_bias;
-  logic signed [9:0] stream_zero_below;
-  logic signed [9:0] stream_saturate_above;
+  logic [8:1]        stream_zero_below;
+  logic [8:1]        stream_saturate_above;
   logic              take_vector;
   logic              emit;
   logic              beat_done;
   logic [4:0]        emit_slot;
   logic              emit_head;
   logic [3:0]        bias;
-  logic signed [9:0] zero_below;
-  logic signed [9:0] saturate_above;
+  logic signed [8:0] zero_below;
+  logic [8:0]        saturate_above;
 
   assign take_vector = pkt_take && pkt_kind == 2'd0;
   assign emit        = (streaming && front_valid) || take_vector;
@@ -251,8 +258,8 @@ module vcq_rx #(
   assign emit_head   = streaming ? stream_head : front_header.head;
 
   assign bias           = streaming ? stream_bias : next_bias;
-  assign zero_below     = streaming ? stream_zero_below : next_zero_below;
-  assign saturate_above = streaming ? stream_saturate_above : next_saturate_above;
+  assign zero_below     = {streaming ? stream_zero_below : next_zero_below, bias[0]};
+  assign saturate_above = {streaming ? stream_saturate_above : next_saturate_above, !bias[0]};
 
   if (LANES == 8) begin : g_beat_done_full
     assign beat_done = emit;
@@ -314,7 +321,7 @@ module vcq_rx #(
     assign lane_next[l].fraction = raw[16*l +: 7];
     assign lane_next[l].shift    = biased[3:0] + bias;
     assign lane_next[l].zero     = (biased == 8'd0) || ($signed({2'b00, biased}) < zero_below);
-    assign lane_next[l].saturate = (biased == 8'hff) || ($signed({2'b00, biased}) > saturate_above);
+    assign lane_next[l].saturate = (biased == 8'hff) || ({1'b0, biased} > saturate_above);
   end
 
   always_ff @(posedge clk) begin

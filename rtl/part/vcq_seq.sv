@@ -163,7 +163,9 @@ module vcq_seq #(
   logic [8:0]  reserved       [2];
   logic        header_pending [2];
   logic [1:0]  header_id      [2];
-  logic [63:0] header_word    [2];
+  logic [2:0]  header_length  [2];
+  logic [1:0]  header_kind    [2];
+  logic [39:0] header_address [2];
   logic        config_pending [2];
   logic [1:0]  config_id      [2];
   logic [63:0] config_value;
@@ -567,7 +569,8 @@ module vcq_seq #(
       wr_valid[head][1]  = header_pending[head];
       wr_id[head][1]     = header_id[head];
       wr_offset[head][1] = 6'd0;
-      wr_data[head][1]   = header_word[head];
+      // a header length (8 words, or 4k beats of a fetch) is a multiple of 4 below 32, kept as length / 4
+      wr_data[head][1]   = {3'd0, header_length[head], 16'd0, header_kind[head], header_address[head]};
 
       wr_valid[head][2]  = scale_active && scale_head == 1'(head);
       wr_id[head][2]     = scale_id;
@@ -991,16 +994,21 @@ module vcq_seq #(
         if (read_start[head]) begin
           header_pending[head] <= 1'b1;
           header_id[head]      <= alloc_id[head];
-          header_word[head]    <= {8'd8, 14'd0, KIND_WRITE, record_page[head][old], record_half[head][old],
-                                   read_ptr[head][5:3], 6'd0};
+          header_length[head]  <= 3'd2;
+          header_kind[head]    <= KIND_WRITE;
+          header_address[head] <= {record_page[head][old], record_half[head][old], read_ptr[head][5:3], 6'd0};
         end else if (fetch_alloc[head]) begin
           header_pending[head] <= 1'b1;
           header_id[head]      <= alloc_id[head];
-          header_word[head]    <= {3'd0, decode_tokens[head], 2'd0, 14'd0, KIND_FETCH, record_tail[head][old], 11'd0};
+          header_length[head]  <= decode_tokens[head];
+          header_kind[head]    <= KIND_FETCH;
+          header_address[head] <= {record_tail[head][old], 11'd0};
         end else if (take_config) begin
           header_pending[head] <= 1'b1;
           header_id[head]      <= alloc_id[head];
-          header_word[head]    <= {22'd0, KIND_CONFIG, 32'd0, pkt_addr[7:0]};
+          header_length[head]  <= 3'd0;
+          header_kind[head]    <= KIND_CONFIG;
+          header_address[head] <= {32'd0, pkt_addr[7:0]};
         end else if (wr_grant[head][1]) begin
           header_pending[head] <= 1'b0;
         end

@@ -329,7 +329,9 @@ module vcq_stats #(
   end
 
   // Finish pipeline. The group is read two cycles after fin_valid, which every earlier accumulation has
-  // reached. The minimum is carried unchanged until the last four stages convert it.
+  // reached. The minimum is carried unchanged until the last four stages convert it. Bit 0 of 3D and of
+  // every partial remainder equals bit 0 of the fraction, and bit 0 of the magnitude of the minimum equals
+  // bit 0 of the minimum, so these fields do not keep it.
   typedef struct packed {
     logic               head;
     logic [1:0]         group;
@@ -341,11 +343,11 @@ module vcq_stats #(
     logic [4:0]         align;
     logic [4:0]         scale_exponent;
     logic [9:0]         fraction;
-    logic [11:0]        divisor3;
-    logic signed [11:0] partial;
+    logic [11:1]        divisor3;
+    logic signed [11:1] partial;
     logic [9:0]         recip_bits;
     logic signed [15:0] low;
-    logic [15:0]        min_magnitude;
+    logic [15:1]        min_magnitude;
     logic [3:0]         min_lead;
     logic [14:0]        min_normal;
     logic               min_nonzero;
@@ -472,15 +474,19 @@ module vcq_stats #(
   // 1024 - f. The next two steps give 1024 - 3f, then 1024 - 7f or 3072 - 5f, and their quotient bits
   // reduce to compares of f against 341, 146 and 614.
   always_comb begin
-    logic [9:0] f;
-    logic       bit1;
-    logic       bit2;
+    logic [9:0]  f;
+    logic        bit1;
+    logic        bit2;
+    logic [11:0] divisor3;
+    logic [11:0] partial;
     f    = stage[3].fraction;
     bit1 = f <= 10'd341;
     bit2 = bit1 ? f <= 10'd146 : f <= 10'd614;
     stage_next[4]            = stage[3];
-    stage_next[4].divisor3   = 12'd3072 + 12'(f) + 12'({f, 1'b0});
-    stage_next[4].partial    = bit1 ? 12'({1'b1, f}) - 12'({f, 3'b000}) : 12'd3072 - 12'({f, 2'b00}) - 12'(f);
+    divisor3                 = 12'd3072 + 12'(f) + 12'({f, 1'b0});
+    stage_next[4].divisor3   = divisor3[11:1];
+    partial                  = bit1 ? 12'({1'b1, f}) - 12'({f, 3'b000}) : 12'd3072 - 12'({f, 2'b00}) - 12'(f);
+    stage_next[4].partial    = partial[11:1];
     stage_next[4].recip_bits = {8'd0, bit1, bit2};
   end
 
@@ -501,7 +507,7 @@ module vcq_stats #(
   always_comb begin
     logic [15:0] magnitude;
     logic [15:0] shifted;
-    magnitude = stage[6].min_magnitude;
+    magnitude = {stage[6].min_magnitude, stage[6].low[0]};
     min_lead  = 4'd0;
     shifted   = 16'd0;
     for (int b = 0; b < 16; b++) begin
@@ -526,7 +532,7 @@ module vcq_stats #(
     exponent_field = 5'(stage[7].min_lead) + 5'd15 + 5'(significand[11]);
     min_half       = stage[7].min_nonzero ? {stage[7].low[15], exponent_field, significand[9:0]} : 16'h0000;
     if (stage[7].min_lead < 4'd10) begin
-      min_rounded = 17'(stage[7].min_magnitude);
+      min_rounded = 17'({stage[7].min_magnitude, stage[7].low[0]});
     end else begin
       min_rounded = 17'(significand) << (stage[7].min_lead - 4'd10);
     end
@@ -535,12 +541,13 @@ module vcq_stats #(
   for (genvar s = 5; s < STAGES; s++) begin : g_divide
     always_comb begin
       step_t step;
-      step = double_step(stage[s-1].partial, {1'b1, stage[s-1].fraction}, stage[s-1].divisor3);
+      step = double_step({stage[s-1].partial, stage[s-1].fraction[0]}, {1'b1, stage[s-1].fraction},
+                         {stage[s-1].divisor3, stage[s-1].fraction[0]});
       stage_next[s]            = stage[s-1];
-      stage_next[s].partial    = step.partial;
+      stage_next[s].partial    = step.partial[11:1];
       stage_next[s].recip_bits = {stage[s-1].recip_bits[7:0], step.bits};
       if (s == 6) begin
-        stage_next[s].min_magnitude = min_magnitude;
+        stage_next[s].min_magnitude = min_magnitude[15:1];
       end
       if (s == 7) begin
         stage_next[s].min_lead    = min_lead;
@@ -566,7 +573,7 @@ module vcq_stats #(
     finish_t     last;
 
     last = stage[STAGES-1];
-    step = double_step(last.partial, {1'b1, last.fraction}, last.divisor3);
+    step = double_step({last.partial, last.fraction[0]}, {1'b1, last.fraction}, {last.divisor3, last.fraction[0]});
     bits = {last.recip_bits[9:0], step.bits};
 
     if (last.zero) begin
@@ -589,7 +596,7 @@ module vcq_stats #(
   for (genvar i = 0; i < ENTRIES; i++) begin : g_result
     logic        result_clk;
     logic        result_enable;
-    logic [15:0] result_scale;
+    logic [14:0] result_scale;
     logic [15:0] result_min_half;
     logic [16:0] result_min;
     logic [13:0] result_recip;
@@ -604,13 +611,13 @@ module vcq_stats #(
     );
 
     always_ff @(posedge result_clk) begin
-      result_scale    <= done_scale;
+      result_scale    <= done_scale[14:0];
       result_min_half <= done_min_half;
       result_min      <= done_min;
       result_recip    <= done_recip;
     end
 
-    assign scales[i]     = result_scale;
+    assign scales[i]     = {1'b0, result_scale};
     assign min_halves[i] = result_min_half;
     assign min_values[i] = result_min;
     assign recips[i]     = result_recip;
