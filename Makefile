@@ -3,10 +3,12 @@ JOBS ?= 4
 NUM_CORES ?= 8
 
 include flow/flow.mk
+include flow/handoff.mk
 include model/model.mk
 include tests/fourstate/fourstate.mk
 include tests/scan/scan.mk
 include scripts/signoff/signoff.mk
+include scripts/signoff/ir_whole.mk
 
 .PHONY: ci ci-function ci-part ci-unit lock bench mutants unit-early unit-tests
 
@@ -65,4 +67,4 @@ signoff-part: part-gds part-final-views
 signoff-unit: unit-gds
 	signoff run signoff/vcq_unit.toml -D part_views=$(UNIT_VIEWS) --out build/signoff/vcq_unit -j $(JOBS)
 
-own-signoff: fourstate fourstate-fails scan-shift scan-shift-fails own-checks own-checks-fails
+own-signoff: fourstate fourstate-fails scan-shift scan-shift-fails own-checks own-checks-fails ir-whole ir-whole-fails

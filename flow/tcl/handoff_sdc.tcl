@@ -1,0 +1,17 @@
+foreach vt $::env(VCQ_VT) {
+  foreach {group issue} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    read_liberty [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_${issue}.lib*]
+  }
+}
+foreach lib $::env(VCQ_MACRO_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(VCQ_NETLIST)
+link_design $::env(VCQ_DESIGN)
+read_spef $::env(VCQ_SPEF)
+
+# The port delays count from the register nearest the mean clock arrival of this layout. The written SDC names
+# that register as the reference pin, so that it no longer needs the sign-off helpers that chose it.
+set ::clock_tree_built 1
+read_sdc $::env(VCQ_SDC)
+write_sdc -no_timestamp $::env(VCQ_OUT)
