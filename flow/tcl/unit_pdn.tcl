@@ -49,7 +49,11 @@ if {$vss_offset < $vdd_offset} {
 puts [format "pdn: feed straps every %.3f um, VDD at %.3f and VSS at %.3f um from the partition's west edge" $feed_pitch $vdd_offset $vss_offset]
 
 # straps over each partition, on its feed columns
-define_pdn_grid -name partition -macro -cells vcq_part -voltage_domains CORE -halo [lrepeat 4 $partition_halo]
+# The halo also cuts the spine's M5 straps below each partition. With the full halo there, the VSS straps ended at
+# 64.8 um, below the top row's VSS rail at 65.34 um, which reached the grid only in the channels and dropped 470 mV
+# (run U6). Half a micron below the partitions lets the straps reach it.
+define_pdn_grid -name partition -macro -cells vcq_part -voltage_domains CORE \
+  -halo [list $partition_halo $partition_pdn_halo_south $partition_halo $partition_halo]
 add_pdn_stripe -grid partition -layer $feed_layer -width $feed_width -pitch $feed_pitch -offset $vdd_offset \
   -spacing [expr {$vss_offset - $vdd_offset - $feed_width}] -starts_with POWER
 add_pdn_connect -grid partition -layers [list M6 $feed_layer] -cut_pitch 0.078
@@ -97,6 +101,30 @@ foreach inst [$block getInsts] {
   if {$missing} {
     error "pdn: $missing feed pins of [$inst getName] have no via"
   }
+}
+
+# every rail of the spine takes a via stack from each strap that crosses it, as many as the best-joined rail of its net
+foreach net {VDD VSS} {
+  set stacks [dict create]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} continue
+      set via [$shape getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$shape getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M2"} continue
+      dict incr stacks [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    }
+  }
+  set most [tcl::mathfunc::max {*}[dict values $stacks]]
+  dict for {y count} $stacks {
+    if {$count < $most * 0.9} {
+      error [format "pdn: the %s rail at y = %.3f um takes %d via stacks, against %d on the best-joined rail" \
+        $net [expr {$y / double($dbu)}] $count $most]
+    }
+  }
+  puts "pdn: [dict size $stacks] $net rails, each joined by at least [expr {int(ceil($most * 0.9))}] via stacks"
 }
 
 # every supply pin on its net, and every net joined to its pins

@@ -6,6 +6,7 @@ set core_margin 2.16
 set spine_height 63.0
 set channel_max 10.0
 set partition_halo 2.0
+set partition_pdn_halo_south 0.5
 set tap_distance 25
 
 # Partition origins sit on a 1.728 um grid, the least common multiple of the site width and the M3, M5 and M7
