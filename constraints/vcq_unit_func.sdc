@@ -15,11 +15,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# functional operation: the clock muxes pass the functional clocks and the resets come through their synchronizers
-set_case_analysis 0 [get_ports test_mode]
-
-# scan_en is low in functional operation. The flow leaves it free, so that scan paths are repaired too.
+# functional operation: the clock muxes pass the functional clocks and the resets come through their synchronizers.
+# test_mode and scan_en are low. The flow leaves both free, so that scan paths are repaired and the test_mode net,
+# which reaches every partition stage, is buffered like any other input.
 if {![info exists ::vcq_flow]} {
+  set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -86,11 +86,13 @@ set_output_delay {*}$tck -min 0 [get_ports {scan_out[35]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
-# The flow leaves scan_en free, so that the scan paths are repaired too. The enable itself switches only in
-# shift, where its tree to every scan flop of the three domains has 2,850 ps inside the test period (5 ns, less
-# 2 ns outside and 150 ps uncertainty), so it is bounded by that and not by the core clock.
+# The flow leaves scan_en and test_mode free. The enable itself switches only in shift, where its tree to every
+# scan flop of the three domains has 2,850 ps inside the test period (5 ns, less 2 ns outside and 150 ps
+# uncertainty), so it is bounded by that and not by the core clock. test_mode changes only between modes, with
+# the clocks stopped, and takes the same bound.
 if {[info exists ::vcq_flow]} {
   set_max_delay 2850 -from [get_ports scan_en]
+  set_max_delay 2850 -from [get_ports test_mode]
 }
 
 # resets assert asynchronously and are released through a synchronizer in each domain, so they are bounded
