@@ -3,7 +3,8 @@ Mombasa-VCQ design review
 
 Each row is a fault found in the plan, with the case that fails, the fix now in the specification and the run
 that covers it. Rows R1 to R10 (serious) and M1 to M14 (minor) come from the review of the plan before design
-work. Rows L1 to L5 come from the review of the later changes to the architecture.
+work. Rows L1 to L5 come from the review of the later changes to the architecture, and rows K1 to K12 from the
+review of the top's clock distribution (specification, Clock distribution of the top) before it was built.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +200,77 @@ work. Rows L1 to L5 come from the review of the later changes to the architectur
      - A reset freezes the FIFO pointers and clears them only after the other side acknowledges, within the
        minimum reset length.
      - ``vcq_unit_tb +test=reset_core``, ``+test=reset_sweep``, message model
+   * - K1
+     - The plan had hold buffers at the sub-stream inputs only on edge registers clocked early. With a minimum
+       input delay of 0 from the mean arrival, it is the late-clocked capture registers that miss hold, while
+       early ones take setup budget.
+     - serious
+     - Text corrected: late edge registers take hold buffers and early ones take from the 310.9 ps setup budget.
+     - hold at FF in ``func`` on the 1,536 sub-stream inputs, sign-off ``slack``; hold buffer count in the run
+       record
+   * - K2
+     - The balance reads only ungated registers. If port registers were gated, they would sit 60 ps late, outside
+       the 44.4 ps port skew limit.
+     - serious
+     - The top's port registers are the edge registers, which have no clock gate. The plan says so.
+     - sign-off ``clocks`` (port skew at SS, TT and FF)
+   * - K3
+     - The skew budgets of taps, region trees and partitions added to 55 ps, over the 44.4 ps limit.
+     - serious
+     - The balance absorbs the tap spread, so the budget is half a stage (8.5 ps) at the region means plus 30 ps
+       in a region tree.
+     - sign-off ``clocks``, own port clocks script
+   * - K4
+     - The partitions' insertion was the midpoint of the view's fastest and slowest tree paths (273.7 ps at SS),
+       not the mean arrival at their registers, from which their port budgets count.
+     - minor
+     - The views now carry the mean latency of the partition's registers at each corner (257.0 ps at SS for the
+       views of run P5), written in the session that writes each view, and the balance reads it.
+     - own port clocks script on the flat netlists
+   * - K5
+     - Alignment at FF was taken from the ratio of another tree. The chains are cell delay and the partition's
+       insertion includes wire.
+     - minor
+     - Measured at FF in the clock tree stage's report and by sign-off at each corner.
+     - ``cts_fast_clocks.rpt``, sign-off ``clocks`` at FF
+   * - K6
+     - The balance target could ratchet if rerun, and chain length had no bound.
+     - minor
+     - The balance runs once, at the clock tree stage, and a chain over 40 stages stops the flow. The routed
+       layout is measured, not balanced again.
+     - clock tree stage log (``balance:`` lines)
+   * - K7
+     - The slew limit was stated for every corner but budgeted at TT. Slews at SS are higher.
+     - minor
+     - Sign-off judges clock pin slew at TT (60 ps). The budget is 45 ps at TT, and the SS figure is reported.
+     - sign-off ``clocks`` (slew)
+   * - K8
+     - Paths between the two halves of the die, inside the merge at the centre, share the trunk only down to the
+       centre node, and the derates act on the rest.
+     - minor
+     - Measured as hold at FF and SS in both modes, and as the hold buffer count.
+     - sign-off ``slack``, run record
+   * - K9
+     - A cloned gate's enable fans out to copies in several regions, and the copies' places were not given.
+     - minor
+     - Each copy is placed at the centroid of its registers before legalization. Setup into gate enables is read
+       at SS.
+     - sign-off ``slack`` (setup at SS)
+   * - K10
+     - In ``shift`` the paths between domains, asynchronous in ``func``, are timed on ``clk_test`` through
+       different muxes that share nothing below them.
+     - minor
+     - The NoC and TCK trees are brought to the core mean at SS. Their remaining hold misses are read in ``shift``
+       at FF and SS.
+     - sign-off ``slack`` in ``shift``
+   * - K11
+     - The TAP's falling-edge registers could be counted half a period late in a mean arrival.
+     - minor
+     - Arrivals are counted as insertion delay for either edge, as sign-off does.
+     - sign-off ``clocks`` in ``shift``
+   * - K12
+     - The trunk and its chains sit in the spine where straps are added for IR drop, and a drop slows chains and
+       partition trees by different amounts.
+     - minor
+     - The balance and skew are measured again after any grid change.
+     - sign-off ``clocks`` after the IR work
