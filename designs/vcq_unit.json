@@ -55,9 +55,11 @@
       "tb/vcq_tb_axi_hbm.sv",
       "tb/vcq_tb_engine.sv",
       "tb/vcq_tb_jtag.sv",
+      "tb/vcq_tb_sync_late.sv",
       "tb/vcq_unit_tb.sv"
     ],
     "inc": [],
+    "defines": ["VCQ_SYNC_LATE"],
     "data": [],
     "seconds": 20,
     "plusargs": [
@@ -71,7 +73,7 @@
       "+test=reset_core +seed=8",
       "+test=reset_noc +seed=9",
       "+test=reset_jtag +seed=10",
-      "+test=reset_sweep+reset_release +seed=11",
+      "+test=reset_sweep+reset_release +seed=11 +sync_late",
       "+test=reset_all +seed=12 +verilator+rand+reset+2"
     ]
   },

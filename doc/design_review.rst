@@ -51,8 +51,8 @@ review of the top's clock distribution (specification, Clock distribution of the
      - serious
      - Crossing FIFOs and fence counters are reset from either side through synchronizers. Responses of
        transactions issued before a core reset are dropped. Ready outputs are gated by the synchronized reset.
-     - ``vcq_unit_tb +test=reset_core``, ``+test=reset_noc``, ``+test=reset_sweep``, message model in ``make
-       model``
+     - ``vcq_unit_tb +test=reset_core``, ``+test=reset_noc``, ``+test=reset_sweep`` with late synchronizers,
+       the FIFO and link test of ``make unit-tests``, message model in ``make model``
    * - R6
      - With credits returned one per freed slot and no starting state, a core reset while the engine holds no
        credits leaves the stream dead. Resets released one cycle apart drop a beat and misframe later vectors.

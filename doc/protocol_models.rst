@@ -369,16 +369,18 @@ C8, core reset in the release state (message model)
   so that at each step it falls in every cycle from the entry to release to 2 cycles after the core side runs again
   (release cycles 0 to 8). The writes from before the core reset may be completed or lost. Once no write is open on
   AXI after the reset, any write that was not requested after it fails the run, and fresh traffic is checked
-  bit-exactly after the 10 trials of each step. The bench does not assert that the core side stays stopped while
-  the NoC side acknowledges, which the model checks.
+  bit-exactly after the 10 trials of each step. The run has late synchronizers on (Mombasa-VCQ specification,
+  Verification), and the bench, which sees only the ports, does not assert that the core side stays stopped
+  while the NoC side acknowledges.
 
-  In simulation every synchronizer resolves at its second edge and the crossings have no delay. The core side then
-  enters idle 4 or 5 cycles after it enters release, and it has seen the acknowledge fall before the earlier core
-  side could have put its first write into the write FIFO. The window of the earlier core side opens only when a
-  synchronizer resolves a cycle late and a crossing takes nearly its 800 ps bound, which simulation never gives,
-  and the run passes with the earlier ``vcq_link_reset`` as well. It checks the present core side in every cycle of
-  the release, though only with the timing of simulation, and the message model remains the check of C8 itself.
-  ``vcq_unit_tb +test=reset_release``, in the run ``+test=reset_sweep+reset_release``.
+  With synchronizers that resolve at their second edge and crossings with no delay, the core side enters idle 4 or
+  5 cycles after it enters release, and it has seen the acknowledge fall before the earlier core side could have
+  put its first write into the write FIFO. The window of the earlier core side opens only when a synchronizer
+  resolves a cycle late and a crossing takes nearly its 800 ps bound. The run passes with the earlier
+  ``vcq_link_reset`` as well, with or without late synchronizers, and the message model remains the check of C8
+  itself. The rule that C8 broke is asserted in the FIFO and link test of ``make unit-tests``, which fails on the
+  earlier link reset with late synchronizers and passes on the present one.
+  ``vcq_unit_tb +test=reset_release``, in the run ``+test=reset_sweep+reset_release``, and ``vcq_async_fifo_tb``.
 
 C9, clear too late for the next group (pipeline model, 4 slots a word)
   In a run with 2 tail words of 4 slots, head 1 had three records. Its middle group ended while its oldest group

@@ -858,6 +858,13 @@ Unit run                             Contents
 A run may join several tests with ``+``, and they then follow one power-on. Because a bench has at most 12 runs,
 ``clear_margin`` runs after ``prefill`` and ``reset_release`` after ``reset_sweep``.
 
+Two checks of the partition bench go beyond bit-exact results. In ``+test=prefill`` the read-return port also
+gives ``rr_last`` with ``rr_valid`` low, the end of a failed fetch, for a head with no fetch open, in 2% of the
+cycles with no read return. The partition must ignore it, because only a head that has queued a fetch takes read
+returns. ``+test=end_of_sequence`` ends with a full group of head 0 and a sequence of head 1 that ends with 7 open
+tokens, both read back in idle slots. The read-back of head 0 has no tail copies, so it must not wait for the copy
+writer, and its last write must come within 1,058 cycles of the stream being queued (1,035 as built).
+
 Each reset run ends with an access in the first cycle after the release and with fresh traffic checked
 bit-exactly. The AXI subordinate of the unit bench asserts the AXI4 rules that the design relies on (no
 interleaved W, ``AWLEN`` = 0, ``WLAST``, stable payload, ``ARLEN``, no transfer during ``rst_noc_n``).
@@ -867,11 +874,95 @@ the models outside CI. The message model has one partition, two heads, credits, 
 barrier, the merge, the fence, fetch and read return, and the resets. The pipeline model follows the sequencer's tail
 SRAM schedule, statistics requests and decode path cycle by cycle. Their sizes, what they leave out, what they found
 and what had to be decided are given in Mombasa-VCQ protocol models, and each counterexample is a directed case in a
-bench run. In simulation the case of C8 (``reset_release``) does not reach the window of the earlier link reset,
-which passes it as well, so the message model remains the check of C8 (Mombasa-VCQ protocol models,
-Counterexamples, C8).
+bench run. The message model remains the check of C8 itself (Mombasa-VCQ protocol models, Counterexamples, C8),
+and the link test below checks its handshake rule in simulation.
 
 Each level is signed off by the sign-off command. Scripts of the project cover the rest, namely a scan shift
 simulation through all chains, a short four-state simulation in Icarus in which no control output is unknown
 after reset, the flat timing script, the SLVT share, and the floorplan check in CI, which holds the placed
 partition to its utilization, keep-outs, pin sides, macro orientations, chains and routing layers.
+
+Synchronizer timing
+~~~~~~~~~~~~~~~~~~~
+
+In simulation every synchronizer resolves at its second edge and the crossings have no delay. To reach the
+other timings that the hardware allows, the testbench builds with the macro ``VCQ_SYNC_LATE``, which synthesis and
+sign-off never set. The first stage of ``vcq_sync`` then takes its input through the bench model
+``vcq_tb_sync_late``, and with ``+sync_late`` a change that comes less than 0.79 ns before an edge is missed by that
+edge at random, one time in two, and taken at the next. This stands for a crossing delay of up to its 0.8 ns
+maximum delay and for a first stage that resolves late. The window is shorter than both clock periods, so at most
+one bit of a Gray pointer can be late at an edge. The unit run ``+test=reset_sweep+reset_release`` has the model on.
+
+The crossing reset handshake is checked where its signals are ports, in the FIFO and link test of
+``make unit-tests`` (``vcq_async_fifo_tb``). At every edge of either clock it asserts the rule of the handshake,
+that the core side never runs while the NoC side acknowledges. The test runs once with 140 episodes at the
+nominal clocks and 600 at random clock ratios, and once more with late synchronizers in 700 episodes at the
+nominal clocks. Against the link reset as it was before C8 was fixed, the rule finds the early run of the core
+side in release, while the unit run ``reset_release`` passes on both, because the bench sees only the ports:
+
+=============================== ========================== ========================== ==========================
+Link reset                      Nominal clocks             Random clock ratios        Late synchronizers
+=============================== ========================== ========================== ==========================
+before the fix of C8            passes, 0 edges            fails, 635 edges           fails, 218 edges in 217
+                                                                                      of 700 episodes
+as built                        passes                     passes                     passes
+=============================== ========================== ========================== ==========================
+
+None of these runs corrupted a FIFO entry. The cleared write pointer follows the request by one core cycle
+through synchronizers of the same depth, and with every crossing within its maximum delay the NoC side sees the
+request no later than the pointer, so the stale write of C8 was not reached in simulation.
+
+Formal proof
+~~~~~~~~~~~~
+
+``forced_alloc`` in the sequencer allocates a page-queue region for the code request of a forced read without
+checking ``alloc_ready``, because the rotation output cannot wait. ``make formal`` runs a SymbiYosys proof
+(``abc pdr``, traces checked on z3) that ``alloc_ready`` is high in every cycle in which ``forced_alloc`` is, for
+both heads. It covers the whole partition, because the queue drains only through code words of the quantizer and
+the statistics decide when a group is read back. The four SRAMs, the rotated values, the statistics results and
+the code words are cut to free inputs, so that only control remains, and the clock gates are modelled as latches
+on a free clock. The other assertions of the RTL are removed from the proof. The assumptions are on the partition
+ports only:
+
+========================================= =========================================================================
+Assumption                                Where it is guaranteed
+========================================= =========================================================================
+``rst_n`` low in the first cycle only     one cycle clears every control register (Resets), and registers with
+                                          no reset start free, so a later reset reaches no other state
+``rx_valid`` only while the engine holds  the credit and start-up rules of the engine (interface manual, Credits)
+a credit, counted from zero at reset
+``rx_data``, ``rx_hdr``, ``rq_ready``     none, free in every cycle
+free
+``rr_valid``, ``rr_head``, ``rr_last``    none, free in every cycle, which includes every legal read return
+``bist_en`` and the other BIST inputs 0   BIST runs only while the partition is held in reset (Test)
+``test_mode``, ``scan_en`` 0              mode ``func``
+========================================= =========================================================================
+
+``make formal-fails`` searches the same property to a depth of 400 steps (``abc bmc3``) on copies made in build/
+whose sequencer reads back the group that it is writing and whose queue is never ready. It passes only when the
+search fails the property, which it does at step 93, within 46 cycles of the free clock. The proof itself has not
+decided: in ``make formal`` ``abc pdr`` ran to the one-hour limit without an inductive invariant or a trace, and
+the target fails. Until it decides, the assertions of the RTL stand in for it in every
+bench run: ``vcq_seq`` asserts ``alloc_ready`` at every read start, and a forced allocation is one, and
+``vcq_queue`` asserts it at every allocation.
+
+Mutants
+~~~~~~~
+
+A mutant that survives the benches gets a test, or an argument that no sequence at the ports tells it from the
+design. These have the argument:
+
+* In ``vcq_fwht``, bit 2 of the constant ``3'b110`` in the test for saturation below the range (``below``) of the
+  rounding. With the constant ``3'b010``, ``below`` is set where ``q[17:15]`` is 110, ``up`` is 1 and ``q[14:0]``
+  is all ones, and the saturated value ``16'h8000`` equals the rounded ``16'h7fff + 1``. It is cleared where
+  ``q[17:15]`` is 010 under the same conditions, and the rounded ``16'h7fff + 1`` equals the saturated value
+  again. The two give the same output for all 2^20 values of ``q`` and ``up``.
+* In ``vcq_stats``, the clear term of ``a_fresh`` (``c2_head == a2_head`` held at 0). It matters only when a
+  clear and an accumulation of the same head are in stage 2 together. Both take two stages, and the sequencer
+  clears a head only in a cycle with no accumulation of that head (``clr_go`` requires ``!acc_any``).
+* In ``vcq_fwht_lane_stage``, the reset of ``out_valid``. The stage takes ``in_valid``, which is reset, at every
+  edge, so it is cleared by the second cycle of a reset. At the top level the partitions take ``rst_n`` through
+  their partition stages, which hold it low for at least 16 cycles.
+
+The surviving mutants of the partition, the condition on ``leftover_copy`` in ``leftover_ok`` and a
+``decode_wait`` set outside a fetch, are caught by the two checks of the partition bench above.

@@ -75,6 +75,7 @@ module vcq_part_tb;
   localparam int VIRUS_TOKENS = 40 * LANES;
   localparam int STARTUP_CYCLES = 16;
   localparam int ERROR_LIMIT = 40;
+  localparam int READ_BACK_BESIDE_COPY = 1058;
 
   // run control
 
@@ -189,6 +190,9 @@ module vcq_part_tb;
   int        latency_min;
   int        latency_max;
   int        return_gap_percent;
+  int        stray_end_percent;
+  int        stray_ends;
+  int        last_write_cycle [2];
 
   bit        request_open;
   bit [1:0]  request_kind;
@@ -400,6 +404,7 @@ module vcq_part_tb;
     for (int i = 0; i < length; i++) begin
       hbm.write(address + 40'(8 * i), words[i]);
     end
+    last_write_cycle[request_head] = cycle;
   endfunction
 
   function automatic void take_fetch(bit [39:0] address, int beats);
@@ -579,7 +584,18 @@ module vcq_part_tb;
     rr_last = 1'b0;
     rr_head = random_word() % 2;
     rr_data = {random_long(), random_long(), random_long(), random_long()};
-    if (resetting || returns.size() == 0 || cycle < returns[0].start_cycle) begin
+    if (resetting) begin
+      return;
+    end
+
+    // An end of a fetch for a head with no fetch open must be ignored. It is sent only while no decode step is
+    // planned, because the bench cannot tell when the partition opens a fetch.
+    if (returns.size() == 0 && stray_end_percent > 0 && chance(stray_end_percent)) begin
+      rr_last = 1'b1;
+      stray_ends++;
+      return;
+    end
+    if (returns.size() == 0 || cycle < returns[0].start_cycle) begin
       return;
     end
 
@@ -836,6 +852,7 @@ module vcq_part_tb;
     latency_min = 4;
     latency_max = 12;
     return_gap_percent = 0;
+    stray_end_percent = 0;
     junk_later = 1'b0;
     junk_in_reset = 1'b0;
   endfunction
@@ -1100,6 +1117,8 @@ module vcq_part_tb;
 
   task automatic test_prefill();
     busy_knobs();
+    stray_end_percent = 2;
+    stray_ends = 0;
     start_phase();
     for (int head = 0; head < 2; head++) begin
       while (plan[head].size() < 110) begin
@@ -1111,6 +1130,8 @@ module vcq_part_tb;
     stream.insert(random_range(0, stream.size()), scramble(reserved_packet(1'(random_word()))));
     send_stream();
     drain("prefill");
+    $display("prefill: %0d fetch ends sent with no fetch open", stray_ends);
+    stray_end_percent = 0;
   endtask
 
   // Three groups of one head at its full rate, beside a sequence of the other head that starts late tokens
@@ -1435,6 +1456,30 @@ module vcq_part_tb;
     interleave_plan();
     send_stream();
     drain("end of sequence, special cases");
+
+    read_back_beside_copy();
+  endtask
+
+  // The copy writer serves one read-back at a time, but a read-back without copies must not wait for it. Head 0
+  // closes a full group while head 1 ends a sequence with 7 open tokens, and both are read back in idle slots.
+  task automatic read_back_beside_copy();
+    int start;
+    int head_0_end;
+    default_knobs();
+    start_phase();
+    add_prefill(1'b0, 8, 1);
+    add_prefill(1'b1, 7, 2);
+    interleave_plan();
+    send_stream();
+    start = cycle;
+    drain("read-back beside a copy pass");
+    head_0_end = last_write_cycle[0] - start;
+    $display("read-back beside a copy pass: last write of head 0 %0d cycles, of head 1 %0d cycles after the stream",
+             head_0_end, last_write_cycle[1] - start);
+    if (head_0_end > READ_BACK_BESIDE_COPY) begin
+      fail($sformatf("read-back beside a copy pass: last write of head 0 %0d cycles after the stream, more than %0d",
+                     head_0_end, READ_BACK_BESIDE_COPY));
+    end
   endtask
 
   function automatic bf16_vector_t filled_values(bit [15:0] value);
@@ -1856,6 +1901,8 @@ module vcq_part_tb;
     startup_pulses = 0;
     first_ready_cycles = 0;
     stall_left = 0;
+    stray_ends = 0;
+    last_write_cycle = '{0, 0};
     request_open = 1'b0;
     request_left = 0;
     pending_writes = 0;

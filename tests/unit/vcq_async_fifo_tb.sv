@@ -169,6 +169,16 @@ module vcq_async_fifo_tb;
     end
   end
 
+  // handshake rule: the core side never runs while the NoC side acknowledges
+  int overlaps = 0;
+
+  always @(posedge core_clk or posedge noc_clk) begin
+    if (core_run && noc_clear) begin
+      overlaps++;
+      note_error($sformatf("core side runs while the NoC side acknowledges (core state %0d)", u_link.state));
+    end
+  end
+
   // timing of the handshake
   realtime core_assert_time;
   realtime noc_assert_time;
@@ -308,10 +318,12 @@ module vcq_async_fifo_tb;
 
   initial begin
     int episodes;
+    int nominal_episodes;
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    episodes = 600;
+    if (!$value$plusargs("episodes=%d", episodes)) episodes = 600;
+    if (!$value$plusargs("nominal_episodes=%d", nominal_episodes)) nominal_episodes = 140;
 
     // power-up with both resets
     #3.1;
@@ -321,7 +333,7 @@ module vcq_async_fifo_tb;
     traffic_on = 1'b1;
     wait_up(400);
 
-    for (int index = 0; index < 140; index++) begin
+    for (int index = 0; index < nominal_episodes; index++) begin
       run_episode(index % 7, 1'b1);
     end
     $display("at 888.9 and 800 ps: clear within %0.1f core cycles of a core reset, %0.1f NoC cycles of a NoC reset",
@@ -356,7 +368,8 @@ module vcq_async_fifo_tb;
     end
     if (episode_errors == 0) passed++; else failed++;
 
-    $display("forward %0d pops, backward %0d pops", forward_pops, backward_pops);
+    $display("forward %0d pops, backward %0d pops, %0d edges with the core side running during an acknowledge",
+             forward_pops, backward_pops, overlaps);
     $display("with periods within 1.35x: clear within %0.1f core cycles of a core reset, %0.1f NoC cycles of a NoC reset",
              worst_core_clear, worst_noc_clear);
     $display("link up at most %0.1f ns after the last reset release", worst_up);

@@ -1,0 +1,24 @@
+.PHONY: formal formal-fails
+
+FORMAL_SOURCES = formal/seq_alloc.sby formal/seq_alloc_env.sv formal/sram_stubs.sv tests/unit/ICGx1_ASAP7_75t_R.sv \
+                 rtl/lib/vcq_clock_gate.sv $(wildcard rtl/part/*.sv)
+
+# no forced allocation of the sequencer meets a full page queue; a proof that ends undecided fails
+formal: build/formal/seq_alloc.pass
+
+build/formal/seq_alloc.pass: $(FORMAL_SOURCES)
+	@mkdir -p build/formal
+	sby -f -d build/formal/seq_alloc_prove formal/seq_alloc.sby prove
+	touch $@
+
+# the same property on a copy whose sequencer reads back the group it is writing and whose queue is never
+# ready, where it must fail
+formal-fails: $(FORMAL_SOURCES)
+	@mkdir -p build/formal/bad
+	sed 's/record_count\[out_head\] != 2.d0 && record_old\[out_head\] != out_record;/record_count[out_head] != 2'"'"'d0;/' \
+	  rtl/part/vcq_seq.sv > build/formal/bad/vcq_seq.sv
+	sed 's/assign alloc_ready = region_count != 3.d4;/assign alloc_ready = 1'"'"'b0;/' rtl/part/vcq_queue.sv \
+	  > build/formal/bad/vcq_queue.sv
+	! cmp -s rtl/part/vcq_seq.sv build/formal/bad/vcq_seq.sv
+	! cmp -s rtl/part/vcq_queue.sv build/formal/bad/vcq_queue.sv
+	status=0; sby -f -d build/formal/seq_alloc_bad formal/seq_alloc.sby bad || status=$$?; test $$status -eq 2
