@@ -139,7 +139,7 @@ $(PART_VIEWS)/vcq_part_%.lib: $(PART_BUILD)/views.digest
 	$(VIEWS_ENV) VCQ_VIEWS=$(PART_VIEWS) VCQ_VIEWS_DB=$(PART_BUILD)/placed.odb VCQ_CORNER=$* openroad -no_init -no_splash -exit -threads 2 -log $(PART_BUILD)/logs/views_$*.log flow/tcl/part_views.tcl
 
 # the slow session writes the abstract too
-$(PART_VIEWS)/vcq_part.lef: $(PART_VIEWS)/vcq_part_slow.lib ;
+$(PART_VIEWS)/vcq_part.lef $(PART_VIEWS)/vcq_part_latency_slow.txt: $(PART_VIEWS)/vcq_part_slow.lib ;
 
 # clock tree, routing and the final database
 PART_FINAL_VIEWS ?= $(PART_BUILD)/final_views
@@ -159,7 +159,7 @@ part-gds: $(PART_BUILD)/final.gds
 part-final-views: $(PART_FINAL_VIEWS)/vcq_part.lef $(PART_FINAL_VIEWS)/vcq_part_slow.lib $(PART_FINAL_VIEWS)/vcq_part_typical.lib \
                   $(PART_FINAL_VIEWS)/vcq_part_fast.lib
 
-$(PART_BUILD)/cts.digest: $(PART_BUILD)/placed.odb flow/tcl/cts.tcl flow/tcl/scan_reorder.tcl flow/tcl/corners.tcl constraints/vcq_part_flow.sdc \
+$(PART_BUILD)/cts.digest: $(PART_BUILD)/placed.odb flow/tcl/cts.tcl flow/tcl/cts_repair.tcl flow/tcl/scan_reorder.tcl flow/tcl/corners.tcl constraints/vcq_part_flow.sdc \
                           constraints/vcq_part_func.sdc $(PART_CLOSURE) FORCE
 	$(call digest,$(PART_VT) $(PART_DONT_USE))
 
@@ -219,4 +219,4 @@ $(PART_FINAL_VIEWS)/vcq_part_%.lib: $(PART_BUILD)/final_views.digest
 	$(VIEWS_ENV) VCQ_VIEWS=$(PART_FINAL_VIEWS) VCQ_VIEWS_DB=$(PART_BUILD)/final.odb VCQ_VIEWS_SPEF=$(PART_BUILD)/final.spef \
 	  VCQ_CORNER=$* openroad -no_init -no_splash -exit -threads 2 -log $(PART_BUILD)/logs/final_views_$*.log flow/tcl/part_views.tcl
 
-$(PART_FINAL_VIEWS)/vcq_part.lef: $(PART_FINAL_VIEWS)/vcq_part_slow.lib ;
+$(PART_FINAL_VIEWS)/vcq_part.lef $(PART_FINAL_VIEWS)/vcq_part_latency_slow.txt: $(PART_FINAL_VIEWS)/vcq_part_slow.lib ;

@@ -135,12 +135,21 @@ unit-eco: $(UNIT_BUILD)/eco.odb
 unit-final: $(UNIT_BUILD)/final.odb $(UNIT_BUILD)/final.gds
 unit-gds: $(UNIT_BUILD)/final.gds
 
-$(UNIT_BUILD)/cts.digest: $(UNIT_BUILD)/placed.odb $(UNIT_CORNER_VIEWS) flow/tcl/cts.tcl flow/tcl/scan_reorder.tcl flow/tcl/corners.tcl \
-                          $(UNIT_CONSTRAINTS) $(UNIT_CLOSURE) FORCE
+# the clock distribution in two sessions: trunk, regions and trees, then the balance and the repairs
+$(UNIT_BUILD)/tree.digest: $(UNIT_BUILD)/placed.odb $(UNIT_CORNER_VIEWS) flow/tcl/unit_cts.tcl flow/tcl/scan_reorder.tcl \
+                           flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) $(UNIT_CLOSURE) FORCE
+	$(call digest,$(UNIT_VT) $(PART_DONT_USE))
+
+$(UNIT_BUILD)/tree.odb: $(UNIT_BUILD)/tree.digest
+	$(call unit_stage,flow/tcl/unit_cts.tcl,tree)
+
+$(UNIT_BUILD)/cts.digest: $(UNIT_BUILD)/tree.odb $(UNIT_CORNER_VIEWS) $(UNIT_VIEWS)/vcq_part_latency_slow.txt \
+                          flow/tcl/unit_clock_balance.tcl flow/tcl/cts_repair.tcl flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
+                          $(UNIT_CLOSURE) FORCE
 	$(call digest,$(UNIT_VT) $(PART_DONT_USE))
 
 $(UNIT_BUILD)/cts.odb: $(UNIT_BUILD)/cts.digest
-	$(call unit_stage,flow/tcl/cts.tcl,cts)
+	$(call unit_stage,flow/tcl/unit_clock_balance.tcl,cts)
 
 $(UNIT_BUILD)/groute.digest: $(UNIT_BUILD)/cts.odb $(UNIT_CORNER_VIEWS) flow/tcl/route.tcl flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
                              $(UNIT_SETTINGS) $(UNIT_CLOSURE) flow/vcq_unit/route_settings.tcl FORCE

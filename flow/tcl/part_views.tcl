@@ -36,6 +36,12 @@ if {$routed} {
 file mkdir $::env(VCQ_VIEWS)
 write_timing_model -library_name vcq_part_$corner -cell_name vcq_part $::env(VCQ_VIEWS)/vcq_part_$corner.lib
 
+# The mean clock arrival at the registers, from which the partition's port budgets count, is what the top's tree
+# aligns with its own registers. The model gives only the fastest and slowest tree paths. Ideal before the tree.
+set latency [open $::env(VCQ_VIEWS)/vcq_part_latency_$corner.txt w]
+puts $latency [format "%.2f ps" [mean_clock_arrival clk_core]]
+close $latency
+
 if {$corner ne "slow"} {
   exit
 }

@@ -43,19 +43,19 @@ puts [exec cat $reports/${stage}_${corner}.rpt]
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/${stage}_${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/${stage}_${corner}_hold.rpt
 
-# The views put a partition's registers at its clock pin's arrival plus the internal insertion delay of their
-# max_clock_tree_path, so the latency and skew below count it in and set the partitions against the top's registers.
-set view [open $::env(VCQ_PART_VIEWS)/vcq_part_$corner.lib]
-set text [read $view]
-close $view
-regexp {pin\("clk"\).*?min_clock_tree_path.*?values\("([0-9.]+)"\).*?max_clock_tree_path.*?values\("([0-9.]+)"\)} $text -> tree_min tree_max
-set internal [expr {($tree_min + $tree_max) / 2}]
+# A partition's registers are at its clock pin's arrival plus the mean latency that its view carries, so the
+# figures below set the partitions against the top's registers.
+set latency [open $::env(VCQ_PART_VIEWS)/vcq_part_latency_$corner.txt]
+if {![regexp {^([0-9.]+) ps} [read $latency] -> internal]} {
+  error "timing: no latency in the $corner view's latency file"
+}
+close $latency
 set top_mean [mean_clock_arrival clk_core]
 set out [open $reports/${stage}_${corner}_clocks.rpt w]
 foreach clock {clk_core clk_noc jtag_tck} {
   puts $out [format "%s mean arrival at the top's registers %.1f ps" $clock [mean_clock_arrival $clock]]
 }
-puts $out [format "partition registers at the clock pin plus %.1f ps (the view's tree path, %.1f to %.1f ps)" $internal $tree_min $tree_max]
+puts $out [format "partition registers at the clock pin plus %.1f ps, their mean latency in the view" $internal]
 foreach inst [lsort -dictionary [lmap cell [get_cells u_part*] {get_full_name $cell}]] {
   set pin_arrival [dict get [::clock_arrival::at_vertex [lindex [[get_pins $inst/clk] vertices] 0] rise] clk_core]
   set pin_arrival [sta::time_sta_ui [lindex [dict values $pin_arrival] 0]]

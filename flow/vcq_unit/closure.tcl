@@ -1,11 +1,20 @@
-# clock tree: the partitions stay on a macro tree of their own, balanced to the insertion delay of their views
+# clock tree: the trunk and region roots are of the root buffer, the region trees of the builder's buffers
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cluster_size 16
+set cluster_diameter 40
+# registers under one clock gate copy
+set gate_fanout 24
+# Sign-off judges clock pin slew at tt against 60 ps. Leaves over 60 ps at ss, about 42 ps at tt, are split.
+set clock_leaf_slew 60
 
-# each partition's clock pin gets a chain of these after the tree, about 15 to 20 ps a stage at ss
+# each region root, gate root and partition clock pin gets a chain of these after the tree, 25 to 35 ps a stage at ss
 set balance_cell BUFx4_ASAP7_75t_R
-set balance_step 20
+set balance_step 30
 set balance_max_stages 40
+# the last stage of each chain is trimmed to the nearest of these, which differ by a few ps at ss
+set balance_trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_R
+                        BUFx4_ASAP7_75t_L}
 # The top is timed flat with its own paths, so its hold is repaired to the constraints' uncertainty alone; a
 # margin of 10 ps took 14,947 hold buffers, which crowded the spine.
 set hold_margin 0
