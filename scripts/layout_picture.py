@@ -5,6 +5,11 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+# With --clock first, only the clock distribution is drawn, each cell as a 4 um square: trunk and roots, chains,
+# the tree builder's buffers and the clock gates.
+clock_only = sys.argv[1] == "--clock"
+if clock_only:
+    del sys.argv[1]
 def_file, picture = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1000
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -36,6 +41,18 @@ for name, master, x, y, orient in re.findall(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACE
     if orient in ("R90", "R270", "MXR90", "MYR90"):
         size_x, size_y = size_y, size_x
     unit = "macro" if size_y > 1.0 else (name.split("/")[0].replace("\\", "") if "/" in name else "top")
+    if clock_only and unit != "macro":
+        if re.match(r"clk_\w+_(trunk|root|region|gates)", name):
+            unit = "trunk and roots"
+        elif name.startswith("clock_delay"):
+            unit = "chains"
+        elif name.startswith("clkbuf"):
+            unit = "tree buffers"
+        elif master.startswith("ICG"):
+            unit = "clock gates"
+        else:
+            continue
+        size_x, size_y = 4.0, 4.0
     if unit not in layers:
         layers[unit] = layout.layer(len(layers) + 1, 0, unit)
     left, bottom = float(x) / units, float(y) / units

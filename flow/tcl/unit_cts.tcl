@@ -305,6 +305,6 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] -
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
-# The balance and repair run in a session of their own on this database. In this one, after the tree, each
-# timing query took minutes.
+# The balance and repair run in a session of their own on this database. In this one, after the tree, the
+# balance's first measurements had not ended after ten minutes; in a new session they took seconds.
 write_db $::env(VCQ_BUILD)/tree.odb
