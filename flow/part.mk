@@ -187,7 +187,8 @@ $(PART_ECO_PARASITICS)/SS.spef: $(PART_BUILD)/routed.odb
 
 $(PART_ECO_PARASITICS)/FF.spef: $(PART_ECO_PARASITICS)/SS.spef ;
 
-$(PART_BUILD)/eco.digest: $(PART_BUILD)/routed.odb $(PART_ECO_PARASITICS)/SS.spef $(PART_ECO_PARASITICS)/FF.spef flow/tcl/eco.tcl flow/tcl/corners.tcl constraints/vcq_part_flow.sdc \
+$(PART_BUILD)/eco.digest: $(PART_BUILD)/routed.odb $(PART_ECO_PARASITICS)/SS.spef $(PART_ECO_PARASITICS)/FF.spef flow/tcl/eco.tcl \
+                          flow/tcl/clock_leaf_split.tcl flow/tcl/corners.tcl constraints/vcq_part_flow.sdc \
                           constraints/vcq_part_func.sdc $(PART_SETTINGS) $(PART_CLOSURE) $(PART_ECO_SETTINGS) FORCE
 	$(call digest,$(PART_VT) $(PART_DONT_USE))
 

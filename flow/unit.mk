@@ -144,7 +144,8 @@ $(UNIT_BUILD)/tree.odb: $(UNIT_BUILD)/tree.digest
 	$(call unit_stage,flow/tcl/unit_cts.tcl,tree)
 
 $(UNIT_BUILD)/cts.digest: $(UNIT_BUILD)/tree.odb $(UNIT_CORNER_VIEWS) $(UNIT_VIEWS)/vcq_part_latency_slow.txt \
-                          flow/tcl/unit_clock_balance.tcl flow/tcl/cts_repair.tcl flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
+                          flow/tcl/unit_clock_balance.tcl flow/tcl/clock_leaf_split.tcl flow/tcl/cts_repair.tcl \
+                          flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
                           $(UNIT_CLOSURE) FORCE
 	$(call digest,$(UNIT_VT) $(PART_DONT_USE))
 
@@ -174,7 +175,7 @@ $(UNIT_ECO_PARASITICS)/SS.spef: $(UNIT_BUILD)/routed.odb
 
 $(UNIT_ECO_PARASITICS)/FF.spef: $(UNIT_ECO_PARASITICS)/SS.spef ;
 
-$(UNIT_BUILD)/eco.digest: $(UNIT_BUILD)/routed.odb $(UNIT_ECO_PARASITICS)/SS.spef $(UNIT_ECO_PARASITICS)/FF.spef $(UNIT_CORNER_VIEWS) flow/tcl/eco.tcl flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
+$(UNIT_BUILD)/eco.digest: $(UNIT_BUILD)/routed.odb $(UNIT_ECO_PARASITICS)/SS.spef $(UNIT_ECO_PARASITICS)/FF.spef $(UNIT_CORNER_VIEWS) flow/tcl/eco.tcl flow/tcl/clock_leaf_split.tcl flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
                           $(UNIT_SETTINGS) $(UNIT_CLOSURE) $(UNIT_ECO_SETTINGS) FORCE
 	$(call digest,$(UNIT_VT) $(PART_DONT_USE))
 

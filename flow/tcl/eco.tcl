@@ -32,66 +32,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
 
-# A leaf of the tree whose clock pins are over the slew limit gets a second driver of its own kind on the same
-# input, which takes the loads farther from the first, or an sram alone. The moved pins keep their arrival
-# within a few ps, where a buffer in series would have added its delay to them.
+# leaves of the tree whose clock pins are over the slew limit at ss get a second driver
 if {[info exists eco_clock_slew]} {
-  set split 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} continue
-    set loads {}
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lappend loads $iterm
-      set worst [expr {max($worst, [get_property [get_pins [$iterm getName /]] slew_max])}]
-    }
-    if {$worst <= $eco_clock_slew || [llength $loads] < 2} continue
-    lassign [$inst getLocation] dx dy
-    set srams {}
-    foreach iterm $loads {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend srams $iterm
-      }
-    }
-    if {[llength $srams] && [llength $srams] < [llength $loads]} {
-      set moved $srams
-    } else {
-      set ranked [lsort -real -index 0 [lmap iterm $loads {
-        lassign [$iterm getAvgXY] ok x y
-        list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm
-      }]]
-      set moved [lmap pair [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $pair 1}]
-    }
-    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
-    set clone_net [odb::dbNet_create $block [$net getName]_split]
-    $clone_net setSigType CLOCK
-    [$clone findITerm A] connect [[$inst findITerm A] getNet]
-    [$clone findITerm Y] connect $clone_net
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $moved {
-      lassign [$iterm getAvgXY] ok x y
-      incr sum_x $x
-      incr sum_y $y
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    # a clone for srams stands beside the first driver, so that their clock keeps its arrival
-    if {[llength $srams] && $moved eq $srams} {
-      $clone setLocation $dx $dy
-    } else {
-      $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
-    }
-    $clone setPlacementStatus PLACED
-    puts [format "eco: %s split, %.1f ps at its worst pin, %d of %d loads moved" [$inst getName] $worst \
-      [llength $moved] [llength $loads]]
-    incr split
-  }
-  global_connect
-  puts "eco: $split clock drivers split"
+  source [file join [file dirname [info script]] clock_leaf_split.tcl]
+  puts "eco: [split_clock_leaves $eco_clock_slew] clock drivers split"
 }
 
 repair_design
