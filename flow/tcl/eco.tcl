@@ -28,9 +28,48 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# A port register clocked more than eco_port_skew before the mean of all registers at ss gets a buffer in
+# front of its clock pin. Its leaf came out early after the tree (P6: 47.8 ps against the 44.4 ps that the
+# partition's port budgets allow). They are found before any cell changes: found after the leaf split, they had
+# not been found after fifteen minutes.
+if {[info exists eco_port_skew]} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set mean [dict get $means slow]
+  # the registers that paths from a data input end at or paths to a data output start from, one path each
+  set port_registers [dict create]
+  foreach path [find_timing_paths -from [get_ports -filter "direction == input" $eco_port_patterns] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    dict set port_registers [file dirname [get_full_name [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to [get_ports -filter "direction == output" $eco_port_patterns] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    dict set port_registers [file dirname [get_full_name [get_property $path startpoint]]] 1
+  }
+  set early {}
+  foreach cell [dict keys $port_registers] {
+    set clock_pin [get_pins -quiet $cell/CLK]
+    if {$clock_pin eq "" || ![dict exists $pins $clock_pin]} continue
+    set arrival [dict get $pins $clock_pin slow]
+    if {$mean - $arrival > $eco_port_skew * 1e-12} {
+      lappend early $cell $clock_pin [expr {($mean - $arrival) * 1e12}]
+    }
+  }
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
+
+if {[info exists eco_port_skew]} {
+  # named here: left to the tool, the name crashed it (SIGSEGV in dbBlock::makeNewInstName)
+  set count 0
+  foreach {cell clock_pin lead} $early {
+    set name eco_clock_skew_[incr count]
+    insert_buffer -buffer_cell $eco_skew_cell -load_pins [list $clock_pin] -buffer_name $name -net_name $name
+    puts [format "eco: %s clocked %.1f ps before the mean, one %s in front of its clock pin" $cell $lead $eco_skew_cell]
+  }
+  puts "eco: [expr {[llength $early] / 3}] port registers delayed"
+}
 
 # leaves of the tree whose clock pins are over the slew limit at ss get a second driver
 if {[info exists eco_clock_slew]} {
@@ -38,7 +77,8 @@ if {[info exists eco_clock_slew]} {
   puts "eco: [split_clock_leaves $eco_clock_slew] clock drivers split"
 }
 
-repair_design
+# the slew limit with a margin, since the routes that follow lengthen some wires
+repair_design -slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
 repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
