@@ -7,6 +7,7 @@ include flow/handoff.mk
 include model/model.mk
 include tests/fourstate/fourstate.mk
 include tests/scan/scan.mk
+include tests/bist/bist.mk
 include scripts/signoff/signoff.mk
 include scripts/signoff/ir_whole.mk
 include formal/formal.mk
@@ -80,4 +81,4 @@ signoff-part: part-gds part-final-views
 signoff-unit: unit-gds
 	signoff run signoff/vcq_unit.toml -D part_views=$(UNIT_VIEWS) --out build/signoff/vcq_unit -j $(JOBS)
 
-own-signoff: fourstate fourstate-fails scan-shift scan-shift-fails own-checks own-checks-fails ir-whole ir-whole-fails
+own-signoff: fourstate fourstate-fails scan-shift scan-shift-fails own-checks own-checks-fails ir-whole ir-whole-fails bist bist-fails

@@ -156,4 +156,4 @@ Records: P1, P2 and P3 in `partition placement <p2_partition_placement.rst>`_, U
 <u2_unit_placement.rst>`_, P4 in `partition to routed GDS <p4_partition_route.rst>`_, U4 in `top level toward
 routing <u4_unit_route.rst>`_, P5 in `partition ECO <p5_partition_eco.rst>`_, U5 and U6 in `top level to routing
 <u6_unit_route.rst>`_, P6 in `partition from the changed RTL <p6_partition.rst>`_, U7 in `top clock distribution
-<u7_unit_clock.rst>`_.
+<u7_unit_clock.rst>`_. The BIST on the final netlists of U6 and P6 is in `BIST over JTAG <bist_netlist.rst>`_.

@@ -9,6 +9,7 @@ module fakeram7_64x256 (
 
   logic [255:0] mem [0:63];
   string        path;
+  logic         victim_forced;
 
   initial begin
     path = $sformatf("%m");
@@ -20,6 +21,7 @@ module fakeram7_64x256 (
       rd_out <= bist_fault_pkg::read_word(path, int'(addr_in), mem[addr_in]);
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        victim_forced <= bist_fault_pkg::write_word(path, int'(addr_in), mem[addr_in], wd_in);
       end
     end
   end

@@ -9,6 +9,7 @@ module fakeram_256x64 (
 
   logic [63:0] mem [0:255];
   string        path;
+  logic         victim_forced;
 
   initial begin
     path = $sformatf("%m");
@@ -20,6 +21,7 @@ module fakeram_256x64 (
       rd_out <= 64'(bist_fault_pkg::read_word(path, int'(addr_in), 256'(mem[addr_in])));
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        victim_forced <= bist_fault_pkg::write_word(path, int'(addr_in), 256'(mem[addr_in]), 256'(wd_in));
       end
     end
   end
