@@ -129,5 +129,6 @@ falling edge of TCK.
 In mode ``shift`` the unit has 36 scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]``, shifted by
 ``clk_test``, and the tester controls the resets through their pins.
 
-A BIST run takes about 6,400 ``clk_core`` cycles (5.7 us), an estimate until the BIST run on the final netlist.
-It needs ``clk_core`` running and the engine in reset.
+A BIST run takes 6,400 ``clk_core`` cycles (5.7 us) of SRAM accesses, and ``done`` reads 1 about 6,700 cycles
+after the Update-DR that starts it, as measured on the final netlists (BIST over JTAG on the final netlists, in
+the run records). It needs ``clk_core`` running and the engine in reset.

@@ -358,7 +358,8 @@ The TAP and the BIST engine exchange the start bit and status through level sync
 and the Gray-coded error counts reach the TCK domain through per-bit synchronizers. The BIST engine drives all
 eight partitions at once through their collar ports and tests one of the four SRAM positions at a time. March C-
 makes 10 accesses per word, and one background takes 10 x (2 x 64 + 2 x 256) = 6,400 accesses, about 5.7 us at
-one access a cycle. This is an estimate until the BIST run on the final netlist.
+one access a cycle. The run on the final netlists of U6 and P6 took exactly 6,400 cycles from the first access to
+the last.
 
 The spine is about 1,514 um long, and merge, read return, FIFOs and BIST are placed at its centre. The request bus
 of each partition passes a two-entry buffer near the partition, whose readies are flops. The read-return

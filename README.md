@@ -82,6 +82,9 @@ Closed:
 - The spine's top VSS rail joins the grid at every strap (its 470 mV drop under the top's own cells in U6 came from
   the partition halo cutting the straps), and the power grid stage fails a rail with too few via stacks.
 - `test_mode` is left free in the flow's constraints, so placement buffers it.
+- The JTAG March C- BIST on the final netlists of U6 and P6 over all 32 SRAMs (`make bist`): clean with two
+  backgrounds, and with five planted stuck and coupling faults in five partitions, each reported over JTAG with
+  its SRAM; 6,400 clk_core cycles a run (runs/bist_netlist.rst).
 - Four-state Icarus simulation at both levels (`make fourstate`): no control output is unknown after reset.
 - The project's own sign-off scripts (`make own-checks`, `make ir-whole`), each with a failing case
   (`make own-checks-fails`, `make ir-whole-fails`, `make fourstate-fails`, `make scan-shift-fails`,
@@ -110,7 +113,7 @@ Open (each also in signoff/pending where a sign-off check covers it):
   top with P6's views has not, and the simulation-only change of 42bca0c changes the partition's synthesis digest,
   so the next `make` builds the partition again.
 - The unit bench's reset_sweep, reset_core and bist_idle runs take more than the 20,000 clk_core cycles aimed at.
-- The BIST on the final netlist, the IR hot-spot work and the release are not done.
+- The IR hot-spot work, the hand-off notes and the release are not done.
 
 ## Use
 
@@ -127,6 +130,7 @@ SymbiYosys (`sby`) with ABC and Z3.
 | `make unit-gds` | the top from synthesis to GDS in build/vcq_unit, with the partition's views |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the four-state, scan shift, whole IR drop and own checks with their failing cases |
 | `make handoff` | the hand-off views of both levels into build/handoff |
+| `make bist` | the JTAG March C- BIST on the final netlists, clean and with planted faults |
 | `make formal` | the SymbiYosys proof on the sequencer's forced allocation (an hour; undecided fails) |
 | `make model` | both Murphi models |
 | `make unit-tests` | the unit testbenches of single modules in tests/unit |
