@@ -65,30 +65,39 @@ the middle of the spine. From there it splits three times, each time into two br
 and load: 369.8 um to x = 375.7 and 1,115.3 um, 184.9 um to x = 190.8, 560.6, 930.4 and 1,300.2 um, and 92.4 um to
 the eight taps, each under the centre of a partition (the partitions stand on a pitch of 184.9 um). Every branch
 of a level has the same buffers at the same spacing, at most 95 um apart, so that no trunk pin is above 40 ps of
-slew at TT. The trunk nets are routed on M6 and M7 with double width and spacing.
+slew at TT. The trunk nets are routed with the other clock nets on M4 to M7.
 
-Each tap drives two nets: the clock pin of its partition and the root of a region tree. Region k holds every
+Each tap drives the clock pin of its partition, a root buffer for the region's registers and a root buffer for
+the region's clock gates. Under one root the tree builder clocked the gates as late as the registers, so that
+gated registers came 24 to 178 ps after the others (run U7), and a root of gates alone can be balanced for the
+gate and its subtree. Region k holds every
 clock sink of the top whose placed location lies in the x range of partition k, widened to the middle of the
 channels beside it and, for the outer two, to the die edge. The mid-edge logic (merge, write and read FIFOs,
 configuration and AXI ports) falls into the regions of partitions 2 to 5 by location. The tree builder builds each
-region tree, and the tree below each clock gate, from the region's sinks alone.
+tree below each root, and the tree below each clock gate, from the region's sinks alone. A leaf whose clock pins
+are over 60 ps of slew at SS (about 42 ps at TT) is split into two drivers on the same input.
 
-A clock gate whose registers lie in more than one region is cloned before the tree, one copy in each region with
-that region's registers, the enable and test enable shared. Every gate then sits one level above registers that
-are close to it, and its clock arrives ahead of theirs only by its own delay and its small subtree.
+A clock gate is split before the tree by the location of its registers, one copy for each group of at most 24
+registers, groups never crossing a region, the enable and test enable shared. Every gate then sits one level
+above registers that are close to it, and its clock arrives ahead of theirs only by its own delay and its small
+subtree.
 
-The partitions' registers are clocked at the clock pin's arrival plus the insertion delay in their timing view,
-taken as the mean of the view's fastest and slowest tree paths and read from the view in use (273.7 ps at SS in
-the views of run P5), and the top's registers at the tap plus the region tree. After the region trees are built, a balance step reads at SS, for each region,
-the mean arrival of the top's ungated registers and of the partition's registers. The latest of these sixteen
-figures is the target, and a chain of BUFx4 (about 17 ps a stage at SS) in front of each partition pin and each
-region root brings both to it within half a stage. The region trees, of one to three levels, are well under the
-partitions' insertion, so the region roots take the chains. A chain longer than 40 stages stops the flow. The
-balance runs once, at the clock tree stage, and is measured again on the routed layout.
+The partitions' registers are clocked at the clock pin's arrival plus the mean latency of their registers, which
+the partition's timing views carry for each corner (257.0 ps at SS in the views of run P5), and the top's
+registers at the tap plus the region tree. After the trees are built, a balance step reads at SS the mean arrival
+of each region's ungated registers, each partition's registers, the latest gated registers under each root of
+gates, and the NoC and TCK registers. The latest of these figures before any chain is the target, and a chain of
+BUFx4 (25 to 35 ps a stage at SS) in front of each root and partition pin brings each to it within half a stage.
+The last stage of each chain then takes the one of six buffers (BUFx2 and BUFx4 in three thresholds) that brings
+its figure nearest the target, and each gate's registers are brought to the target by a chain in front of the
+gate's clock pin. A chain longer than 40 stages stops the flow. The buffers and inverters of the tree are then
+marked dont-touch, since the repairs that follow had swapped them to faster cells and taken out chain stages.
+The balance runs once, at the clock tree stage, and is measured again on the routed layout.
 
-The NoC and TCK clocks each get one tap at mid-edge and a tree by the builder over their registers, which lie
-between x = 456 and 1,000 um. In mode ``shift`` all three muxes pass ``clk_test`` into the same trees, so a chain
-at each of these two roots brings the mean arrival of their registers at SS to that of the core registers. In
+The NoC and TCK clocks each get a root buffer for their registers and one for their gates beside their mux, and a
+tree by the builder over their registers, which lie between x = 456 and 1,000 um. In mode ``shift`` all three
+muxes pass ``clk_test`` into the same trees, so the chains at these roots bring the mean arrival of their registers
+at SS to the core's target. In
 mode ``func`` the added latency is shared by every register of its domain, which is asynchronous to the others,
 and the port budgets of the AXI and JTAG ports count from that domain's own mean arrival. The TAP's registers on the
 falling edge of TCK are counted by their insertion delay, as are the others.
