@@ -3,7 +3,7 @@ Mombasa-VCQ runs
 
 Every run that decided something, in order. Timing is setup at SS (0.63 V, 100 C) and hold at FF with 5% OCV and
 the specification's uncertainty, and scan flops in place of plain flops. Up to placement the clocks are ideal;
-the figures of P4, P5, P6 and U6 are those of the sign-off command on the routed layout, and those of U4, U5 and
+the figures of P4 to P7 and U6 are those of the sign-off command on the routed layout, and those of U4, U5 and
 U7 the flow's estimate after the clock tree.
 
 .. list-table::
@@ -141,6 +141,16 @@ U7 the flow's estimate after the clock tree.
      - 0
      - 0 router violations; DRC and LVS pass
      - 54,330 cells synthesized, 8,746 um2 of cells, 53.1%, die 25,849 um2
+   * - P7
+     - vcq_part, 4
+     - 94dcd42, ECO of 2c45abe on P6's routed database
+     - ECO, routed again, filled, GDS, views, sign-off
+     - +11.2
+     - 0
+     - +2.3 at FF
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 54,330 cells synthesized, 8,748 um2 of cells, 53.1%
    * - U7
      - vcq_unit, 4
      - 94dcd42, flow 376b2ce, P5's views with their latency
@@ -155,5 +165,6 @@ U7 the flow's estimate after the clock tree.
 Records: P1, P2 and P3 in `partition placement <p2_partition_placement.rst>`_, U1, U2 and U3 in `top placement
 <u2_unit_placement.rst>`_, P4 in `partition to routed GDS <p4_partition_route.rst>`_, U4 in `top level toward
 routing <u4_unit_route.rst>`_, P5 in `partition ECO <p5_partition_eco.rst>`_, U5 and U6 in `top level to routing
-<u6_unit_route.rst>`_, P6 in `partition from the changed RTL <p6_partition.rst>`_, U7 in `top clock distribution
+<u6_unit_route.rst>`_, P6 in `partition from the changed RTL <p6_partition.rst>`_, P7 in `partition ECO for port skew and slew
+<p7_partition_eco.rst>`_, U7 in `top clock distribution
 <u7_unit_clock.rst>`_. The BIST on the final netlists of U6 and P6 is in `BIST over JTAG <bist_netlist.rst>`_.

@@ -8,15 +8,15 @@ buffers), under a top level with the sub-stream edge registers, in-band configur
 and read return on the NoC clock, and a JTAG port that runs March C- over all 32 SRAMs. It is built in ASAP7 for
 1.125 GHz at the SS corner.
 
-![vcq_part after its ECO, run P6](runs/pictures/p6_part_routed.png)
+![vcq_part after its ECO, run P7](runs/pictures/p7_part_routed.png)
 
-The picture, drawn by scripts/layout_picture.py from the final database of run P6, is the routed partition: the
+The picture, drawn by scripts/layout_picture.py from the final database of run P7, is the routed partition: the
 four SRAMs along the north edge, the sequencer (navy) on the west, the statistics (olive) in the middle, the
 rotation (purple) on the south-east and the receiver (grey) on the south-west, where the ports are.
 
-The design is **not signed off**. The partition (run P6, built in one `make` pass from synthesis to its final
-views) passes setup, hold, the rtl proof, IR drop, DRC and LVS, and misses on one pin's slew and one port
-register's clock skew. The top's latest sign-off is still that of run U6; run U7 takes the top with its new clock
+The design is **not signed off**. The partition (run P7, the ECO stage on the routed database of run P6, which
+`make` built in one pass from synthesis) passes every sign-off check but one: one pin's slew, 334.9 ps against
+320 ps. The top's latest sign-off is still that of run U6; run U7 takes the top with its new clock
 distribution to global routing, not yet to sign-off. The open items below give each figure.
 
 RTL freeze: the RTL was frozen at commit 0c1267b. Since then these changes have been made, each with its reason
@@ -38,20 +38,20 @@ path through an SRAM rests on its typical-only model, so it is an estimate.
 | Partition throughput, cycles per vector x lanes | at most 128 | 32 x 4 = 128 | P6 sign-off bench, 94dcd42 |
 | Unit throughput, cycles per vector x lanes | at most 16 | 4 x 4 = 16 | U6 sign-off bench, f916571 |
 | Credit loop | credit within 4 cycles of the slot freeing | 2 register stages from the slot release to `ss<p>_credit` in every partition, by the own check on the final netlists; asserted in vcq_rx in every bench run | U6 own checks, e065967 |
-| Partition setup at SS, 888.9 ps, 5% OCV | 0 | +4.1 ps | P6 sign-off, 94dcd42 |
-| Partition hold at FF | 0 | +2.1 ps | P6 sign-off, 94dcd42 |
-| Partition rtl proof | every register and SRAM input | 10,591 of 10,591 registers, 680 of 680 SRAM inputs | P6 sign-off, 94dcd42 |
+| Partition setup at SS, 888.9 ps, 5% OCV | 0 | +11.2 ps | P7 sign-off, 94dcd42 |
+| Partition hold at FF | 0 | +2.3 ps | P7 sign-off, 94dcd42 |
+| Partition rtl proof | every register and SRAM input | 10,591 of 10,591 registers, 680 of 680 SRAM inputs | P6 and P7 sign-off, 94dcd42 |
 | Top setup at SS (clk_core, clk_noc) | 0 | -273.1 ps WNS on 2,256 endpoints, clock gates whose clock arrives 200 to 400 ps early (open) | U6 sign-off, 9de443d |
 | Top hold at FF | 0 | -60.5 ps at FF, -77.5 ps at SS, edge registers into the write FIFO's scan inputs; 19,835 hold buffers (open) | U6 sign-off, 9de443d |
 | Partition cells | 54,000 (the plan's size at 4 lanes; the requirement's estimate was 27,000); 1.5 times by the size check | 54,330 synthesized, 50,183 logic cells; size check passes | P6 sign-off size, 94dcd42 |
 | Partition die | at most 26,400 um2 | 25,849 um2 (175.986 x 146.880 um) | P6 sign-off, 94dcd42 |
 | Top cells of its own | 30,000 (the plan's size at 4 lanes; the requirement's estimate was 15,000) | 29,454 synthesized, the eight partition instances among them (size check passes) | U6, 9de443d |
-| Partition utilization | 53% | 53.1% | P6 sign-off |
+| Partition utilization | 53% | 53.1% | P7 sign-off |
 | SLVT share | at most 28% of cells | 17.5% in the partition, 4.1% of the top's own cells, 15.9% over the unit, by the own check on the final netlists | U6 own checks, e065967 |
-| Clock-pin slew at TT | 60 ps (sign-off's ASAP7 bar) | partition 40.4 ps; top 149.5 ps, 2,119 of 13,296 pins over (open); U7's flow estimate after its clock stage 59.2 ps | P6, U6 sign-off; U7 flow |
-| Port register skew, clk_core | 44.4 ps | partition 47.8 ps at SS on 1 of 2,057 (open); top 115.9 ps on 335 of 1,552 (open); U7's flow estimate 46.2 ps on 1 | P6, U6 sign-off; U7 flow |
-| Static IR drop per rail, 1.25 x virus power | 1.2% (8.4 mV) per level; 21 mV over both levels at 1.25 x | partition at virus power (51.9 mW at TT, SRAMs at Liberty plus the specification's estimate): VDD 5.04 mV (0.72%), VSS 4.52 mV (0.65%); top not judged (no valid top IR run yet) | P6 sign-off |
-| DRC, LVS, antennas | clean | partition: DRC and LVS pass; top: DRC and LVS pass; ASAP7 has no antenna rules | P6, U6 sign-off |
+| Clock-pin slew at TT | 60 ps (sign-off's ASAP7 bar) | partition 40.2 ps; top 149.5 ps, 2,119 of 13,296 pins over (open); U7's flow estimate after its clock stage 59.2 ps | P7, U6 sign-off; U7 flow |
+| Port register skew, clk_core | 44.4 ps | partition 29.8 ps at SS; top 115.9 ps on 335 of 1,552 (open); U7's flow estimate 46.2 ps on 1 | P7, U6 sign-off; U7 flow |
+| Static IR drop per rail, 1.25 x virus power | 1.2% (8.4 mV) per level; 21 mV over both levels at 1.25 x | partition at virus power (51.9 mW at TT, SRAMs at Liberty plus the specification's estimate): VDD 5.02 mV (0.72%), VSS 4.53 mV (0.65%); top not judged (no valid top IR run yet) | P7 sign-off |
+| DRC, LVS, antennas | clean | partition: DRC and LVS pass; top: DRC and LVS pass; ASAP7 has no antenna rules | P7, U6 sign-off |
 
 `LANES` is 4, the parameter's floor: at 8 lanes the partition synthesized to 71,970 cells and at 4 lanes to
 57,931 (54,330 now). The planned sizes were corrected to the design as first synthesized at 4 lanes (54,000 and
@@ -74,6 +74,9 @@ Closed:
 - The partition in one `make` pass from synthesis through the ECO stage to its final views and GDS (run P6, 129.5
   minutes), with setup +4.1 ps at SS, hold +2.1 ps at FF, every register and SRAM input proved against the RTL,
   static IR 0.72% and 0.65%, DRC, LVS, gatesim and crossings passing.
+- The ECO stage delays port registers clocked more than 35 ps early and keeps a slew margin; on P6's routed
+  database (run P7) it took the partition's worst port register from 47.8 to 29.8 ps off the mean, with setup
+  +11.2 ps and hold +2.3 ps.
 - Scan: four chains in the partition and four of the top's own, stitched by location, none ending on a
   synchronizer's first stage; the scan shift simulation passes through all 36 chains of U6 with P5's partition.
 - The top's clock distribution (run U7, to global routing): trunk, regions, gate roots and balance chains, with
@@ -91,9 +94,10 @@ Closed:
   `make check-floorplan-fails`), and `make handoff` for the hand-off views.
 
 Open (each also in signoff/pending where a sign-off check covers it):
-- Partition slew (P6): one pin, bit 185 of the west tail SRAM's write data at the BIST collar, 339.7 ps at SS
-  against 320 ps, at the end of a long wire from a BUFx6f that the ECO's repair left alone.
-- Partition port skew (P6): `u_seq/acc_b_values[26]` clocked 47.8 ps before the mean at SS against 44.4 ps.
+- Partition slew (P7): one pin, bit 185 of the west tail SRAM's write data at the BIST collar, 334.9 ps at SS
+  against 320 ps, at the end of a long wire from a BUFx6f that the ECO's repair, with a 10% margin, left alone.
+- The partition of P7 was made by the ECO stage's recipe on P6's routed database in a scratch folder, not by
+  `make`, whose next run builds the partition again from synthesis.
 - Top: the latest sign-off is U6's, with setup -273.1 ps at SS, hold -60.5 ps at FF and -77.5 ps at SS, the
   shift-mode TAP paths, 259 slew misses and the clock figures in the table. U7 fixes the clock structure but has not
   been routed in detail or signed off. Its setup after the clock stage (flow estimate) is -244.8 ps at SS on 2,087
@@ -138,7 +142,8 @@ SymbiYosys (`sby`) with ABC and Z3.
 `.ci/run` runs `make ci`. build/ holds every result and is rebuilt from committed files; each stage is redone when
 the content of its inputs changes.
 
-The partition's figures come from the sign-off run of P6 (RTL of 94dcd42, flow of 376b2ce, built by `make` in
-build/vcq_part, recorded in runs/signoff.csv), the top's from the sign-off run of U6 (RTL of 9de443d, flow of
+The partition's figures come from the sign-off run of P7 (RTL of 94dcd42, P6 built by `make` in build/vcq_part
+with the flow of 376b2ce, then the ECO stage of 2c45abe on its routed database in a scratch folder, recorded in
+runs/signoff.csv), the top's from the sign-off run of U6 (RTL of 9de443d, flow of
 75a8a93 with the settings of 1587309, partition views and GDS of P5) and, where marked, from the flow's estimate of
 U7 (RTL of 94dcd42, flow of 376b2ce, P5's views, in a scratch folder); each table row names its run.
