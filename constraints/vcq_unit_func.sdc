@@ -95,6 +95,24 @@ if {[info exists ::vcq_flow]} {
   set_max_delay 2850 -from [get_ports test_mode]
 }
 
+# Read-return data, a multicycle path of two cycles. The read return sends a word at most every other cycle and
+# holds it on the bus for two (specification, Top level), the partitions take the valid one flop after the data,
+# and a partition reads rr_data only into its read-return register, whose clock gate opens on rr_valid. So the
+# data flops of the two read-return stages reach the partitions' registers in two cycles, and hold stays at the
+# launch edge. vcq_unit asserts in every bench run that the data on a partition's half of the bus is the same as
+# in the cycle before whenever that partition's rr_valid is high.
+proc read_return_data {} {
+  set cells {}
+  foreach cell [all_registers -cells] {
+    if {[regexp {^u_rr_(west|east)\.data_n\[[0-9]+\]} [get_full_name $cell]]} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+set_multicycle_path -setup 2 -from [read_return_data] -through [get_pins {u_part*/rr_data[*]}]
+set_multicycle_path -hold 1 -from [read_return_data] -through [get_pins {u_part*/rr_data[*]}]
+
 # resets assert asynchronously and are released through a synchronizer in each domain, so they are bounded
 # to one period of the fastest clock that they reach and carry no hold check
 set_max_delay -ignore_clock_latency 888.889 -from [get_ports rst_core_n]

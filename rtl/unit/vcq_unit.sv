@@ -860,6 +860,25 @@ module vcq_unit (
     .data_out    (rr_east_data)
   );
 
+`ifndef SYNTHESIS
+  // The constraints time the read-return data from the data flops of the two stages to the partitions as a
+  // multicycle path of two cycles. That holds only while a partition's rr_valid is high in no cycle in which the
+  // data on its half of the bus has just changed.
+  logic [255:0] rr_west_data_q;
+  logic [255:0] rr_east_data_q;
+
+  always_ff @(posedge core_clk) begin
+    rr_west_data_q <= rr_west_data;
+    rr_east_data_q <= rr_east_data;
+    for (int part = 0; part < 8; part++) begin
+      if (part_rr_valid[part]) begin
+        assert (part < 4 ? rr_west_data == rr_west_data_q : rr_east_data == rr_east_data_q)
+          else $error("vcq_unit: read-return data to partition %0d changed in the cycle of its rr_valid", part);
+      end
+    end
+  end
+`endif
+
   // JTAG and BIST
   // jtag_trst_n resets the TAP directly. A JTAG controller expects the TAP to act on the first TCK edge after
   // the release, and a synchronizer would delay that by two edges.
