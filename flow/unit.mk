@@ -175,7 +175,9 @@ $(UNIT_ECO_PARASITICS)/SS.spef: $(UNIT_BUILD)/routed.odb
 
 $(UNIT_ECO_PARASITICS)/FF.spef: $(UNIT_ECO_PARASITICS)/SS.spef ;
 
-$(UNIT_BUILD)/eco.digest: $(UNIT_BUILD)/routed.odb $(UNIT_ECO_PARASITICS)/SS.spef $(UNIT_ECO_PARASITICS)/FF.spef $(UNIT_CORNER_VIEWS) flow/tcl/eco.tcl flow/tcl/clock_leaf_split.tcl flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
+$(UNIT_BUILD)/eco.digest: $(UNIT_BUILD)/routed.odb $(UNIT_ECO_PARASITICS)/SS.spef $(UNIT_ECO_PARASITICS)/FF.spef $(UNIT_CORNER_VIEWS) \
+                          $(UNIT_VIEWS)/vcq_part_latency_slow.txt $(UNIT_VIEWS)/vcq_part_latency_fast.txt flow/tcl/eco.tcl \
+                          flow/tcl/unit_eco_balance.tcl flow/tcl/clock_leaf_split.tcl flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
                           $(UNIT_SETTINGS) $(UNIT_CLOSURE) $(UNIT_ECO_SETTINGS) FORCE
 	$(call digest,$(UNIT_VT) $(PART_DONT_USE))
 
@@ -183,12 +185,12 @@ $(UNIT_BUILD)/eco.odb: $(UNIT_BUILD)/eco.digest
 	$(UNIT_ENV) VCQ_ECO_PARASITICS=$(UNIT_ECO_PARASITICS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  -log $(UNIT_BUILD)/logs/eco.log flow/tcl/eco.tcl
 
-# the top is finished from its routed database; its ECO stage is run by hand until it routes clean
-$(UNIT_BUILD)/final.digest: $(UNIT_BUILD)/routed.odb flow/tcl/finish.tcl $(UNIT_CLOSURE) FORCE
+# the top is finished from its ECO database
+$(UNIT_BUILD)/final.digest: $(UNIT_BUILD)/eco.odb flow/tcl/finish.tcl $(UNIT_CLOSURE) FORCE
 	$(call digest)
 
 $(UNIT_BUILD)/final.odb: $(UNIT_BUILD)/final.digest
-	$(UNIT_ENV) VCQ_FINISH_DB=$(UNIT_BUILD)/routed.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	$(UNIT_ENV) VCQ_FINISH_DB=$(UNIT_BUILD)/eco.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  -log $(UNIT_BUILD)/logs/finish.log flow/tcl/finish.tcl
 
 $(UNIT_BUILD)/final.def $(UNIT_BUILD)/final.v $(UNIT_BUILD)/final.spef: $(UNIT_BUILD)/final.odb ;

@@ -82,6 +82,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
 
+# a level may balance its clock roots again on the routed wires before any other edit
+set rerouted {}
+if {[info exists eco_clock_balance] && $eco_clock_balance} {
+  source [file join [file dirname [info script]] $eco_clock_balance_script]
+}
+
 if {[info exists eco_port_skew]} {
   # named here: left to the tool, the name crashed it (SIGSEGV in dbBlock::makeNewInstName)
   set count 0
@@ -151,6 +157,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $rerouted {
+  dict set touched [$net getName] $net
 }
 detailed_placement
 foreach inst $locked {

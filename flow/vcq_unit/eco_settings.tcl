@@ -1,2 +1,17 @@
 # hold on the routed top is repaired to the constraints' uncertainty alone, as before routing
 set eco_hold_margin 0
+
+# the clock roots are balanced again on the routed wires, each by whole stages of its chain
+set eco_clock_balance 1
+set eco_clock_balance_script unit_eco_balance.tcl
+set eco_balance_max_stages 8
+
+# leaf nets over this slew at ss get a second driver, as at the clock stage
+set eco_clock_slew 60
+
+# setup is repaired to the constraints' uncertainty alone; the top keeps the wires that the repair leaves alone
+set eco_setup_margin 0
+
+# slew is repaired to this share below the limit, in percent (U8: 22 pins over 320 ps at ss, worst 403 ps)
+set eco_slew_margin 10
+set eco_slew_limit 320

@@ -1,0 +1,266 @@
+# The clock stage balanced every root within 8 ps of its target on placement parasitics, and after routing the
+# partitions' registers spread over 115 ps with the trunk's branches (run U8). Each root's chain therefore gains
+# or loses stages here, as read on sign-off's extraction of the routed wires at both corners.
+
+proc eco_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc eco_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "eco balance: [$inst getName] drives nothing"
+}
+
+# arrival of a rising clock edge, the mean of early and late, at both corners
+proc eco_arrival {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  foreach clock {clk_core clk_noc jtag_tck} {
+    if {[dict exists $found $clock slow] && [dict exists $found $clock fast]} {
+      return [list [dict get $found $clock slow] [dict get $found $clock fast]]
+    }
+  }
+  error "eco balance: no clock arrival on [get_full_name $pin]"
+}
+
+# registers below a net through buffers and inverters, and through clock gates where asked
+proc eco_registers {net gated} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [eco_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master] || ($gated && [string match ICG* $master])} {
+        lappend nets [eco_output $inst]
+      } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
+        lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $found
+}
+
+# mean arrival at both corners over at most 200 pins spread evenly over the list
+proc eco_mean {pins} {
+  set stride [expr {max(1, [llength $pins] / 200)}]
+  set slow 0.0
+  set fast 0.0
+  set count 0
+  for {set k 0} {$k < [llength $pins]} {incr k $stride} {
+    lassign [eco_arrival [lindex $pins $k]] s f
+    set slow [expr {$slow + $s}]
+    set fast [expr {$fast + $f}]
+    incr count
+  }
+  return [list [expr {$slow / $count}] [expr {$fast / $count}]]
+}
+
+# the partitions' registers are clocked at the pin's arrival plus the mean latency that each view carries
+foreach corner {slow fast} {
+  set file [open $::env(VCQ_PART_VIEWS)/vcq_part_latency_$corner.txt]
+  if {![regexp {^([0-9.]+) ps} [read $file] -> value]} {
+    error "eco balance: no latency in the $corner view's latency file"
+  }
+  close $file
+  set part_latency($corner) [expr {$value * 1e-12}]
+}
+
+# the roots that the clock stage balanced, each read at its buffer's input, where its chain ends
+set items {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master eq "vcq_part"} {
+    lappend items [list $name [get_pins $name/clk] {} core [llength [eco_registers [[$inst findITerm clk] getNet] 0]]]
+  } elseif {[regexp {^clk_core_(region|middle|gates|middle_gates)[0-9]+$} $name]} {
+    set registers [eco_registers [eco_output $inst] 1]
+    lappend items [list $name [get_pins $name/A] $registers core [llength $registers]]
+  } elseif {[regexp {^clk_noc_(root|gates)$} $name]} {
+    set registers [eco_registers [eco_output $inst] 1]
+    lappend items [list $name [get_pins $name/A] $registers noc [llength $registers]]
+  }
+}
+set items [lsort -dictionary -index 0 $items]
+
+proc eco_figure {item} {
+  global part_latency
+  lassign $item name pin registers
+  if {[llength $registers]} {
+    return [eco_mean $registers]
+  }
+  lassign [eco_arrival $pin] slow fast
+  return [list [expr {$slow + $part_latency(slow)}] [expr {$fast + $part_latency(fast)}]]
+}
+
+# the chain in front of a root: balance buffers with one load each, nearest the root first
+proc eco_chain {pin} {
+  set chain {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while 1 {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match clock_delay_* [$inst getName]] || [llength [eco_loads [$driver getNet]]] != 1} break
+    lappend chain $inst
+    set iterm [$inst findITerm A]
+  }
+  return $chain
+}
+
+# the delay of one chain stage at each corner, the median over the chains that the clock stage built
+sta::worst_slack_cmd max
+set stage_slow {}
+set stage_fast {}
+foreach inst [$block getInsts] {
+  if {![string match clock_delay_* [$inst getName]] || [string match clock_delay_test_* [$inst getName]] ||
+      [[$inst getMaster] getName] ne $balance_cell} continue
+  lassign [eco_arrival [get_pins [$inst getName]/A]] a_slow a_fast
+  lassign [eco_arrival [get_pins [$inst getName]/Y]] y_slow y_fast
+  lappend stage_slow [expr {$y_slow - $a_slow}]
+  lappend stage_fast [expr {$y_fast - $a_fast}]
+}
+if {[llength $stage_slow] < 10} {
+  error "eco balance: only [llength $stage_slow] chain stages of $balance_cell to measure"
+}
+set stage(slow) [lindex [lsort -real $stage_slow] [expr {[llength $stage_slow] / 2}]]
+set stage(fast) [lindex [lsort -real $stage_fast] [expr {[llength $stage_fast] / 2}]]
+puts [format "eco balance: a chain stage is %.1f ps at ss and %.1f ps at ff" [expr {$stage(slow) * 1e12}] \
+  [expr {$stage(fast) * 1e12}]]
+
+# Each domain's target at each corner is the mean over its registers, the partitions' counted by their
+# registers, which is about where the port budgets are measured from. A root takes the change in stages that
+# brings it nearest its target at the worse of the two corners.
+set figures [lmap item $items {eco_figure $item}]
+foreach domain {core noc} {
+  foreach corner {slow fast} index {0 1} {
+    set sum 0.0
+    set weight 0
+    foreach item $items figure $figures {
+      if {[lindex $item 3] ne $domain} continue
+      set sum [expr {$sum + [lindex $figure $index] * [lindex $item 4]}]
+      incr weight [lindex $item 4]
+    }
+    set target($domain,$corner) [expr {$sum / $weight}]
+  }
+  puts [format "eco balance: %s target %.1f ps at ss, %.1f ps at ff" $domain [expr {$target($domain,slow) * 1e12}] \
+    [expr {$target($domain,fast) * 1e12}]]
+}
+
+set changes {}
+foreach item $items figure $figures {
+  lassign $item name pin registers domain
+  lassign $figure slow fast
+  set chain [eco_chain $pin]
+  set best 0
+  set best_error inf
+  for {set change [expr {-[llength $chain]}]} {$change <= $eco_balance_max_stages} {incr change} {
+    set error [expr {max(abs($slow + $change * $stage(slow) - $target($domain,slow)),
+                         abs($fast + $change * $stage(fast) - $target($domain,fast)))}]
+    if {$error < $best_error - 1e-13} {
+      set best $change
+      set best_error $error
+    }
+  }
+  puts [format "eco balance: %-24s %5d registers, %6.1f ps at ss, %6.1f at ff, %2d stages, change %+d, %+.1f / %+.1f ps after" \
+    $name [lindex $item 4] [expr {$slow * 1e12}] [expr {$fast * 1e12}] [llength $chain] $best \
+    [expr {($slow + $best * $stage(slow) - $target($domain,slow)) * 1e12}] \
+    [expr {($fast + $best * $stage(fast) - $target($domain,fast)) * 1e12}]]
+  lappend changes $pin $chain $best
+}
+
+# Each clock gate's registers then come to the target with the root's change, by the chain in front of the
+# gate's clock pin, which the clock stage grew for each gate on its own.
+proc eco_gates {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [eco_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend nets [eco_output $inst]
+      } elseif {[string match ICG* $master]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+set gate_changes {}
+set gate_count 0
+set gate_worst 0.0
+foreach item $items {pin chain change} $changes {
+  lassign $item name root registers domain
+  if {![string match *gates* $name]} continue
+  foreach gate [eco_gates [eco_output [[sta::sta_to_db_pin $root] getInst]]] {
+    set below [eco_registers [eco_output $gate] 0]
+    if {![llength $below]} continue
+    lassign [eco_mean $below] slow fast
+    set slow [expr {$slow + $change * $stage(slow)}]
+    set fast [expr {$fast + $change * $stage(fast)}]
+    set gate_pin [get_pins [$gate getName]/CLK]
+    set gate_chain [eco_chain $gate_pin]
+    set best 0
+    set best_error inf
+    for {set step [expr {-[llength $gate_chain]}]} {$step <= $eco_balance_max_stages} {incr step} {
+      set error [expr {max(abs($slow + $step * $stage(slow) - $target($domain,slow)),
+                           abs($fast + $step * $stage(fast) - $target($domain,fast)))}]
+      if {$error < $best_error - 1e-13} {
+        set best $step
+        set best_error $error
+      }
+    }
+    incr gate_count
+    set gate_worst [expr {max($gate_worst, $best_error)}]
+    if {$best} {
+      lappend gate_changes $gate_pin $gate_chain $best
+    }
+  }
+}
+puts [format "eco balance: %d gates, %d to change, worst %.1f ps from the target after" $gate_count \
+  [expr {[llength $gate_changes] / 3}] [expr {$gate_worst * 1e12}]]
+lappend changes {*}$gate_changes
+
+# Stages come out nearest the root first, the root taking the removed buffer's input net, whose wires are
+# routed again. Added stages stand beside the root, as the clock stage placed them.
+set added 0
+set removed 0
+foreach {pin chain change} $changes {
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set k 0} {$k < -$change} {incr k} {
+    set buffer [lindex $chain $k]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    $iterm connect $input
+    lappend rerouted $input
+    incr removed
+  }
+  for {set k 1} {$k <= $change} {incr k} {
+    set name eco_clock_[regsub -all {[^A-Za-z0-9]} [file dirname [get_full_name $pin]] _]_$k
+    insert_buffer -buffer_cell $balance_cell -load_pins [list $pin] -buffer_name $name -net_name $name
+    set inst [[[$iterm getNet] getFirstOutput] getInst]
+    lassign [$iterm getAvgXY] ok x y
+    $inst setLocation $x [expr {$y - $dbu}]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    incr added
+  }
+}
+global_connect
+puts "eco balance: $added chain stages added, $removed taken out"
