@@ -22,9 +22,9 @@ proc eco_output {inst} {
 }
 
 # arrival of a rising clock edge, the mean of early and late, at both corners
-proc eco_arrival {pin} {
+proc eco_arrival {pin {clocks {clk_core clk_noc jtag_tck}}} {
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  foreach clock {clk_core clk_noc jtag_tck} {
+  foreach clock $clocks {
     if {[dict exists $found $clock slow] && [dict exists $found $clock fast]} {
       return [list [dict get $found $clock slow] [dict get $found $clock fast]]
     }
@@ -52,13 +52,13 @@ proc eco_registers {net gated} {
 }
 
 # mean arrival at both corners over at most 200 pins spread evenly over the list
-proc eco_mean {pins} {
+proc eco_mean {pins {clocks {clk_core clk_noc jtag_tck}}} {
   set stride [expr {max(1, [llength $pins] / 200)}]
   set slow 0.0
   set fast 0.0
   set count 0
   for {set k 0} {$k < [llength $pins]} {incr k $stride} {
-    lassign [eco_arrival [lindex $pins $k]] s f
+    lassign [eco_arrival [lindex $pins $k] $clocks] s f
     set slow [expr {$slow + $s}]
     set fast [expr {$fast + $f}]
     incr count
@@ -86,20 +86,20 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^clk_core_(region|middle|gates|middle_gates)[0-9]+$} $name]} {
     set registers [eco_registers [eco_output $inst] 1]
     lappend items [list $name [get_pins $name/A] $registers core [llength $registers]]
-  } elseif {[regexp {^clk_noc_(root|gates)$} $name]} {
+  } elseif {[regexp {^clk_(noc|tck)_(root|gates)$} $name -> domain]} {
     set registers [eco_registers [eco_output $inst] 1]
-    lappend items [list $name [get_pins $name/A] $registers noc [llength $registers]]
+    lappend items [list $name [get_pins $name/A] $registers $domain [llength $registers]]
   }
 }
 set items [lsort -dictionary -index 0 $items]
 
-proc eco_figure {item} {
+proc eco_figure {item {clocks {clk_core clk_noc jtag_tck}}} {
   global part_latency
   lassign $item name pin registers
   if {[llength $registers]} {
-    return [eco_mean $registers]
+    return [eco_mean $registers $clocks]
   }
-  lassign [eco_arrival $pin] slow fast
+  lassign [eco_arrival $pin $clocks] slow fast
   return [list [expr {$slow + $part_latency(slow)}] [expr {$fast + $part_latency(fast)}]]
 }
 
@@ -142,7 +142,7 @@ puts [format "eco balance: a chain stage is %.1f ps at ss and %.1f ps at ff" [ex
 # registers, which is about where the port budgets are measured from. A root takes the change in stages that
 # brings it nearest its target at the worse of the two corners.
 set figures [lmap item $items {eco_figure $item}]
-foreach domain {core noc} {
+foreach domain {core noc tck} {
   foreach corner {slow fast} index {0 1} {
     set sum 0.0
     set weight 0
@@ -232,7 +232,68 @@ foreach item $items {pin chain change} $changes {
 }
 puts [format "eco balance: %d gates, %d to change, worst %.1f ps from the target after" $gate_count \
   [expr {[llength $gate_changes] / 3}] [expr {$gate_worst * 1e12}]]
+set item_changes $changes
 lappend changes {*}$gate_changes
+
+# In shift every mux passes clk_test, and the chains on the test inputs of the NoC and TCK muxes bring those
+# domains to the core's arrival there. They are set again with the changes above, on a clock made on clk_test
+# only to read the arrivals, which the flow's constraints let through every mux with test_mode free.
+create_clock -name eco_test -period 5000 [get_ports clk_test]
+sta::worst_slack_cmd max
+foreach domain {core noc tck} {
+  foreach corner {slow fast} {
+    set shift_sum($domain,$corner) 0.0
+  }
+  set shift_weight($domain) 0
+}
+foreach item $items {pin chain change} $item_changes {
+  set domain [lindex $item 3]
+  set weight [lindex $item 4]
+  lassign [eco_figure $item eco_test] slow fast
+  set shift_sum($domain,slow) [expr {$shift_sum($domain,slow) + ($slow + $change * $stage(slow)) * $weight}]
+  set shift_sum($domain,fast) [expr {$shift_sum($domain,fast) + ($fast + $change * $stage(fast)) * $weight}]
+  incr shift_weight($domain) $weight
+}
+foreach domain {core noc tck} {
+  foreach corner {slow fast} {
+    set shift($domain,$corner) [expr {$shift_sum($domain,$corner) / $shift_weight($domain)}]
+  }
+}
+delete_clock [get_clocks eco_test]
+foreach domain {noc tck} {
+  set entry ""
+  foreach inst [$block getInsts] {
+    if {![string match clock_delay_test_${domain}_* [$inst getName]]} continue
+    set net [eco_output $inst]
+    while {$entry eq ""} {
+      set load [lindex [eco_loads $net] 0]
+      if {[string match clock_delay_test_* [[$load getInst] getName]]} {
+        set net [eco_output [$load getInst]]
+      } else {
+        set entry [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    break
+  }
+  if {$entry eq ""} {
+    error "eco balance: no test-clock chain of $domain to set"
+  }
+  set chain [eco_chain $entry]
+  set best 0
+  set best_error inf
+  for {set step [expr {-[llength $chain]}]} {$step <= 2 * $eco_balance_max_stages} {incr step} {
+    set error [expr {max(abs($shift($domain,slow) + $step * $stage(slow) - $shift(core,slow)),
+                         abs($shift($domain,fast) + $step * $stage(fast) - $shift(core,fast)))}]
+    if {$error < $best_error - 1e-13} {
+      set best $step
+      set best_error $error
+    }
+  }
+  puts [format "eco balance: %s in shift %.1f / %.1f ps against the core's %.1f / %.1f ps, %d stages, change %+d" $domain \
+    [expr {$shift($domain,slow) * 1e12}] [expr {$shift($domain,fast) * 1e12}] [expr {$shift(core,slow) * 1e12}] \
+    [expr {$shift(core,fast) * 1e12}] [llength $chain] $best]
+  lappend changes $entry $chain $best
+}
 
 # Stages come out nearest the root first, the root taking the removed buffer's input net, whose wires are
 # routed again. Added stages stand beside the root, as the clock stage placed them.
