@@ -137,7 +137,14 @@ The last stage of each chain then takes the one of six buffers (BUFx2 and BUFx4 
 its figure nearest the target, and each gate's registers are brought to the target by a chain in front of the
 gate's clock pin. A chain longer than 40 stages stops the flow. The buffers and inverters of the tree are then
 marked dont-touch, since the repairs that follow had swapped them to faster cells and taken out chain stages.
-The balance runs once, at the clock tree stage, and is measured again on the routed layout.
+The balance runs at the clock tree stage and once more in the ECO, on sign-off's extraction of the routed
+layout. After routing, the partitions' registers of run U8 spread from 778.7 to 893.9 ps at SS, which the clock
+stage had balanced within 8 ps of 740.5 ps. The spread follows the trunk's branches (the western first split,
+which crosses the crowded mid-edge, took 68 ps more than the eastern one), and the router's parasitics showed
+only half of it. The ECO reads every root, partition pin and clock gate again at SS and FF, takes stages out of
+its chain or adds them, and brings each to its domain's mean over the top's registers, choosing the change that
+leaves the smaller of the two corners' errors. The NoC and TCK test-clock chains are set the same way against
+the core's arrival in shift, in which U8's NoC registers came 193 ps and its TCK registers 155 ps early.
 
 The NoC and TCK clocks each get a root buffer for their registers and one for their gates beside their mux, and a
 tree by the builder over their registers, which lie between x = 456 and 1,000 um. In each domain a short chain
