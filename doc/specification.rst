@@ -420,9 +420,12 @@ waits in an output buffer already counts towards them.
 
 R beats cross to ``clk_core`` through the read FIFO. A beat becomes two 256-bit words, bits 255:0 first, on one
 broadcast bus with a valid for each partition. The read return plans a word from the head of the read FIFO in one
-cycle and sends it in the next, so it delivers one word every other core cycle, and each word holds on the bus
-for two cycles. The partitions take the valid, last and head bits through one more flop in their partition stage
-than the data. An R error ends the fetch at once with ``rr_last`` and ``rr_valid`` low, and the rest of its burst
+cycle and sends it in the next, so it delivers at most one word every other core cycle. The data flops of a
+read-return stage are loaded only at the end of a cycle with a valid for their half of the spine, so each word
+holds on the bus for two cycles. The partitions take the valid, last and head bits through one more flop in their
+partition stage than the data, and a partition's ``rr_valid`` is high in the second of the two cycles. Inside the
+partition ``rr_data`` reaches only the sequencer's read-return register (``rr_data_q``), whose clock gate opens on
+``rr_valid``. An R error ends the fetch at once with ``rr_last`` and ``rr_valid`` low, and the rest of its burst
 is dropped. The core side keeps an outstanding-fetch flag for each head queue, which is used when the crossings
 stop (Resets).
 
@@ -437,7 +440,22 @@ The spine is about 1,514 um long, and merge, read return, FIFOs and BIST are pla
 of each partition passes a two-entry buffer near the partition, whose readies are flops. The read-return
 broadcast passes one stage in each half of the spine and its controls pass the partition stage once more, and the
 collar bus and the fail flags pass the partition stage. No top path then spans more than about half the spine in
-one cycle.
+one cycle, except the read-return data.
+
+The read-return data is timed as a multicycle path of two cycles in mode ``func``, from the data flops of
+``u_rr_west`` and ``u_rr_east`` through the ``rr_data`` pins of the partitions, with hold checked at the launch
+edge. One cycle is not enough to reach the far partitions (run U8, setup -233.7 ps at SS from
+``u_rr_east.data_n[23]`` to ``u_part7/rr_data[23]``). The second cycle is safe because each word holds for two
+cycles and the only register that takes it is loaded at the end of the second.
+
+``vcq_unit`` asserts the condition in simulation. Whenever a partition's ``rr_valid`` is high, the data on its
+half of the bus must equal that of the cycle before. Eleven of the twelve unit runs carry read returns (all but
+``virus``), and together they give the assertion 18,657 partition cycles with ``rr_valid`` high. The assertion
+was run on a copy of the RTL whose partition stage passes the read-return controls without their flop, which
+brings the valid in the same cycle as the data. It fails there in ``vcq_unit_tb +test=mixed +seed=2`` at
+1,210 ns on partition 1, and with the error limit raised it fails in all 2,352 cycles of that run with
+``rr_valid`` high. The bench's own checks pass on that copy, because the RTL has no wire delay, and only the
+assertion sees the fault. The sign-off bench fails on the copy in every run that carries read returns.
 
 AXI output buffers
 ~~~~~~~~~~~~~~~~~~
@@ -777,8 +795,9 @@ output drives 5 fF. The JTAG ports are timed on ``jtag_tck``, with TDO launched 
 delays are set in the constraints with their reasons.
 
 Inside the unit, the routes of the top to and from the partition pins must meet the 355.6 ps that the partition
-leaves outside. The project's flat timing script checks this. It reads the final netlists and parasitics of both
-levels and times ``func`` and ``shift`` at SS and FF.
+leaves outside, and the read-return data into the partitions has one cycle more (Top level). The project's flat
+timing script checks this. It reads the final netlists and parasitics of both levels and times ``func`` and
+``shift`` at SS and FF.
 
 Registers on port paths lie within 5% of the period or 30 ps of the mean clock arrival at the registers of their
 level.
