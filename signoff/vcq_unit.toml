@@ -146,3 +146,9 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# The read-return data is timed as a two-cycle path into the partitions, which holds while a partition's rr_valid
+# comes one flop after the data. Without that flop the assertion in vcq_unit must fail the bench.
+[[fault]]
+patch = "tests/faults/rr_control_unregistered.patch"
+fails = "bench"
