@@ -163,14 +163,14 @@ foreach {side word} {max setup min hold} {
   set worst [worst_slack -$side]
   set total [total_negative_slack -$side]
   set failing [sta::endpoint_violation_count $side]
-  set path [lindex [find_timing_paths -path_delay $side] 0]
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
   if {$path eq "" || $worst > 1e20} {
     result 0 $word/$mode/$corner "no path is timed"
     continue
   }
   result [expr {$worst >= 0}] $word/$mode/$corner [format "WNS %.1f ps, TNS %.1f ps, %d endpoints failing, worst %s -> %s" \
     $worst $total $failing [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-  report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $out/$word.rpt
+  report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out/$word.rpt
 }
 
 source [file join [file dirname [info script]] port_clocks.tcl]
