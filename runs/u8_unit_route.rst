@@ -93,8 +93,11 @@ The spread of 115 ps runs with the trunk's branches, not with the partitions, wh
 partitions 2 and 3, whose branch crosses the crowded mid-edge, are the latest, and 6 and 7 the earliest. The
 balance at the clock stage does not hold on the routed trunk, so the next run reads the routed trunk on
 extracted parasitics and re-balances its last chain stages there, or routes the trunk ahead of the signal nets.
-The worst setup paths are the AXI read entry gates, whose enable now reads the fetch FIFO's words and the per-ID
-outstanding limit, and the read returns into the far partitions.
+The worst setup path of the flat timing is the east read return into partition 7 (``u_rr_east.data_n[23]`` to
+``u_part7/u_seq/acc_b_values[23]``, -324.4 ps), then the west one into partition 0 (-241.9 ps) and the BIST bus into
+partition 0's stage (-220.9 ps). The check's summary line above named the worst path of the first path group (the
+AXI read entry gate, +134.9 ps on its crossing bound) beside the WNS of all groups; the check now names the worst
+path over all groups.
 
 The remaining flat timing results: setup at FF +24.0 ps, hold at FF -49.6 ps on 397 endpoints (sub-stream
 inputs), shift setup at SS +86.9 ps (``jtag_trst_n`` recovery at the TAP, -744 ps in U6) and shift hold at SS
