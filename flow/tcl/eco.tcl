@@ -70,6 +70,11 @@ if {[info exists eco_slew_margin]} {
   set file [open $report]
   foreach line [split [read $file] \n] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> load_name slew]} continue
+    # an output port is left to repair_design, which sees its load
+    if {[get_pins -quiet $load_name] eq ""} {
+      puts "eco: $load_name at $slew ps is a port, left to the repair"
+      continue
+    }
     set net [get_nets -of_objects [get_pins $load_name]]
     set driver [get_full_name [get_pins -of_objects $net -filter "direction == output"]]
     lappend slow_loads $load_name $driver [llength [get_pins -of_objects $net]] $slew

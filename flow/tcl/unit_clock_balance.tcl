@@ -115,7 +115,7 @@ proc mean_arrival {pins {clocks {clk_core clk_noc jtag_tck}}} {
 # a buffer in front of one pin, placed beside it
 proc delay_pin {pin buffer} {
   global balance_cell block
-  insert_buffer -buffer_cell $balance_cell -load_pins [list $pin] -buffer_name $buffer -net_name $buffer
+  insert_buffer -buffer_cell $balance_cell -load_pins [list $pin] -buffer_name $buffer -net_name ${buffer}_net
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] ok x y
   set inst [[[$iterm getNet] getFirstOutput] getInst]

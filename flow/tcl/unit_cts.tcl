@@ -52,8 +52,9 @@ proc new_buffer {name master x y input output} {
   return $inst
 }
 
+# A net named as an instance breaks the extraction's node names (name:index) and the Verilog netlist.
 proc new_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }

@@ -314,7 +314,7 @@ foreach {pin chain change} $changes {
   }
   for {set k 1} {$k <= $change} {incr k} {
     set name eco_clock_[regsub -all {[^A-Za-z0-9]} [file dirname [get_full_name $pin]] _]_$k
-    insert_buffer -buffer_cell $balance_cell -load_pins [list $pin] -buffer_name $name -net_name $name
+    insert_buffer -buffer_cell $balance_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
     set inst [[[$iterm getNet] getFirstOutput] getInst]
     lassign [$iterm getAvgXY] ok x y
     $inst setLocation $x [expr {$y - $dbu}]
