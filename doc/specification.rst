@@ -1131,6 +1131,23 @@ because the old group was final at least 8 cycles before the first slot of the n
 quantizer feed always fell to one word, which lets a leftover read start the token, so the assertions above have
 not yet checked a forced allocation and ``forced_alloc`` fails.
 
+A search for a stimulus that forces a read found none. 8,101 runs of the partition bench with random stimulus
+inside the interface manual's rules (both heads in full groups at lags of 0 to 7 tokens, late final beats of up
+to 40 cycles, gaps before vectors, ``rq_ready`` high down to 30% of the cycles with stalls of up to 60 cycles,
+short and partial groups, decode steps with failed fetches, configuration packets and varied read-return
+latency) started about 409,000 tokens beside an older group, all bit-exact, with no forced allocation. The
+leftover read came at least 5 cycles ahead of the first slot of the token in 273 of them and never later. For
+token 0 of a group the margin is the time from the last forced read of the old group (slot 28) to the next
+group's slot 0, at least 36 cycles, less the quantizer's three words, the 12 cycles to the final statistics,
+the scale writes and the wait for the feed. For tokens 1 to 7 each token start is read one word early, 29 to 31
+cycles ahead, and the feed would have to lag about 2 cycles more than that for a forced read, which only a wait
+for group parameters with a word in the feed could cause, and none was seen. The case in which the other head's
+finish requests and scale write take the same cycles was not measured, and it may cost 1 or 2 of the 5 cycles.
+This is a measured margin, not a proof. The forced path, which skips the ``alloc_ready`` check, therefore runs in
+no simulation of the design. On a copy of the sequencer that holds back the token-0 leftover read while a newer
+group exists, the tail SRAM model counted 8 forced allocations on each head, matching a count taken from the RTL
+signals, with ``alloc_ready`` high each time, so the count itself works.
+
 Mutants
 ~~~~~~~
 
