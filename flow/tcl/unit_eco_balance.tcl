@@ -296,7 +296,9 @@ foreach domain {noc tck} {
 }
 
 # Stages come out nearest the root first, the root taking the removed buffer's input net, whose wires are
-# routed again. Added stages stand beside the root, as the clock stage placed them.
+# routed again. Added stages stand beside the root, as the clock stage placed them. They are made in the
+# database, since insert_buffer refuses a load whose cell is dont-touch (RSZ-3017), as the roots are.
+set balance_master [[ord::get_db] findMaster $balance_cell]
 set added 0
 set removed 0
 foreach {pin chain change} $changes {
@@ -309,13 +311,22 @@ foreach {pin chain change} $changes {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
     $iterm connect $input
-    lappend rerouted $input
     incr removed
+  }
+  if {$change < 0} {
+    lappend rerouted [$iterm getNet]
   }
   for {set k 1} {$k <= $change} {incr k} {
     set name eco_clock_[regsub -all {[^A-Za-z0-9]} [file dirname [get_full_name $pin]] _]_$k
-    insert_buffer -buffer_cell $balance_cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
-    set inst [[[$iterm getNet] getFirstOutput] getInst]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set inst [odb::dbInst_create $block $balance_master $name]
+    set input [$iterm getNet]
+    $iterm disconnect
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $iterm connect $net
+    lappend rerouted $input
     lassign [$iterm getAvgXY] ok x y
     $inst setLocation $x [expr {$y - $dbu}]
     $inst setPlacementStatus PLACED
