@@ -297,14 +297,20 @@ foreach domain {noc tck} {
 
 # Stages come out nearest the root first, the root taking the removed buffer's input net, whose wires are
 # routed again. Added stages stand beside the root, as the clock stage placed them. They are made in the
-# database, since insert_buffer refuses a load whose cell is dont-touch (RSZ-3017), as the roots are.
+# database with the dont-touch mark lifted from the root for the edit, since insert_buffer and the database
+# refuse to change the pins of a dont-touch cell (RSZ-3017, ODB-0370).
 set balance_master [[ord::get_db] findMaster $balance_cell]
 set added 0
 set removed 0
 foreach {pin chain change} $changes {
+  if {!$change} continue
   set iterm [sta::sta_to_db_pin $pin]
+  set owner [$iterm getInst]
+  set kept [$owner isDoNotTouch]
+  $owner setDoNotTouch 0
   for {set k 0} {$k < -$change} {incr k} {
     set buffer [lindex $chain $k]
+    $buffer setDoNotTouch 0
     set input [[$buffer findITerm A] getNet]
     set output [[$buffer findITerm Y] getNet]
     $iterm disconnect
@@ -333,6 +339,7 @@ foreach {pin chain change} $changes {
     $inst setDoNotTouch 1
     incr added
   }
+  $owner setDoNotTouch $kept
 }
 global_connect
 puts "eco balance: $added chain stages added, $removed taken out"
