@@ -45,9 +45,15 @@ proc split_clock_leaves {limit} {
       lassign [$iterm getAvgXY] ok x y
       incr sum_x $x
       incr sum_y $y
+      # the database refuses to move a pin of a dont-touch cell, such as a balanced tree buffer (ODB-0370)
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $iterm disconnect
       $iterm connect $clone_net
+      $load setDoNotTouch $kept
     }
+    $clone setDoNotTouch [$inst isDoNotTouch]
     # a clone for srams stands beside the first driver, so that their clock keeps its arrival
     if {[llength $srams] && $moved eq $srams} {
       $clone setLocation $dx $dy
