@@ -33,9 +33,10 @@ with a short README that lists them.
      - ``write_abstract_lef -bloat_occupied_layers`` on the top's final database, and for the partition a copy
        of its final views, which the top was built with
    * - Liberty
-     - none
+     - ``vcq_unit_slow.lib``, ``_typical.lib``, ``_fast.lib`` (SS, TT, FF)
      - ``vcq_part_slow.lib``, ``_typical.lib``, ``_fast.lib`` (SS, TT, FF)
-     - copy of the partition's final views, one corner written per OpenROAD session
+     - ``write_timing_model`` on the top's final database and SPEF with the partition's final view of the same
+       corner, and for the partition a copy of its final views, one corner written per OpenROAD session
    * - netlist
      - ``vcq_unit.v``, ``vcq_unit_physical.v``
      - ``vcq_part.v``, ``vcq_part_physical.v``
@@ -54,6 +55,33 @@ with a short README that lists them.
 it and the partition's SPEF once for each instance. The written SDC names as ``-reference_pin`` the register clock
 pin nearest the mean clock arrival of the layout, from which the port delays count, so it belongs to that
 layout and is written again with each one.
+
+The top's timing models are written in mode ``func`` from the flow's constraints, which leave ``scan_en`` and
+``test_mode`` free and put no driver on the clock ports, and without derates, as the partition's are. Their
+arcs count from the unit's clock ports and contain the unit's clock tree, so the cluster must read them with a
+propagated clock. With an ideal clock OpenSTA takes the model's tree path off every check, which at SS moves
+an edge register's setup by 497.9 ps and its hold by 618.0 ps.
+
+The rule for the top's models has been run on U8's final database and SPEF with P8's final views, one
+OpenROAD session of about 1 minute 45 seconds and 4.7 GB for each corner. Each model reads in OpenSTA, and
+its pins are the unit's 2,886 signal ports with VDD and VSS. One input and one output were timed through the
+models, with a propagated clock and nothing ahead of the clock port, and flat on the netlists and flow
+parasitics of U8 and P8, both without derates. The setup and hold of ``ss0_data[0]`` are those of its edge
+register ``g_spine[0].u_edge.rx_data[0]``, and the output is ``ss0_credit`` from ``g_spine[0].u_edge.credit_n``
+into 5 fF. The rise figures are:
+
+======= ======================== ======================== ============================ ============================
+Corner  ``ss0_data[0]`` setup    ``ss0_data[0]`` hold     ``ss0_credit``, late         ``ss0_credit``, early
+        model / flat             model / flat             model / flat                 model / flat
+======= ======================== ======================== ============================ ============================
+SS      -630.0 / -628.2 ps       669.0 / 667.5 ps         928.8 / 927.9 ps             928.8 / 908.6 ps
+TT      -492.2 / -490.5 ps       518.5 / 516.9 ps         702.2 / 701.1 ps             702.2 / 687.3 ps
+FF      -409.0 / -407.8 ps       429.3 / 428.2 ps         570.4 / 569.8 ps             570.4 / 559.4 ps
+======= ======================== ======================== ============================ ============================
+
+The difference lies in the edge register's clock, which arrives 1.1 to 1.8 ps later in the model's session
+than in the flat timing. The fall figures differ by the same amounts. The models have no early clock-to-output
+delay (What the views leave out).
 
 No hand-off set has been written yet. The final databases that exist are those of run P8 (the signed-off
 partition, with its final views) and run U8 (the top, routed on P8's views and GDS), so a set written from
@@ -201,9 +229,10 @@ Clock          Period      Frequency   Mode                  Domain
 ============== =========== =========== ===================== ==========================================
 
 Setup uncertainty is 3% of the period and hold uncertainty 8 ps on all clocks. ``clk_test`` may be stopped in
-mode ``func``. The unit has no timing model, so the insertion delay that a model would carry is given here, as
-measured. The port budgets count from the mean register arrival of their clock, so the cluster must clock the
-engine's flops at that arrival, or the difference comes off the 578 ps of the sub-streams or the 360 ps of AXI.
+mode ``func``. The unit's timing models carry only the clock arrivals at the partitions' clock pins as their
+tree paths (What the views leave out), so the insertion delays are given here, as measured. The port budgets
+count from the mean register arrival of their clock, so the cluster must clock the engine's flops at that
+arrival, or the difference comes off the 578 ps of the sub-streams or the 360 ps of AXI.
 
 Partition
 ~~~~~~~~~
@@ -470,8 +499,28 @@ conservative side. The hot-spot work has not been done.
 What the views leave out
 ------------------------
 
-* ``vcq_unit`` has no Liberty model, and ``make handoff`` has no rule for one. The cluster times the unit flat,
-  from the netlists, SPEF and SDC of both levels, with the insertion delays given above (Clocks).
+* The top's Liberty models hold timing alone and only at the unit's boundary. U8's models have 2,083 setup and
+  2,115 hold arcs on inputs, clock-to-output arcs on 743 outputs, 10 combinational arcs from ``rst_noc_n`` and
+  ``test_mode`` to the AXI valid and ready outputs, and a minimum and maximum tree path on each clock port. No
+  path between two registers of the unit is in them, so a cluster that times the unit by its models sees none
+  of its internal setup and hold, its crossings or the two-cycle read-return path. A flat timing from the
+  netlists, SPEF and SDC of both levels is the complete analysis.
+* Each check of the top's models is one value, found at the slews of the writing session, and each
+  clock-to-output arc has the late delay only, on a load axis taken from the port's driver. A hold check at the
+  cluster's receiving register therefore reads the output later than it is, by 20.2 ps at SS, 14.9 ps at TT and
+  11.0 ps at FF on ``ss0_credit`` (U8 with P8).
+* The tree paths of ``clk_core`` in the top's models are the arrivals at the earliest and latest partition clock
+  pin, 497.9 ps (``u_part6``) and 618.0 ps (``u_part3``) for a rising edge at SS in U8, without the partitions'
+  own tree of 208.8 to 313.4 ps. They do not bound the unit's register arrivals, which the Clocks section gives.
+* The cluster's derates apply to a whole arc of the top's models, the unit's clock tree included (about 770 ps
+  to an edge register at SS), and the part of that tree that launch and capture share is not credited back.
+* The top's models hold mode ``func`` from the flow's constraints, so ``scan_en`` and ``test_mode`` have
+  ordinary arcs against one period of each clock, and the maximum delays of the SDC (resets, crossings,
+  ``scan_en`` and ``test_mode``) are not carried as such. Mode ``shift`` has no model, and ``clk_test`` has no
+  arc. The 21 constant AXI output bits (``axi_awlen``, ``axi_awsize``, ``axi_awburst``, ``axi_arsize``,
+  ``axi_arburst``, ``axi_arlock``, ``axi_awlock`` and ``axi_wlast``) and the inputs ``axi_bresp[0]`` and
+  ``axi_rresp[0]``, which nothing reads, have no arcs. The model's ``area`` (114,733.2 um2) is the sum of the
+  top's cells and the partitions' models, not the outline, which the LEF gives.
 * The SRAMs (``fakeram7_64x256``, ``fakeram_256x64``) have only a typical timing view, which is used at all
   corners with a 10% derate. ``vcq_part_slow.lib`` and ``vcq_part_fast.lib`` are therefore estimates, and so are
   the arcs of ``vcq_part_typical.lib`` and the figures in these notes on paths through an SRAM, such as P8's

@@ -9,7 +9,7 @@ HANDOFF_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib $(
 
 HANDOFF_FILES = $(foreach design,vcq_part vcq_unit,$(addprefix $(HANDOFF)/$(design),.gds .lef .v _physical.v \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))) \
-                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vcq_part_$(corner).lib)
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vcq_part_$(corner).lib $(HANDOFF)/vcq_unit_$(corner).lib)
 
 .PHONY: handoff
 
@@ -32,6 +32,15 @@ $(HANDOFF)/vcq_part.lef: $(PART_FINAL_VIEWS)/vcq_part.lef
 $(HANDOFF)/vcq_part_%.lib: $(PART_FINAL_VIEWS)/vcq_part_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
+
+# the top's timing models, one corner a session on the partition's view of that corner
+$(HANDOFF)/vcq_unit_%.lib: $(UNIT_BUILD)/final.odb $(UNIT_BUILD)/final.spef $(PART_FINAL_VIEWS)/vcq_part_%.lib \
+                           constraints/vcq_unit_flow.sdc constraints/vcq_unit_func.sdc flow/tcl/unit_views.tcl
+	@mkdir -p $(HANDOFF)/logs
+	VCQ_VIEWS_DB=$(UNIT_BUILD)/final.odb VCQ_VIEWS_SPEF=$(UNIT_BUILD)/final.spef VCQ_PART_VIEWS=$(PART_FINAL_VIEWS) \
+	  VCQ_CORNER=$* VCQ_VT="$(UNIT_VT)" VCQ_MACRO_LIBS="$(HANDOFF_SRAM_LIBS)" VCQ_SDC=constraints/vcq_unit_flow.sdc \
+	  VCQ_MODEL=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(HANDOFF_OPENROAD) -log $(HANDOFF)/logs/vcq_unit_$*_lib.log flow/tcl/unit_views.tcl
 
 # netlists and parasitics, and the top's abstract, one session a level
 handoff_session = @mkdir -p $(HANDOFF)/logs; \
@@ -77,6 +86,7 @@ $(HANDOFF)/README: FORCE
 	  '' \
 	  '  vcq_unit.gds, vcq_part.gds          layout; vcq_unit.gds holds vcq_part and places it 8 times' \
 	  '  vcq_unit.lef, vcq_part.lef          abstracts; the supply pins of vcq_part are the feed sites of the top M7 straps' \
+	  '  vcq_unit_slow.lib, _typical.lib, _fast.lib   timing models of vcq_unit at SS, TT and FF' \
 	  '  vcq_part_slow.lib, _typical.lib, _fast.lib   timing models of vcq_part at SS, TT and FF' \
 	  '  NAME.v                              netlist without fill, tap and decap cells' \
 	  '  NAME_physical.v                     netlist with every cell and the supply pins' \
@@ -89,7 +99,12 @@ $(HANDOFF)/README: FORCE
 	  'constraints of the project. Their port delays count from the register clock pin named by -reference_pin,' \
 	  'the one nearest the mean clock arrival of the layout.' \
 	  '' \
+	  'The timing models of vcq_unit hold mode func and are written on the models of vcq_part of the same' \
+	  'corner, without derates. Their arcs include the clock tree of the unit, so they must be read with a' \
+	  'propagated clock. With an ideal clock the timer takes the clock tree delay of the model off each check.' \
+	  '' \
 	  'Estimates: the SRAMs (fakeram7_64x256, fakeram_256x64) have a typical timing model only, which is used' \
 	  'at every corner. The timing models vcq_part_slow.lib and vcq_part_fast.lib, and every arc of' \
-	  'vcq_part_typical.lib that passes through an SRAM, are therefore estimates. The kit has no layout for' \
-	  'the SRAMs, so their cells are empty in both GDS files.' > $@
+	  'vcq_part_typical.lib that passes through an SRAM, are therefore estimates. The models of vcq_unit are' \
+	  'written on those of vcq_part and share their estimates. The kit has no layout for the SRAMs, so their' \
+	  'cells are empty in both GDS files.' > $@
