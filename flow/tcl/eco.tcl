@@ -70,9 +70,10 @@ if {[info exists eco_slew_margin]} {
   set file [open $report]
   foreach line [split [read $file] \n] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> load_name slew]} continue
-    # an output port is left to repair_design, which sees its load
-    if {[get_pins -quiet $load_name] eq ""} {
-      puts "eco: $load_name at $slew ps is a port, left to the repair"
+    # An output port, or a driver's own pin, is left to repair_design, which sizes the driver. Taken for a load,
+    # a driver's pin got a buffer that fought it (run U9).
+    if {[get_pins -quiet $load_name] eq "" || [get_property [get_pins $load_name] direction] ne "input"} {
+      puts "eco: $load_name at $slew ps is not a load pin, left to the repair"
       continue
     }
     set net [get_nets -of_objects [get_pins $load_name]]
@@ -135,9 +136,13 @@ foreach {load_name driver pin_count slew} $slow_loads {
   lassign [$load_inst getLocation] x2 y2
   set location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]]
   set name eco_slew_[incr count]
-  insert_buffer -buffer_cell [[$driver_inst getMaster] getName] -load_pins [list $load_name] -location $location \
-    -buffer_name $name -net_name $name
-  puts [format "eco: %s at %s ps, one %s at (%.1f, %.1f)" $load_name $slew [[$driver_inst getMaster] getName] {*}$location]
+  set cell [[$driver_inst getMaster] getName]
+  if {![string match BUF* $cell]} {
+    set cell BUFx6f_ASAP7_75t_L
+  }
+  insert_buffer -buffer_cell $cell -load_pins [list $load_name] -location $location -buffer_name $name \
+    -net_name ${name}_net
+  puts [format "eco: %s at %s ps, one %s at (%.1f, %.1f)" $load_name $slew $cell {*}$location]
 }
 repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $eco_setup_margin
 repair_hold -hold_margin $eco_hold_margin
