@@ -336,6 +336,7 @@ module vcq_merge (
   always_comb begin
     logic [FIELDS+ADDRESS_COPIES:0] select;
     logic [511:0]                   beat;
+    logic [39:0]                    address;
 
     w_port    = '0;
     w_head    = 1'b0;
@@ -346,11 +347,12 @@ module vcq_merge (
     for (int part = 0; part < 8; part++) begin
       select     = w_select[part];
       beat       = beat_data[part];
+      address    = target_address[part];
       w_old     |= select[FIELDS] & epoch_old[part];
       w_port    |= {3{select[FIELDS]}} & 3'(part);
       w_head    |= select[FIELDS] & header_head[part];
       for (int index = 0; index < 40; index++) begin
-        w_address[index] |= select[FIELDS+1+index * ADDRESS_COPIES / 40] & target_address[part][index];
+        w_address[index] |= select[FIELDS+1+index * ADDRESS_COPIES / 40] & address[index];
       end
       w_lanes   |= {8{select[FIELDS]}} & beat_lanes[part];
       for (int lane = 0; lane < 8; lane++) begin
@@ -374,6 +376,7 @@ module vcq_merge (
 
   always_comb begin
     logic [ADDRESS_COPIES:0] select;
+    logic [39:0]             address;
 
     ar_port    = '0;
     ar_head    = 1'b0;
@@ -382,11 +385,12 @@ module vcq_merge (
     ar_old     = 1'b0;
     for (int part = 0; part < 8; part++) begin
       select      = ar_select[part];
+      address     = target_address[part];
       ar_old     |= select[ADDRESS_COPIES] & epoch_old[part];
       ar_port    |= {3{select[ADDRESS_COPIES]}} & 3'(part);
       ar_head    |= select[ADDRESS_COPIES] & header_head[part];
       for (int index = 0; index < 40; index++) begin
-        ar_address[index] |= select[index * ADDRESS_COPIES / 40] & target_address[part][index];
+        ar_address[index] |= select[index * ADDRESS_COPIES / 40] & address[index];
       end
       ar_beats   |= {8{select[ADDRESS_COPIES]}} & header_length[part];
     end
