@@ -201,6 +201,17 @@ U7 the flow's estimate after the clock tree.
      - 0
      - not routed
      - 1,491 x 217 um die
+   * - U9
+     - vcq_unit, 4
+     - de3243f (read-return data in two cycles), U8b's global route, P8's views, ECO at dd779df
+     - routed, ECO with the clock balanced again on the routed wires, filled, GDS, sign-off without drc, bench,
+       coverage and mutants; own checks
+     - -222.9 (sign-off at SS)
+     - -41,360 (1,020 endpoints)
+     - -110.3 at SS, -50.1 at FF, 5,272 hold cells
+     - 0
+     - 0 router violations after the ECO; DRC not run
+     - 31,715 top cells synthesized, 1,491 x 217 um die
 
 Records: P1, P2 and P3 in `partition placement <p2_partition_placement.rst>`_, U1, U2 and U3 in `top placement
 <u2_unit_placement.rst>`_, P4 in `partition to routed GDS <p4_partition_route.rst>`_, U4 in `top level toward
@@ -208,4 +219,5 @@ routing <u4_unit_route.rst>`_, P5 in `partition ECO <p5_partition_eco.rst>`_, U5
 <u6_unit_route.rst>`_, P6 in `partition from the changed RTL <p6_partition.rst>`_, P7 in `partition ECO for port skew and slew
 <p7_partition_eco.rst>`_, U7 in `top clock distribution
 <u7_unit_clock.rst>`_, P8 in `partition signed off <p8_partition.rst>`_, U8a in `second clock distribution tried
-<u8a_unit_clock_trial.rst>`_, U8, U8b and U8c in `top routed on the signed-off partition <u8_unit_route.rst>`_. The BIST on the final netlists of U6 and P6 is in `BIST over JTAG <bist_netlist.rst>`_.
+<u8a_unit_clock_trial.rst>`_, U8, U8b and U8c in `top routed on the signed-off partition <u8_unit_route.rst>`_, U9 in `top with the clock balanced
+again in the ECO <u9_unit_eco.rst>`_. The BIST on the final netlists of U6 and P6 is in `BIST over JTAG <bist_netlist.rst>`_.

@@ -15,11 +15,12 @@ SRAMs along the north edge, the sequencer (navy) on the west, the statistics (ol
 rotation (purple) on the south-east and the receiver (grey) on the south-west, where the ports are.
 
 The design is **not signed off**. The partition is: run P8, made by `make signoff-part`, gives SIGNOFF PASS with
-30 checks. The top is not. Run U8 routed the top on P8's views with the
-new clock distribution, the AXI output buffers and the merge changes (0 router violations), and its sign-off
-without drc, gatesim, bench, coverage and mutants, and the own checks on its netlists, show timing far from
-closed: flat setup -324.4 ps and hold -64.2 ps at SS, and after routing the partitions' clocks spread from 778.7
-to 893.9 ps against a balance within 8 ps at the clock stage. The open items below give each figure.
+30 checks. The top is not. Run U9 routed the top on P8's views with the read-return data timed as a two-cycle
+path and its clock balanced again in the ECO on the routed wires. Its sign-off, without drc, bench, coverage and
+mutants, leaves setup at -222.9 ps at SS inside the mid-edge merge and hold at -50.1 ps at FF, and shift-mode
+hold, removal and output paths at the TAP open. A fault of the ECO's slew step, fixed after the run, broke one
+net of the TAP's data register, so U9's structure, equivalence and three gate-level runs fail. The open items
+below give each figure.
 
 RTL freeze: the RTL was frozen at commit 0c1267b. Since then these changes have been made, each with its reason
 in its commit: 9de443d lets the core side of the crossing reset run again only after it sees the acknowledge
@@ -30,7 +31,9 @@ model of late-resolving synchronizers to `vcq_sync`, compiled only under `VCQ_SY
 reads; 5c763e1 gives the merge's grant registers one copy per slice of the address, for U8a's setup report on
 the fetch select; 974c8ac puts a two-entry output buffer on AR and on AW with W, so that no AXI input reaches a
 clock gate's enable or a FIFO pointer, for U7's setup report on `axi_arready`; 8ee2efe adds each port's offset
-to its address ahead of the merge's selects, for U8's placement report on the same path. A later RTL change needs a reason from a report, a review or a failing test, given in its commit.
+to its address ahead of the merge's selects, for U8's placement report on the same path; c634a8b reads each port's target address through a local variable
+before indexing its bits, with the same logic, for the four-state check, which Icarus could not compile since
+8ee2efe. de3243f adds a simulation-only assertion to `vcq_unit` (read-return data stable while a partition takes it). A later RTL change needs a reason from a report, a review or a failing test, given in its commit.
 
 ## Targets against results
 
