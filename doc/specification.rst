@@ -144,7 +144,11 @@ which crosses the crowded mid-edge, took 68 ps more than the eastern one), and t
 only half of it. The ECO reads every root, partition pin and clock gate again at SS and FF, takes stages out of
 its chain or adds them, and brings each to its domain's mean over the top's registers, choosing the change that
 leaves the smaller of the two corners' errors. The NoC and TCK test-clock chains are set the same way against
-the core's arrival in shift, in which U8's NoC registers came 193 ps and its TCK registers 155 ps early.
+the core's arrival in shift, in which U8's NoC registers came 193 ps and its TCK registers 155 ps early. In run U9
+the ECO added 127 chain stages and took 61 out. The partitions' register means then lay within 28.8 ps of each
+other at SS, and the 1,552 edge registers within 35.9 ps of the mean at SS and 28.2 ps at FF, at a mean of
+942.3 ps at SS, 117 ps above U8's. The registers below one root of the mid-edge still spread by more than 100
+ps, which the balance, reading roots and gates, does not see.
 
 The NoC and TCK clocks each get a root buffer for their registers and one for their gates beside their mux, and a
 tree by the builder over their registers, which lie between x = 456 and 1,000 um. In each domain a short chain

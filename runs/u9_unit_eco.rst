@@ -86,3 +86,36 @@ groups, and then the sub-stream inputs of partition 4 (-48.6 ps at FF, against -
 test-clock chains brought the NoC and TCK means to the core's, but the BIST's fail flags into the TAP's status
 synchronizers, the TAP's reset removal and ``jtag_tdo``, which the TAP launches on the falling edge of TCK and
 which mode shift gives 2,000 ps of a 5,000 ps period outside, still miss.
+
+Own checks on U9's netlists
+---------------------------
+
+The flat timing, port-clock and credit-loop checks read U9's and P8's sign-off netlists and extractions
+(``make own-checks`` with the folders named by its variables)::
+
+    flat_timing: FAIL  setup/func/slow: WNS -222.9 ps, 1766 endpoints failing, worst
+                 u_merge.g_port[3].u_assembler.header_head -> u_merge.ar_select[5]
+    flat_timing: FAIL  hold/func/slow: WNS -110.3 ps, 849 endpoints failing
+    flat_timing: pass  setup/func/fast: WNS 93.8 ps
+    flat_timing: FAIL  hold/func/fast: WNS -51.7 ps, 1057 endpoints failing, worst ss4_hdr[8]
+    port_clocks: pass  unit/clk_core/func/slow: 1552 port registers at 906.4 to 966.5 ps, mean 942.3 ps,
+                 worst 35.9 ps off, limit 44.4 ps, 0 over                  (U8: worst 84.3 ps, 641 over)
+    port_clocks: pass  unit/clk_core/func/fast: 1552 port registers at 561.2 to 596.2 ps, worst 28.2 ps off
+    port_clocks: pass  unit/clk_noc/func/slow: worst 31.2 ps off, limit 40.0 ps
+    credit_loop: pass  ss0_credit to ss7_credit: 2 register stages from the slot release (limit 4)
+
+The partitions' register means at SS after the ECO, against U8's after routing:
+
+========= ======== ======== ======== ======== ======== ======== ======== ========
+Partition 0        1        2        3        4        5        6        7
+========= ======== ======== ======== ======== ======== ======== ======== ========
+U8, ps    820.4    822.9    871.0    893.9    832.4    813.2    778.7    787.4
+U9, ps    929.5    931.9    938.5    944.5    946.7    958.3    938.6    949.9
+========= ======== ======== ======== ======== ======== ======== ======== ========
+
+The spread fell from 115.2 to 28.8 ps, at 117 ps more insertion delay (mean 942.3 ps against 825.5 ps): the ECO brings every root to the mean
+of the top's registers, and the mid-edge's registers, which dominate that mean, were the latest. The floorplan
+figures pass on U9's final database (channels 8.91 um, every port on the south edge, signals up to M7 and only
+VDD and VSS on M8 and M9). The scan shift simulation passes through all 36 chains of U9's netlist with P8's
+(``scan: 36 passed, 0 failed``), and the four-state check passes at both levels once the merge reads each
+port's target address through a local variable (c634a8b), which Icarus needs.

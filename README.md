@@ -45,20 +45,20 @@ path through an SRAM rests on its typical-only model, so it is an estimate.
 |---|---|---|---|
 | Partition throughput, cycles per vector x lanes | at most 128 | 32 x 4 = 128 | P8 sign-off bench, 94dcd42 |
 | Unit throughput, cycles per vector x lanes | at most 16 | 4 x 4 = 16 | U6 sign-off bench, f916571 |
-| Credit loop | credit within 4 cycles of the slot freeing | 2 register stages from the slot release to `ss<p>_credit` in every partition, by the own check on the final netlists; asserted in vcq_rx in every bench run | U8 own checks |
+| Credit loop | credit within 4 cycles of the slot freeing | 2 register stages from the slot release to `ss<p>_credit` in every partition, by the own check on the final netlists; asserted in vcq_rx in every bench run | U9 own checks |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | P8 sign-off, flow 0f0bc49, RTL 94dcd42 |
 | Partition setup at SS, 888.9 ps, 5% OCV | 0 | +15.7 ps | P8 sign-off |
 | Partition hold at FF | 0 | +2.0 ps | P8 sign-off |
 | Partition rtl proof | every register and SRAM input | 10,591 of 10,591 registers, 680 of 680 SRAM inputs | P6 to P8 sign-off |
-| Top setup at SS (clk_core, clk_noc) | 0 | -233.7 ps on 2,675 of 32,251 endpoints by sign-off (the east read return into partition 7); -324.4 ps by the own flat timing (the fetch FIFO's words into the AXI read entry gates) (open) | U8 sign-off and own flat timing |
-| Top hold | 0 | -79.0 ps at SS and -92.7 ps at FF by sign-off (sub-stream inputs, 812 endpoints at FF); in shift -226.7 ps (open); 3,865 hold cells | U8 sign-off |
+| Top setup at SS (clk_core, clk_noc) | 0 | -222.9 ps on 1,020 of 32,251 endpoints by sign-off, inside the mid-edge merge (an assembler's header register into the fetch selects); the same by the own flat timing (open) | U9 sign-off and own flat timing |
+| Top hold | 0 | -110.3 ps at SS and -50.1 ps at FF by sign-off (scan paths between assemblers, 835 endpoints at FF), the sub-stream inputs -48.6 ps at FF; in shift -199.6 ps at SS (BIST fail flags into the TAP) (open); 5,272 hold cells | U9 sign-off |
 | Partition cells | 54,000 (the plan's size at 4 lanes; the requirement's estimate was 27,000); 1.5 times by the size check | 54,330 synthesized, 50,183 logic cells; size check passes | P6 sign-off size, 94dcd42 |
 | Partition die | at most 26,400 um2 | 25,849 um2 (175.986 x 146.880 um) | P6 sign-off, 94dcd42 |
 | Top cells of its own | 30,000 (the plan's size at 4 lanes; the requirement's estimate was 15,000) | 31,715 synthesized, the eight partition instances among them, after the AXI output buffers and the merge changes (size check passes, 1.5 times) | U8 sign-off size |
 | Partition utilization | 53% | 53.1% | P8 sign-off |
 | SLVT share | at most 28% of cells | 17.5% in the partition, 4.1% of the top's own cells, 15.9% over the unit, by the own check on the final netlists | U6 own checks, e065967 (not read on U8) |
 | Clock-pin slew at TT | 60 ps (sign-off's ASAP7 bar) | partition 43.6 ps; top 149.5 ps in U6, 2,119 of 13,296 pins over (open); U8 not read | P8, U6 sign-off |
-| Port register skew, clk_core | 44.4 ps | partition 30.2 ps at SS; top 84.3 ps at SS, 641 of 1,552 over (open), by the own port-clock check | P8 sign-off; U8 own checks |
+| Port register skew, clk_core | 44.4 ps | partition 30.2 ps at SS; top 35.9 ps at SS, none of 1,552 over, by the own port-clock check (U8: 641 over, worst 84.3 ps) | P8 sign-off; U9 own checks |
 | Static IR drop per rail, 1.25 x virus power | 1.2% (8.4 mV) per level; 21 mV over both levels at 1.25 x | partition at virus power (51.9 mW at TT): VDD 5.01 mV (0.72%), VSS 4.53 mV (0.65%); top at virus power: VDD 6.58 mV, VSS 6.41 mV (sign-off ir passes), worst at the trunk buffer clk_core_trunk_l1_4_1 in the spine; over both levels at 1.25 x, worst 8.96 mV (u_part5, VDD) by `make ir-whole` | P8 sign-off; U8 sign-off and own check |
 | DRC, LVS, antennas | clean | partition: DRC and LVS pass; top: LVS passes, DRC not run on U8 (it takes about 96 minutes; U6 passed); ASAP7 has no antenna rules | P8, U8 sign-off |
 
@@ -92,6 +92,17 @@ Closed:
 - The top's clock distribution: trunk with its rule, regions, the mid-edge region by groups from the nearest
   taps, gate roots, balance chains in each domain and test-clock chains on the NoC and TCK muxes (runs U8a, U8
   and U8b), with hold repaired by SLVT hold cells that may not take setup slack (3,865 in U8, 10,448 in U7).
+- The read-return data is timed as a two-cycle path into the partitions (the read return holds each word for two
+  cycles and the partitions take it one flop later); vcq_unit asserts the condition in every bench run (18,657
+  checked cycles over the unit bench), and a sign-off fault without the partition stage's flop fails the bench.
+- The top's ECO balances every clock root, partition pin and clock gate again on sign-off's extraction of the
+  routed layout at SS and FF, and the NoC and TCK test-clock chains against the core in shift (U9: 127 stages
+  added, 61 taken out). U9's 1,552 edge registers lie within 35.9 ps of the mean at SS (limit 44.4 ps; U8: 641
+  over), and the partitions' register means within 29 ps of each other (U8: 115 ps).
+- The scan shift simulation passes through all 36 chains of U9 with P8's partition netlist, and the four-state
+  check passes at both levels again.
+- `make handoff` also writes the top's Liberty models at SS, TT and FF, checked against flat timing within
+  1.8 ps on the arcs compared; doc/integration.rst describes the design as it stands.
 - The spine's top VSS rail joins the grid at every strap, and the power grid stage fails a rail with too few via
   stacks.
 - The floorplan figures hold the top's placed and final databases to their targets, with its routing layers
@@ -105,26 +116,24 @@ Closed:
   `make check-floorplan-fails`), and `make handoff` for the hand-off views.
 
 Open (each also in signoff/pending where a sign-off check covers it):
-- Top (U8, routed, not closed): flat setup at SS -324.4 ps on 3,850 endpoints (worst the fetch FIFO's words and
-  the per-ID outstanding limit into the AXI read entry gates, and the read returns into partitions 0 and 7 in the
-  global-route estimate), hold -64.2 ps at SS on 251 endpoints (sub-stream inputs). After routing, the mean
-  clock arrival of the partitions' registers spread from 778.7 ps (partition 6) to 893.9 ps (partition 3) at SS,
-  where the clock stage had balanced every figure within 8 ps of 740.5 ps, so the routed trunk's branches differ
-  and need a re-balance on extracted parasitics. 641 of the 1,552 edge registers are more than 44.4 ps from the
-  mean (worst 84.3 ps). The NoC (26.3 ps worst) and TCK port registers pass. U8's clock stage hung the mid-edge
-  region from the trunk's centre; the committed stage hangs it from the nearest taps (U8b, to global routing
-  only). runs/u8_unit_route.rst.
-- Top sign-off of U8 (run without drc, gatesim, bench, coverage and mutants): lock, rebuilt, size, structure,
-  design, equiv, rtl, crossings, placement, grid, lvs, macros, power, ir, parasitics and corners pass. slack is
-  open: setup -233.7 ps at SS on 2,675 of 32,251 endpoints (the east read return into partition 7), hold -79.0
-  ps at SS and -92.7 ps at FF (sub-stream inputs, 812 endpoints at FF), and in shift hold -226.7 ps (the read
-  FIFO's words into the west read return) and output hold on AXI. electrical is open: 22 pins over 320 ps of
-  slew at SS (worst 403.2 ps). The clocks, sdc and later checks had not finished when the work stopped, so the
-  clock-pin slew of U8 was not read; the table gives U6's.
-- The hold-cell placement beside registers and the mid-edge groups from the nearest taps are in the flow but
-  have not been through a routed run.
+- Top (U9, routed, not closed): setup -222.9 ps at SS on 1,020 endpoints by sign-off and by the own flat timing,
+  inside the mid-edge merge, where an assembler's header register is clocked 133 ps after the fetch select
+  register it feeds, with 867 ps of arbitration logic between them. The ECO balances roots and gates, not the
+  spread of the registers below one mid-edge root. Hold -110.3 ps at SS and -50.1 ps at FF on scan paths between
+  assemblers of different ports and the sub-stream inputs (-48.6 ps at FF; U8 -92.7 ps). In shift: hold -199.6
+  ps at SS from the BIST's fail flags into the TAP's status synchronizers, removal -112.2 ps from `jtag_trst_n`
+  at the TAP, output setup -224.3 ps on `jtag_tdo` (launched on TCK's falling edge, with 2,000 ps of the
+  5,000 ps test period outside), output hold -9.8 ps on `axi_araddr`. Electrical: 23 pins over 320 ps of slew
+  at SS (worst 432.2 ps). runs/u9_unit_eco.rst.
+- U9's structure, equivalence, rtl and three gate-level runs through the TAP (bist_idle, bist_traffic,
+  reset_jtag) fail on one net of the TAP's data register, which the ECO's slew step broke by buffering a hold
+  cell's output as if it were a load. The step is fixed (c6a2db0) and has not been through a run.
+- U9's sign-off ran without drc, bench, coverage and mutants; its clocks, sdc, constrained, exceptions, ir, lvs,
+  power, routing, levels, goals and faults checks had not finished when these figures were taken (see the
+  record), so the clock-pin slew and the IR maps of the top are U8's and U6's.
 - `forced_alloc` in the sequencer never fires in any bench run, counted by the tail SRAM model (0 on both heads
-  in every test, and in about 900 further seeds and variants). The partition bench's `forced_alloc` test, which
+  in every test, in about 900 further seeds and variants, and in 8,101 runs with random stimulus inside the
+  interface rules, whose closest approach left 5 cycles; specification, Formal proof). The partition bench's `forced_alloc` test, which
   needs at least one on each head, fails, so the partition's bench and mutants are open (the test came after P8). The
   SymbiYosys proof (`make formal`) on the sequencer with the rotation, statistics and quantizer pipelines did not
   decide within an hour (`abc pdr` at frame 30) and fails; `make formal-fails` shows the property failing on a
@@ -132,12 +141,13 @@ Open (each also in signoff/pending where a sign-off check covers it):
   drives.
 - C8's sign-off bench run with late synchronizers (`reset_sweep+reset_release +sync_late`) passes on the RTL before
   9de443d as well as now; only the FIFO and link test shows the old RTL failing.
-- A clean `make signoff` of both levels in one pass has not been run. The shared hold repair, slew margin and
-  finish changed after P8, so the next `make` builds the partition again from its clock stage. At this session's
-  stage times (partition 130 minutes at 6 threads, the top about 2 hours to its GDS, its sign-off about 2 hours
-  with drc), one pass takes about 6 to 7 hours.
+- A clean `make signoff` of both levels in one pass has not been run. The shared hold repair, slew margin, ECO
+  and finish changed after P8, so the next `make` builds the partition again from its clock stage, and the top
+  from synthesis. A rebuild of the partition from its clock stage (P9) was started this session and killed
+  twice by the machine's memory limit when its detailed route (19 to 21 GB) ran beside the top's routing or
+  ECO (14 to 23 GB); the two must not run side by side, which `make signoff` does not yet prevent.
 - The unit bench's reset_sweep, reset_core and bist_idle runs take more than the 20,000 clk_core cycles aimed at.
-- The IR hot-spot work, the hand-off notes and the release are not done.
+- The IR hot-spot work, the hand-off views of the final design and the release are not done.
 
 ## Use
 
@@ -164,6 +174,7 @@ the content of its inputs changes.
 
 The partition's figures come from the sign-off run of P8 (RTL of 94dcd42, the partition's files of commit 0f0bc49,
 `make signoff-part` in build/vcq_part; runs/signoff.csv still holds P7's figures, within 2% of P8's), the top's
-from U8 (RTL and flow of 44f4fb1, finished with the finish stage of 0bdfcab, P8's views and GDS, in
-build/vcq_unit), by its sign-off run without drc, gatesim, bench, coverage and mutants and by the own checks
-on its netlists, and, where marked, from U6's sign-off; each table row names its run.
+from U9 (netlist of 44f4fb1, constraints of de3243f, U8b's clock stage and global route, detailed route, ECO at dd779df,
+finish and stream, on P8's views and GDS, in a scratch folder by the stages' recipes), by its sign-off run
+without drc, bench, coverage and mutants and by the own checks on its netlists, and, where marked, from U8's or
+U6's sign-off; each table row names its run.
