@@ -102,6 +102,9 @@ The flat timing, port-clock and credit-loop checks read U9's and P8's sign-off n
                  worst 35.9 ps off, limit 44.4 ps, 0 over                  (U8: worst 84.3 ps, 641 over)
     port_clocks: pass  unit/clk_core/func/fast: 1552 port registers at 561.2 to 596.2 ps, worst 28.2 ps off
     port_clocks: pass  unit/clk_noc/func/slow: worst 31.2 ps off, limit 40.0 ps
+    flat_timing: FAIL  setup/shift/slow: WNS -229.5 ps, 1 endpoint failing, u_tap.tdo -> jtag_tdo
+    flat_timing: FAIL  hold/shift/slow: WNS -199.5 ps, 2989 endpoints failing
+    port_clocks: pass  unit/clk_test/shift/slow: 15886 port registers, worst 194.0 ps off, limit 250.0 ps
     credit_loop: pass  ss0_credit to ss7_credit: 2 register stages from the slot release (limit 4)
 
 The partitions' register means at SS after the ECO, against U8's after routing:

@@ -56,11 +56,11 @@ path through an SRAM rests on its typical-only model, so it is an estimate.
 | Partition die | at most 26,400 um2 | 25,849 um2 (175.986 x 146.880 um) | P6 sign-off, 94dcd42 |
 | Top cells of its own | 30,000 (the plan's size at 4 lanes; the requirement's estimate was 15,000) | 31,715 synthesized, the eight partition instances among them, after the AXI output buffers and the merge changes (size check passes, 1.5 times) | U8 sign-off size |
 | Partition utilization | 53% | 53.1% | P8 sign-off |
-| SLVT share | at most 28% of cells | 17.5% in the partition, 4.1% of the top's own cells, 15.9% over the unit, by the own check on the final netlists | U6 own checks, e065967 (not read on U8) |
-| Clock-pin slew at TT | 60 ps (sign-off's ASAP7 bar) | partition 43.6 ps; top 149.5 ps in U6, 2,119 of 13,296 pins over (open); U8 not read | P8, U6 sign-off |
+| SLVT share | at most 28% of cells | 17.8% in the partition, 17.0% of the top's own cells (4,895 of its 5,272 hold cells SLVT), 17.8% over the unit, by the own check on the final netlists | U9 own checks |
+| Clock-pin slew at TT | 60 ps (sign-off's ASAP7 bar) | partition 43.6 ps; top 149.5 ps in U6, 2,119 of 13,296 pins over (open); U8 and U9 not read (U9's clocks check had not finished) | P8, U6 sign-off |
 | Port register skew, clk_core | 44.4 ps | partition 30.2 ps at SS; top 35.9 ps at SS, none of 1,552 over, by the own port-clock check (U8: 641 over, worst 84.3 ps) | P8 sign-off; U9 own checks |
 | Static IR drop per rail, 1.25 x virus power | 1.2% (8.4 mV) per level; 21 mV over both levels at 1.25 x | partition at virus power (51.9 mW at TT): VDD 5.01 mV (0.72%), VSS 4.53 mV (0.65%); top at virus power: VDD 6.58 mV, VSS 6.41 mV (sign-off ir passes), worst at the trunk buffer clk_core_trunk_l1_4_1 in the spine; over both levels at 1.25 x, worst 8.96 mV (u_part5, VDD) by `make ir-whole` | P8 sign-off; U8 sign-off and own check |
-| DRC, LVS, antennas | clean | partition: DRC and LVS pass; top: LVS passes, DRC not run on U8 (it takes about 96 minutes; U6 passed); ASAP7 has no antenna rules | P8, U8 sign-off |
+| DRC, LVS, antennas | clean | partition: DRC and LVS pass; top: LVS passes on U8 and U9, DRC not run on U8 or U9 (it takes about 96 minutes; U6 passed); ASAP7 has no antenna rules | P8, U9 sign-off |
 
 `LANES` is 4, the parameter's floor: at 8 lanes the partition synthesized to 71,970 cells and at 4 lanes to
 57,931 (54,330 now). The planned sizes were corrected to the design as first synthesized at 4 lanes (54,000 and
