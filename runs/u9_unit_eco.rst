@@ -18,6 +18,14 @@ The sign-off ran without drc, bench, coverage and mutants, for time.
 The first picture is the routed top from its final database, the second its clock structure after the ECO:
 trunk and roots (red), chains (blue), the tree builder's buffers (green) and the clock gates (orange).
 
+Global routing (U8b's database, the last congestion report before the ECO) ended without overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3307350        719023           21.74%             0 /  0 /  0
+    M4             3202814        795041           24.82%             0 /  0 /  0
+    M6             1973856        431212           21.85%             0 /  0 /  0
+    Total         17796079       2619141           14.72%             0 /  0 /  0
+
 Clock balance on the routed wires
 ---------------------------------
 
