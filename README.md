@@ -144,7 +144,7 @@ Open (each also in signoff/pending where a sign-off check covers it):
   9de443d as well as now; only the FIFO and link test shows the old RTL failing.
 - A clean `make signoff` of both levels in one pass has not been run. The shared hold repair, slew margin, ECO
   and finish changed after P8, so the next `make` builds the partition again from its clock stage, and the top
-  from synthesis. A rebuild of the partition from its clock stage (P9) was started this session and killed
+  from synthesis. A rebuild of the partition from its clock stage with the current flow (P9) was killed
   twice by the machine's memory limit when its detailed route (19 to 21 GB) ran beside the top's routing or
   ECO (14 to 23 GB); the two must not run side by side, which `make signoff` does not yet prevent.
 - The unit bench's reset_sweep, reset_core and bist_idle runs take more than the 20,000 clk_core cycles aimed at.
