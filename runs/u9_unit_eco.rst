@@ -134,8 +134,8 @@ port's target address through a local variable (c634a8b), which Icarus needs.
 Not run or not finished
 -----------------------
 
-Sign-off passed lock, rebuilt, size, design, grid, placement, macros, crossings, parasitics, corners, lvs and
-power. Its clocks, sdc, constrained, exceptions, ir, routing, levels, goals and faults checks had not finished
+Sign-off passed lock, rebuilt, size, design, grid, placement, macros, crossings, parasitics, corners, lvs,
+power, sdc, constrained and exceptions. Its clocks, ir, routing, levels, goals and faults checks had not finished
 when the work stopped (the timing audit of each mode took over 30 minutes in one thread), so U9 has no
 clock-pin slew figure and no IR map; U8's maps stay the "before" maps. drc, bench, coverage and mutants were
 left out for time (the RTL's bench and mutants ran on their own: 18 of 18 runs, 27 of 30 and 20 of 20). The

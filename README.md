@@ -129,8 +129,8 @@ Open (each also in signoff/pending where a sign-off check covers it):
   reset_jtag) fail on one net of the TAP's data register, which the ECO's slew step broke by buffering a hold
   cell's output as if it were a load. The step is fixed (c6a2db0) and has not been through a run.
 - U9's sign-off ran without drc, bench, coverage and mutants. Lock, rebuilt, size, design, grid, placement,
-  macros, crossings, parasitics, corners, lvs and power pass; its clocks, sdc, constrained, exceptions, ir,
-  routing, levels, goals and faults checks had not finished when these figures were taken (see the record), so
+  macros, crossings, parasitics, corners, lvs, power, sdc, constrained and exceptions pass (the last with the
+  read-return multicycle path); its clocks, ir, routing, levels, goals and faults checks had not finished when these figures were taken (see the record), so
   the clock-pin slew and the IR maps of the top are U6's and U8's.
 - `forced_alloc` in the sequencer never fires in any bench run, counted by the tail SRAM model (0 on both heads
   in every test, in about 900 further seeds and variants, and in 8,101 runs with random stimulus inside the
