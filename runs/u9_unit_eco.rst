@@ -131,12 +131,30 @@ VDD and VSS on M8 and M9). The scan shift simulation passes through all 36 chain
 (``scan: 36 passed, 0 failed``), and the four-state check passes at both levels once the merge reads each
 port's target address through a local variable (c634a8b), which Icarus needs.
 
+Static IR drop
+--------------
+
+Sign-off's ``ir`` passes on U9 at virus power, each partition drawing its own report's power at its feed sites.
+The top's worst drops are 7.05 mV (1.01%) on VDD at ``clkbuf_1_1__f_clk_core_region3`` and 7.76 mV (1.11%) on
+VSS at ``clk_core_trunk_l3_3_1``, both at x = 654 um in the spine under partition 3, where the tap of region 3
+drives its region's tree, its partition's pin and two mid-edge groups. U8 read 6.58 and 6.41 mV, with its worst
+at a first-split trunk buffer at x = 838 um. Both are within the level's 8.4 mV (1.2%). The maps are drawn by
+scripts/ir_picture.py from sign-off's ``ir/VDD.voltage.csv`` and ``VSS.voltage.csv``. ``make ir-whole`` on U9 and
+P8 sums each partition's drop with the top's at its feed sites: worst u_part5 on VDD, 1.25 x (2.16 + 5.01) mV =
+8.96 mV against 21 mV, as on U8 (2.16 mV of it in the top here, 2.15 mV there).
+
+.. image:: pictures/u9_unit_ir_vdd.png
+   :width: 800
+
+.. image:: pictures/u9_unit_ir_vss.png
+   :width: 800
+
 Not run or not finished
 -----------------------
 
 Sign-off passed lock, rebuilt, size, design, grid, placement, macros, crossings, parasitics, corners, lvs,
-power, sdc, constrained and exceptions. Its clocks, ir, routing, levels, goals and faults checks had not finished
+power, sdc, constrained, exceptions and ir. Its clocks, routing, levels, goals and faults checks had not finished
 when the work stopped (the timing audit of each mode took over 30 minutes in one thread), so U9 has no
-clock-pin slew figure and no IR map; U8's maps stay the "before" maps. drc, bench, coverage and mutants were
+clock-pin slew figure. drc, bench, coverage and mutants were
 left out for time (the RTL's bench and mutants ran on their own: 18 of 18 runs, 27 of 30 and 20 of 20). The
 BIST on U9's netlists was not run, and would fail through the TAP's broken net.
