@@ -780,7 +780,48 @@ sum is kept because it is the conservative one for IR drop. It puts 12.7 mW a pa
 the partition's 52.3 mW (run P5), above the estimate.
 
 Hot spots, expected at the adder columns of the rotation beside their clock buffers, are cleared with added
-straps, via arrays and spread clock buffers. The maps before and after are kept with the run records.
+straps, via arrays and spread clock buffers. The maps before and after are kept with the run records. The worst
+points of the maps at virus power so far are these. None of them comes from a closed design, and the rotation's
+columns and the spine's edge-register rows have not been examined apart from these worst points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rail
+     - Drop
+     - Place (x, y in um)
+     - What lies under it
+   * - P8
+     - VDD
+     - 5.01 mV
+     - ``u_seq/u_gather_gate/u_icg`` (153.6, 114.2)
+     - the sequencer's gather clock gate
+   * - P8
+     - VSS
+     - 4.53 mV
+     - ``u_quant/product_carry[2][10]`` (78.4, 143.6)
+     - the quantizer's product registers, near the SRAMs
+   * - U8
+     - VDD
+     - 6.58 mV
+     - ``clk_core_trunk_l1_4_1`` (838, in the spine)
+     - a first-split trunk buffer among the mid-edge logic
+   * - U8
+     - VSS
+     - 6.41 mV
+     - ``clk_core_trunk_l1_4_1`` (838, in the spine)
+     - the same buffer
+   * - U9
+     - VDD
+     - 7.05 mV
+     - ``clkbuf_1_1__f_clk_core_region3`` (654.0, 36.5)
+     - region 3's tree beside its tap, which also drives partition 3's pin and two mid-edge groups
+   * - U9
+     - VSS
+     - 7.76 mV
+     - ``clk_core_trunk_l3_3_1`` (653.5, 36.7)
+     - the tap buffer of region 3
 
 Timing budgets
 --------------

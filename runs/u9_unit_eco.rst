@@ -1,5 +1,5 @@
 Top level with the read-return path in two cycles and the clock balanced again in the ECO (run U9)
-=================================================================================================
+==================================================================================================
 
 U9 continues U8b's global-route database (the committed clock stage, with the mid-edge groups hung from their
 nearest taps, and the hold cells moved beside their registers) on P8's views and GDS, in a scratch folder by the
