@@ -149,12 +149,15 @@ P8 sums each partition's drop with the top's at its feed sites: worst u_part5 on
 .. image:: pictures/u9_unit_ir_vss.png
    :width: 800
 
-Not run or not finished
------------------------
+Not run
+-------
 
-Sign-off passed lock, rebuilt, size, design, grid, placement, macros, crossings, parasitics, corners, lvs,
-power, sdc, constrained, exceptions and ir. Its clocks, routing, levels, goals and faults checks had not finished
-when the work stopped (the timing audit of each mode took over 30 minutes in one thread), so U9 has no
-clock-pin slew figure. drc, bench, coverage and mutants were
-left out for time (the RTL's bench and mutants ran on their own: 18 of 18 runs, 27 of 30 and 20 of 20). The
-BIST on U9's netlists was not run, and would fail through the TAP's broken net.
+Sign-off ended SIGNOFF FAIL with 19 checks passed: lock, rebuilt, size, design, grid, placement, macros,
+crossings, parasitics, corners, lvs, power, sdc, constrained, exceptions, ir, routing, levels and faults.
+Besides slack, electrical and the ECO fault's four checks, clocks is open on clock-pin slew alone::
+
+    fail slew/func/TT: 205.08 ps (at most 60), u_tap.tdo$_DFF_NN0_/CLK; 58 of 14004 pins over
+
+and goals could not be judged without the bench's cycles-per-vector figure. drc, bench, coverage and mutants
+were left out for time (the RTL's bench and mutants ran on their own: 18 of 18 runs, 27 of 30 and 20 of 20).
+The BIST on U9's netlists was not run, and would fail through the TAP's broken net.

@@ -57,7 +57,7 @@ path through an SRAM rests on its typical-only model, so it is an estimate.
 | Top cells of its own | 30,000 (the plan's size at 4 lanes; the requirement's estimate was 15,000) | 31,715 synthesized, the eight partition instances among them, after the AXI output buffers and the merge changes (size check passes, 1.5 times) | U8 sign-off size |
 | Partition utilization | 53% | 53.1% | P8 sign-off |
 | SLVT share | at most 28% of cells | 17.8% in the partition, 17.0% of the top's own cells (4,895 of its 5,272 hold cells SLVT), 17.8% over the unit, by the own check on the final netlists | U9 own checks |
-| Clock-pin slew at TT | 60 ps (sign-off's ASAP7 bar) | partition 43.6 ps; top 149.5 ps in U6, 2,119 of 13,296 pins over (open); U8 and U9 not read (U9's clocks check had not finished) | P8, U6 sign-off |
+| Clock-pin slew at TT | 60 ps (sign-off's ASAP7 bar) | partition 43.6 ps; top 205.1 ps at the TAP's falling-edge TDO flop, 58 of 14,004 pins over (open; U6: 2,119 over) | P8, U9 sign-off |
 | Port register skew, clk_core | 44.4 ps | partition 30.2 ps at SS; top 35.9 ps at SS, none of 1,552 over, by the own port-clock check (U8: 641 over, worst 84.3 ps) | P8 sign-off; U9 own checks |
 | Static IR drop per rail, 1.25 x virus power | 1.2% (8.4 mV) per level; 21 mV over both levels at 1.25 x | partition at virus power (51.9 mW at TT): VDD 5.01 mV (0.72%), VSS 4.53 mV (0.65%); top at virus power: VDD 7.05 mV (1.01%), VSS 7.76 mV (1.11%), sign-off ir passes, worst at the region-3 tap's clock buffers in the spine (x = 654 um); over both levels at 1.25 x, worst 8.96 mV (u_part5, VDD) by `make ir-whole` on U9 with P8 | P8 sign-off; U9 sign-off and own check |
 | DRC, LVS, antennas | clean | partition: DRC and LVS pass; top: LVS passes on U8 and U9, DRC not run on U8 or U9 (it takes about 96 minutes; U6 passed); ASAP7 has no antenna rules | P8, U9 sign-off |
@@ -129,9 +129,10 @@ Open (each also in signoff/pending where a sign-off check covers it):
   reset_jtag) fail on one net of the TAP's data register, which the ECO's slew step broke by buffering a hold
   cell's output as if it were a load. The step is fixed (c6a2db0) and has not been through a run.
 - U9's sign-off ran without drc, bench, coverage and mutants. Lock, rebuilt, size, design, grid, placement,
-  macros, crossings, parasitics, corners, lvs, power, sdc, constrained, exceptions (with the read-return multicycle path) and ir pass; its
-  clocks, routing, levels, goals and faults checks had not finished when these figures were taken (see the
-  record), so the clock-pin slew of the top is U6's.
+  macros, crossings, parasitics, corners, lvs, power, sdc, constrained, exceptions (with the read-return
+  multicycle path), ir, routing, levels and faults pass. clocks is open on clock-pin slew alone (58 of 14,004
+  pins over 60 ps at TT, worst 205.1 ps at the TAP's falling-edge TDO flop); its port-register items pass. goals
+  could not be judged without the bench's figure.
 - `forced_alloc` in the sequencer never fires in any bench run, counted by the tail SRAM model (0 on both heads
   in every test, in about 900 further seeds and variants, and in 8,101 runs with random stimulus inside the
   interface rules, whose closest approach left 5 cycles; specification, Formal proof). The partition bench's `forced_alloc` test, which
