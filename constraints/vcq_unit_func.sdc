@@ -32,32 +32,45 @@ if {![info exists ::vcq_flow]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_noc jtag_tck}]
 }
 
+# Port budgets count from the mean clock arrival at the top's registers (specification, Port budgets). Sign-off
+# times one corner a session and takes that corner's mean as a number, so that the 5% OCV falls on the top's own
+# capture or launch clock and on the path inside. Counted from a reference register instead, the outside delay
+# also carries that register's derated clock path, which the timer does not credit back where it shares the
+# tree with the port register: in run U9 the sub-stream inputs lost 10% of about 940 ps of insertion, setup
+# failed on 669 of them at SS and hold on 705 at FF, and no hold delay could meet both on 709 of them. With the
+# number, the same layout meets setup on all 1,544 by at least 20.6 ps and misses hold at FF on two, by 12.1 ps.
+# The flow times both corners in one session, where one number cannot serve both, so it counts from the
+# register nearest the mean at every corner, which asks more of the layout than sign-off does.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk_core]
-set noc [at_mean_arrival clk_noc]
-set tck [at_mean_arrival jtag_tck]
+proc port_budget {direction clock max min ports args} {
+  if {[info exists ::vcq_flow]} {
+    set reference [at_mean_arrival $clock]
+    set_${direction}_delay {*}$reference {*}$args -max $max $ports
+    set_${direction}_delay {*}$reference {*}$args -min $min $ports
+  } else {
+    # an input is launched outside at the mean arrival; an output is captured there
+    set mean [mean_clock_arrival $clock]
+    set sign [expr {$direction eq "input" ? 1 : -1}]
+    set_${direction}_delay -clock $clock {*}$args -max [expr {$max + $sign * $mean}] $ports
+    set_${direction}_delay -clock $clock {*}$args -min [expr {$min + $sign * $mean}] $ports
+  }
+}
 
 # sub-streams: the projection engine sits across the cluster, 578 ps outside each way
 set stream_in [get_ports {ss*_valid ss*_data[*] ss*_hdr[*]}]
-set_input_delay {*}$core -max 578 $stream_in
-set_input_delay {*}$core -min 0 $stream_in
-set_output_delay {*}$core -max 578 [get_ports ss*_credit]
-set_output_delay {*}$core -min 0 [get_ports ss*_credit]
+port_budget input clk_core 578 0 $stream_in
+port_budget output clk_core 578 0 [get_ports ss*_credit]
 
 # axi manager port, 360 ps outside each way
 set axi_in [get_ports -filter "direction == input" axi_*]
 set axi_out [get_ports -filter "direction == output" axi_*]
-set_input_delay {*}$noc -max 360 $axi_in
-set_input_delay {*}$noc -min 0 $axi_in
-set_output_delay {*}$noc -max 360 $axi_out
-set_output_delay {*}$noc -min 0 $axi_out
+port_budget input clk_noc 360 0 $axi_in
+port_budget output clk_noc 360 0 $axi_out
 
 # jtag: the probe drives tms and tdi from the falling edge of tck and samples tdo on the rising edge.
 # Half of each 10 ns phase is given to the probe and its cable, which leaves 5 ns inside for either path.
-set_input_delay {*}$tck -clock_fall -max 5000 [get_ports {jtag_tms jtag_tdi}]
-set_input_delay {*}$tck -clock_fall -min 0 [get_ports {jtag_tms jtag_tdi}]
-set_output_delay {*}$tck -max 5000 [get_ports jtag_tdo]
-set_output_delay {*}$tck -min 0 [get_ports jtag_tdo]
+port_budget input jtag_tck 5000 0 [get_ports {jtag_tms jtag_tdi}] -clock_fall
+port_budget output jtag_tck 5000 0 [get_ports jtag_tdo]
 
 # Test ports, idle in functional operation, each on the clock of its chain with 40% of the period outside. The
 # partitions' chains 0 to 31 and the top's 32 and 33 shift core flops, chain 34 noc flops and chain 35 tck flops.
@@ -67,18 +80,12 @@ for {set chain 0} {$chain < 34} {incr chain} {
   lappend core_in "scan_in\[$chain\]"
   lappend core_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 355.6 [get_ports $core_in]
-set_input_delay {*}$core -min 0 [get_ports $core_in]
-set_output_delay {*}$core -max 355.6 [get_ports $core_out]
-set_output_delay {*}$core -min 0 [get_ports $core_out]
-set_input_delay {*}$noc -max 320 [get_ports {scan_in[34]}]
-set_input_delay {*}$noc -min 0 [get_ports {scan_in[34]}]
-set_output_delay {*}$noc -max 320 [get_ports {scan_out[34]}]
-set_output_delay {*}$noc -min 0 [get_ports {scan_out[34]}]
-set_input_delay {*}$tck -max 8000 [get_ports {scan_in[35]}]
-set_input_delay {*}$tck -min 0 [get_ports {scan_in[35]}]
-set_output_delay {*}$tck -max 8000 [get_ports {scan_out[35]}]
-set_output_delay {*}$tck -min 0 [get_ports {scan_out[35]}]
+port_budget input clk_core 355.6 0 [get_ports $core_in]
+port_budget output clk_core 355.6 0 [get_ports $core_out]
+port_budget input clk_noc 320 0 [get_ports {scan_in[34]}]
+port_budget output clk_noc 320 0 [get_ports {scan_out[34]}]
+port_budget input jtag_tck 8000 0 [get_ports {scan_in[35]}]
+port_budget output jtag_tck 8000 0 [get_ports {scan_out[35]}]
 
 # The scan paths are deselected in functional operation, where scan_en is low, and mode shift times them on
 # clk_test. Here their setup would only hold the routes between the mid-edge pins and the far partitions to

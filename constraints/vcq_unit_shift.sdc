@@ -36,8 +36,44 @@ set_input_delay {*}$outside -max $outside_delay $functional_in
 set_input_delay {*}$outside -min 0 $functional_in
 set_input_delay {*}$outside -max $outside_delay [get_ports -filter "direction == input" axi_*]
 set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" axi_*]
-set functional_out [get_ports {ss*_credit jtag_tdo}]
+set functional_out [get_ports {ss*_credit}]
 set_output_delay {*}$outside -max $outside_delay $functional_out
 set_output_delay {*}$outside -min 0 $functional_out
+# jtag_tdo changes on the falling edge of the TAP's clock (IEEE 1149.1). In shift it carries no scan data and keeps
+# a budget only so that it is constrained; it is taken from the falling edge a whole test period later, so that the
+# 40% outside is of a period here as for every other port, and not of the half period that a rising-edge
+# reference would leave (2,000 ps outside of 2,500 ps in run U9).
+set_output_delay {*}$outside -clock_fall -max $outside_delay [get_ports jtag_tdo]
+set_output_delay {*}$outside -clock_fall -min 0 [get_ports jtag_tdo]
 set_output_delay {*}$outside -max $outside_delay [get_ports -filter "direction == output" axi_*]
 set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" axi_*]
+
+# The data input of every scan flop is deselected in shift. Case analysis holds scan_en, and with it the SE pin of
+# every scan flop, at 1, and the flop then takes SI: its Liberty function is SE ? SI : D, and the kit gives the
+# D setup and hold checks only under the condition !SE, besides an unconditional copy that the timer uses. There
+# is no capture mode (specification, Clocks and modes), so no value on a D input is ever sampled in shift. The
+# list is built from the timer's own constants: the D pins of registers whose SE pin is at logic 1 here. In run
+# U9 these checks were 2,615 of the 2,649 hold misses in shift, all of them functional paths between domains that
+# are asynchronous in func and share clk_test only in shift.
+proc deselected_data_pins {} {
+  set pins {}
+  foreach cell [all_registers -cells] {
+    set enable ""
+    set data ""
+    foreach pin [get_pins -of_objects $cell] {
+      switch -- [get_property $pin lib_pin_name] {
+        SE { set enable $pin }
+        D { set data $pin }
+      }
+    }
+    if {$enable eq "" || $data eq ""} continue
+    if {[sta::pin_sim_logic_value $enable] eq "1"} {
+      lappend pins $data
+    }
+  }
+  if {![llength $pins]} {
+    error "deselected_data_pins: no scan flop has its SE pin at 1 in shift"
+  }
+  return $pins
+}
+set_false_path -to [deselected_data_pins]

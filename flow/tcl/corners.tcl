@@ -18,13 +18,27 @@ foreach {corner kit_corner} {slow SS fast FF} {
 
 # Hold repair takes the cells that a level's settings free for it, and not those that they bar. The tool's own
 # -libraries option did not change the buffer it chose.
+#
+# With hold_scan_last, the functional paths are repaired first and the scan paths after them. The repair puts a
+# hold cell at the first driver of the path whose loads miss hold and takes the best setup slack among those
+# loads as its room, so a scan path's need, met where the flop's output also feeds logic, delayed that logic too:
+# in run U9 three HB4xp67 (244 ps) on an assembler's header register, ahead of both its next scan flop and the
+# fetch arbitration, made the worst setup path (-222.9 ps). Repaired last, a scan path's loads are the only ones
+# that still miss at that driver, so its cells go on the branch to SI alone.
 proc repair_hold {args} {
-  global hold_barred hold_cells
+  global hold_barred hold_cells hold_scan_last
   if {[info exists hold_barred]} {
     set_dont_use [get_lib_cells $hold_barred]
   }
   if {[info exists hold_cells]} {
     unset_dont_use [get_lib_cells $hold_cells]
+  }
+  if {[info exists hold_scan_last] && $hold_scan_last} {
+    set scan_pins [scan_data_pins]
+    puts "repair_hold: functional paths first, then the scan paths into [llength $scan_pins] SI pins"
+    set_false_path -hold -to $scan_pins
+    repair_timing -hold {*}$args
+    unset_path_exceptions -hold -to $scan_pins
   }
   repair_timing -hold {*}$args
   if {[info exists hold_cells]} {
@@ -33,6 +47,19 @@ proc repair_hold {args} {
   if {[info exists hold_barred]} {
     unset_dont_use [get_lib_cells $hold_barred]
   }
+}
+
+# the scan data input of every scan flop
+proc scan_data_pins {} {
+  set pins {}
+  foreach cell [all_registers -cells] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "SI"} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
 }
 
 # A chain of hold cells that ends at a register's data pin is moved beside the register, so that the wire is

@@ -46,6 +46,10 @@ set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL H
 # hold cells that end at a register's data pin stand beside it
 set hold_cells_at_registers 1
 
+# functional paths are repaired for hold before the scan paths, so that a scan path's hold cells do not delay
+# the logic that its flop also drives (corners.tcl, repair_hold)
+set hold_scan_last 1
+
 # the scan reorder after the tree keeps each chain's last flop, which the stitch chose
 set scan_keep_last 1
 
