@@ -295,6 +295,100 @@ foreach domain {noc tck} {
   lappend changes $entry $chain $best
 }
 
+# Below each root and gate the tree builder's leaves still spread: in run U9 a fetch select register came 70 ps
+# before the target in the first mid-edge group and an assembler's header register 64 ps after it, and the path
+# between them was the worst but one of the top. A leaf of the core domain whose registers would still be early
+# after the changes above gets whole stages in front of its input, at most eco_leaf_max_stages; a late leaf is
+# left, since no stage can be taken out below a root.
+if {[info exists eco_leaf_max_stages] && $eco_leaf_max_stages > 0} {
+  set planned [dict create]
+  foreach {pin chain change} $changes {
+    dict set planned [get_full_name $pin] $change
+  }
+  # the stages planned above a leaf: the changes at each chain's end on the way up to the clock port
+  proc eco_planned_above {inst} {
+    upvar planned planned
+    set total 0
+    for {set hops 0} {$hops < 64} {incr hops} {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        set input [$inst findITerm A]
+      } elseif {[string match ICG* $master]} {
+        set input [$inst findITerm CLK]
+      } else {
+        break
+      }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set name [$inst getName]/[[$input getMTerm] getName]
+      if {[dict exists $planned $name]} {
+        incr total [dict get $planned $name]
+      }
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+    }
+    return $total
+  }
+  set leaf_changes {}
+  set leaf_count 0
+  set leaf_stages 0
+  set leaf_skipped 0
+  array set leaf_spread {before,min inf before,max -inf after,min inf after,max -inf}
+  # arrivals again, after the clock made above for shift was deleted
+  sta::worst_slack_cmd max
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [eco_output $inst]
+    set registers {}
+    foreach iterm [eco_loads $net] {
+      set load [$iterm getInst]
+      if {[[$load getMaster] isSequential] && ![string match ICG* [[$load getMaster] getName]]} {
+        lappend registers [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {![llength $registers]} continue
+    # a leaf of the noc or tck domain has no core arrival
+    if {[catch {eco_mean $registers clk_core} figure]} {
+      incr leaf_skipped
+      continue
+    }
+    lassign $figure slow fast
+    set above [eco_planned_above $inst]
+    set slow [expr {$slow + $above * $stage(slow)}]
+    set fast [expr {$fast + $above * $stage(fast)}]
+    incr leaf_count
+    set best 0
+    set best_error [expr {max(abs($slow - $target(core,slow)), abs($fast - $target(core,fast)))}]
+    for {set step 1} {$step <= $eco_leaf_max_stages} {incr step} {
+      set error [expr {max(abs($slow + $step * $stage(slow) - $target(core,slow)),
+                           abs($fast + $step * $stage(fast) - $target(core,fast)))}]
+      if {$error < $best_error - 1e-13} {
+        set best $step
+        set best_error $error
+      }
+    }
+    if {$best} {
+      lappend leaf_changes [get_pins [$inst getName]/A] {} $best
+      incr leaf_stages $best
+    }
+    set leaf_before [expr {$slow - $target(core,slow)}]
+    set leaf_after [expr {$leaf_before + $best * $stage(slow)}]
+    set leaf_spread(before,min) [expr {min($leaf_spread(before,min), $leaf_before)}]
+    set leaf_spread(before,max) [expr {max($leaf_spread(before,max), $leaf_before)}]
+    set leaf_spread(after,min) [expr {min($leaf_spread(after,min), $leaf_after)}]
+    set leaf_spread(after,max) [expr {max($leaf_spread(after,max), $leaf_after)}]
+  }
+  puts [format "eco balance: core leaves at ss from %+.1f to %+.1f ps of the target, %+.1f to %+.1f ps after" \
+    [expr {$leaf_spread(before,min) * 1e12}] [expr {$leaf_spread(before,max) * 1e12}] \
+    [expr {$leaf_spread(after,min) * 1e12}] [expr {$leaf_spread(after,max) * 1e12}]]
+  puts [format "eco balance: %d core leaves, %d to delay by %d stages in all; %d leaves of other domains" $leaf_count \
+    [expr {[llength $leaf_changes] / 3}] $leaf_stages $leaf_skipped]
+  if {!$leaf_count} {
+    error "eco balance: no leaf of the core domain found"
+  }
+  lappend changes {*}$leaf_changes
+}
+
 # Stages come out nearest the root first, the root taking the removed buffer's input net, whose wires are
 # routed again. Added stages stand beside the root, as the clock stage placed them. They are made in the
 # database with the dont-touch mark lifted from the root for the edit, since insert_buffer and the database

@@ -5,6 +5,8 @@ set eco_hold_margin 0
 set eco_clock_balance 1
 set eco_clock_balance_script unit_eco_balance.tcl
 set eco_balance_max_stages 8
+# and each early leaf of the core domain by at most this many stages (unit_eco_balance.tcl)
+set eco_leaf_max_stages 3
 
 # leaf nets over this slew at ss get a second driver, as at the clock stage
 set eco_clock_slew 60
