@@ -338,9 +338,10 @@ budget) before that was built.
      - In ``shift`` the domains share only the ``clk_test`` net, about 875 ps unshared on each side, and repair may
        buffer synchronizer inputs that are never captured in a shift cycle.
      - minor
-     - Open. Shift hold between domains and the buffers on synchronizer inputs are read on the next run before any
-       exception is written.
-     - sign-off ``slack`` in ``shift`` at SS and FF
+     - Read on U9: 2,615 of the 2,649 hold misses in ``shift`` were D inputs of scan flops, whose SE the case
+       analysis holds at 1; the shift constraints declare those D pins false (specification, Test), and the scan
+       paths keep their checks.
+     - sign-off ``slack`` in ``shift`` at SS and FF (U9b)
    * - K22
      - The test-clock chains are cell delay and are balanced at SS only, so they may drift against the trunk at FF
        inside the 250 ps shift port window.

@@ -148,7 +148,17 @@ the core's arrival in shift, in which U8's NoC registers came 193 ps and its TCK
 the ECO added 127 chain stages and took 61 out. The partitions' register means then lay within 28.8 ps of each
 other at SS, and the 1,552 edge registers within 35.9 ps of the mean at SS and 28.2 ps at FF, at a mean of
 942.3 ps at SS, 117 ps above U8's. The registers below one root of the mid-edge still spread by more than 100
-ps, which the balance, reading roots and gates, does not see.
+ps, which the balance, reading roots and gates, does not see. The ECO therefore also reads each leaf of the tree
+builder in the core domain, with the stages planned above it, and gives an early leaf up to three stages in
+front of its input; a late leaf is left, since no stage can be taken out below a root. On U9's routed database
+199 of 1,324 core leaves take one stage each, and the leaves' spread at SS goes from -49.7 to +60.8 ps of the
+target to -27.1 to +60.8 ps.
+
+A leaf whose clock pins are over 60 ps of slew at SS gets a second driver on the same input, which takes the
+farther half of its loads and stands at their middle; the first driver then moves to the middle of the loads it
+keeps. Left where it stood, a lane gate's leaf drove its one register 72 um away after two splits (U9). Wire
+buffers that the repair put on clock nets are split the same way when they drive a register's clock pin: one of
+them drove the TAP's falling-edge TDO flop at 205 ps at TT in U9.
 
 The NoC and TCK clocks each get a root buffer for their registers and one for their gates beside their mux, and a
 tree by the builder over their registers, which lie between x = 456 and 1,000 um. In each domain a short chain
@@ -182,10 +192,15 @@ The balance holds at one corner. At FF the partition views give 174.7 ps of inse
 buffers scale by about the same ratio (0.63 in run U6). The chains are cell delay and the partition's insertion
 includes wire delay, so the alignment at FF is measured, not assumed.
 
-The sub-stream inputs count from the mean arrival, through a reference register with which the edge register
-shares no credit for the derates. An edge register at the mean then needs about 60 ps of delay on its input
-at FF, against 5% of the insertion delay on each side, the uncertainty and its hold time, and the same 5% come
-off its 310.9 ps setup budget at SS. Hold is repaired at the top with SLVT hold cells (HB1xp67 to HB4xp67, which
+The sub-stream inputs count from the mean arrival. Up to run U9 the constraints took it through a reference
+register, the one nearest the mean, whose clock path the timer derates like any other and does not credit back
+where it shares the tree with the edge register (0.0 ps of pessimism removal on a path that shared 121 ps of
+it). The 5% derates then acted on about 940 ps of insertion on each side, and in U9 no delay on the input could
+meet setup at SS and hold at FF on 709 of the 1,544 inputs. Sign-off's constraints now take each corner's mean
+arrival as a number (Timing budgets), so that the derates act on the edge register's own clock and on the
+path inside. An edge register at the mean then needs about 30 ps of delay on its input at FF, against 5% of
+the insertion delay on the capture side, the uncertainty and its hold time, and 5% come off its 310.9 ps setup
+budget at SS. Hold is repaired at the top with SLVT hold cells (HB1xp67 to HB4xp67, which
 the platform otherwise bars), since an SLVT cell's delay at SS is 1.65 times its delay at FF, against 1.76 for
 LVT and 1.90 for RVT, and the repair may not take setup slack. Six RVT BUFx2 took 173 ps of the budget at SS on
 one input (run U8a), and the SLVT cells cut the count of hold cells from 10,665 to 4,771 in a trial of the
@@ -827,7 +842,12 @@ Timing budgets
 --------------
 
 Port budgets count from the mean clock arrival at the registers of the level, and clock insertion delay is not
-part of them.
+part of them. In the top's sign-off constraints the mean of the session's corner is taken as a number, added to
+each input delay and taken from each output delay, so that OCV falls on the level's own port register and the
+path inside, and the outside delay carries the other side's own variation. The flow times both corners in one
+session, where one number cannot serve both, and counts from the register nearest the mean at every corner,
+whose derated clock path makes it ask more of the layout than sign-off does. The partition's constraints count
+from that register too; its insertion is about 260 ps, and the derates on it cost about 26 ps.
 
 ======================================= ============ ============ ====================================================
 Path                                    Outside      Inside       Inside covers
@@ -844,7 +864,9 @@ The sub-stream budget is 65% of the period outside, because the projection engin
 capture flop close above its pin. This is why the 1,536 stream and header bits are captured in the spine under
 each partition. AXI has 800 - 360 = 440 ps inside. The inputs are taken as driven by BUFx4_ASAP7_75t_R, and each
 output drives 5 fF. The JTAG ports are timed on ``jtag_tck``, with TDO launched on the falling edge, and their
-delays are set in the constraints with their reasons.
+delays are set in the constraints with their reasons. In mode ``shift`` every port keeps 40% of ``clk_test``
+outside; ``jtag_tdo``, which carries no scan data there and changes on the falling edge, counts from the falling
+edge a whole test period after it changes.
 
 Inside the unit, the routes of the top to and from the partition pins must meet the 355.6 ps that the partition
 leaves outside, and the read-return data into the partitions has one cycle more (Top level). The project's flat
@@ -985,6 +1007,20 @@ pin and holds its own stages in reset while ``test_mode`` is 1. Plain flops are 
 synthesis, so that placed timing includes them, and the chains are stitched in layout. The chains of a partition
 are of about equal length, and a chain stays inside one clock domain. The asynchronously reset TAP flops are on
 no chain.
+
+In mode ``shift`` the case analysis holds ``scan_en``, and with it the SE pin of every scan flop, at 1, so each
+scan flop takes SI and its D input is not sampled: the cell's function is SE ? SI : D, and the kit gives its D
+checks under the condition !SE, besides an unconditional copy that the timer uses. With no capture mode, no D
+input is sampled in ``shift``, and the shift constraints declare the D pins of those flops false paths, found from
+the timer's constants. In run U9 these were 2,615 of the 2,649 hold misses in ``shift``, functional paths between
+domains that are asynchronous in ``func`` and share only ``clk_test`` in ``shift`` (review row K21).
+
+Hold is repaired at the top on the functional paths first and on the scan paths after them. The repair puts a
+hold cell at the first driver on the path whose loads miss hold, and with the scan path repaired together with
+the others its cells went where the flop's output also feeds logic: in run U9 three HB4xp67 (244 ps) on an
+assembler's header register served its next scan flop and delayed the fetch arbitration too, the worst setup
+path (-222.9 ps). Repaired last, a scan path's SI pin is the only load that still misses at that driver, and its
+cells go on the branch to SI alone.
 
 A BIST run sets a hold flag that only ``rst_core_n`` clears. The flag holds the merge and the read return in reset
 and reaches each partition through the registered copy in its partition stage, and it keeps them in reset during the

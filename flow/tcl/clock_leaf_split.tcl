@@ -1,21 +1,39 @@
 # A leaf of the tree whose clock pins are over the slew limit gets a second driver of its own kind on the same
 # input, which takes the loads farther from the first, or an sram alone. The moved pins keep their arrival
 # within a few ps, where a buffer in series would have added its delay to them.
+#
+# A level may name more buffers by clock_leaf_patterns: the repair's wire buffers end up on clock nets too, and
+# one of them drove the TAP's falling-edge TDO flop at 205 ps at TT (run U9). Such a buffer counts as a leaf only
+# when it drives a register's clock pin.
 proc split_clock_leaves {limit} {
+  global clock_leaf_patterns
+  set patterns [expr {[info exists clock_leaf_patterns] ? $clock_leaf_patterns : {clkbuf*}}]
   set block [ord::get_db_block]
   set split 0
   foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
+    set name [$inst getName]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+        break
+      }
+    }
+    if {!$matched || ![string match BUF* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} continue
     set loads {}
     set worst 0.0
+    set clocks_register [string match clkbuf* $name]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       lappend loads $iterm
       set worst [expr {max($worst, [get_property [get_pins [$iterm getName /]] slew_max])}]
+      if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set clocks_register 1
+      }
     }
-    if {$worst <= $limit || [llength $loads] < 2} continue
+    if {!$clocks_register || $worst <= $limit || [llength $loads] < 2} continue
     lassign [$inst getLocation] dx dy
     set srams {}
     foreach iterm $loads {

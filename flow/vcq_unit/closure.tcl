@@ -46,8 +46,10 @@ set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL H
 # hold cells that end at a register's data pin stand beside it
 set hold_cells_at_registers 1
 
-# a split clock leaf's first driver moves to the loads that it keeps (clock_leaf_split.tcl)
+# a split clock leaf's first driver moves to the loads that it keeps, and the repair's wire buffers that clock
+# a register are split like the tree's leaves (clock_leaf_split.tcl)
 set clock_leaf_recentre 1
+set clock_leaf_patterns {clkbuf* wire*}
 
 # functional paths are repaired for hold before the scan paths, so that a scan path's hold cells do not delay
 # the logic that its flop also drives (corners.tcl, repair_hold)
