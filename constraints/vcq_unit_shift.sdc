@@ -71,9 +71,12 @@ proc deselected_data_pins {} {
       lappend pins $data
     }
   }
-  if {![llength $pins]} {
-    error "deselected_data_pins: no scan flop has its SE pin at 1 in shift"
-  }
   return $pins
 }
-set_false_path -to [deselected_data_pins]
+# Before scan insertion (the early check on the synthesized netlist) no register has an SE pin and nothing is
+# declared; on a netlist with scan flops whose SE the case analysis does not reach, their D checks stay timed.
+set deselected [deselected_data_pins]
+if {[llength $deselected]} {
+  # the D inputs that SE deselects in shift, as above
+  set_false_path -to $deselected
+}
