@@ -150,9 +150,9 @@ other at SS, and the 1,552 edge registers within 35.9 ps of the mean at SS and 2
 942.3 ps at SS, 117 ps above U8's. The registers below one root of the mid-edge still spread by more than 100
 ps, which the balance, reading roots and gates, does not see. The ECO therefore also reads each leaf of the tree
 builder in the core domain, with the stages planned above it, and gives an early leaf up to three stages in
-front of its input; a late leaf is left, since no stage can be taken out below a root. On U9's routed database
-199 of 1,324 core leaves take one stage each, and the leaves' spread at SS goes from -49.7 to +60.8 ps of the
-target to -27.1 to +60.8 ps.
+front of its input; a late leaf is left, since no stage can be taken out below a root. On U9's routed database,
+with the root and gate changes counted, the 1,324 core leaves lie from -38.7 to +34.1 ps of the target at SS;
+52 take one stage each, and the spread becomes -29.1 to +34.1 ps.
 
 A leaf whose clock pins are over 60 ps of slew at SS gets a second driver on the same input, which takes the
 farther half of its loads and stands at their middle; the first driver then moves to the middle of the loads it

@@ -319,7 +319,8 @@ if {[info exists eco_leaf_max_stages] && $eco_leaf_max_stages > 0} {
         break
       }
       if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-      set name [$inst getName]/[[$input getMTerm] getName]
+      # the database escapes the brackets of flattened names, the timer's names do not
+      set name [string map {\\ {}} [$inst getName]]/[[$input getMTerm] getName]
       if {[dict exists $planned $name]} {
         incr total [dict get $planned $name]
       }
