@@ -52,9 +52,10 @@ with a short README that lists them.
      - ``write_sdc`` by OpenSTA after reading the project's constraints on the final netlist and its SPEF at SS
 
 ``vcq_unit.v`` instantiates ``vcq_part`` as ``u_part0`` to ``u_part7``. A flat analysis reads ``vcq_part.v`` with
-it and the partition's SPEF once for each instance. The written SDC names as ``-reference_pin`` the register clock
-pin nearest the mean clock arrival of the layout, from which the port delays count, so it belongs to that
-layout and is written again with each one.
+it and the partition's SPEF once for each instance. The top's written SDC holds each port delay with the mean
+clock arrival of the layout at SS added to it (inputs) or taken from it (outputs), as the project's sign-off
+constraints take it at each corner; the partition's names as ``-reference_pin`` the register clock pin nearest
+the mean. Either belongs to its layout and is written again with each one.
 
 The top's timing models are written in mode ``func`` from the flow's constraints, which leave ``scan_en`` and
 ``test_mode`` free and put no driver on the clock ports, and without derates, as the partition's are. Their
@@ -100,7 +101,8 @@ Pins
 
 All 2,886 signal pins are M5 shapes on the south edge. VDD and VSS are M9 straps over the whole die (Power). The
 port budgets below are the time outside the unit, counted from the mean clock arrival at the unit's registers of
-the port's clock, with all minimum delays at 0. The inputs are timed as driven by BUFx4_ASAP7_75t_R and the
+the port's clock, with all minimum delays at 0. The unit's sign-off applies its 5% OCV to its own port registers'
+clock and the path inside, not to the outside delay, which must hold the other side's own variation. The inputs are timed as driven by BUFx4_ASAP7_75t_R and the
 outputs as loaded with 5 fF, so the cluster must buffer each port close to its pin. Positions are those of run
 U8, in um from the west edge.
 

@@ -10,8 +10,9 @@ read_verilog $::env(VCQ_NETLIST)
 link_design $::env(VCQ_DESIGN)
 read_spef $::env(VCQ_SPEF)
 
-# The port delays count from the register nearest the mean clock arrival of this layout. The written SDC names
-# that register as the reference pin, so that it no longer needs the sign-off helpers that chose it.
+# The port delays count from the mean clock arrival of this layout at SS, which the top's constraints add to each
+# input delay and take from each output delay, and the partition's take from the register nearest that mean as
+# the reference pin. The written SDC holds the result, so that it no longer needs the sign-off helpers.
 set ::clock_tree_built 1
 read_sdc $::env(VCQ_SDC)
 write_sdc -no_timestamp $::env(VCQ_OUT)
