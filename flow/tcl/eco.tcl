@@ -1,4 +1,7 @@
-read_db $::env(VCQ_BUILD)/routed.odb
+# a second pass reads the first one's database, named with its output by the level's make rules
+set eco_input [expr {[info exists ::env(VCQ_ECO_INPUT)] ? $::env(VCQ_ECO_INPUT) : "$::env(VCQ_BUILD)/routed.odb"}]
+set eco_output [expr {[info exists ::env(VCQ_ECO_OUTPUT)] ? $::env(VCQ_ECO_OUTPUT) : "$::env(VCQ_BUILD)/eco.odb"}]
+read_db $eco_input
 source $::env(VCQ_SETTINGS)
 source $::env(VCQ_CLOSURE)
 source $::env(VCQ_ECO_SETTINGS)
@@ -8,7 +11,7 @@ read_sdc $::env(VCQ_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(VCQ_DONT_USE)
 
-set reports $::env(VCQ_BUILD)/reports
+set reports $::env(VCQ_BUILD)/reports/[file rootname [file tail $eco_output]]
 file mkdir $reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -109,6 +112,32 @@ if {[info exists eco_port_skew]} {
 if {[info exists eco_clock_slew]} {
   source [file join [file dirname [info script]] clock_leaf_split.tcl]
   puts "eco: [split_clock_leaves $eco_clock_slew] clock drivers split"
+}
+
+# A clock gate whose gated net is over the leaf limit at ss takes a stronger gate of the same kind. The gates
+# are ICGx1, which the repairs may not size, and a leaf split below a gate doubles its load: in run U9b one drove
+# 19 fF at 299 ps, 137 ps of delay, and made the worst hold miss (-111.0 ps at SS) on a scan path into its register.
+if {[info exists eco_gate_slew]} {
+  set gate_master [[ord::get_db] findMaster $eco_gate_cell]
+  set strengthened 0
+  foreach inst [$block getInsts] {
+    if {![string match ICGx1_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [get_property [get_pins [$iterm getName /]] slew_max])}]
+      }
+    }
+    if {$worst <= $eco_gate_slew} continue
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $gate_master
+    $inst setDoNotTouch $kept
+    incr strengthened
+  }
+  puts "eco: $strengthened clock gates over $eco_gate_slew ps at their loads now $eco_gate_cell"
 }
 
 # the slew limit with a margin, since the routes that follow lengthen some wires
@@ -233,4 +262,4 @@ report_worst_slack -min
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/eco_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/eco_hold.rpt
 
-write_db $::env(VCQ_BUILD)/eco.odb
+write_db $eco_output

@@ -17,3 +17,7 @@ set eco_setup_margin 0
 # slew is repaired to this share below the limit, in percent (U8: 22 pins over 320 ps at ss, worst 403 ps)
 set eco_slew_margin 10
 set eco_slew_limit 320
+
+# a clock gate whose gated net is over this slew at ss takes the stronger gate
+set eco_gate_slew 60
+set eco_gate_cell ICGx5_ASAP7_75t_R
