@@ -152,3 +152,9 @@ load_ff = 5.0
 [[fault]]
 patch = "tests/faults/rr_control_unregistered.patch"
 fails = "bench"
+
+# Each port's target address is a register that a select reads two cycles after the header at the earliest. A
+# copy whose sum lags by one more cycle must fail the assertion in vcq_merge.
+[[fault]]
+patch = "tests/faults/merge_target_late.patch"
+fails = "bench"

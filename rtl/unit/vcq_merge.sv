@@ -113,6 +113,7 @@ module vcq_merge (
     logic       attribute_wait;
     logic       attribute_wait_next;
     logic       attribute_hold;
+    logic [39:6] target_high;
 
     assign take          = in_valid[part] & in_ready[part];
     assign header        = take & ~busy;
@@ -157,9 +158,14 @@ module vcq_merge (
     // work taken in under the attribute values before the last change
     assign epoch_old[part] = request_epoch != epoch;
 
-    // Each port's address is moved by its offset ahead of the selects, from registered values, so that the adder
-    // is off the path from a grant to the FIFO entry (903 ps in run U8a).
-    assign target_address[part] = {header_address[part][39:6] + offsets[part], header_address[part][5:0]};
+    // The target address is registered, which takes the adder and the offset wires off the path from a grant to
+    // the FIFO entry. It is read at a select, two cycles after the header at the earliest, and neither the
+    // header registers nor the port's own offset change while a beat or a fetch waits.
+    always_ff @(posedge clk) begin
+      target_high <= header_address[part][39:6] + offsets[part];
+    end
+
+    assign target_address[part] = {target_high, header_address[part][5:0]};
     assign old_work[part]  = (full[part] | fetch_valid[part] | (busy & request_kind == KIND_WRITE)) &
                              epoch_old[part];
 
@@ -240,6 +246,10 @@ module vcq_merge (
       if (rst_n) begin
         assert (!(fetch_valid[part] && full[part]))
           else $error("vcq_merge: partition %0d holds a fetch and a beat at once", part);
+      end
+      if (rst_n && (w_select[part][FIELDS] || ar_select[part][ADDRESS_COPIES])) begin
+        assert (target_high == header_address[part][39:6] + offsets[part])
+          else $error("vcq_merge: partition %0d target address does not follow its header and offset", part);
       end
     end
 
