@@ -3,6 +3,7 @@ module vcq_assembler (
   input  logic         rst_n,
   input  logic         test_enable,
 
+  input  logic         header_open,
   input  logic         write_header,
   input  logic         fetch_header,
   input  logic         value_take,
@@ -22,31 +23,37 @@ module vcq_assembler (
 );
 
   logic       active;
+  logic       active_next;
   logic       ends;
   logic       header_take;
   logic       header_clk;
   logic [2:0] lane;
+  logic [2:0] lane_next;
+  logic [7:0] lane_open;
   logic [7:0] count;
 
   assign ends        = data_take & last;
   assign full_next   = (full & ~push) | ends;
   assign header_take = write_header | fetch_header | value_take;
+  assign active_next = (active & ~ends) | write_header;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
       full   <= 1'b0;
     end else begin
-      active <= (active & ~ends) | write_header;
+      active <= active_next;
       full   <= full_next;
     end
   end
 
   // A fetch header, or an attribute value on its way to the unit registers, is held in the same registers as
-  // a write header, because the port takes nothing else while any of them waits.
+  // a write header, because the port takes nothing else while any of them waits. The gate is opened by a flop
+  // that is high whenever these registers hold nothing, so they also load idle bus words, and no wire from the
+  // request stage under the partition reaches its enable.
   vcq_clock_gate u_header_gate (
     .clk         (clk),
-    .enable      (header_take),
+    .enable      (header_open),
     .test_enable (test_enable),
     .gated_clk   (header_clk)
   );
@@ -57,13 +64,34 @@ module vcq_assembler (
     header_length  <= word[63:56];
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    lane_next = lane;
     if (write_header) begin
-      lane  <= word[5:3];
+      lane_next = word[5:3];
+    end else if (data_take) begin
+      lane_next = lane + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane <= lane_next;
+    if (write_header) begin
       count <= 8'd0;
     end else if (data_take) begin
-      lane  <= lane + 3'd1;
       count <= count + 8'd1;
+    end
+  end
+
+  // Each lane gate has a flop of its own, holding active && lane == index, so that no flop fans out across the
+  // gates and no far wire reaches them. A gate is then open while its word is awaited, valid or not, and a word
+  // loaded without valid is overwritten by the real one before the lane moves on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_open <= '0;
+    end else begin
+      for (int index = 0; index < 8; index++) begin
+        lane_open[index] <= active_next && lane_next == 3'(index);
+      end
     end
   end
 
@@ -82,7 +110,7 @@ module vcq_assembler (
     logic [63:0] lane_word;
 
     assign beat_data[64*index +: 64] = lane_word;
-    assign lane_enable = data_take && lane == index;
+    assign lane_enable = lane_open[index];
 
     vcq_clock_gate u_gate (
       .clk         (clk),
@@ -110,6 +138,10 @@ module vcq_assembler (
         else $error("vcq_assembler: write of length %0d ends after %0d words", header_length, count + 8'd1);
       assert (!(push && !full))
         else $error("vcq_assembler: push without a beat");
+      assert (!(header_take && !header_open))
+        else $error("vcq_assembler: header taken with the header gate shut");
+      assert (lane_open == (active ? 8'(1) << lane : 8'd0))
+        else $error("vcq_assembler: lane gates %b open at lane %0d", lane_open, lane);
     end
   end
 

@@ -96,7 +96,9 @@ module vcq_merge (
   // request ports
   for (genvar part = 0; part < 8; part++) begin : g_port
     logic       take;
+    logic       ready;
     logic       busy;
+    logic       busy_next;
     logic [1:0] request_kind;
     logic       request_head;
     logic       header;
@@ -113,9 +115,10 @@ module vcq_merge (
     logic       attribute_wait;
     logic       attribute_wait_next;
     logic       attribute_hold;
+    logic       header_open;
     logic [39:6] target_high;
 
-    assign take          = in_valid[part] & in_ready[part];
+    assign take          = in_valid[part] & ready;
     assign header        = take & ~busy;
     assign write_header  = header & (in_kind[part] == KIND_WRITE);
     assign fetch_header  = header & (in_kind[part] == KIND_FETCH);
@@ -123,11 +126,13 @@ module vcq_merge (
     assign write_data    = take & busy & (request_kind == KIND_WRITE);
     assign config_value  = take & busy & (request_kind == KIND_CONFIG);
 
+    assign busy_next     = take ? ~in_last[part] : busy;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         busy <= 1'b0;
-      end else if (take) begin
-        busy <= ~in_last[part];
+      end else begin
+        busy <= busy_next;
       end
 
       if (header) begin
@@ -193,13 +198,34 @@ module vcq_merge (
       end
     end
 
-    // the ready is a flop, so it can only look at state: the port holds while a fetch waits and while a
-    // beat waits for the FIFO, so no configuration of this partition is applied under a waiting beat
+    // The ready is a flop, so it can only look at state: the port holds while a fetch waits and while a
+    // beat waits for the FIFO, so no configuration of this partition is applied under a waiting beat. The
+    // port's take logic reads a copy of its own, so that the flop driving the spine drives nothing else.
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         in_ready[part] <= 1'b0;
       end else begin
         in_ready[part] <= ~fetch_valid_next & ~full_next[part] & ~attribute_hold;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready <= 1'b0;
+      end else begin
+        ready <= ~fetch_valid_next & ~full_next[part] & ~attribute_hold;
+      end
+    end
+
+    // header registers free for the next header or attribute value, as they are in reset
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        header_open <= 1'b1;
+      end else begin
+        header_open <= (~busy_next & ~full_next[part] & ~fetch_valid_next & ~attribute_take[part]) |
+                       attribute_wait_next;
       end
     end
 
@@ -246,6 +272,11 @@ module vcq_merge (
       if (rst_n) begin
         assert (!(fetch_valid[part] && full[part]))
           else $error("vcq_merge: partition %0d holds a fetch and a beat at once", part);
+        assert (header_open == ((!busy && !full[part] && !fetch_valid[part] && !attribute_taken[part]) ||
+                                attribute_wait))
+          else $error("vcq_merge: partition %0d header gate open out of turn", part);
+        assert (!(busy && request_kind == KIND_WRITE && !ready))
+          else $error("vcq_merge: partition %0d not ready inside a write", part);
       end
       if (rst_n && (w_select[part][FIELDS] || ar_select[part][ADDRESS_COPIES])) begin
         assert (target_high == header_address[part][39:6] + offsets[part])
@@ -258,6 +289,7 @@ module vcq_merge (
       .clk               (clk),
       .rst_n             (rst_n),
       .test_enable       (test_enable),
+      .header_open       (header_open),
       .write_header      (write_header),
       .fetch_header      (fetch_header),
       .value_take        (attribute_take[part]),
