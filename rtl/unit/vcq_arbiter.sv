@@ -8,44 +8,31 @@ module vcq_arbiter #(
   output logic [N-1:0] grant
 );
 
-  function automatic int index_bits(int count);
-    int bits;
-    bits = 1;
-    while ((1 << bits) < count) begin
-      bits++;
+  logic [N-1:0] above;
+  logic [N-1:0] request_above;
+  logic [N-1:0] winner;
+
+  function automatic logic [N-1:0] any_below(logic [N-1:0] bits);
+    logic [N-1:0] below;
+    below = '0;
+    for (int index = 1; index < N; index++) begin
+      below[index] = below[index-1] | bits[index-1];
     end
-    return bits;
+    return below;
   endfunction
 
-  localparam int INDEX_BITS = index_bits(N);
-
-  logic [INDEX_BITS-1:0] first;
-  logic [INDEX_BITS-1:0] winner;
-  logic                  found;
-
-  // round robin from the entry after the last winner
-  always_comb begin
-    grant  = '0;
-    winner = first;
-    found  = 1'b0;
-    for (int offset = 0; offset < N; offset++) begin
-      logic [INDEX_BITS-1:0] candidate;
-      candidate = INDEX_BITS'((32'(first) + offset) % N);
-      if (!found && request[candidate]) begin
-        found  = 1'b1;
-        winner = candidate;
-      end
-    end
-    if (enable && found) begin
-      grant[winner] = 1'b1;
-    end
-  end
+  // Round robin from the entry after the last winner. The pointer is held as a mask of the entries above the
+  // last winner, so that the grant comes from two searches for the lowest request side by side and no index is
+  // decoded on the way.
+  assign request_above = request & above;
+  assign winner        = |request_above ? request_above & ~any_below(request_above) : request & ~any_below(request);
+  assign grant         = enable ? winner : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first <= '0;
-    end else if (enable && found) begin
-      first <= INDEX_BITS'((32'(winner) + 1) % N);
+      above <= '1;
+    end else if (enable && |request) begin
+      above <= any_below(winner);
     end
   end
 

@@ -47,6 +47,7 @@ module vcq_merge (
   logic [7:0]         header_head;
   logic [7:0][39:0]   header_address;
   logic [7:0][39:0]   target_address;
+  logic [7:0]         queue_head;
   logic [7:0][7:0]    header_length;
   logic [7:0][7:0]    beat_lanes;
   logic [7:0][511:0]  beat_data;
@@ -100,7 +101,6 @@ module vcq_merge (
     logic       busy;
     logic       busy_next;
     logic [1:0] request_kind;
-    logic       request_head;
     logic       header;
     logic       write_header;
     logic       write_data;
@@ -110,7 +110,6 @@ module vcq_merge (
     logic       config_attribute;
     logic       config_offset;
     logic       fetch_valid_next;
-    logic       queue_head;
     logic       request_epoch;
     logic       attribute_wait;
     logic       attribute_wait_next;
@@ -135,10 +134,11 @@ module vcq_merge (
         busy <= busy_next;
       end
 
+      // queue_head is a copy of header_head for the fence and fetch-busy lookups alone
       if (header) begin
-        request_kind  <= in_kind[part];
-        request_head  <= in_head[part];
-        request_epoch <= epoch;
+        request_kind     <= in_kind[part];
+        queue_head[part] <= in_head[part];
+        request_epoch    <= epoch;
       end
 
       if (config_header) begin
@@ -175,14 +175,14 @@ module vcq_merge (
                              epoch_old[part];
 
     // a write also waits behind a fetch of its queue, so that the queue reaches AXI in order
-    assign queue_head      = header_head[part];
-    assign w_request[part] = full[part] & ~w_select[part][FIELDS] & fence_open[{3'(part), queue_head}] &
-                             ~fetch_busy[{3'(part), queue_head}] & (old_work_q[part] | ~old_pending_q);
+    assign w_request[part] = full[part] & ~w_select[part][FIELDS] & fence_open[{3'(part), queue_head[part]}] &
+                             ~fetch_busy[{3'(part), queue_head[part]}] & (old_work_q[part] | ~old_pending_q);
 
     // a fetch waits here for its fence, holding the port
     assign fetch_valid_next = (fetch_valid[part] & ~ar_sent[part]) | fetch_header;
-    assign ar_request[part] = fetch_valid[part] & ~ar_select[part][ADDRESS_COPIES] & fence_clear[{3'(part), queue_head}] &
-                              ~fetch_busy[{3'(part), queue_head}] & (old_work_q[part] | ~old_pending_q);
+    assign ar_request[part] = fetch_valid[part] & ~ar_select[part][ADDRESS_COPIES] &
+                              fence_clear[{3'(part), queue_head[part]}] & ~fetch_busy[{3'(part), queue_head[part]}] &
+                              (old_work_q[part] | ~old_pending_q);
 
     // attribute values, taken by one owning port at a time
     assign attribute_wait          = busy & (request_kind == KIND_CONFIG) & config_attribute;
@@ -258,7 +258,7 @@ module vcq_merge (
       if (rst_n && take) begin
         assert (in_kind[part] != 2'd3)
           else $error("vcq_merge: partition %0d sent request kind 3", part);
-        assert (!busy || (in_kind[part] == request_kind && in_head[part] == request_head))
+        assert (!busy || (in_kind[part] == request_kind && in_head[part] == queue_head[part]))
           else $error("vcq_merge: partition %0d interleaved two requests", part);
         assert (!(fetch_header && !in_last[part]))
           else $error("vcq_merge: partition %0d sent a fetch with data words", part);
@@ -277,6 +277,8 @@ module vcq_merge (
           else $error("vcq_merge: partition %0d header gate open out of turn", part);
         assert (!(busy && request_kind == KIND_WRITE && !ready))
           else $error("vcq_merge: partition %0d not ready inside a write", part);
+        assert (!((fetch_valid[part] || full[part]) && queue_head[part] != header_head[part]))
+          else $error("vcq_merge: partition %0d queue head differs from its header", part);
       end
       if (rst_n && (w_select[part][FIELDS] || ar_select[part][ADDRESS_COPIES])) begin
         assert (target_high == header_address[part][39:6] + offsets[part])
