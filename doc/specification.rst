@@ -117,7 +117,8 @@ by instance name, and every copy of their clock gates belongs to it. Taken
 into regions 2 to 5 by location, a path inside the merge that crossed the centre shared only the run from the
 mux to the centre, and the derates acted on about 800 ps on each side (the merge's select paths at -156.9 and
 -175.7 ps in run U7, inside +35.5 ps with ideal clocks in run U3). Those paths are now shortened in the RTL
-instead (the merge's selects in address slices, and each port's offset added ahead of the selects), and a path
+instead (the merge's selects in address slices, and each port's target address registered ahead of the
+selects), and a path
 between two groups of the mid-edge region shares the trunk down to the node above both taps. The tree builder builds each
 tree below each root, and the tree below each clock gate, from the region's sinks alone. A leaf whose clock pins
 are over 60 ps of slew at SS (about 42 ps at TT) is split into two drivers on the same input.
@@ -428,6 +429,25 @@ one entry spare and takes a response while at most 6 entries are in use. The rea
 cycle after an R beat is first offered, and the beat is written into the read FIFO and pushed in that cycle unless
 it is dropped. R therefore takes a beat in every second NoC cycle at most. The push and the entry gates of the read
 FIFO are decided from the registered ready and R fields, not from ``axi_rvalid``.
+
+Each port adds its offset to the upper 34 bits of its header address in a register of its own, the target
+address, and the write and fetch selects read that register instead of an adder. A select comes two cycles after
+the header at the earliest. While a beat or a fetch waits, the port's ready is low, so its header registers hold,
+and its offset cannot change because only the port's own configuration writes it. ``vcq_merge`` asserts in
+simulation that the register equals the sum of header address and offset in every cycle in which a select reads
+it. On a copy of the RTL whose sum passes one more register, the assertion fails in 8 of the 12 unit runs, in
+``vcq_unit_tb +test=config +seed=3`` at 1,006 ns on partition 4. The other four pass on that copy, because a
+write's select comes at least three cycles after its header, and only a fetch's comes after two.
+
+The clock gates of a port's header registers and of its eight lane words are each opened by a flop of their own,
+which follows only the port's state. A lane gate is open in every cycle in which its word is awaited, whether or
+not a word is offered, and the header gate whenever the header registers hold nothing, so these registers also
+take idle words of the bus. A word taken without ``in_valid`` is overwritten by the real one before the lane
+moves on, and the header registers are read only while a beat, a fetch or an attribute value waits in them. No
+wire from a request stage then reaches a clock-gate enable. These gates see their clock about 150 ps before their
+registers, and after the clock tree of run U10 the request stages reached the header gate enables with
+-91.1 ps and the ready flops the lane gate enables with -99.0 ps at SS. The take logic of each port reads a copy
+of the port's ready flop, so that the flop driving the spine drives nothing else.
 
 The write fence keeps a counter for each of the 16 head queues. A counter is incremented when a write enters the
 write FIFO and decremented by its B response, and it is held at zero while the crossings are stopped. A fetch
@@ -1249,3 +1269,9 @@ design. These have the argument:
 
 The surviving mutants of the partition, the condition on ``leftover_copy`` in ``leftover_ok`` and a
 ``decode_wait`` set outside a fetch, are caught by the two checks of the partition bench above.
+
+One survivor of the top has neither a test nor such an argument. In ``vcq_arbiter``, a term of ``any_below`` held
+at 1 in the write arbiter gives the ports from that index up a fixed priority over the rest. The ports can tell
+it from the design, because the writes of different partitions then leave in another order, but that order is
+free at the ports, and no unit run checks the round robin of the writes as ``fetch_round_robin`` checks that of
+the fetches. The mutant stands until such a check is written.
