@@ -47,6 +47,7 @@ module vcq_merge (
   logic [7:0]         header_head;
   logic [7:0][39:0]   header_address;
   logic [7:0][39:0]   target_address;
+  logic [7:0]         queue_head;
   logic [7:0][7:0]    header_length;
   logic [7:0][7:0]    beat_lanes;
   logic [7:0][511:0]  beat_data;
@@ -96,9 +97,10 @@ module vcq_merge (
   // request ports
   for (genvar part = 0; part < 8; part++) begin : g_port
     logic       take;
+    logic       ready;
     logic       busy;
+    logic       busy_next;
     logic [1:0] request_kind;
-    logic       request_head;
     logic       header;
     logic       write_header;
     logic       write_data;
@@ -108,13 +110,14 @@ module vcq_merge (
     logic       config_attribute;
     logic       config_offset;
     logic       fetch_valid_next;
-    logic       queue_head;
     logic       request_epoch;
     logic       attribute_wait;
     logic       attribute_wait_next;
     logic       attribute_hold;
+    logic       header_open;
+    logic [39:6] target_high;
 
-    assign take          = in_valid[part] & in_ready[part];
+    assign take          = in_valid[part] & ready;
     assign header        = take & ~busy;
     assign write_header  = header & (in_kind[part] == KIND_WRITE);
     assign fetch_header  = header & (in_kind[part] == KIND_FETCH);
@@ -122,17 +125,20 @@ module vcq_merge (
     assign write_data    = take & busy & (request_kind == KIND_WRITE);
     assign config_value  = take & busy & (request_kind == KIND_CONFIG);
 
+    assign busy_next     = take ? ~in_last[part] : busy;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         busy <= 1'b0;
-      end else if (take) begin
-        busy <= ~in_last[part];
+      end else begin
+        busy <= busy_next;
       end
 
+      // queue_head is a copy of header_head for the fence and fetch-busy lookups alone
       if (header) begin
-        request_kind  <= in_kind[part];
-        request_head  <= in_head[part];
-        request_epoch <= epoch;
+        request_kind     <= in_kind[part];
+        queue_head[part] <= in_head[part];
+        request_epoch    <= epoch;
       end
 
       if (config_header) begin
@@ -157,21 +163,26 @@ module vcq_merge (
     // work taken in under the attribute values before the last change
     assign epoch_old[part] = request_epoch != epoch;
 
-    // Each port's address is moved by its offset ahead of the selects, from registered values, so that the adder
-    // is off the path from a grant to the FIFO entry (903 ps in run U8a).
-    assign target_address[part] = {header_address[part][39:6] + offsets[part], header_address[part][5:0]};
+    // The target address is registered, which takes the adder and the offset wires off the path from a grant to
+    // the FIFO entry. It is read at a select, two cycles after the header at the earliest, and neither the
+    // header registers nor the port's own offset change while a beat or a fetch waits.
+    always_ff @(posedge clk) begin
+      target_high <= header_address[part][39:6] + offsets[part];
+    end
+
+    assign target_address[part] = {target_high, header_address[part][5:0]};
     assign old_work[part]  = (full[part] | fetch_valid[part] | (busy & request_kind == KIND_WRITE)) &
                              epoch_old[part];
 
     // a write also waits behind a fetch of its queue, so that the queue reaches AXI in order
-    assign queue_head      = header_head[part];
-    assign w_request[part] = full[part] & ~w_select[part][FIELDS] & fence_open[{3'(part), queue_head}] &
-                             ~fetch_busy[{3'(part), queue_head}] & (old_work_q[part] | ~old_pending_q);
+    assign w_request[part] = full[part] & ~w_select[part][FIELDS] & fence_open[{3'(part), queue_head[part]}] &
+                             ~fetch_busy[{3'(part), queue_head[part]}] & (old_work_q[part] | ~old_pending_q);
 
     // a fetch waits here for its fence, holding the port
     assign fetch_valid_next = (fetch_valid[part] & ~ar_sent[part]) | fetch_header;
-    assign ar_request[part] = fetch_valid[part] & ~ar_select[part][ADDRESS_COPIES] & fence_clear[{3'(part), queue_head}] &
-                              ~fetch_busy[{3'(part), queue_head}] & (old_work_q[part] | ~old_pending_q);
+    assign ar_request[part] = fetch_valid[part] & ~ar_select[part][ADDRESS_COPIES] &
+                              fence_clear[{3'(part), queue_head[part]}] & ~fetch_busy[{3'(part), queue_head[part]}] &
+                              (old_work_q[part] | ~old_pending_q);
 
     // attribute values, taken by one owning port at a time
     assign attribute_wait          = busy & (request_kind == KIND_CONFIG) & config_attribute;
@@ -187,13 +198,34 @@ module vcq_merge (
       end
     end
 
-    // the ready is a flop, so it can only look at state: the port holds while a fetch waits and while a
-    // beat waits for the FIFO, so no configuration of this partition is applied under a waiting beat
+    // The ready is a flop, so it can only look at state: the port holds while a fetch waits and while a
+    // beat waits for the FIFO, so no configuration of this partition is applied under a waiting beat. The
+    // port's take logic reads a copy of its own, so that the flop driving the spine drives nothing else.
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         in_ready[part] <= 1'b0;
       end else begin
         in_ready[part] <= ~fetch_valid_next & ~full_next[part] & ~attribute_hold;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready <= 1'b0;
+      end else begin
+        ready <= ~fetch_valid_next & ~full_next[part] & ~attribute_hold;
+      end
+    end
+
+    // header registers free for the next header or attribute value, as they are in reset
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        header_open <= 1'b1;
+      end else begin
+        header_open <= (~busy_next & ~full_next[part] & ~fetch_valid_next & ~attribute_take[part]) |
+                       attribute_wait_next;
       end
     end
 
@@ -226,7 +258,7 @@ module vcq_merge (
       if (rst_n && take) begin
         assert (in_kind[part] != 2'd3)
           else $error("vcq_merge: partition %0d sent request kind 3", part);
-        assert (!busy || (in_kind[part] == request_kind && in_head[part] == request_head))
+        assert (!busy || (in_kind[part] == request_kind && in_head[part] == queue_head[part]))
           else $error("vcq_merge: partition %0d interleaved two requests", part);
         assert (!(fetch_header && !in_last[part]))
           else $error("vcq_merge: partition %0d sent a fetch with data words", part);
@@ -240,6 +272,17 @@ module vcq_merge (
       if (rst_n) begin
         assert (!(fetch_valid[part] && full[part]))
           else $error("vcq_merge: partition %0d holds a fetch and a beat at once", part);
+        assert (header_open == ((!busy && !full[part] && !fetch_valid[part] && !attribute_taken[part]) ||
+                                attribute_wait))
+          else $error("vcq_merge: partition %0d header gate open out of turn", part);
+        assert (!(busy && request_kind == KIND_WRITE && !ready))
+          else $error("vcq_merge: partition %0d not ready inside a write", part);
+        assert (!((fetch_valid[part] || full[part]) && queue_head[part] != header_head[part]))
+          else $error("vcq_merge: partition %0d queue head differs from its header", part);
+      end
+      if (rst_n && (w_select[part][FIELDS] || ar_select[part][ADDRESS_COPIES])) begin
+        assert (target_high == header_address[part][39:6] + offsets[part])
+          else $error("vcq_merge: partition %0d target address does not follow its header and offset", part);
       end
     end
 
@@ -248,6 +291,7 @@ module vcq_merge (
       .clk               (clk),
       .rst_n             (rst_n),
       .test_enable       (test_enable),
+      .header_open       (header_open),
       .write_header      (write_header),
       .fetch_header      (fetch_header),
       .value_take        (attribute_take[part]),
