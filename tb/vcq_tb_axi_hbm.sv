@@ -107,6 +107,7 @@ module vcq_tb_axi_hbm (
 
   // run settings
   int          aw_ready_percent = 100;
+  int          aw_budget = -1;
   int          w_ready_percent = 100;
   int          ar_ready_percent = 100;
   int          b_latency_min = 1;
@@ -157,6 +158,7 @@ module vcq_tb_axi_hbm (
   int            errors = 0;
   longint        writes = 0;
   longint        fetches = 0;
+  logic [3:0]    aw_order [$];
   logic [3:0]    ar_order [$];
   longint        w_valid_cycles = 0;
   int            b_errors = 0;
@@ -647,6 +649,10 @@ module vcq_tb_axi_hbm (
       end
       if (awvalid && awready) begin
         aw_q.push_back(aw);
+        aw_order.push_back(aw.id);
+        if (aw_budget > 0) begin
+          aw_budget--;
+        end
         outstanding[aw.id]++;
         if (cycle <= stale_until) begin
           stale[aw.id]++;
@@ -740,7 +746,8 @@ module vcq_tb_axi_hbm (
       end
       rvalid <= r_active;
 
-      awready <= ready_draw(aw_ready_percent);
+      // AW takes at most aw_budget more writes, or any number at -1
+      awready <= ready_draw(aw_ready_percent) && aw_budget != 0;
       wready <= ready_draw(w_ready_percent);
       arready <= ready_draw(ar_ready_percent);
 

@@ -13,6 +13,9 @@ module vcq_unit_tb;
   localparam realtime NOC_PERIOD = 0.8;
   localparam realtime TRST_LENGTH = 10.0;
 
+  // writes held past the merge while AW waits: the write FIFO's 4 entries and the 2 output entries
+  localparam int WRITES_BUFFERED = 6;
+
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_ERR_STATUS = 4'b1010;
@@ -1275,6 +1278,7 @@ module vcq_unit_tb;
       drain(20000, "rounding boundaries");
 
       fetch_round_robin();
+      write_round_robin();
     endtask
 
     // a decode step on every head at once, behind a slow AR channel, so that the first fetches of all partitions
@@ -1305,6 +1309,90 @@ module vcq_unit_tb;
           issued[p] = 1;
         end
       end
+    endtask
+
+    // Prefill writes of every partition behind an AW channel that takes 1 to 8 writes at a time and holds in
+    // between. Each hold outlasts the refill of a port, so when AW opens again every partition with writes left has
+    // one waiting at the merge, behind the WRITES_BUFFERED writes issued before the hold. Writes are issued
+    // round-robin, so the next writes on AW come one from each waiting partition, and the partition issued last
+    // before the hold comes after all the others.
+    task automatic write_round_robin();
+      automatic int total [PARTS];
+      automatic int writes = 0;
+      automatic int opened [$];
+      automatic int budget [$];
+      back_pressure(100, 4, 8);
+      hbm.aw_ready_percent = 10;
+      hbm.aw_budget = 0;
+      hbm.aw_order.delete();
+      for (int p = 0; p < PARTS; p++) begin
+        automatic longint earlier = expected_writes;
+        plan_prefill_groups(p, 0, 1);
+        plan_prefill_groups(p, 1, 1 + p % 2);
+        flush_plan(p);
+        total[p] = int'(expected_writes - earlier);
+        writes += total[p];
+      end
+
+      // rounds
+      core_cycles(3000);
+      while (hbm.aw_order.size() < writes) begin
+        automatic int waited;
+        waited = 0;
+        opened.push_back(hbm.aw_order.size());
+        budget.push_back(pick(1, PARTS));
+        hbm.aw_budget = budget[budget.size() - 1];
+        while (hbm.aw_budget > 0 && hbm.aw_order.size() < writes && waited < 2000) begin
+          core_cycles(1);
+          waited++;
+        end
+        if (waited >= 2000) begin
+          fail($sformatf("write arbitration: AW took %0d writes in 2000 cycles", hbm.aw_order.size() - opened[opened.size() - 1]));
+          break;
+        end
+        core_cycles(200);
+      end
+      hbm.aw_budget = -1;
+      drain(20000, "write arbitration");
+
+      // order after each hold
+      foreach (opened[round]) begin
+        automatic int left [PARTS];
+        automatic bit seen [PARTS];
+        automatic int waiting;
+        automatic int first;
+        automatic int last;
+        waiting = 0;
+        first = opened[round] + WRITES_BUFFERED;
+        last = (first >= 1 && first <= hbm.aw_order.size()) ? int'(hbm.aw_order[first - 1][3:1]) : -1;
+        for (int p = 0; p < PARTS; p++) begin
+          left[p] = total[p];
+          seen[p] = 0;
+        end
+        for (int i = 0; i < first && i < hbm.aw_order.size(); i++) begin
+          left[int'(hbm.aw_order[i][3:1])]--;
+        end
+        for (int p = 0; p < PARTS; p++) begin
+          waiting += (left[p] > 0) ? 1 : 0;
+        end
+        for (int i = first; i < first + waiting && i < first + budget[round] && i < hbm.aw_order.size(); i++) begin
+          automatic int p = int'(hbm.aw_order[i][3:1]);
+          if (seen[p]) begin
+            fail($sformatf("write arbitration: write %0d on AW is a second one of partition %0d after hold %0d, before each of %0d waiting partitions had one",
+                           i, p, round, waiting));
+            break;
+          end else if (p == last && i != first + waiting - 1) begin
+            fail($sformatf("write arbitration: write %0d on AW is from partition %0d, which had the last write before hold %0d, ahead of other waiting partitions",
+                           i, p, round));
+            break;
+          end
+          seen[p] = 1;
+        end
+      end
+      if (hbm.aw_order.size() != writes) begin
+        fail($sformatf("write arbitration: %0d writes on AW, expected %0d", hbm.aw_order.size(), writes));
+      end
+      $display("write arbitration: %0d writes, %0d holds", writes, opened.size());
     endtask
 
     task automatic run_config();
