@@ -234,6 +234,12 @@ Every write request becomes one single-beat burst: ``AWLEN = 0``, ``AWSIZE = 6``
 ``AWADDR[5:0]``. ``WLAST`` is always 1. AW and W carry the same transactions in the same order, so write data is
 never interleaved. ``AWCACHE``, ``AWPROT`` and ``AWQOS`` come from the attribute register; ``AWLOCK`` is 0.
 
+Writes of different partitions are issued round-robin: once a write of partition ``p`` has been issued, every
+other partition that has a write waiting at the unit before any further write is issued has one issued before the
+next write of ``p``. A write is waiting once all its words have been taken, unless its queue has 31 writes without
+a B response, a fetch of its queue is outstanding, or it is held behind requests taken in before an attribute
+change (Configuration). Writes leave on AW in the order in which they are issued.
+
 Fetches and the write fence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1090,7 +1090,8 @@ Unit run                             Contents
 ==================================== ===============================================================================
 ``vcq_unit_tb +test=virus``          power virus on all partitions, no back-pressure
 ``+test=mixed``                      prefill and decode on all partitions, back-pressure on the AXI channels, random
-                                     response order across IDs
+                                     response order across IDs, then the round robin of the fetches and of the
+                                     writes
 ``+test=config``                     attributes and address offsets mid-stream, mid-group and behind a decode fetch
 ``+test=axi_error``                  SLVERR and DECERR on B and R, counts read over JTAG
 ``+test=bist_idle``                  BIST over JTAG while idle, passing and with an injected stuck bit
@@ -1117,6 +1118,16 @@ cycles with no read return. The partition must ignore it, because only a head th
 returns. ``+test=end_of_sequence`` ends with a full group of head 0 and a sequence of head 1 that ends with 7 open
 tokens, both read back in idle slots. The read-back of head 0 has no tail copies, so it must not wait for the copy
 writer, and its last write must come within 1,058 cycles of the stream being queued (1,035 as built).
+
+Two checks at the end of ``+test=mixed`` judge the arbitration of the merge against the round-robin rules
+(interface manual, Writes; Fetches and the write fence). In ``fetch_round_robin`` every head takes a decode step at
+once behind a slow AR channel, and no partition may have its second fetch issued before every partition has had its
+first. In ``write_round_robin`` every partition sends prefill writes while AW takes batches of 1 to 8 writes, the
+size drawn at random, and holds for 200 cycles after each, far longer than a port takes to refill. When AW opens
+again, every partition with writes left therefore has one waiting at the merge, behind the 6 writes that fill the
+write FIFO and the AW output buffer. The writes issued after the hold, one for each write of the batch, follow those
+6 on AW. Until each waiting partition has had one of them, no partition may have two, and the partition of the
+last of the 6 must come after all the others.
 
 Each reset run ends with an access in the first cycle after the release and with fresh traffic checked
 bit-exactly. The AXI subordinate of the unit bench asserts the AXI4 rules that the design relies on (no
@@ -1270,8 +1281,10 @@ design. These have the argument:
 The surviving mutants of the partition, the condition on ``leftover_copy`` in ``leftover_ok`` and a
 ``decode_wait`` set outside a fetch, are caught by the two checks of the partition bench above.
 
-One survivor of the top has neither a test nor such an argument. In ``vcq_arbiter``, a term of ``any_below`` held
-at 1 in the write arbiter gives the ports from that index up a fixed priority over the rest. The ports can tell
-it from the design, because the writes of different partitions then leave in another order, but that order is
-free at the ports, and no unit run checks the round robin of the writes as ``fetch_round_robin`` checks that of
-the fetches. The mutant stands until such a check is written.
+A mutant of ``vcq_arbiter`` that holds a term of ``any_below`` at 1 in the write arbiter gives the ports from that
+index up a fixed priority over the rest, which breaks the round robin of the writes, and ``write_round_robin`` in
+``+test=mixed`` catches it. With the term at index 3 held at 1, as the mutant has it, the run fails at 28,198 ns
+on write 11 on AW, a second one of partition 3 after hold 1. On hand-made copies with the term held at each of the
+indices 1 to 7, the run fails too, and on the index 3 copy it fails for seeds 2 to 9, while the unchanged RTL passes
+for the same seeds. The top then catches 27 of 30 mutants and 20 of 20 control mutants, and the three survivors
+are those argued above.

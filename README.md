@@ -74,10 +74,10 @@ Closed:
 - Murphi message and pipeline models (`make model`), which follow the RTL's crossing handshake, its release after
   C8's fix, and its decode order, with the cuts that doc/protocol_models.rst lists.
 - Reference model and both testbenches; coverage in CI at both levels (partition 99.36% of lines and 99.17% of
-  branches, top 99.62% and 99.23%); mutants 30 of 30 and 20 of 20 at the partition (P8 sign-off), 26 of 30 and 20
-  of 20 at the top on the RTL with the registered target addresses and the merge's gate enables from flops. Three
-  of the four survivors have a written reason in the specification (Verification, Mutants), and the fourth, in
-  the write arbiter, waits for a bench check of the write round robin.
+  branches, top 99.62% and 99.23%); mutants 30 of 30 and 20 of 20 at the partition (P8 sign-off), 27 of 30 and 20
+  of 20 at the top on the RTL with the registered target addresses and the merge's gate enables from flops. The
+  write arbiter's mutant is caught by the unit bench's check of the write round robin, and the three survivors
+  have a written reason in the specification (Verification, Mutants).
 - The unit bench's `reset_waiting` stops the link while requests wait behind the presented one on AR and on AW
   with W; it fails on copies of the RTL that keep or present a waiting request or do not take its count back.
 - The crossing reset handshake is asserted in the FIFO and link test, with synchronizers that resolve one edge
