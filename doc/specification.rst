@@ -159,7 +159,16 @@ A leaf whose clock pins are over 60 ps of slew at SS gets a second driver on the
 farther half of its loads and stands at their middle; the first driver then moves to the middle of the loads it
 keeps. Left where it stood, a lane gate's leaf drove its one register 72 um away after two splits (U9). Wire
 buffers that the repair put on clock nets are split the same way when they drive a register's clock pin: one of
-them drove the TAP's falling-edge TDO flop at 205 ps at TT in U9.
+them drove the TAP's falling-edge TDO flop at 205 ps at TT in U9. In run U9b a clock gate, an ICGx1 that the repairs
+may not size, drove a split leaf 19 fF away at 299 ps, 137 ps of delay, into the worst hold miss. The ECO can give
+such gates an ICGx5; tried in the second pass of run U9c, after that pass's own leaf splits, it moved 58 gates'
+registers earlier, and hold at SS went from -111.0 to -194.7 ps. It is left off.
+
+The ECO times the nets it makes without extracted parasitics until its routes are estimated at the end, and
+that estimate read U9b's worst setup path -61.5 ps where sign-off read -147.6 ps. A second pass of the ECO
+therefore reads sign-off's extraction of the first pass's routed database and repairs slew, setup and hold on
+it with the clock as it stands: no balance, no leaf split and no gate sizing, since a pass that edits the clock
+times its own edits without parasitics again (U9c).
 
 The NoC and TCK clocks each get a root buffer for their registers and one for their gates beside their mux, and a
 tree by the builder over their registers, which lie between x = 456 and 1,000 um. In each domain a short chain

@@ -18,6 +18,7 @@ set eco_setup_margin 0
 set eco_slew_margin 10
 set eco_slew_limit 320
 
-# a clock gate whose gated net is over this slew at ss takes the stronger gate
-set eco_gate_slew 60
+# A clock gate whose gated net is over eco_gate_slew at ss can take the stronger gate eco_gate_cell. It is left
+# off: done in the second pass of run U9c, after that pass's leaf splits, it moved 58 gates' registers earlier
+# and hold at SS went from -111.0 to -194.7 ps, since the pass timed the new nets without parasitics.
 set eco_gate_cell ICGx5_ASAP7_75t_R

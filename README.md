@@ -33,7 +33,13 @@ the fetch select; 974c8ac puts a two-entry output buffer on AR and on AW with W,
 clock gate's enable or a FIFO pointer, for U7's setup report on `axi_arready`; 8ee2efe adds each port's offset
 to its address ahead of the merge's selects, for U8's placement report on the same path; c634a8b reads each port's target address through a local variable
 before indexing its bits, with the same logic, for the four-state check, which Icarus could not compile since
-8ee2efe. de3243f adds a simulation-only assertion to `vcq_unit` (read-return data stable while a partition takes it). A later RTL change needs a reason from a report, a review or a failing test, given in its commit.
+8ee2efe. de3243f adds a simulation-only assertion to `vcq_unit` (read-return data stable while a partition takes it);
+b4a8f65 registers each port's target address (header address plus offset) ahead of the merge's selects, for
+the setup reports of U9 and U10 on the offsets and header addresses into the FIFO words; bdd985c opens the
+assemblers' header and lane gates from flops of their own, for the reports on the ready and the far request
+stages into the gate enables; 5b2a754 gives the merge's queue lookups a copy of the header head and its
+round-robin pointer a mask, for the reports on the header head into the selects. A later RTL change needs a
+reason from a report, a review or a failing test, given in its commit.
 
 ## Targets against results
 
