@@ -212,6 +212,48 @@ U7 the flow's estimate after the clock tree.
      - 0
      - 0 router violations after the ECO; DRC not run
      - 31,715 top cells synthesized, 1,491 x 217 um die
+   * - U9b
+     - vcq_unit, 4
+     - as U9, ECO again at b03e876 (scan hold repaired last), sign-off with the shift constraints and port budgets
+       of b03e876
+     - ECO, filled, GDS, sign-off without drc, lvs, ir, power, grid, bench, coverage and mutants; clocks, sdc,
+       constrained and exceptions lost to a full disk; scan shift and BIST
+     - -147.6 (sign-off at SS)
+     - -19,650 (335 endpoints)
+     - -111.0 at SS, -52.5 at FF, 5,309 hold cells
+     - 0
+     - 0 router violations after the ECO; DRC not run
+     - 1,491 x 217 um die
+   * - U9c
+     - vcq_unit, 4
+     - U9b's ECO database, a second ECO pass at 09d1699 with leaf splits and gate sizing
+     - ECO, filled, GDS, sign-off without drc, lvs, ir, power, grid, bench, coverage and mutants
+     - -127.1 (sign-off at SS)
+     - see the record (301 endpoints)
+     - -194.7 at SS, -84.7 at FF
+     - 0
+     - 0 router violations after the ECO; DRC not run
+     - 1,491 x 217 um die
+   * - U10
+     - vcq_unit, 4
+     - d4cc533, P8's views
+     - global route (scratch), stopped there
+     - -261.8 at global routing
+     - not recorded
+     - -101.7, 4,567 hold cells by global routing
+     - 0
+     - not routed
+     - 1,491 x 217 um die
+   * - U11
+     - vcq_unit, 4
+     - baacd18 (merge with registered target addresses and gate enables from flops), P8's views
+     - global route (scratch)
+     - -106.9 at global routing
+     - not recorded
+     - -52.0, 1,790 hold cells by global routing
+     - 0
+     - not routed
+     - 1,491 x 217 um die
 
 Records: P1, P2 and P3 in `partition placement <p2_partition_placement.rst>`_, U1, U2 and U3 in `top placement
 <u2_unit_placement.rst>`_, P4 in `partition to routed GDS <p4_partition_route.rst>`_, U4 in `top level toward
@@ -220,4 +262,5 @@ routing <u4_unit_route.rst>`_, P5 in `partition ECO <p5_partition_eco.rst>`_, U5
 <p7_partition_eco.rst>`_, U7 in `top clock distribution
 <u7_unit_clock.rst>`_, P8 in `partition signed off <p8_partition.rst>`_, U8a in `second clock distribution tried
 <u8a_unit_clock_trial.rst>`_, U8, U8b and U8c in `top routed on the signed-off partition <u8_unit_route.rst>`_, U9 in `top with the clock balanced
-again in the ECO <u9_unit_eco.rst>`_. The BIST on the final netlists of U6 and P6 is in `BIST over JTAG <bist_netlist.rst>`_.
+again in the ECO <u9_unit_eco.rst>`_, U9b, U9c, U10 and U11 in `top with scan hold repaired last and the merge's registers
+<u9b_unit_eco.rst>`_. The BIST on the final netlists of U6 and P6 is in `BIST over JTAG <bist_netlist.rst>`_.

@@ -65,7 +65,7 @@ all inside the mid-edge merge or into it::
     g_spine[0].u_rq_stage.port_ready_n                -89.6 ps    1   (to u_part0/rq_ready)
     g_spine[0].u_rq_stage.read_index                  -74.0 ps    8
 
-The header register is still clocked 995 ps after the edge against 871 ps at the select register, and two HB4xp67
+The header register is still clocked 994.8 ps after the edge against 869.1 ps at the select register, and two HB4xp67
 remain on its output: the first hold pass put them there for a functional path through the same repeater. The
 ECO's own view after its routes read -61.5 ps, against sign-off's -147.6 ps: its new nets are timed without
 extracted parasitics until the final estimate from the global routes.
@@ -75,6 +75,16 @@ branch: ``lane_word[2]`` of port 0 lane 4 into ``lane_word[1]`` of port 7 lane 5
 the capturing register is clocked 273 ps after the launching one. 137 ps of that is one gate, an ICGx1 that
 drives 19 fF at 299 ps of slew once the leaf below it had been split, which the ECO timed without the split's
 new wire.
+
+The sign-off's clocks, sdc, constrained and exceptions checks, and its routing, macros, levels, goals and faults,
+did not finish: the machine's disk filled during the run (``no space left on device`` in the audits), and the
+run stopped with them unjudged. The constraints are the same in U9c, whose sign-off judges them. For the same
+reason the flat timing, port-clock and credit-loop checks were not run on U9b, whose extraction was lost.
+
+On U9b's final netlist with P8's partition netlist, the scan shift simulation passes through all 36 chains
+(``scan: 36 passed, 0 failed``), and the JTAG March C- BIST (``make bist``) passes clean with both backgrounds
+(fail flags 00000000, done after 6,681 clk_core cycles) and with the five planted faults (fail flags 80208401,
+as expected); ``make bist-fails`` rejects a run that expects the wrong SRAM.
 
 Two fixes followed for the next run: a clock gate whose gated net is over 60 ps at SS takes ICGx5 (the repairs
 may not size gates), and a second pass of the ECO reads sign-off's extraction of the first pass's routed
@@ -108,3 +118,55 @@ into the FIFO words through the address adder (-97.0 ps), the far request stages
 
 The picture is U10 after global routing, and the clock picture its clock structure: the merge and its gates
 spread over about 450 um of the spine around the mid-edge, under partitions 2 to 5.
+
+A second ECO pass (run U9c)
+---------------------------
+
+U9c runs the ECO a second time on U9b's ECO database, on sign-off's extraction of it (four minutes), at commit
+09d1699, without the balance. Its first timing read exactly sign-off's figures (-147.6 ps setup, -111.0 ps hold at
+SS), so the second pass starts from the truth. It split 142 clock leaves again (among them the TAP's wire buffer),
+gave 58 clock gates over 60 ps an ICGx5, buffered 66 nets for slew, resized 3,037 cells for setup and added 135
+hold cells, and routed 7,407 nets again (0 violations). Sign-off, from a checkout of 09d1699:
+
+======================== ======================= =======================
+Item                     U9b                     U9c
+======================== ======================= =======================
+setup, func, SS          -147.6 ps, 335          -127.1 ps, 301
+hold, func, SS           -111.0 ps, 45           -194.7 ps, 143
+hold, func, FF           -52.5 ps, 136           -84.7 ps, 222
+removal, shift, SS       -112.3 ps, 4            -164.1 ps, 4
+slew over 320 ps, SS     11 pins                 29 pins, worst 476.9 ps
+======================== ======================= =======================
+
+Setup improved a little, and hold and slew got worse: the faster gates moved their registers earlier, and the
+new leaves' input wires and the hold those edits needed were again timed without parasitics inside the same
+pass. The second pass in the flow therefore repairs slew, setup and hold only, with the clock as it stands, and
+gate sizing is left off (commit 31839b8).
+
+The merge with registers ahead of its selects (run U11)
+-------------------------------------------------------
+
+U11 builds the top by make at commit baacd18, which adds three RTL changes to the merge for the classes above:
+each port's target address (header address plus offset) is registered ahead of the selects, the assemblers'
+header and lane gates open from flops of their own instead of from the take logic, and the merge's queue lookups
+read a copy of the header head while the round-robin pointer is kept as a mask. The unit bench passes (18 of 18),
+the top's mutants are caught 27 of 30 with a new write round-robin check, and at placement the core clock's worst
+slack went from -217.6 to +9.8 ps. U11 ran to global routing:
+
+=========================== =================== =================== ===================
+Figure                      U8b                 U10                 U11
+=========================== =================== =================== ===================
+core target, clock stage    847.1 ps            884.5 ps            813.2 ps
+chain stages                865                 1,104               772
+setup / hold, clock stage   -50.1 / -26.0 ps    -99.0 / -31.8 ps    -12.6 / -25.5 ps
+hold cells, clock stage     3,676               3,931               1,184
+setup / hold, global route  -161.1 / -68.3 ps   -261.8 / -101.7 ps  -106.9 / -52.0 ps
+overflow                    0                   0                   0
+=========================== =================== =================== ===================
+
+At global routing the worst path is a header address into the registered target address through the 34-bit
+adder (-106.9 ps), with the header register clocked 166 ps after the target register, and then the copied queue
+head into the selects (-93.9 ps). The run was not routed in this session.
+
+.. image:: pictures/u11_unit_groute.png
+   :width: 800

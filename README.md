@@ -15,12 +15,13 @@ SRAMs along the north edge, the sequencer (navy) on the west, the statistics (ol
 rotation (purple) on the south-east and the receiver (grey) on the south-west, where the ports are.
 
 The design is **not signed off**. The partition is: run P8, made by `make signoff-part`, gives SIGNOFF PASS with
-30 checks. The top is not. Run U9 routed the top on P8's views with the read-return data timed as a two-cycle
-path and its clock balanced again in the ECO on the routed wires. Its sign-off, without drc, bench, coverage and
-mutants, leaves setup at -222.9 ps at SS inside the mid-edge merge and hold at -50.1 ps at FF, and shift-mode
-hold, removal and output paths at the TAP open. A fault of the ECO's slew step, fixed after the run, broke one
-net of the TAP's data register, so U9's structure, equivalence and three gate-level runs fail. The open items
-below give each figure.
+30 checks. The top is not. Run U9b, U9's routed top with the ECO again (scan hold repaired after the functional
+paths) and sign-off's port budgets counted from each corner's mean arrival as a number, leaves setup at
+-147.6 ps at SS on 335 endpoints, all inside the mid-edge merge or into it, hold at -111.0 ps at SS and
+-52.5 ps at FF, and four TAP flops' reset removal in shift open; its structure, equivalence, rtl and gate-level
+runs pass. The merge has since been changed to register its target addresses and to open its clock gates from
+flops of their own; that RTL has reached global routing only (run U11, -106.9 ps in the flow's view against
+-261.8 ps for the same flow before it). The open items below give each figure.
 
 RTL freeze: the RTL was frozen at commit 0c1267b. Since then these changes have been made, each with its reason
 in its commit: 9de443d lets the core side of the crossing reset run again only after it sees the acknowledge
@@ -56,8 +57,8 @@ path through an SRAM rests on its typical-only model, so it is an estimate.
 | Partition setup at SS, 888.9 ps, 5% OCV | 0 | +15.7 ps | P8 sign-off |
 | Partition hold at FF | 0 | +2.0 ps | P8 sign-off |
 | Partition rtl proof | every register and SRAM input | 10,591 of 10,591 registers, 680 of 680 SRAM inputs | P6 to P8 sign-off |
-| Top setup at SS (clk_core, clk_noc) | 0 | -222.9 ps on 1,020 of 32,251 endpoints by sign-off, inside the mid-edge merge (an assembler's header register into the fetch selects); the same by the own flat timing (open) | U9 sign-off and own flat timing |
-| Top hold | 0 | -110.3 ps at SS and -50.1 ps at FF by sign-off (scan paths between assemblers, 835 endpoints at FF), the sub-stream inputs -48.6 ps at FF; in shift -199.6 ps at SS (BIST fail flags into the TAP) (open); 5,272 hold cells | U9 sign-off |
+| Top setup at SS (clk_core, clk_noc) | 0 | -147.6 ps on 335 of 32,251 endpoints by sign-off, all inside the mid-edge merge or into it; no sub-stream input misses (open; U9: -222.9 ps on 1,020) | U9b sign-off |
+| Top hold | 0 | -111.0 ps at SS and -52.5 ps at FF by sign-off (scan paths between assemblers, request-stage words into lane words; 136 endpoints at FF), the sub-stream inputs -3.2 ps at FF on two; in shift only the scan paths and `jtag_trst_n` removal (-112.3 ps) miss (open); 5,309 hold cells | U9b sign-off |
 | Partition cells | 54,000 (the plan's size at 4 lanes; the requirement's estimate was 27,000); 1.5 times by the size check | 54,330 synthesized, 50,183 logic cells; size check passes | P6 sign-off size, 94dcd42 |
 | Partition die | at most 26,400 um2 | 25,849 um2 (175.986 x 146.880 um) | P6 sign-off, 94dcd42 |
 | Top cells of its own | 30,000 (the plan's size at 4 lanes; the requirement's estimate was 15,000) | 31,715 synthesized, the eight partition instances among them, after the AXI output buffers and the merge changes (size check passes, 1.5 times) | U8 sign-off size |
@@ -114,6 +115,19 @@ Closed:
   stacks.
 - The floorplan figures hold the top's placed and final databases to their targets, with its routing layers
   (signals up to M7, only VDD and VSS on M8 and M9), each with a failing case (`make own-floorplan-fails`).
+- Hold is repaired at the top on the functional paths first and on the scan paths after them, so that a scan
+  path's hold cells go on the branch to its SI pin alone (U9's worst setup path ran through three such cells).
+- In shift the D inputs of the scan flops, which SE deselects there, are false paths, found from the timer's
+  constants (2,615 of U9's 2,649 shift hold misses), and `jtag_tdo`, launched on the falling edge, counts from
+  the falling edge a whole test period later; U9b has no such miss left.
+- Sign-off's port budgets take each corner's mean clock arrival as a number (specification, Timing budgets), so
+  that OCV is not charged on a reference register's clock path as well: on U9b no sub-stream input misses setup,
+  and two miss hold at FF by 3.2 and 2.8 ps (U9: 669 setup and 705 hold misses).
+- U9b's structure, equivalence, rtl and all gate-level runs pass, after the ECO's slew step was fixed to buffer
+  loads only; the scan shift simulation passes through all 36 chains and the JTAG March C- BIST passes clean and
+  with its five planted faults on U9b's netlist with P8's.
+- The unit bench checks the write merge's round robin on AW (`write_round_robin`), which catches the write
+  arbiter mutant that the merge change had left standing; top mutants 27 of 30 and 20 of 20.
 - The JTAG March C- BIST on the final netlists of U6 and P6 over all 32 SRAMs (`make bist`): clean with two
   backgrounds, and with five planted stuck and coupling faults in five partitions, each reported over JTAG with
   its SRAM; 6,400 clk_core cycles a run (runs/bist_netlist.rst).
@@ -123,23 +137,22 @@ Closed:
   `make check-floorplan-fails`), and `make handoff` for the hand-off views.
 
 Open (each also in signoff/pending where a sign-off check covers it):
-- Top (U9, routed, not closed): setup -222.9 ps at SS on 1,020 endpoints by sign-off and by the own flat timing,
-  inside the mid-edge merge, where an assembler's header register is clocked 133 ps after the fetch select
-  register it feeds, with 867 ps of arbitration logic between them. The ECO balances roots and gates, not the
-  spread of the registers below one mid-edge root. Hold -110.3 ps at SS and -50.1 ps at FF on scan paths between
-  assemblers of different ports and the sub-stream inputs (-48.6 ps at FF; U8 -92.7 ps). In shift: hold -199.6
-  ps at SS from the BIST's fail flags into the TAP's status synchronizers, removal -112.2 ps from `jtag_trst_n`
-  at the TAP, output setup -224.3 ps on `jtag_tdo` (launched on TCK's falling edge, with 2,000 ps of the
-  5,000 ps test period outside), output hold -9.8 ps on `axi_araddr`. Electrical: 23 pins over 320 ps of slew
-  at SS (worst 432.2 ps). runs/u9_unit_eco.rst.
-- U9's structure, equivalence, rtl and three gate-level runs through the TAP (bist_idle, bist_traffic,
-  reset_jtag) fail on one net of the TAP's data register, which the ECO's slew step broke by buffering a hold
-  cell's output as if it were a load. The step is fixed (c6a2db0) and has not been through a run.
-- U9's sign-off ran without drc, bench, coverage and mutants. Lock, rebuilt, size, design, grid, placement,
-  macros, crossings, parasitics, corners, lvs, power, sdc, constrained, exceptions (with the read-return
-  multicycle path), ir, routing, levels and faults pass. clocks is open on clock-pin slew alone (58 of 14,004
-  pins over 60 ps at TT, worst 205.1 ps at the TAP's falling-edge TDO flop); its port-register items pass. goals
-  could not be judged without the bench's figure.
+- Top (U9b, routed, not closed): setup -147.6 ps at SS on 335 endpoints, all inside the mid-edge merge or into it:
+  an assembler's header register into the fetch and write selects (clocked 126 ps after the select register,
+  with two hold cells still on its output for a functional path), the ready into the assemblers' lane gate
+  enables, header addresses into the FIFO words, and the far request stages into the merge and `u_part0/rq_ready`.
+  Hold -111.0 ps at SS and -52.5 ps at FF on scan paths between assemblers of different ports (the capturing gate,
+  an ICGx1, drives a split leaf at 299 ps) and request-stage words into lane words; output hold -22.6 ps at FF on
+  `ss1_credit`. In shift: removal -112.3 ps from `jtag_trst_n` at four TAP flops, output hold -7.0 ps at FF on AXI
+  outputs. Electrical: 11 pins over 320 ps of slew at SS (worst 484.3 ps). A second ECO pass that split leaves and
+  sized gates again (U9c) took setup to -127.1 ps and hold to -194.7 ps; the flow's second pass now repairs only.
+  runs/u9b_unit_eco.rst.
+- The merge RTL of baacd18 (registered target addresses, gate enables from flops, a head copy for the queue
+  lookups) has been built to global routing only (U11: setup -106.9 ps and hold -52.0 ps in the flow's view, no
+  overflow, against -261.8 and -101.7 ps for U10 before it); it has not been routed or signed off.
+- U9b's sign-off ran without drc, lvs, ir, power, grid, bench, coverage and mutants, and its clocks, sdc,
+  constrained, exceptions, routing, macros, levels, goals and faults checks were lost when the machine's disk
+  filled during the run. U9c's sign-off judges the same constraints (below).
 - `forced_alloc` in the sequencer never fires in any bench run, counted by the tail SRAM model (0 on both heads
   in every test, in about 900 further seeds and variants, and in 8,101 runs with random stimulus inside the
   interface rules, whose closest approach left 5 cycles; specification, Formal proof). The partition bench's `forced_alloc` test, which
@@ -154,7 +167,8 @@ Open (each also in signoff/pending where a sign-off check covers it):
   and finish changed after P8, so the next `make` builds the partition again from its clock stage, and the top
   from synthesis. A rebuild of the partition from its clock stage with the current flow (P9) was killed
   twice by the machine's memory limit when its detailed route (19 to 21 GB) ran beside the top's routing or
-  ECO (14 to 23 GB); the two must not run side by side, which `make signoff` does not yet prevent.
+  ECO (14 to 23 GB), and has not been run again; the two must not run side by side, which `make signoff` does
+  not yet prevent. The top's flow now has a second ECO pass, which no make run has been through.
 - The unit bench's reset_sweep, reset_core and bist_idle runs take more than the 20,000 clk_core cycles aimed at.
 - The IR hot-spot work, the hand-off views of the final design and the release are not done.
 
@@ -183,7 +197,7 @@ the content of its inputs changes.
 
 The partition's figures come from the sign-off run of P8 (RTL of 94dcd42, the partition's files of commit 0f0bc49,
 `make signoff-part` in build/vcq_part; runs/signoff.csv still holds P7's figures, within 2% of P8's), the top's
-from U9 (netlist of 44f4fb1, constraints of de3243f, U8b's clock stage and global route, detailed route, ECO at dd779df,
-finish and stream, on P8's views and GDS, in a scratch folder by the stages' recipes), by its sign-off run
-without drc, bench, coverage and mutants and by the own checks on its netlists, and, where marked, from U8's or
-U6's sign-off; each table row names its run.
+from U9b (U9's routed database: netlist of 44f4fb1, U8b's clock stage and global route, detailed route; the ECO
+again at b03e876, finish and stream, on P8's views and GDS, in a scratch folder by the stages' recipes; sign-off
+with the constraints of b03e876) and, where marked, from U9c (U9b's database with a second ECO pass at 09d1699),
+U9's own checks and IR run, or U8's or U6's sign-off; each table row names its run.
