@@ -234,6 +234,16 @@ U7 the flow's estimate after the clock tree.
      - 0
      - 0 router violations after the ECO; DRC not run
      - 1,491 x 217 um die
+   * - U9d
+     - vcq_unit, 4
+     - U9b's ECO database, the second ECO pass at 31839b8 (repairs only)
+     - ECO, filled, GDS, sign-off of parasitics, slack and electrical
+     - -106.6 (sign-off at SS)
+     - -7,293 (207 endpoints)
+     - -8.7 at SS, -3.1 at FF, 5,491 hold cells
+     - 0
+     - 0 router violations after the ECO; DRC not run
+     - 1,491 x 217 um die
    * - U10
      - vcq_unit, 4
      - d4cc533, P8's views
@@ -262,5 +272,5 @@ routing <u4_unit_route.rst>`_, P5 in `partition ECO <p5_partition_eco.rst>`_, U5
 <p7_partition_eco.rst>`_, U7 in `top clock distribution
 <u7_unit_clock.rst>`_, P8 in `partition signed off <p8_partition.rst>`_, U8a in `second clock distribution tried
 <u8a_unit_clock_trial.rst>`_, U8, U8b and U8c in `top routed on the signed-off partition <u8_unit_route.rst>`_, U9 in `top with the clock balanced
-again in the ECO <u9_unit_eco.rst>`_, U9b, U9c, U10 and U11 in `top with scan hold repaired last and the merge's registers
+again in the ECO <u9_unit_eco.rst>`_, U9b, U9c, U9d, U10 and U11 in `top with scan hold repaired last and the merge's registers
 <u9b_unit_eco.rst>`_. The BIST on the final netlists of U6 and P6 is in `BIST over JTAG <bist_netlist.rst>`_.

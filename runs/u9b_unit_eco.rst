@@ -170,3 +170,33 @@ head into the selects (-93.9 ps). The run was not routed in this session.
 
 .. image:: pictures/u11_unit_groute.png
    :width: 800
+
+The second pass with the clock as it stands (run U9d)
+-----------------------------------------------------
+
+U9d runs the second pass as the flow now has it (commit 31839b8: no balance, no leaf split, no gate sizing) on
+U9b's ECO database and the same extraction as U9c. It buffered 66 nets for slew, resized 2,967 cells for setup,
+added 185 hold cells (81 in the functional pass, 104 in the scan pass) and routed 6,785 nets again (0 violations);
+the top has 5,491 hold cells. Sign-off (parasitics, slack and electrical only, for time):
+
+======================== ======================= =======================
+Item                     U9b                     U9d
+======================== ======================= =======================
+setup, func, SS          -147.6 ps, 335          -106.6 ps, 207
+output setup, func, SS   -5.8 ps, 6              -4.6 ps, 5 (``axi_awaddr``)
+hold, func, SS           -111.0 ps, 45           -8.7 ps, 1
+hold, func, FF           -52.5 ps, 136           -3.1 ps, 7
+output hold, func, FF    -22.6 ps, 3             -11.6 ps, 1 (``ss5_credit``)
+removal, shift, SS       -112.3 ps, 4            -109.1 ps, 4 (``jtag_trst_n``)
+output hold, shift, FF   -7.0 ps, 27             -9.7 ps, 39 (AXI outputs)
+slew over 320 ps         11 pins                 none (electrical passes)
+======================== ======================= =======================
+
+Repaired on sign-off's own parasitics and with the clock left alone, hold nearly closes and the slew limit is met.
+The setup misses that remain are the merge classes that the RTL of baacd18 addresses (U11), led by the ready into
+the assemblers' lane gate enables (-106.6 ps), the far request stage into ``u_part0/rq_ready`` (-100.9 ps), the
+header addresses into the FIFO words (-86.1 ps) and the offsets through the address adder (-81.2 ps). Clocks,
+sdc, constrained, exceptions, structure, equivalence and the gate-level runs were not run on U9d.
+
+.. image:: pictures/u9d_unit_routed.png
+   :width: 800

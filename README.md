@@ -16,10 +16,11 @@ rotation (purple) on the south-east and the receiver (grey) on the south-west, w
 
 The design is **not signed off**. The partition is: run P8, made by `make signoff-part`, gives SIGNOFF PASS with
 30 checks. The top is not. Run U9b, U9's routed top with the ECO again (scan hold repaired after the functional
-paths) and sign-off's port budgets counted from each corner's mean arrival as a number, leaves setup at
--147.6 ps at SS on 335 endpoints, all inside the mid-edge merge or into it, hold at -111.0 ps at SS and
--52.5 ps at FF, and four TAP flops' reset removal in shift open; its structure, equivalence, rtl and gate-level
-runs pass. The merge has since been changed to register its target addresses and to open its clock gates from
+paths) and sign-off's port budgets counted from each corner's mean arrival as a number, left setup at
+-147.6 ps at SS and hold at -111.0 ps; its structure, equivalence, rtl and gate-level runs pass. Run U9d, a second
+ECO pass on sign-off's extraction of U9b that repairs with the clock as it stands, leaves setup at -106.6 ps at
+SS on 207 endpoints, all inside the mid-edge merge or into it, hold at -8.7 ps at SS and -3.1 ps at FF, and four
+TAP flops' reset removal in shift open, with no slew over the limit. The merge has since been changed to register its target addresses and to open its clock gates from
 flops of their own; that RTL has reached global routing only (run U11, -106.9 ps in the flow's view against
 -261.8 ps for the same flow before it). The open items below give each figure.
 
@@ -57,8 +58,8 @@ path through an SRAM rests on its typical-only model, so it is an estimate.
 | Partition setup at SS, 888.9 ps, 5% OCV | 0 | +15.7 ps | P8 sign-off |
 | Partition hold at FF | 0 | +2.0 ps | P8 sign-off |
 | Partition rtl proof | every register and SRAM input | 10,591 of 10,591 registers, 680 of 680 SRAM inputs | P6 to P8 sign-off |
-| Top setup at SS (clk_core, clk_noc) | 0 | -147.6 ps on 335 of 32,251 endpoints by sign-off, all inside the mid-edge merge or into it; no sub-stream input misses (open; U9: -222.9 ps on 1,020) | U9b sign-off |
-| Top hold | 0 | -111.0 ps at SS and -52.5 ps at FF by sign-off (scan paths between assemblers, request-stage words into lane words; 136 endpoints at FF), the sub-stream inputs -3.2 ps at FF on two; in shift only the scan paths and `jtag_trst_n` removal (-112.3 ps) miss (open); 5,309 hold cells | U9b sign-off |
+| Top setup at SS (clk_core, clk_noc) | 0 | -106.6 ps on 207 of 32,251 endpoints by sign-off, all inside the mid-edge merge or into it; no sub-stream input misses (open; U9b: -147.6 ps on 335, U9: -222.9 ps on 1,020) | U9d sign-off |
+| Top hold | 0 | -8.7 ps at SS (1 endpoint) and -3.1 ps at FF (7), output hold -11.6 ps on `ss5_credit` at FF; in shift `jtag_trst_n` removal -109.1 ps at four TAP flops and output hold -9.7 ps on AXI outputs at FF (open; U9b: -111.0 and -52.5 ps); 5,491 hold cells | U9d sign-off |
 | Partition cells | 54,000 (the plan's size at 4 lanes; the requirement's estimate was 27,000); 1.5 times by the size check | 54,330 synthesized, 50,183 logic cells; size check passes | P6 sign-off size, 94dcd42 |
 | Partition die | at most 26,400 um2 | 25,849 um2 (175.986 x 146.880 um) | P6 sign-off, 94dcd42 |
 | Top cells of its own | 30,000 (the plan's size at 4 lanes; the requirement's estimate was 15,000) | 31,715 synthesized, the eight partition instances among them, after the AXI output buffers and the merge changes (size check passes, 1.5 times) | U8 sign-off size |
@@ -123,6 +124,8 @@ Closed:
 - Sign-off's port budgets take each corner's mean clock arrival as a number (specification, Timing budgets), so
   that OCV is not charged on a reference register's clock path as well: on U9b no sub-stream input misses setup,
   and two miss hold at FF by 3.2 and 2.8 ps (U9: 669 setup and 705 hold misses).
+- The top's slew, capacitance and fanout limits are met on U9d (sign-off electrical passes; U9b: 11 pins over
+  320 ps), after the second ECO pass on sign-off's extraction.
 - U9b's structure, equivalence, rtl and all gate-level runs pass, after the ECO's slew step was fixed to buffer
   loads only; the scan shift simulation passes through all 36 chains and the JTAG March C- BIST passes clean and
   with its five planted faults on U9b's netlist with P8's.
@@ -145,8 +148,12 @@ Open (each also in signoff/pending where a sign-off check covers it):
   an ICGx1, drives a split leaf at 299 ps) and request-stage words into lane words; output hold -22.6 ps at FF on
   `ss1_credit`. In shift: removal -112.3 ps from `jtag_trst_n` at four TAP flops, output hold -7.0 ps at FF on AXI
   outputs. Electrical: 11 pins over 320 ps of slew at SS (worst 484.3 ps). A second ECO pass that split leaves and
-  sized gates again (U9c) took setup to -127.1 ps and hold to -194.7 ps; the flow's second pass now repairs only.
-  runs/u9b_unit_eco.rst.
+  sized gates again (U9c) took setup to -127.1 ps and hold to -194.7 ps; the flow's second pass now repairs only,
+  and as such (U9d) it leaves setup at -106.6 ps on 207 endpoints (the ready into the lane gate enables, the far
+  request stage into `u_part0/rq_ready`, header addresses and offsets into the FIFO words), hold at -8.7 ps at
+  SS and -3.1 ps at FF, output hold -11.6 ps on `ss5_credit`, and in shift the `jtag_trst_n` removal
+  (-109.1 ps) and AXI output hold (-9.7 ps at FF); its electrical check passes. U9d's clocks, sdc, constrained,
+  exceptions, structure, equivalence and gate-level checks were not run. runs/u9b_unit_eco.rst.
 - The merge RTL of baacd18 (registered target addresses, gate enables from flops, a head copy for the queue
   lookups) has been built to global routing only (U11: setup -106.9 ps and hold -52.0 ps in the flow's view, no
   overflow, against -261.8 and -101.7 ps for U10 before it); it has not been routed or signed off.
@@ -197,7 +204,8 @@ the content of its inputs changes.
 
 The partition's figures come from the sign-off run of P8 (RTL of 94dcd42, the partition's files of commit 0f0bc49,
 `make signoff-part` in build/vcq_part; runs/signoff.csv still holds P7's figures, within 2% of P8's), the top's
-from U9b (U9's routed database: netlist of 44f4fb1, U8b's clock stage and global route, detailed route; the ECO
-again at b03e876, finish and stream, on P8's views and GDS, in a scratch folder by the stages' recipes; sign-off
-with the constraints of b03e876) and, where marked, from U9c (U9b's database with a second ECO pass at 09d1699),
-U9's own checks and IR run, or U8's or U6's sign-off; each table row names its run.
+from U9d (U9's routed database: netlist of 44f4fb1, U8b's clock stage and global route, detailed route; the ECO
+again at b03e876 as U9b, then the second ECO pass at 31839b8, finish and stream, on P8's views and GDS, in scratch
+folders by the stages' recipes; sign-off of parasitics, slack and electrical with the constraints of b03e876)
+and, where marked, from U9b or U9c, U9's own checks and IR run, or U8's or U6's sign-off; each table row names
+its run.
