@@ -20,9 +20,10 @@ paths) and sign-off's port budgets counted from each corner's mean arrival as a 
 -147.6 ps at SS and hold at -111.0 ps; its structure, equivalence, rtl and gate-level runs pass. Run U9d, a second
 ECO pass on sign-off's extraction of U9b that repairs with the clock as it stands, leaves setup at -106.6 ps at
 SS on 207 endpoints, all inside the mid-edge merge or into it, hold at -8.7 ps at SS and -3.1 ps at FF, and four
-TAP flops' reset removal in shift open, with no slew over the limit. The merge has since been changed to register its target addresses and to open its clock gates from
-flops of their own; that RTL has reached global routing only (run U11, -106.9 ps in the flow's view against
--261.8 ps for the same flow before it). The open items below give each figure.
+TAP flops' reset removal in shift open, with no slew over the limit. The merge has since been changed to
+register its target addresses and to open its clock gates from flops of their own; that RTL has reached global
+routing only (run U11, -106.9 ps in the flow's view against -261.8 ps for the same flow before it). The open
+items below give each figure.
 
 RTL freeze: the RTL was frozen at commit 0c1267b. Since then these changes have been made, each with its reason
 in its commit: 9de443d lets the core side of the crossing reset run again only after it sees the acknowledge
