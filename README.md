@@ -66,7 +66,7 @@ path through an SRAM rests on its typical-only model, so it is an estimate.
 | Top cells of its own | 30,000 (the plan's size at 4 lanes; the requirement's estimate was 15,000) | 31,715 synthesized, the eight partition instances among them, after the AXI output buffers and the merge changes (size check passes, 1.5 times) | U8 sign-off size |
 | Partition utilization | 53% | 53.1% | P8 sign-off |
 | SLVT share | at most 28% of cells | 17.8% in the partition, 17.0% of the top's own cells (4,895 of its 5,272 hold cells SLVT), 17.8% over the unit, by the own check on the final netlists | U9 own checks |
-| Clock-pin slew at TT | 60 ps (sign-off's ASAP7 bar) | partition 43.6 ps; top 205.1 ps at the TAP's falling-edge TDO flop, 58 of 14,004 pins over (open; U6: 2,119 over) | P8, U9 sign-off |
+| Clock-pin slew at TT | 60 ps (sign-off's ASAP7 bar) | partition 43.6 ps; top 119.3 ps at an assembler lane register, 57 of 14,004 pins over (open; U9: 205.1 ps at the TAP's TDO flop, 58 over; U6: 2,119 over) | P8, U9c sign-off |
 | Port register skew, clk_core | 44.4 ps | partition 30.2 ps at SS; top 35.9 ps at SS, none of 1,552 over, by the own port-clock check (U8: 641 over, worst 84.3 ps) | P8 sign-off; U9 own checks |
 | Static IR drop per rail, 1.25 x virus power | 1.2% (8.4 mV) per level; 21 mV over both levels at 1.25 x | partition at virus power (51.9 mW at TT): VDD 5.01 mV (0.72%), VSS 4.53 mV (0.65%); top at virus power: VDD 7.05 mV (1.01%), VSS 7.76 mV (1.11%), sign-off ir passes, worst at the region-3 tap's clock buffers in the spine (x = 654 um); over both levels at 1.25 x, worst 8.96 mV (u_part5, VDD) by `make ir-whole` on U9 with P8 | P8 sign-off; U9 sign-off and own check |
 | DRC, LVS, antennas | clean | partition: DRC and LVS pass; top: LVS passes on U8 and U9, DRC not run on U8 or U9 (it takes about 96 minutes; U6 passed); ASAP7 has no antenna rules | P8, U9 sign-off |
@@ -160,7 +160,10 @@ Open (each also in signoff/pending where a sign-off check covers it):
   overflow, against -261.8 and -101.7 ps for U10 before it); it has not been routed or signed off.
 - U9b's sign-off ran without drc, lvs, ir, power, grid, bench, coverage and mutants, and its clocks, sdc,
   constrained, exceptions, routing, macros, levels, goals and faults checks were lost when the machine's disk
-  filled during the run. U9c's sign-off judges the same constraints (below).
+  filled during the run. U9c's sign-off, from a checkout of its own commit, judges the same constraints: sdc
+  (23 of 23), constrained (19 of 19) and exceptions (3 of 3) pass, with the port budgets as numbers and the shift
+  constraints' deselected D inputs; clocks is open on clock-pin slew (57 pins over 60 ps at TT, worst 119.3 ps),
+  on port-register skew on clk_noc (41.0 ps against 40 ps) and on the TDO flop in shift (269.8 ps against 250).
 - `forced_alloc` in the sequencer never fires in any bench run, counted by the tail SRAM model (0 on both heads
   in every test, in about 900 further seeds and variants, and in 8,101 runs with random stimulus inside the
   interface rules, whose closest approach left 5 cycles; specification, Formal proof). The partition bench's `forced_alloc` test, which
