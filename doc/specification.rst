@@ -824,9 +824,62 @@ sum is kept because it is the conservative one for IR drop. It puts 12.7 mW a pa
 the partition's 52.3 mW (run P5), above the estimate.
 
 Hot spots, expected at the adder columns of the rotation beside their clock buffers, are cleared with added
-straps, via arrays and spread clock buffers. The maps before and after are kept with the run records. The worst
-points of the maps at virus power so far are these. None of them comes from a closed design, and the rotation's
-columns and the spine's edge-register rows have not been examined apart from these worst points.
+straps, via arrays and spread clock buffers. The maps before and after are kept with the run records.
+
+The hot spots of the signed-off partition (run P8) are listed below from sign-off's static solution at virus
+power, each with the cells and straps under it, found in the final database. The worst two lie where the rows of
+a pin channel end at an SRAM halo. The regular M5 set is not aligned to the channels, and at three of the four
+channel edges that face an SRAM the strap of one or both rails falls inside the 2 um halo, clear of the rails.
+The last cells of each row there are fed from one side only, over about 5.2 um of M2 rail, where a row elsewhere
+is never more than 2.7 um from a strap. The grid script adds an M5 pair halfway into such a row end. The
+rotation's columns are the densest part of the partition (about 4 uW per um2 of cells in ``g_cross[3]``, twice
+the mean), but the regular grid holds them to 2.1 mV. The buffers of the rotation's gated entry clocks are at most
+1.6 mV, and the register tree's buffers among the columns at most 2.1 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Place (x, y in um)
+     - What lies under it
+   * - VDD
+     - 5.01 mV
+     - east side of ``u_tail1``, first sites of the east pin channel (153.6, 114.2)
+     - the gather clock gate ``u_seq/u_gather_gate/u_icg`` abutting its root buffer and a BUFx8 leaf buffer; the
+       VDD strap at x = 152.7 lies in the halo, and the first one on the rails is at 158.1
+   * - VDD
+     - 4.78 mV
+     - the same edge (153.4, 125.6)
+     - BUFx6f buffers on the west tail SRAM's write data (``tail_wdata``), under the same gap
+   * - VSS
+     - 4.53 mV
+     - north-west corner of the centre pin channel, beside ``u_page0`` (78.4, 143.6)
+     - the quantizer's product registers (``u_quant/product_carry[2][10]``) under a leaf buffer and its split copy
+       (26 uW together); the VSS strap at x = 76.9 lies in the halo, and the first one on the rails is at 82.3
+   * - VSS
+     - 3.41 mV
+     - east side of ``u_tail1`` (153.3, 125.8)
+     - the cells of the first VDD point, under the VSS gap at the same edge (straps at 152.5 and 157.9)
+   * - VSS
+     - 2.67 mV
+     - west edge of the centre pin channel (77.3, 111.8)
+     - BUFx3 buffers on the west tail SRAM's write data and two leaf buffers, under the same gap as the corner
+   * - both
+     - 2.48 to 2.95 mV
+     - the supply pins of the four SRAMs, for example ``u_tail0`` (41.7, 122.4)
+     - the SRAM itself (6.7 mW for a tail SRAM and 5.2 mW for a page SRAM), fed by the M5 straps over its M4 pins
+   * - VDD
+     - 2.51 mV
+     - south edge under the read-return pins (123.1, 1.4)
+     - the input buffers of ``rr_data`` and their hold buffers, packed into the bottom rows
+   * - VDD, VSS
+     - 2.01 mV, 2.07 mV
+     - the rotation's ``g_cross[3]`` column (156.8, 38.1) and (155.7, 43.2)
+     - a BUFx6f and a BUFx10 of the stage beside the root buffers of its gated entry clocks and three register
+       leaf buffers
+
+The worst points of the top's maps at virus power so far are these. None of them comes from a closed design.
 
 .. list-table::
    :header-rows: 1
@@ -836,16 +889,6 @@ columns and the spine's edge-register rows have not been examined apart from the
      - Drop
      - Place (x, y in um)
      - What lies under it
-   * - P8
-     - VDD
-     - 5.01 mV
-     - ``u_seq/u_gather_gate/u_icg`` (153.6, 114.2)
-     - the sequencer's gather clock gate
-   * - P8
-     - VSS
-     - 4.53 mV
-     - ``u_quant/product_carry[2][10]`` (78.4, 143.6)
-     - the quantizer's product registers, near the SRAMs
    * - U8
      - VDD
      - 6.58 mV
