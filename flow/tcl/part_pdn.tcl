@@ -29,6 +29,77 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# A row that ends at an sram halo can have the nearest strap of a net inside the halo, clear of its rails, and its
+# last cells then hang on up to a whole strap pitch of rail (run P8: 5.01 mV on VDD beside the east tail SRAM and
+# 4.53 mV on VSS beside the west page SRAM, the two worst points). Such a row end gets one more M5 pair, halfway
+# to the first strap of that net that meets its rails, and the grid is built again.
+set dbu [$block getDbUnitsPerMicron]
+set core_x [[$block getCoreArea] xMin]
+set halo [expr {round($sram_halo * $dbu)}]
+set strap_pitch [expr {round([dict get $m5_strap -pitch] * $dbu)}]
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5"} {
+        lappend straps [list $net_name [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+
+# row ends that face an sram, with the direction into the rows
+set row_ends {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} continue
+    if {abs([$row_box xMax] + $halo - [$box xMin]) < $halo / 2} {
+      dict set row_ends [$row_box xMax] -1
+    }
+    if {abs([$row_box xMin] - $halo - [$box xMax]) < $halo / 2} {
+      dict set row_ends [$row_box xMin] 1
+    }
+  }
+}
+
+set added 0
+dict for {end direction} $row_ends {
+  set gap 0
+  foreach net_name {VDD VSS} {
+    set nearest ""
+    foreach strap $straps {
+      lassign $strap strap_net low high
+      if {$strap_net ne $net_name} continue
+      if {$direction > 0 && $high > $end} {
+        set distance [expr {max(0, $low - $end)}]
+      } elseif {$direction < 0 && $low < $end} {
+        set distance [expr {max(0, $end - $high)}]
+      } else {
+        continue
+      }
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    set gap [expr {max($gap, $nearest)}]
+  }
+  if {2 * $gap <= $strap_pitch} continue
+  set centre [expr {$end + $direction * $gap / 2}]
+  set offset [expr {($centre - $core_x) / double($dbu) - ([dict get $m5_strap -width] + [dict get $m5_strap -spacing]) / 2}]
+  add_pdn_stripe -grid core -layer M5 {*}[dict remove $m5_strap -offset] -offset [format %.3f $offset] -number_of_straps 1 \
+    -snap_to_grid
+  puts [format "pdn: M5 pair at %.3f um for the rows that end at %.3f um, %.2f um from a strap" \
+    [expr {$centre / double($dbu)}] [expr {$end / double($dbu)}] [expr {$gap / double($dbu)}]]
+  incr added
+}
+if {$added} {
+  pdngen -ripup
+  pdngen
+}
+
 # every supply pin on its net, and every net joined to its pins
 set loose {}
 foreach inst [$block getInsts] {
