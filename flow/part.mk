@@ -162,7 +162,7 @@ part-final-views: $(PART_FINAL_VIEWS)/vcq_part.lef $(PART_FINAL_VIEWS)/vcq_part_
                   $(PART_FINAL_VIEWS)/vcq_part_fast.lib
 
 $(PART_BUILD)/cts.digest: $(PART_BUILD)/placed.odb flow/tcl/cts.tcl flow/tcl/cts_repair.tcl flow/tcl/scan_reorder.tcl flow/tcl/corners.tcl constraints/vcq_part_flow.sdc \
-                          constraints/vcq_part_func.sdc $(PART_CLOSURE) FORCE
+                          constraints/vcq_part_func.sdc $(PART_SETTINGS) $(PART_CLOSURE) FORCE
 	$(call digest,$(PART_VT) $(PART_DONT_USE))
 
 $(PART_BUILD)/cts.odb: $(PART_BUILD)/cts.digest

@@ -1,4 +1,5 @@
 read_db $::env(VCQ_BUILD)/placed.odb
+source $::env(VCQ_SETTINGS)
 source $::env(VCQ_CLOSURE)
 source [file join [file dirname [info script]] corners.tcl]
 read_sdc $::env(VCQ_SDC)
@@ -17,6 +18,10 @@ foreach inst [$block getInsts] {
   lappend sram_clocks $pin [[$pin getNet] getName]
   $pin disconnect
 }
+
+# clock cells apart on the rails, for the legalization after the tree
+set_placement_padding -masters [concat $clock_buffers $clock_gate_masters] -left $clock_cell_pad \
+  -right $clock_cell_pad
 
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -repair_clock_nets \

@@ -12,6 +12,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
 
+set_placement_padding -masters $clock_gate_masters -left $clock_cell_pad -right $clock_cell_pad
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -47,3 +47,9 @@ set scan_not_last {}
 # placement
 set place_density 0.62
 set place_pad 1
+
+# Clock buffers and clock gates switch every cycle and draw several times the current of the cells around them.
+# Detailed placement keeps this many free sites on each side of them, so that they never abut one another (at the
+# worst points of run P8 a leaf buffer abutted its split copy, and the gather gate its root buffer).
+set clock_cell_pad 2
+set clock_gate_masters {ICGx*}
