@@ -223,3 +223,21 @@ $(PART_FINAL_VIEWS)/vcq_part_%.lib: $(PART_BUILD)/final_views.digest
 	  VCQ_CORNER=$* openroad -no_init -no_splash -exit -threads 2 -log $(PART_BUILD)/logs/final_views_$*.log flow/tcl/part_views.tcl
 
 $(PART_FINAL_VIEWS)/vcq_part.lef $(PART_FINAL_VIEWS)/vcq_part_latency_slow.txt: $(PART_FINAL_VIEWS)/vcq_part_slow.lib ;
+
+# Static drop of a placed, clock-tree or globally routed database at the per-instance power of a sign-off run, for
+# judging grid and placement changes before routing. It is an estimate of the flow's own, not sign-off.
+PART_IR_DB ?= $(PART_BUILD)/cts.odb
+PART_IR_POWER ?= build/signoff/vcq_part/ir/instances.tsv
+PART_IR_OUT ?= $(PART_BUILD)/ir_estimate
+
+.PHONY: part-ir-estimate
+
+part-ir-estimate: $(PART_IR_DB)
+	@mkdir -p $(PART_IR_OUT)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VCQ_ODB=$< VCQ_POWER=$(PART_IR_POWER) VCQ_SIGNOFF_CONFIG=signoff/vcq_part.toml \
+	  VCQ_SOURCES=$(PART_BUILD)/power_sources.toml VCQ_OUT=$(PART_IR_OUT) \
+	  openroad -no_init -no_splash -exit -threads 1 -log $(PART_IR_OUT)/estimate.log scripts/ir_estimate.tcl
+	for net in VDD VSS; do \
+	  python3 scripts/ir_picture.py $(PART_IR_OUT)/$$net.voltage.csv $$([ $$net = VDD ] && echo 0.7 || echo 0) \
+	    $(PART_IR_OUT)/$$net.png 500 > $(PART_IR_OUT)/$$net.picture.log || exit 1; \
+	done
