@@ -831,7 +831,8 @@ power, each with the cells and straps under it, found in the final database. The
 a pin channel end at an SRAM halo. The regular M5 set is not aligned to the channels, and at three of the four
 channel edges that face an SRAM the strap of one or both rails falls inside the 2 um halo, clear of the rails.
 The last cells of each row there are fed from one side only, over about 5.2 um of M2 rail, where a row elsewhere
-is never more than 2.7 um from a strap. The grid script adds an M5 pair halfway into such a row end. The
+is never more than 2.7 um from a strap. The grid script adds an M5 pair halfway into such a row end, and clock
+buffers and clock gates keep two free sites on each side in detailed placement, so that they never abut. The
 rotation's columns are the densest part of the partition (about 4 uW per um2 of cells in ``g_cross[3]``, twice
 the mean), but the regular grid holds them to 2.1 mV. The buffers of the rotation's gated entry clocks are at most
 1.6 mV, and the register tree's buffers among the columns at most 2.1 mV.

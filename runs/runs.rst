@@ -264,6 +264,16 @@ U7 the flow's estimate after the clock tree.
      - 0
      - not routed
      - 1,491 x 217 um die
+   * - P9
+     - vcq_part, 4
+     - 94dcd42, flow f951800 (M5 pairs at the SRAM row ends, clock cells padded), 4 threads
+     - global route (trial, not routed or signed off)
+     - +0.3 at global routing
+     - 0
+     - +10.0 at FF
+     - 0
+     - not routed
+     - 54,334 cells synthesized, 13,339 um2, 53%
 
 Records: P1, P2 and P3 in `partition placement <p2_partition_placement.rst>`_, U1, U2 and U3 in `top placement
 <u2_unit_placement.rst>`_, P4 in `partition to routed GDS <p4_partition_route.rst>`_, U4 in `top level toward
@@ -273,4 +283,4 @@ routing <u4_unit_route.rst>`_, P5 in `partition ECO <p5_partition_eco.rst>`_, U5
 <u7_unit_clock.rst>`_, P8 in `partition signed off <p8_partition.rst>`_, U8a in `second clock distribution tried
 <u8a_unit_clock_trial.rst>`_, U8, U8b and U8c in `top routed on the signed-off partition <u8_unit_route.rst>`_, U9 in `top with the clock balanced
 again in the ECO <u9_unit_eco.rst>`_, U9b, U9c, U9d, U10 and U11 in `top with scan hold repaired last and the merge's registers
-<u9b_unit_eco.rst>`_. The BIST on the final netlists of U6 and P6 is in `BIST over JTAG <bist_netlist.rst>`_.
+<u9b_unit_eco.rst>`_, P9 in `partition hot spots, trial to global routing <p9_part_ir_trial.rst>`_. The BIST on the final netlists of U6 and P6 is in `BIST over JTAG <bist_netlist.rst>`_.
