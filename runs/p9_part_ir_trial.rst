@@ -115,7 +115,10 @@ wirelength                           561,112 um           562,319 um
 ==================================== ==================== ====================
 
 The added pairs take 0.65% of the M5 tracks and 0.5% of the M3 tracks, and the partition still routes globally
-without overflow, with timing equal to the control's within 0.2 ps.
+without overflow, with timing equal to the control's within 0.2 ps. Global routing alone of P8's final placement
+on the old and the new grid gives 27.95% and 28.03% usage, no overflow and wirelengths within 0.01%. The
+floorplan check passes on P9's stitched database, and the early sign-off run that CI makes passes its four
+checks (sdc, constrained, exceptions and the tap rule).
 
 Not run
 -------
