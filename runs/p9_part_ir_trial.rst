@@ -103,7 +103,7 @@ Figure                               control              P9
 ==================================== ==================== ====================
 placement, setup at SS (ideal)       -1.4 ps, TNS -1.6 ps -1.4 ps, TNS -1.6 ps
 clock tree, setup at SS / hold at FF +5.6 ps / +1.2 ps    +5.6 ps / +1.1 ps
-global route, setup / hold           +0.4 ps / +9.8 ps    +0.3 ps / +10.0 ps
+global route, setup SS / hold FF      +0.4 ps / +9.8 ps    +0.3 ps / +10.0 ps
 TNS after the clock tree             0                    0
 design area                          13,341 um2, 53%      13,339 um2, 53%
 M3 / M4 / M5 tracks after derating   735,074 / 563,838 /  731,255 / 562,161 /
