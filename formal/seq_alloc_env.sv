@@ -18,7 +18,8 @@ module seq_alloc_env (
   input  logic         free_rr_valid,
   input  logic         free_rr_head,
   input  logic [255:0] free_rr_data,
-  input  logic         free_rr_last
+  input  logic         free_rr_last,
+  input  logic         free_rot_step
 );
 
   localparam int LANES = 4;
@@ -35,6 +36,8 @@ module seq_alloc_env (
   logic         rot_valid;
   logic [LANES*16-1:0] rot_values;
   logic         rot_head;
+  logic         rot_allowed;
+  logic         rot_due;
 
   logic         clr_valid;
   logic         clr_head;
@@ -65,17 +68,19 @@ module seq_alloc_env (
   logic [1:0]   rq_kind;
   logic         rq_last;
 
-  // The sequencer is proved with the rotation, statistics, quantizer and packer as their RTL, data tied off,
-  // because its tail schedule rests on their latencies. The receiver, the SRAMs and the partition ports are
-  // replaced by these rules:
+  // The sequencer is proved with the statistics unit, quantizer and packer as their RTL, data tied off. The
+  // rotation is replaced by the window that the separate rotation proof holds it to, because its delay storage
+  // keeps the proof from closing and the tail schedule rests only on when its slots leave. The receiver, the
+  // SRAMs and the partition ports are replaced by these rules:
   //   rst_n is low in the first cycle only. One cycle clears every control register (Mombasa-VCQ
   //     specification, Resets), and registers with no reset start free.
   //   Beat 0 of a packet is offered only while no vector streams out of the receive buffer. Slot 0 of a
   //     vector leaves in the cycle that the vector is taken, the later slots at most one a cycle, and each
   //     reaches the rotation two cycles after it leaves (Mombasa-VCQ specification, Datapath).
   //   Packet fields, slot addresses, SRAM read data, scale words and rq_ready are free in every cycle.
-  //   A read-return word arrives only while its head waits for a fetch, and rr_last is free (Mombasa-VCQ
-  //     specification, Tail SRAM schedule, and Mombasa-VCQ interface, Partition request and read-return ports).
+  //   A read-return word arrives only while its head waits for a fetch and never after the fetch's last
+  //     beat, and rr_last is free (Mombasa-VCQ specification, Tail SRAM schedule, and Mombasa-VCQ interface,
+  //     Partition request and read-return ports).
 
   // one reset cycle at the start
   always_ff @(posedge clk) begin
@@ -203,20 +208,21 @@ module seq_alloc_env (
     .rr_last       (free_rr_last)
   );
 
-  vcq_fwht #(
-    .LANES (LANES),
-    .TAG_W (1)
-  ) u_fwht (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (1'b0),
-    .in_valid   (vec_valid),
-    .in_values  ('0),
-    .in_tag     (vec_head),
-    .out_valid  (rot_valid),
-    .out_values (rot_values),
-    .out_tag    (rot_head)
+  // rotation slots leave in order, each between 8 and 39 cycles after the last slot of its vector went in
+  seq_rotation_window #(
+    .SLOTS (SLOTS)
+  ) u_rotation (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (vec_valid),
+    .out_valid (rot_valid),
+    .allowed   (rot_allowed),
+    .due       (rot_due)
   );
+
+  assign rot_valid  = rot_allowed && (free_rot_step || rot_due);
+  assign rot_values = '0;
+  assign rot_head   = 1'b0;
 
   vcq_stats #(
     .LANES (LANES)
@@ -284,6 +290,13 @@ module seq_alloc_env (
     .out_tag   (code_tag)
   );
 
+`ifdef SEQ_ALLOC_INVARIANTS
+  seq_alloc_invariants u_invariants (
+    .clk   (clk),
+    .rst_n (rst_n)
+  );
+`endif
+
 endmodule
 
 module seq_alloc_check (
@@ -291,15 +304,16 @@ module seq_alloc_check (
   input logic rst_n,
   input logic rr_valid,
   input logic rr_head,
+  input logic rr_ended     [2],
   input logic decode_wait  [2],
   input logic forced_alloc [2],
   input logic alloc_ready  [2]
 );
 
-  // read return only for a head that waits for its fetch
+  // read return only for a head that waits for its fetch, and none after its last beat
   always_comb begin
     if (rst_n) begin
-      assume (!rr_valid || decode_wait[rr_head]);
+      assume (!rr_valid || (decode_wait[rr_head] && !rr_ended[rr_head]));
     end
   end
 
@@ -317,6 +331,7 @@ bind vcq_seq seq_alloc_check u_alloc_check (
   .rst_n        (rst_n),
   .rr_valid     (rr_valid),
   .rr_head      (rr_head),
+  .rr_ended     (rr_end),
   .decode_wait  (decode_wait),
   .forced_alloc (forced_alloc),
   .alloc_ready  (alloc_ready)
