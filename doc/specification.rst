@@ -1198,20 +1198,49 @@ Formal proof
 ~~~~~~~~~~~~
 
 ``forced_alloc`` in the sequencer allocates a page-queue region for the code request of a forced read without
-checking ``alloc_ready``, because the rotation output cannot wait. ``make formal`` runs a SymbiYosys proof by
-induction (``abc pdr``, traces checked on z3, a limit of one hour) that ``alloc_ready`` is high in every cycle in
-which ``forced_alloc`` is, for both heads.
+checking ``alloc_ready``, because the rotation output cannot wait. ``make formal`` checks with SymbiYosys that
+``alloc_ready`` is high in every cycle in which ``forced_alloc`` is, for both heads. It runs two proofs. The first
+holds the rotation to a timing window, and the second proves the property on the sequencer with the rotation
+replaced by that window.
+
+Rotation window
+^^^^^^^^^^^^^^^
+
+The sequencer sees only when rotated slots leave ``vcq_fwht``. Their values and tags do not matter to it, because
+it takes the head and token of every slot from its own descriptors (``rot_head`` feeds only an assertion of the
+RTL). The age of a vector is the number of cycles since its last slot went in. The slots of every vector leave in
+order, at most one a cycle, none before the age of 8 and the last by the age of 39, for every pattern of input
+slots. The module ``seq_rotation_window`` tracks the ages of the vectors whose last slot has gone in and whose last
+slot has not left, and the proof checks the rotation against it on ``vcq_fwht`` alone, with free input valid and
+tag and the data tied off. Helper assertions tie the window to the counters of the cross-slot stages:
+
+* A stage either takes the second half of a block, with one sum sent for each slot that has come, or stores a
+  first half while the differences of the last block drain one a cycle, at least as fast as new slots arrive.
+* The one-hot read select of a stage equals its output count modulo the stride.
+* The input count of each stage is the output count of the stage before it, less the slot in its output
+  register, and the first stage counts the slots of the window.
+* The slots inside the rotation, counted from the stage counters and valid bits, equal those that the window
+  holds.
+
+``abc pdr`` proves the window and these assertions in about 40 s. Both ends are reached. With a lower bound of 9
+or an upper bound of 38 the search fails at step 41, which ``make formal-fails`` checks. The 39 cycles replace the
+2 x ``SLOTS`` + 8 = 72 of Datapath as the bound that the sequencer proof uses, and the 39 cycles that
+``vcq_fwht_tb`` measures are the worst case.
+
+Sequencer model
+^^^^^^^^^^^^^^^
 
 The proof covers ``vcq_seq`` with the blocks inside it: both page queues (``vcq_queue``), the request port and the
-quantizer feed. The rotation, the statistics unit, the quantizer and the packer drive it as their RTL with their
-data tied to zero, so that only their valid and tag paths remain. They are kept because the tail schedule rests on
-their latencies. A forced read waits neither for the parameters of its group nor for room in the feed, and its
-region fills only as the code words of its token leave the packer. The receiver, the SRAMs and the partition ports
-are replaced by the assumptions below. Two reductions keep the model small, and neither removes a behaviour. The
-clock gates become clock enables (``formalff -declockgate``), so that one clock steps the model. The free space of
-both page queues (``unreserved`` and ``space_hold``) takes a free value in every cycle, which covers every amount
-of back-pressure and leaves the request port and the reservation counters out of the proof. The other assertions
-of the RTL are removed. The model has 536 flops, 6,032 AND nodes and 1,780 free inputs.
+quantizer feed. The statistics unit, the quantizer and the packer drive it as their RTL with their data tied to
+zero, so that only their valid and tag paths remain. The rotation is ``seq_rotation_window`` with a free step, so a
+slot leaves in any cycle in which its vector is at least 8 old, and it must leave when its vector could
+otherwise not finish by 39. This covers every output timing of the rotation. The receiver, the SRAMs and the
+partition ports are replaced by the assumptions below. Two reductions keep the model small, and neither removes a
+behaviour. The clock gates become clock enables (``formalff -declockgate``), so that one clock steps the model.
+The free space of both page queues (``unreserved`` and ``space_hold``) takes a free value in every cycle, which
+covers every amount of back-pressure and leaves the request port and the reservation counters out of the proof.
+The other assertions of the RTL are removed. The model has 581 flops, 28,445 AND nodes and 2,406 free inputs,
+and the rotation model 122 flops and 2,595 AND nodes.
 
 ========================================= =========================================================================
 Assumption                                Rule
@@ -1223,28 +1252,110 @@ vector streams out, slot 0 in the cycle
 of its take, later slots at most one a
 cycle, each at the rotation two cycles
 later
+rotation slots leave within the window    proved on ``vcq_fwht`` (Rotation window)
 packet fields, slot addresses, SRAM read  none, free in every cycle
 data, scale words and ``rq_ready`` free
 ``rr_valid`` only for a head that waits   a read-return word only arrives while its head waits for a fetch (Tail
-for its fetch, ``rr_last`` free           SRAM schedule), because the unit returns words only for a fetch it was
-                                          sent (interface manual, Partition request and read-return ports)
+for its fetch and not in the cycle after  SRAM schedule), because the unit returns words only for a fetch it was
+the fetch's ``rr_last``, ``rr_last``      sent and the last word or the error carries ``rr_last`` (interface
+free                                      manual, Partition request and read-return ports)
 ``scan_en`` 0                             mode ``func``
 ========================================= =========================================================================
 
-``make formal-fails`` searches the same model to a depth of 80 steps (``abc bmc3``) on copies made in build/ whose
-sequencer reads back the group that it is writing and whose queue is never ready. It passes only when the search
-fails the property, which it does at step 43 within 7 s, and it fails when either edit leaves its file unchanged.
+The read-return rule used to admit a word in the cycle after ``rr_last``, where ``decode_wait`` is still high. Such
+a word sets ``acc_busy`` of a head whose decode step has just been abandoned, so the next group of that head would
+start its accumulation unclean. The interface manual rules it out, and the proof now does too.
 
-The proof has not decided. In ``make formal`` ``abc pdr`` ran to the one-hour limit (3,601 s) and reached frame 30
-without an inductive invariant or a trace, and the target fails. A forced allocation needs a full group of eight
-tokens of its head ahead of the next group, so the first one lies about 560 cycles after reset, and it happens
-only when no leftover read has started the token before its first slot leaves the rotation. No bounded search of
-the unchanged design reaches that depth. The bound rests on timing across the rotation, the statistics unit and
-the feed. The feed must never overflow, which needs the parameters of the old group final soon after its first
-forced read, and at most one code region of the head may still wait for its code words. No invariant that states
-this has been written. Until the proof decides, the assertions of the RTL stand in for it in every bench run:
-``vcq_seq`` asserts ``alloc_ready`` at every read start, and a forced allocation is one, and ``vcq_queue`` asserts
-it at every allocation.
+Invariants
+^^^^^^^^^^
+
+The property is not inductive on its own. Auxiliary assertions in ``seq_alloc_invariants``, bound to the internal
+signals by hierarchical names, relate the state of the sequencer to that of the queues, the window and the
+pipelines. Ghost counters in the same module hold the age of the last input and output slot of each head and the
+gap between its last two vectors.
+
+=============================== ==================================================================================
+Group                           Contents
+=============================== ==================================================================================
+receiver and window             stream slot against the window's input count, at most two vectors in the window,
+                                their ages at least 32 apart and each within 39 of finishing
+descriptors                     count and pointers, the head count of each head against ``rot_count``, the front
+                                registers equal the front entry, entering vectors in order, consecutive tokens
+                                of a record, the last one the record's newest token, ``desc_first`` on token 0,
+                                every entry on a live, unfinished record, a fetch only on a decode record
+records                         ring of three per head, live flags, the newest open exactly when not closed,
+                                every older record closed and reserved, token counts of full, partial and decode
+                                groups, a finished record closed and never ahead of the oldest, a scaled one
+                                finished, every record whose vectors have left accumulated (``acc_record``)
+decode step                     a fetch or wait only for the one decode record, unfinished, with no read-back,
+                                accumulating and busy
+read-back                       ``read_ptr`` at most the oldest group's tokens, none before it is closed or while
+                                its own vectors rotate, and ahead of every token that the next group has written,
+                                including the word of the front vector in progress
+ages                            the input age of a head at least 30 plus ``since_take`` while it enters, the gap
+                                between its last two vectors at least 63, its output age at least the age of its
+                                oldest vector in the window plus 23, so at least 31 when a vector's first slot
+                                leaves
+page queues                     region count at most 4 and equal to the distance of the indices
+timing                          the feed never overflows, its words of each head are ``read_ptr - sample_ptr`` and
+                                belong to a finished group with ``params_ready``, finish requests counted through
+                                the statistics pipeline per channel group with ``acc_busy``, the oldest group
+                                released before the first slot of the newest, its group finished before a newer
+                                group's first slot, and the head clean at the first slot of a group
+=============================== ==================================================================================
+
+The invariants and the property are asserted together, and every one of them must be proved. None is assumed.
+
+Result
+^^^^^^
+
+The proof has not decided. In ``make formal`` ``abc pdr`` ran to its limit of 3,000 s and reached frame 104 in
+its longest pass without a trace, and the target fails. The target took 3,002 s with the rotation proof already
+built, which takes 42 s more. The model has 317 outputs, two for the property and 315 for the 124 invariant
+assertions, because an assertion inside a loop over heads, entries or stages gives one output for each index.
+ABC proved 88 of them, neither of the property's. All outputs of 41 assertions are among them:
+
+* the stream slot against the window's input count and the output slot against the window's,
+* the descriptor count, pointers, entering order and front registers, the record index of every entry and the
+  token of a fetch entry,
+* the record indices, the open record and its token, the token counts of closed, full and partial groups and
+  every older record closed,
+* no read-back of a head without a group, the feed's count and indices,
+* the pacing of each head (``since_take`` and ``since_input`` within their limits, ``since_take`` against the
+  stream, conversion and rotation-input slots, and the input age against ``since_input``),
+* the index distance of both page queues.
+
+Of the 83 other assertions, two (the gap of at least 63 between the last two vectors of a head and the input age
+while it enters) were proved for one head only.
+
+Induction with ``smtbmc`` and Yices shows where the invariants fall short. Over 16 steps the first
+counterexample to induction breaks only the property. It reaches a forced allocation of head 0 with four live
+regions in its queue whose sizes and fill counts match no request of the sequencer, and no invariant yet states
+which request each live region holds. With the property made an assumption, which was run only to locate the gap,
+induction over 16 steps fails at the timing row, where a newer group's first slot finds the oldest group not
+finished. Over 44 steps, on the invariants as they stood before the page-queue row, it still failed at the
+release of the oldest group before the newest group starts and at the clear before a group's first slot. In
+that counterexample queue 0 started full and the read-back of the oldest group of head 0 advanced 7 words in 44
+cycles. The chain behind the timing row runs through the page queues. A leftover read starts a token only while
+``alloc_ready`` is high, so a full queue stalls the read-back of the oldest group, which delays its release, the
+finish requests of the next group and the clear before the first slot of the group after it. Closing it needs an
+account of the live regions of each queue (which request each one holds and how many of its words wait for the
+packer, a header, the scale writer or the tail copy) and a bound on how long each waits, and that account has not
+been written. The statistics control marks a group finished as the oldest record or the one after it only, so it
+also relies on the oldest group being released before the newest one starts.
+
+The window gives 31 cycles between the last slot of a head's vector and the first slot of its next vector, the
+``SLOTS`` - 1 of Tail SRAM schedule. Within them the oldest group must be released and the next group finished,
+and the bench measured at least 5 cycles to spare (below), so the timing row has little slack to be proved with.
+A forced allocation needs a full group of eight tokens of its head ahead of the next group, so the first one lies
+about 560 cycles after reset, and no bounded search reaches that depth. Until the proof decides, the assertions
+of the RTL stand in for it in every bench run. ``vcq_seq`` asserts ``alloc_ready`` at every read start, and a
+forced allocation is one, and ``vcq_queue`` asserts it at every allocation.
+
+``make formal-fails`` searches the sequencer model to a depth of 80 steps (``abc bmc3``) on copies made in build/
+whose sequencer reads back the group that it is writing and whose queue is never ready, and runs the window
+proof with each bound one cycle narrower (Yices, 45 steps). It passes only when all three fail, which they do at
+step 43 and at step 41 twice, in about 15 s, and it fails when either edit leaves its file unchanged.
 
 The partition bench counts forced allocations in the tail SRAM model, as a read of word 0 of a token that the
 rotation writes three cycles later, and prints the count of each head after every test. No run has counted one,

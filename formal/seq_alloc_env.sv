@@ -69,9 +69,9 @@ module seq_alloc_env (
   logic         rq_last;
 
   // The sequencer is proved with the statistics unit, quantizer and packer as their RTL, data tied off. The
-  // rotation is replaced by the window that the separate rotation proof holds it to, because its delay storage
-  // keeps the proof from closing and the tail schedule rests only on when its slots leave. The receiver, the
-  // SRAMs and the partition ports are replaced by these rules:
+  // rotation is replaced by the window that the separate rotation proof holds it to, because the tail schedule
+  // rests only on when its slots leave and the window carries none of its delay storage. The receiver, the SRAMs
+  // and the partition ports are replaced by these rules:
   //   rst_n is low in the first cycle only. One cycle clears every control register (Mombasa-VCQ
   //     specification, Resets), and registers with no reset start free.
   //   Beat 0 of a packet is offered only while no vector streams out of the receive buffer. Slot 0 of a

@@ -168,10 +168,11 @@ Open (each also in signoff/pending where a sign-off check covers it):
   in every test, in about 900 further seeds and variants, and in 8,101 runs with random stimulus inside the
   interface rules, whose closest approach left 5 cycles; specification, Formal proof). The partition bench's `forced_alloc` test, which
   needs at least one on each head, fails, so the partition's bench and mutants are open (the test came after P8). The
-  SymbiYosys proof (`make formal`) on the sequencer with the rotation, statistics and quantizer pipelines did not
-  decide within an hour (`abc pdr` at frame 30) and fails; `make formal-fails` shows the property failing on a
-  broken copy. The RTL assertion that stands in for the proof is vacuous for this case on every input the bench
-  drives.
+  SymbiYosys proof (`make formal`) holds the rotation to a proven window of 8 to 39 cycles and checks the
+  property on the sequencer with the rotation replaced by that window, beside 124 auxiliary assertions. It has not
+  decided (`abc pdr` at its 3,000 s limit, frame 104, 88 of 317 outputs proved, not the property's) and fails;
+  `make formal-fails` shows the property failing on a broken copy and the window failing one cycle narrower. The
+  RTL assertion that stands in for the proof is vacuous for this case on every input the bench drives.
 - C8's sign-off bench run with late synchronizers (`reset_sweep+reset_release +sync_late`) passes on the RTL before
   9de443d as well as now; only the FIFO and link test shows the old RTL failing.
 - A clean `make signoff` of both levels in one pass has not been run. The shared hold repair, slew margin, ECO
@@ -199,7 +200,7 @@ SymbiYosys (`sby`) with ABC and Z3.
 | `make signoff` | both levels to GDS, `signoff run` on each, then the four-state, scan shift, whole IR drop and own checks with their failing cases |
 | `make handoff` | the hand-off views of both levels into build/handoff |
 | `make bist` | the JTAG March C- BIST on the final netlists, clean and with planted faults |
-| `make formal` | the SymbiYosys proof on the sequencer's forced allocation (an hour; undecided fails) |
+| `make formal` | the SymbiYosys proofs of the rotation window and of the sequencer's forced allocation (under an hour; undecided fails) |
 | `make model` | both Murphi models |
 | `make unit-tests` | the unit testbenches of single modules in tests/unit |
 
