@@ -88,6 +88,8 @@ module vcq_unit (
   output logic [35:0]  scan_out
 );
 
+  localparam logic [7:0] RELAY_PARTS = 8'b1100_0011;
+
   logic               core_clk;
   logic               noc_clk;
   logic               tck;
@@ -117,6 +119,12 @@ module vcq_unit (
   logic [7:0][1:0]    rq_kind;
   logic [7:0][63:0]   rq_data;
   logic [7:0]         rq_last;
+  logic [7:0]         stage_valid;
+  logic [7:0]         stage_ready;
+  logic [7:0]         stage_head;
+  logic [7:0][1:0]    stage_kind;
+  logic [7:0][63:0]   stage_data;
+  logic [7:0]         stage_last;
   logic [7:0]         spine_valid;
   logic [7:0]         spine_ready;
   logic [7:0]         spine_head;
@@ -365,13 +373,43 @@ module vcq_unit (
       .rq_kind     (rq_kind[part]),
       .rq_data     (rq_data[part]),
       .rq_last     (rq_last[part]),
-      .out_valid   (spine_valid[part]),
-      .out_ready   (spine_ready[part]),
-      .out_head    (spine_head[part]),
-      .out_kind    (spine_kind[part]),
-      .out_data    (spine_data[part]),
-      .out_last    (spine_last[part])
+      .out_valid   (stage_valid[part]),
+      .out_ready   (stage_ready[part]),
+      .out_head    (stage_head[part]),
+      .out_kind    (stage_kind[part]),
+      .out_data    (stage_data[part]),
+      .out_last    (stage_last[part])
     );
+
+    // The requests of the four outer partitions pass a second stage on their way to the merge. From u_part0 or
+    // u_part7 the spine is about 650 um long, too far for the partition's 355.6 ps outside and one period to the
+    // merge, so the request stage stays under its partition and this one sits between.
+    if (RELAY_PARTS[part]) begin : g_relay
+      vcq_rq_stage u_rq_relay (
+        .clk         (core_clk),
+        .rst_n       (part_rst_n[part]),
+        .test_enable (scan_en),
+        .rq_valid    (stage_valid[part]),
+        .rq_ready    (stage_ready[part]),
+        .rq_head     (stage_head[part]),
+        .rq_kind     (stage_kind[part]),
+        .rq_data     (stage_data[part]),
+        .rq_last     (stage_last[part]),
+        .out_valid   (spine_valid[part]),
+        .out_ready   (spine_ready[part]),
+        .out_head    (spine_head[part]),
+        .out_kind    (spine_kind[part]),
+        .out_data    (spine_data[part]),
+        .out_last    (spine_last[part])
+      );
+    end else begin : g_direct
+      assign spine_valid[part] = stage_valid[part];
+      assign stage_ready[part] = spine_ready[part];
+      assign spine_head[part]  = stage_head[part];
+      assign spine_kind[part]  = stage_kind[part];
+      assign spine_data[part]  = stage_data[part];
+      assign spine_last[part]  = stage_last[part];
+    end
   end
 
   assign spine_rr_valid = {rr_east_valid, rr_west_valid};
