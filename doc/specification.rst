@@ -396,8 +396,9 @@ edge registers      ``vcq_edge`` x8            capture flops of ``ss<p>_*`` and 
 partition stages    ``vcq_part_stage`` x8      ``rst_core_n`` synchronizer, registered BIST hold, read-return
                                                valid, last and head flops, collar bus and fail-flag flops,
                                                in the spine under partition p
-request stages      ``vcq_rq_stage`` x8        two-entry request buffer with registered readies, under
-                                               partition p
+request stages      ``vcq_rq_stage`` x12       two-entry request buffer with registered readies, under
+                                               partition p, and a second one (relay) halfway to the
+                                               merge for partitions 0, 1, 6 and 7
 read-return stages  ``vcq_rr_stage`` x2        read-return valids, last bits and data, one for each half of
                                                the spine
 configuration       ``vcq_cfg``                attribute and address offset registers, AXI error counts
@@ -492,7 +493,11 @@ one access a cycle. The run on the final netlists of U6 and P6 took exactly 6,40
 the last.
 
 The spine is about 1,514 um long, and merge, read return, FIFOs and BIST are placed at its centre. The request bus
-of each partition passes a two-entry buffer near the partition, whose readies are flops. The read-return
+of each partition passes a two-entry buffer near the partition, whose readies are flops. The four outer
+partitions lie 400 to 700 um from the merge, more than the partition's 355.6 ps outside and one period after it
+can cover, so their requests pass a second such buffer halfway, and take one cycle more to reach the merge. The
+placement holds each request stage under its partition's request pins and each relay halfway to the middle of
+the spine, where the placer had left the outer stages 350 to 400 um from their partitions (run U11). The read-return
 broadcast passes one stage in each half of the spine and its controls pass the partition stage once more, and the
 collar bus and the fail flags pass the partition stage. No top path then spans more than about half the spine in
 one cycle, except the read-return data.
