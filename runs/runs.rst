@@ -257,13 +257,63 @@ U7 the flow's estimate after the clock tree.
    * - U11
      - vcq_unit, 4
      - baacd18 (merge with registered target addresses and gate enables from flops), P8's views
-     - global route (scratch)
-     - -106.9 at global routing
+     - make through global route, detailed route and the first ECO pass (scratch); stopped before the second
+     - -106.9 at global routing, -156.0 in the ECO's timing on sign-off's extraction of the routed database
      - not recorded
      - -52.0, 1,790 hold cells by global routing
      - 0
+     - 0 router violations after detailed routing, 1,636 after the ECO
+     - 1,491 x 217 um die
+   * - U11e
+     - vcq_unit, 4
+     - U11's first ECO pass, finished and streamed (6ccd1b1)
+     - sign-off of timing, logic and layout groups; scan shift and BIST on its netlist
+     - -195.2 (sign-off at SS)
+     - see the record
+     - -218.2 at SS, -89.0 at FF
+     - 0
+     - 1,636 router violations; DRC not run
+     - 1,491 x 217 um die
+   * - U12a
+     - vcq_unit, 4
+     - baacd18, each request stage held under its partition (trial)
+     - placement, stopped at the clock stage
+     - -549.1 at placement
+     - -30,996
+     - not run
+     - not routed
      - not routed
      - 1,491 x 217 um die
+   * - U12
+     - vcq_unit, 4
+     - baacd18, the port ready flops held beside rq_ready (trial, 40cfcf6)
+     - global route (scratch)
+     - -130.9 at global routing
+     - not recorded
+     - -46.8 by global routing
+     - 0
+     - not routed
+     - 1,491 x 217 um die
+   * - U13a
+     - vcq_unit, 4
+     - relay request stages for partitions 0, 1, 6 and 7, relays left to the placer (trial)
+     - placement, stopped at the clock stage
+     - -405.2 at placement
+     - -13,203
+     - not run
+     - not routed
+     - not routed
+     - 1,491 x 217 um die
+   * - U13
+     - vcq_unit, 4
+     - 31be16a (relay request stages, stages and relays held in placement), P8's views
+     - make through global route (scratch)
+     - -116.9 at global routing
+     - -26,466
+     - -87.5 by global routing
+     - 0
+     - not routed
+     - 33,883 top cells synthesized, 1,491 x 217 um die
    * - P9
      - vcq_part, 4
      - 94dcd42, flow f951800 (M5 pairs at the SRAM row ends, clock cells padded), 4 threads
@@ -282,5 +332,6 @@ routing <u4_unit_route.rst>`_, P5 in `partition ECO <p5_partition_eco.rst>`_, U5
 <p7_partition_eco.rst>`_, U7 in `top clock distribution
 <u7_unit_clock.rst>`_, P8 in `partition signed off <p8_partition.rst>`_, U8a in `second clock distribution tried
 <u8a_unit_clock_trial.rst>`_, U8, U8b and U8c in `top routed on the signed-off partition <u8_unit_route.rst>`_, U9 in `top with the clock balanced
-again in the ECO <u9_unit_eco.rst>`_, U9b, U9c, U9d, U10 and U11 in `top with scan hold repaired last and the merge's registers
-<u9b_unit_eco.rst>`_, P9 in `partition hot spots, trial to global routing <p9_part_ir_trial.rst>`_. The BIST on the final netlists of U6 and P6 is in `BIST over JTAG <bist_netlist.rst>`_.
+again in the ECO <u9_unit_eco.rst>`_, U9b, U9c, U9d, U10 and U11 at global routing in `top with scan hold repaired last and the merge's registers
+<u9b_unit_eco.rst>`_, U11 routed, U11e, U12a, U12, U13a and U13 in `top with the changed merge routed, and the
+request stages under their partitions <u11_unit_route.rst>`_, P9 in `partition hot spots, trial to global routing <p9_part_ir_trial.rst>`_. The BIST on the final netlists of U6 and P6 is in `BIST over JTAG <bist_netlist.rst>`_.

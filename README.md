@@ -15,15 +15,15 @@ SRAMs along the north edge, the sequencer (navy) on the west, the statistics (ol
 rotation (purple) on the south-east and the receiver (grey) on the south-west, where the ports are.
 
 The design is **not signed off**. The partition is: run P8, made by `make signoff-part`, gives SIGNOFF PASS with
-30 checks. The top is not. Run U9b, U9's routed top with the ECO again (scan hold repaired after the functional
-paths) and sign-off's port budgets counted from each corner's mean arrival as a number, left setup at
--147.6 ps at SS and hold at -111.0 ps; its structure, equivalence, rtl and gate-level runs pass. Run U9d, a second
-ECO pass on sign-off's extraction of U9b that repairs with the clock as it stands, leaves setup at -106.6 ps at
-SS on 207 endpoints, all inside the mid-edge merge or into it, hold at -8.7 ps at SS and -3.1 ps at FF, and four
-TAP flops' reset removal in shift open, with no slew over the limit. The merge has since been changed to
-register its target addresses and to open its clock gates from flops of their own; that RTL has reached global
-routing only (run U11, -106.9 ps in the flow's view against -261.8 ps for the same flow before it). The open
-items below give each figure.
+30 checks. The top is not. Its best sign-off figures are those of U9d, U9's routed top with the ECO run twice on
+sign-off's extraction: setup -106.6 ps at SS on 207 endpoints, all inside the mid-edge merge or into it, hold
+-8.7 ps at SS and -3.1 ps at FF, and four TAP flops' reset removal in shift open, with no slew over the limit.
+The merge has since been changed to register its target addresses and to open its clock gates from flops of
+their own. That RTL was routed and taken through the first ECO pass (U11e): setup -195.2 ps and hold -218.2 ps
+at SS, both through the merge's header gates, ICGx1 cells that drive split leaves at 359 to 485 ps of slew, and
+the ECO's route left 1,636 violations. The outer partitions' requests now pass a relay stage halfway to the
+merge (U13, global routing only: -116.9 ps, with no request-stage path among the misses). The open items below
+give each figure.
 
 RTL freeze: the RTL was frozen at commit 0c1267b. Since then these changes have been made, each with its reason
 in its commit: 9de443d lets the core side of the crossing reset run again only after it sees the acknowledge
@@ -41,8 +41,10 @@ b4a8f65 registers each port's target address (header address plus offset) ahead 
 the setup reports of U9 and U10 on the offsets and header addresses into the FIFO words; bdd985c opens the
 assemblers' header and lane gates from flops of their own, for the reports on the ready and the far request
 stages into the gate enables; 5b2a754 gives the merge's queue lookups a copy of the header head and its
-round-robin pointer a mask, for the reports on the header head into the selects. A later RTL change needs a
-reason from a report, a review or a failing test, given in its commit.
+round-robin pointer a mask, for the reports on the header head into the selects; 31be16a gives the requests of
+the four outer partitions a relay stage halfway to the merge, for the reports of U9d, U11 and U12 on the request
+stages' paths to and from the partitions. A later RTL change needs a reason from a report, a review or a failing
+test, given in its commit.
 
 ## Targets against results
 
@@ -59,11 +61,11 @@ path through an SRAM rests on its typical-only model, so it is an estimate.
 | Partition setup at SS, 888.9 ps, 5% OCV | 0 | +15.7 ps | P8 sign-off |
 | Partition hold at FF | 0 | +2.0 ps | P8 sign-off |
 | Partition rtl proof | every register and SRAM input | 10,591 of 10,591 registers, 680 of 680 SRAM inputs | P6 to P8 sign-off |
-| Top setup at SS (clk_core, clk_noc) | 0 | -106.6 ps on 207 of 32,251 endpoints by sign-off, all inside the mid-edge merge or into it; no sub-stream input misses (open; U9b: -147.6 ps on 335, U9: -222.9 ps on 1,020) | U9d sign-off |
-| Top hold | 0 | -8.7 ps at SS (1 endpoint) and -3.1 ps at FF (7), output hold -11.6 ps on `ss5_credit` at FF; in shift `jtag_trst_n` removal -109.1 ps at four TAP flops and output hold -9.7 ps on AXI outputs at FF (open; U9b: -111.0 and -52.5 ps); 5,491 hold cells | U9d sign-off |
+| Top setup at SS (clk_core, clk_noc) | 0 | -106.6 ps on 207 of 32,251 endpoints by sign-off, all inside the mid-edge merge or into it; no sub-stream input misses (open; on the changed merge, U11e after one ECO pass: -195.2 ps; U9b: -147.6 ps on 335, U9: -222.9 ps on 1,020) | U9d sign-off |
+| Top hold | 0 | -8.7 ps at SS (1 endpoint) and -3.1 ps at FF (7), output hold -11.6 ps on `ss5_credit` at FF; in shift `jtag_trst_n` removal -109.1 ps at four TAP flops and output hold -9.7 ps on AXI outputs at FF (open; U11e: -218.2 ps at SS and -89.0 ps at FF; U9b: -111.0 and -52.5 ps); 5,491 hold cells | U9d sign-off |
 | Partition cells | 54,000 (the plan's size at 4 lanes; the requirement's estimate was 27,000); 1.5 times by the size check | 54,330 synthesized, 50,183 logic cells; size check passes | P6 sign-off size, 94dcd42 |
 | Partition die | at most 26,400 um2 | 25,849 um2 (175.986 x 146.880 um) | P6 sign-off, 94dcd42 |
-| Top cells of its own | 30,000 (the plan's size at 4 lanes; the requirement's estimate was 15,000) | 31,715 synthesized, the eight partition instances among them, after the AXI output buffers and the merge changes (size check passes, 1.5 times) | U8 sign-off size |
+| Top cells of its own | 30,000 (the plan's size at 4 lanes; the requirement's estimate was 15,000) | 33,883 synthesized at the RTL of 31be16a with the relay stages, the eight partition instances among them (U13's synthesis; the size check passed on U11's 32,249 and on U8's 31,715, and has not run on U13's) | U13 synthesis; U8 sign-off size |
 | Partition utilization | 53% | 53.1% | P8 sign-off |
 | SLVT share | at most 28% of cells | 17.8% in the partition, 17.0% of the top's own cells (4,895 of its 5,272 hold cells SLVT), 17.8% over the unit, by the own check on the final netlists | U9 own checks |
 | Clock-pin slew at TT | 60 ps (sign-off's ASAP7 bar) | partition 43.6 ps; top 119.3 ps at an assembler lane register, 57 of 14,004 pins over (open; U9: 205.1 ps at the TAP's TDO flop, 58 over; U6: 2,119 over) | P8, U9c sign-off |
@@ -156,8 +158,21 @@ Open (each also in signoff/pending where a sign-off check covers it):
   (-109.1 ps) and AXI output hold (-9.7 ps at FF); its electrical check passes. U9d's clocks, sdc, constrained,
   exceptions, structure, equivalence and gate-level checks were not run. runs/u9b_unit_eco.rst.
 - The merge RTL of baacd18 (registered target addresses, gate enables from flops, a head copy for the queue
-  lookups) has been built to global routing only (U11: setup -106.9 ps and hold -52.0 ps in the flow's view, no
-  overflow, against -261.8 and -101.7 ps for U10 before it); it has not been routed or signed off.
+  lookups), built by `make` as U11 and taken through detailed routing (0 violations) and the first ECO pass, then
+  finished as U11e without the second pass, which would not have ended in this session: sign-off gives setup
+  -195.2 ps at SS (a header address of port 4 into its target address, launched through the port's header gate,
+  an ICGx1 driving 23.1 fF at 359 ps) and hold -218.2 ps at SS and -89.0 ps at FF (a scan path into port 0's
+  header registers, whose ICGx1 drives 31.6 fF at 485 ps), and 357 pins over 320 ps of slew at SS (worst 522 ps
+  below a lane gate). The leaf split puts its copies on the gates' output nets, and the ECO's gate upsizing has
+  been off since U9c. The ECO's route held 1,636 violations (shorts and cut spacing in the merge) after pins
+  without access made it route everything again twice, so U11e's layout is not clean; drc and lvs were not run
+  on it. Its logic checks (size, design, structure, equivalence, rtl, crossings,
+  placement, macros) pass, and the scan shift simulation (36 of 36 chains) and the JTAG BIST, clean and with its
+  planted faults, pass on its netlist with P8's. runs/u11_unit_route.rst.
+- The relay request stages (31be16a) have been built to global routing only (U13: setup -116.9 ps and hold
+  -87.5 ps in the flow's view, no overflow, no request-stage path among the misses); they have not been routed or
+  signed off. Trials that held only the stages or only the port ready flops in place failed at placement or
+  global routing (U12a, U12).
 - U9b's sign-off ran without drc, lvs, ir, power, grid, bench, coverage and mutants, and its clocks, sdc,
   constrained, exceptions, routing, macros, levels, goals and faults checks were lost when the machine's disk
   filled during the run. U9c's sign-off, from a checkout of its own commit, judges the same constraints: sdc
@@ -176,13 +191,19 @@ Open (each also in signoff/pending where a sign-off check covers it):
 - C8's sign-off bench run with late synchronizers (`reset_sweep+reset_release +sync_late`) passes on the RTL before
   9de443d as well as now; only the FIFO and link test shows the old RTL failing.
 - A clean `make signoff` of both levels in one pass has not been run. The shared hold repair, slew margin, ECO
-  and finish changed after P8, so the next `make` builds the partition again from its clock stage, and the top
-  from synthesis. A rebuild of the partition from its clock stage with the current flow (P9) was killed
+  and finish changed after P8, and the partition's power grid, placement and clock stage after it for the hot
+  spots, so the next `make` builds the partition again from its power grid, and the top from synthesis. A rebuild of the partition from its clock stage with the current flow (P9) was killed
   twice by the machine's memory limit when its detailed route (19 to 21 GB) ran beside the top's routing or
   ECO (14 to 23 GB), and has not been run again; the two must not run side by side, which `make signoff` does
-  not yet prevent. The top's flow now has a second ECO pass, which no make run has been through.
+  not yet prevent. The top's flow has a second ECO pass, which no make run has been through (U11 was stopped
+  before it).
 - The unit bench's reset_sweep, reset_core and bist_idle runs take more than the 20,000 clk_core cycles aimed at.
-- The IR hot-spot work, the hand-off views of the final design and the release are not done.
+- IR hot spots: P8's are named in the specification (Power, Hot spots), and the partition's grid now adds M5
+  pairs at the row ends beside the SRAM halos and keeps two free sites beside every clock buffer and gate. A
+  trial of these to global routing (P9, the flow's own static estimate at P8's per-instance power, not sign-off)
+  halves the worst drop on both rails (VDD 5.63 to 2.71 mV, VSS 3.98 to 1.92 mV at the east side of `u_tail1`)
+  with timing unchanged. The partition has not been routed or signed off with them, and no top hot spot has been
+  named from a closed design. The hand-off views of the final design and the release are not done.
 
 ## Use
 
@@ -212,5 +233,6 @@ The partition's figures come from the sign-off run of P8 (RTL of 94dcd42, the pa
 from U9d (U9's routed database: netlist of 44f4fb1, U8b's clock stage and global route, detailed route; the ECO
 again at b03e876 as U9b, then the second ECO pass at 31839b8, finish and stream, on P8's views and GDS, in scratch
 folders by the stages' recipes; sign-off of parasitics, slack and electrical with the constraints of b03e876)
-and, where marked, from U9b or U9c, U9's own checks and IR run, or U8's or U6's sign-off; each table row names
-its run.
+and, where marked, from U11e (U11 by `make` at baacd18 through its first ECO pass, finished and streamed at
+6ccd1b1, signed off from a checkout of that commit), U13 at global routing, U9b or U9c, U9's own checks and IR
+run, or U8's or U6's sign-off; each table row names its run.
