@@ -29,7 +29,8 @@ setup, func, SS           -106.6 ps, 207 endpoints              -195.2 ps
 hold, func, SS            -8.7 ps, 1                            -218.2 ps
 hold, func, FF            -3.1 ps, 7                            -89.0 ps
 router violations         0                                     1,636 (639 shorts, 563 cut spacing)
-rtl, placement            not run                               pass
+routing (sign-off)        pass                                  pass (6 of 6)
+logic checks              not run                               pass
 ========================= ===================================== =====================================
 
 The figures are those of the sign-off reports of U11e at each corner. The worst setup path runs from a header
@@ -59,8 +60,13 @@ Lines from sign-off's reports (func, SS)::
 The ECO's route left 1,636 violations, most of them in the merge between x = 550 and 900 um on M2 and V5,
 after it had taken up 11,527 nets (1,391 hold cells, 3,372 resized cells, 1,211 slew buffers, 183 clock gates
 rebalanced and 44 leaves delayed). Each restart routes every net again from the start, so a pin without access
-costs a whole route, and the third route of this pass did not converge. U11e is therefore not a clean layout:
-drc and lvs were not run on it.
+costs a whole route, and the third route of this pass did not converge. Sign-off's routing check (every net
+routed with no open or short, the technology LEF's rules) passes on U11e all the same, 6 of 6 items; drc and lvs
+were not run on it, so whether the router's violations are real in the layout has not been checked.
+
+The logic checks ran apart from the timing checks: size, design, structure, equivalence, rtl, crossings,
+placement, macros, routing and levels pass. Goals ended in an error because that run had no bench, whose cycle
+count its goal reads; it is not a judgement of the goal.
 
 Request stages under their partitions (U12, U12a, U13a, U13)
 ---------------------------------------------------------------
@@ -94,6 +100,16 @@ against 32,249). Its worst paths at global routing are the header addresses into
 (-116.9 ps, launch clock 195 ps after the capture, the same gate as above), the BIST collar registers into
 ``g_spine[7].u_part_stage`` (-87.1 ps) and the BIST start synchronizer into the fail flags (-84.5 ps). The unit
 bench passes on the new RTL (18 of 18 runs) and the top's mutants pass (2 of 2 items). U13 has not been routed.
+
+U13's global route has no overflow (the router's table, resources and demand in tracks)::
+
+    M2             3301762        719156           21.78%             0 /  0 /  0
+    M3             4210051        527126           12.52%             0 /  0 /  0
+    M4             3202814        801975           25.04%             0 /  0 /  0
+    M5             3118132        138293            4.44%             0 /  0 /  0
+    M6             1973856        449849           22.79%             0 /  0 /  0
+    M7             1983876          1388            0.07%             0 /  0 /  0
+    Total         17790491       2637787           14.83%             0 /  0 /  0
 
 .. image:: pictures/u13_unit_groute.png
    :width: 800
