@@ -1261,7 +1261,7 @@ RTL). The age of a vector is the number of cycles since its last slot went in. T
 order, at most one a cycle, none before the age of 8 and the last by the age of 39, for every pattern of input
 slots. The module ``seq_rotation_window`` tracks the ages of the vectors whose last slot has gone in and whose last
 slot has not left, and the proof checks the rotation against it on ``vcq_fwht`` alone, with free input valid and
-tag and the data tied off. Helper assertions tie the window to the counters of the cross-slot stages:
+tag and the data tied off. Auxiliary assertions tie the window to the counters of the cross-slot stages:
 
 * A stage either takes the second half of a block, with one sum sent for each slot that has come, or stores a
   first half while the differences of the last block drain one a cycle, at least as fast as new slots arrive.
