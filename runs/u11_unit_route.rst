@@ -11,7 +11,8 @@ violations), and the ECO took up 110 and 87 nets near the pin and started again.
 violations from its 4th to its 20th iteration. The make
 run was then stopped before the second ECO pass, which would not have ended in this session, and U11e is the
 first pass's database finished and streamed by the stages' recipes in a folder of its own (commit 6ccd1b1, RTL
-of baacd18). Sign-off ran from a checkout of that commit in three parts: timing, logic and layout.
+of baacd18). Sign-off ran from a checkout of that commit in two parts, timing and logic, side by side; grid,
+power, ir, drc and lvs were not started.
 
 .. image:: pictures/u11e_unit_routed.png
    :width: 800
