@@ -118,5 +118,6 @@ U13's global route has no overflow (the router's table, resources and demand in 
 Not run
 -------
 
-U11's second ECO pass; drc and lvs on U11e; the own checks, gate-level runs and IR of U11e where the timing
+U11's second ECO pass; drc and lvs on U11e; sign-off's clocks, sdc, constrained and exceptions checks of U11e,
+which had not finished after 96 minutes when the session's results were taken, so no verdict of theirs stands; the own checks, gate-level runs and IR of U11e where the timing
 table above does not list them (see the runs table); U13 beyond global routing.

@@ -167,7 +167,8 @@ Open (each also in signoff/pending where a sign-off check covers it):
   been off since U9c. The ECO's route held 1,636 violations (shorts and cut spacing in the merge) after pins
   without access made it route everything again twice; sign-off's routing check passes on U11e, and drc and
   lvs were not run on it. Its logic checks (size, design, structure, equivalence, rtl, crossings,
-  placement, macros, routing, levels) pass, and the scan shift simulation (36 of 36 chains) and the JTAG BIST, clean and with its
+  placement, macros, routing, levels) pass, its clocks, sdc, constrained and exceptions checks did not finish
+  in time and have no verdict, and the scan shift simulation (36 of 36 chains) and the JTAG BIST, clean and with its
   planted faults, pass on its netlist with P8's. runs/u11_unit_route.rst.
 - The relay request stages (31be16a) have been built to global routing only (U13: setup -116.9 ps and hold
   -87.5 ps in the flow's view, no overflow, no request-stage path among the misses); they have not been routed or
