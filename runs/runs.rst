@@ -276,7 +276,7 @@ U7 the flow's estimate after the clock tree.
      - 1,491 x 217 um die
    * - U12a
      - vcq_unit, 4
-     - baacd18, each request stage held under its partition (trial)
+     - baacd18, each request stage held under its partition (trial, not kept)
      - placement, stopped at the clock stage
      - -549.1 at placement
      - -30,996
@@ -286,7 +286,7 @@ U7 the flow's estimate after the clock tree.
      - 1,491 x 217 um die
    * - U12
      - vcq_unit, 4
-     - baacd18, the port ready flops held beside rq_ready (trial, 40cfcf6)
+     - baacd18, the port ready flops held beside rq_ready (trial, not kept)
      - global route (scratch)
      - -130.9 at global routing
      - not recorded
