@@ -144,7 +144,7 @@ $(UNIT_BUILD)/tree.odb: $(UNIT_BUILD)/tree.digest
 	$(call unit_stage,flow/tcl/unit_cts.tcl,tree)
 
 $(UNIT_BUILD)/cts.digest: $(UNIT_BUILD)/tree.odb $(UNIT_CORNER_VIEWS) $(UNIT_VIEWS)/vcq_part_latency_slow.txt \
-                          flow/tcl/unit_clock_balance.tcl flow/tcl/clock_leaf_split.tcl flow/tcl/cts_repair.tcl \
+                          flow/tcl/unit_clock_balance.tcl flow/tcl/clock_leaf_split.tcl flow/tcl/clock_gate_size.tcl flow/tcl/cts_repair.tcl \
                           flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
                           $(UNIT_CLOSURE) FORCE
 	$(call digest,$(UNIT_VT) $(PART_DONT_USE))

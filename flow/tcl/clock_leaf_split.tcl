@@ -50,8 +50,11 @@ proc split_clock_leaves {limit} {
       }]]
       set moved [lmap pair [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $pair 1}]
     }
-    # numbered, since a leaf may be split again in a later round
+    # numbered, since a leaf may be split again in a later round or a later stage
     set suffix _split[incr ::clock_leaf_splits]
+    while {[$block findInst [$inst getName]$suffix] ne "NULL" || [$block findNet [$net getName]$suffix] ne "NULL"} {
+      set suffix _split[incr ::clock_leaf_splits]
+    }
     set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]$suffix]
     set clone_net [odb::dbNet_create $block [$net getName]$suffix]
     $clone_net setSigType CLOCK
@@ -72,6 +75,45 @@ proc split_clock_leaves {limit} {
       $load setDoNotTouch $kept
     }
     $clone setDoNotTouch [$inst isDoNotTouch]
+
+    # With clock_leaf_gate_copy, a leaf that is a clock gate's only load takes a copy of the gate with it, so that
+    # each gate keeps one load beside it. Split below the gate, the two leaves pulled the gated net apart (run
+    # U11e: an ICGx1 driving two leaves 74 um apart, 23.1 fF at 359 ps, under the worst setup path).
+    global clock_leaf_gate_copy
+    set gate NULL
+    set input [[$inst findITerm A] getNet]
+    set source [$input getFirstOutput]
+    if {[info exists clock_leaf_gate_copy] && $clock_leaf_gate_copy && $source ne "NULL" &&
+        [string match ICG* [[[$source getInst] getMaster] getName]]} {
+      set gate_loads 0
+      foreach iterm [$input getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr gate_loads
+        }
+      }
+      # the clone is on the gated net already
+      if {$gate_loads == 2} {
+        set gate [$source getInst]
+      }
+    }
+    if {$gate ne "NULL"} {
+      set gate_copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]$suffix]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$gate_copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set gated_copy [odb::dbNet_create $block [$input getName]$suffix]
+      $gated_copy setSigType CLOCK
+      [$gate_copy findITerm GCLK] connect $gated_copy
+      set clone_input [$clone findITerm A]
+      set kept [$clone isDoNotTouch]
+      $clone setDoNotTouch 0
+      $clone_input disconnect
+      $clone_input connect $gated_copy
+      $clone setDoNotTouch $kept
+      $gate_copy setDoNotTouch [$gate isDoNotTouch]
+    }
     # a clone for srams stands beside the first driver, so that their clock keeps its arrival
     if {[llength $srams] && $moved eq $srams} {
       $clone setLocation $dx $dy
@@ -97,10 +139,22 @@ proc split_clock_leaves {limit} {
           $inst setDoNotTouch 0
           $inst setLocation [expr {$kept_x / $kept}] [expr {$kept_y / $kept}]
           $inst setDoNotTouch $protected
+          if {$gate ne "NULL"} {
+            set protected [$gate isDoNotTouch]
+            $gate setDoNotTouch 0
+            $gate setLocation [expr {$kept_x / $kept}] [expr {$kept_y / $kept + 270}]
+            $gate setDoNotTouch $protected
+          }
         }
       }
     }
     $clone setPlacementStatus PLACED
+    if {$gate ne "NULL"} {
+      lassign [$clone getLocation] cx cy
+      $gate_copy setLocation $cx [expr {$cy + 270}]
+      $gate_copy setPlacementStatus PLACED
+      puts "clock leaves: [$gate getName] copied beside the split leaf"
+    }
     puts [format "clock leaves: %s split, %.1f ps at its worst pin, %d of %d loads moved" [$inst getName] $worst \
       [llength $moved] [llength $loads]]
     incr split

@@ -42,6 +42,15 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
 }
 
+# then the clock gates are sized to their loads (clock_gate_size.tcl)
+if {[info exists gate_slew]} {
+  source [file join [file dirname [info script]] clock_gate_size.tcl]
+  if {[size_clock_gates $gate_slew $gate_cells]} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # The partitions' registers are clocked at the clock pin's arrival plus their mean latency, which the slow view
 # carries.
 set latency [open $::env(VCQ_PART_VIEWS)/vcq_part_latency_slow.txt]

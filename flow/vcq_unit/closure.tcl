@@ -17,6 +17,10 @@ set middle_modules {u_merge u_w_fifo u_r_fifo u_ar_fifo u_b_fifo u_rdret u_cfg u
 set middle_groups 4
 # Sign-off judges clock pin slew at tt against 60 ps. Leaves over 60 ps at ss, about 42 ps at tt, are split.
 set clock_leaf_slew 60
+# Clock gates whose gated net is over this slew at ss after the leaf splits take the next gate of this list
+# (clock_gate_size.tcl; in run U11e ICGx1 gates at 359 to 485 ps launched and clocked the worst paths).
+set gate_slew 60
+set gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 
 # each region root, gate root and partition clock pin gets a chain of these after the tree, 25 to 35 ps a stage at ss
 set balance_cell BUFx4_ASAP7_75t_R

@@ -10,6 +10,8 @@ set eco_leaf_max_stages 3
 
 # leaf nets over this slew at ss get a second driver, as at the clock stage
 set eco_clock_slew 60
+# and a leaf that is a clock gate's only load takes a copy of the gate (clock_leaf_split.tcl)
+set clock_leaf_gate_copy 1
 
 # setup is repaired to the constraints' uncertainty alone; the top keeps the wires that the repair leaves alone
 set eco_setup_margin 0
