@@ -179,7 +179,7 @@ $(PART_BUILD)/routed.digest: $(PART_BUILD)/groute.odb flow/tcl/droute.tcl $(PART
 	$(call digest)
 
 $(PART_BUILD)/routed.odb: $(PART_BUILD)/routed.digest
-	$(call openroad_stage,flow/tcl/droute.tcl,droute)
+	$(ROUTE_SLOT) $(call openroad_stage,flow/tcl/droute.tcl,droute)
 
 # the ECO repairs on sign-off's parasitics of the routed database
 PART_ECO_PARASITICS = $(PART_BUILD)/eco_signoff/parasitics
@@ -195,7 +195,7 @@ $(PART_BUILD)/eco.digest: $(PART_BUILD)/routed.odb $(PART_ECO_PARASITICS)/SS.spe
 	$(call digest,$(PART_VT) $(PART_DONT_USE))
 
 $(PART_BUILD)/eco.odb: $(PART_BUILD)/eco.digest
-	$(PART_ENV) VCQ_ECO_PARASITICS=$(PART_ECO_PARASITICS) openroad -no_init -no_splash -exit -threads $(PART_THREADS) \
+	$(ROUTE_SLOT) $(PART_ENV) VCQ_ECO_PARASITICS=$(PART_ECO_PARASITICS) openroad -no_init -no_splash -exit -threads $(PART_THREADS) \
 	  -log $(PART_BUILD)/logs/eco.log flow/tcl/eco.tcl
 
 # the final database is finished from the ECO's, which routes every net again
@@ -203,7 +203,7 @@ $(PART_BUILD)/final.digest: $(PART_BUILD)/eco.odb flow/tcl/finish.tcl $(PART_CLO
 	$(call digest)
 
 $(PART_BUILD)/final.odb: $(PART_BUILD)/final.digest
-	$(PART_ENV) VCQ_FINISH_DB=$(PART_BUILD)/eco.odb openroad -no_init -no_splash -exit -threads $(PART_THREADS) \
+	$(ROUTE_SLOT) $(PART_ENV) VCQ_FINISH_DB=$(PART_BUILD)/eco.odb openroad -no_init -no_splash -exit -threads $(PART_THREADS) \
 	  -log $(PART_BUILD)/logs/finish.log flow/tcl/finish.tcl
 
 $(PART_BUILD)/final.def $(PART_BUILD)/final.v $(PART_BUILD)/final.spef: $(PART_BUILD)/final.odb ;

@@ -164,7 +164,7 @@ $(UNIT_BUILD)/routed.digest: $(UNIT_BUILD)/groute.odb flow/tcl/droute.tcl $(UNIT
 	$(call digest)
 
 $(UNIT_BUILD)/routed.odb: $(UNIT_BUILD)/routed.digest
-	$(call unit_stage,flow/tcl/droute.tcl,droute)
+	$(ROUTE_SLOT) $(call unit_stage,flow/tcl/droute.tcl,droute)
 
 # the ECO repairs on sign-off's parasitics of the routed database
 UNIT_ECO_PARASITICS = $(UNIT_BUILD)/eco_signoff/parasitics
@@ -182,7 +182,7 @@ $(UNIT_BUILD)/eco.digest: $(UNIT_BUILD)/routed.odb $(UNIT_ECO_PARASITICS)/SS.spe
 	$(call digest,$(UNIT_VT) $(PART_DONT_USE))
 
 $(UNIT_BUILD)/eco.odb: $(UNIT_BUILD)/eco.digest
-	$(UNIT_ENV) VCQ_ECO_PARASITICS=$(UNIT_ECO_PARASITICS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	$(ROUTE_SLOT) $(UNIT_ENV) VCQ_ECO_PARASITICS=$(UNIT_ECO_PARASITICS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  -log $(UNIT_BUILD)/logs/eco.log flow/tcl/eco.tcl
 
 # A second ECO pass repairs on sign-off's parasitics of the first pass's routed database, whose new nets the first
@@ -201,7 +201,7 @@ $(UNIT_BUILD)/eco2.digest: $(UNIT_BUILD)/eco.odb $(UNIT_ECO2_PARASITICS)/SS.spef
 	$(call digest,$(UNIT_VT) $(PART_DONT_USE))
 
 $(UNIT_BUILD)/eco2.odb: $(UNIT_BUILD)/eco2.digest
-	$(UNIT_ENV) VCQ_ECO_SETTINGS=flow/vcq_unit/eco2_settings.tcl VCQ_ECO_INPUT=$(UNIT_BUILD)/eco.odb VCQ_ECO_OUTPUT=$@ \
+	$(ROUTE_SLOT) $(UNIT_ENV) VCQ_ECO_SETTINGS=flow/vcq_unit/eco2_settings.tcl VCQ_ECO_INPUT=$(UNIT_BUILD)/eco.odb VCQ_ECO_OUTPUT=$@ \
 	  VCQ_ECO_PARASITICS=$(UNIT_ECO2_PARASITICS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  -log $(UNIT_BUILD)/logs/eco2.log flow/tcl/eco.tcl
 
@@ -210,7 +210,7 @@ $(UNIT_BUILD)/final.digest: $(UNIT_BUILD)/eco2.odb flow/tcl/finish.tcl $(UNIT_CL
 	$(call digest)
 
 $(UNIT_BUILD)/final.odb: $(UNIT_BUILD)/final.digest
-	$(UNIT_ENV) VCQ_FINISH_DB=$(UNIT_BUILD)/eco2.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	$(ROUTE_SLOT) $(UNIT_ENV) VCQ_FINISH_DB=$(UNIT_BUILD)/eco2.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  -log $(UNIT_BUILD)/logs/finish.log flow/tcl/finish.tcl
 
 $(UNIT_BUILD)/final.def $(UNIT_BUILD)/final.v $(UNIT_BUILD)/final.spef: $(UNIT_BUILD)/final.odb ;
