@@ -155,7 +155,7 @@ PART_GDS = $(foreach vt,$(PART_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_
 part-cts: $(PART_BUILD)/cts.odb
 part-groute: $(PART_BUILD)/groute.odb
 part-route: $(PART_BUILD)/routed.odb
-part-eco: $(PART_BUILD)/eco.odb
+part-eco: $(PART_BUILD)/eco2.odb
 part-final: $(PART_BUILD)/final.odb
 part-gds: $(PART_BUILD)/final.gds
 part-final-views: $(PART_FINAL_VIEWS)/vcq_part.lef $(PART_FINAL_VIEWS)/vcq_part_slow.lib $(PART_FINAL_VIEWS)/vcq_part_typical.lib \
@@ -198,12 +198,33 @@ $(PART_BUILD)/eco.odb: $(PART_BUILD)/eco.digest
 	$(ROUTE_SLOT) $(PART_ENV) VCQ_ECO_PARASITICS=$(PART_ECO_PARASITICS) openroad -no_init -no_splash -exit -threads $(PART_THREADS) \
 	  -log $(PART_BUILD)/logs/eco.log flow/tcl/eco.tcl
 
-# the final database is finished from the ECO's, which routes every net again
-$(PART_BUILD)/final.digest: $(PART_BUILD)/eco.odb flow/tcl/finish.tcl $(PART_CLOSURE) FORCE
+# The second ECO pass repairs on sign-off's parasitics of the first pass's database and routes only the nets that it
+# touches. The first pass routes every net again after its repair, which cost P10 60 ps of setup at sign-off on
+# the sequencer's write selects into the tail SRAM.
+PART_ECO2_PARASITICS = $(PART_BUILD)/eco2_signoff/parasitics
+
+$(PART_ECO2_PARASITICS)/SS.spef: $(PART_BUILD)/eco.odb
+	signoff run signoff/vcq_part.toml --only parasitics -D part_odb=$< --out $(PART_BUILD)/eco2_signoff -j $(NUM_CORES)
+
+$(PART_ECO2_PARASITICS)/FF.spef: $(PART_ECO2_PARASITICS)/SS.spef ;
+
+$(PART_BUILD)/eco2.digest: $(PART_BUILD)/eco.odb $(PART_ECO2_PARASITICS)/SS.spef $(PART_ECO2_PARASITICS)/FF.spef flow/tcl/eco.tcl \
+                           flow/tcl/clock_leaf_split.tcl flow/tcl/corners.tcl constraints/vcq_part_flow.sdc \
+                           constraints/vcq_part_func.sdc $(PART_SETTINGS) $(PART_CLOSURE) $(PART_ECO_SETTINGS) \
+                           flow/vcq_part/eco2_settings.tcl FORCE
+	$(call digest,$(PART_VT) $(PART_DONT_USE))
+
+$(PART_BUILD)/eco2.odb: $(PART_BUILD)/eco2.digest
+	$(ROUTE_SLOT) $(PART_ENV) VCQ_ECO_SETTINGS=flow/vcq_part/eco2_settings.tcl VCQ_ECO_INPUT=$(PART_BUILD)/eco.odb VCQ_ECO_OUTPUT=$@ \
+	  VCQ_ECO_PARASITICS=$(PART_ECO2_PARASITICS) openroad -no_init -no_splash -exit -threads $(PART_THREADS) \
+	  -log $(PART_BUILD)/logs/eco2.log flow/tcl/eco.tcl
+
+# the final database is finished from the second ECO's
+$(PART_BUILD)/final.digest: $(PART_BUILD)/eco2.odb flow/tcl/finish.tcl $(PART_CLOSURE) FORCE
 	$(call digest)
 
 $(PART_BUILD)/final.odb: $(PART_BUILD)/final.digest
-	$(ROUTE_SLOT) $(PART_ENV) VCQ_FINISH_DB=$(PART_BUILD)/eco.odb openroad -no_init -no_splash -exit -threads $(PART_THREADS) \
+	$(ROUTE_SLOT) $(PART_ENV) VCQ_FINISH_DB=$(PART_BUILD)/eco2.odb openroad -no_init -no_splash -exit -threads $(PART_THREADS) \
 	  -log $(PART_BUILD)/logs/finish.log flow/tcl/finish.tcl
 
 $(PART_BUILD)/final.def $(PART_BUILD)/final.v $(PART_BUILD)/final.spef: $(PART_BUILD)/final.odb ;
