@@ -324,6 +324,9 @@ module seq_alloc_invariants (
         end
 
         // read-back pointers
+        if (dut.read_ptr[head] != 7'd0) begin
+          assert (dut.record_count[head] != 2'd0 && dut.record_finished[head][old]);
+        end
         assert (dut.sample_ptr[head] <= dut.read_ptr[head]);
         assert (dut.read_ptr[head] <= 7'd64);
         if (dut.record_count[head] == 2'd0) begin
@@ -424,6 +427,7 @@ module seq_alloc_invariants (
                   dut.acc_record[head] == target);
         end
         if (target_open && issued == 4'd4) begin
+          assert (unwanted_of(head, target) == 4'd0);
           if (later_open) begin
             unwanted = unwanted_of(head, later);
             assert (wanted + unwanted == 4'd4);
@@ -541,6 +545,355 @@ module seq_alloc_invariants (
               dut.g_queue[0].u_queue.region_count[1:0]);
       assert (2'(dut.g_queue[1].u_queue.alloc_index - dut.g_queue[1].u_queue.commit_index) ==
               dut.g_queue[1].u_queue.region_count[1:0]);
+    end
+  end
+
+  // word ends in the quantizer and packer
+  always_comb begin
+    if (rst_n) begin
+      logic [5:1] last;
+      last[1] = u_quant.diff_valid && u_quant.diff_tag[0];
+      last[2] = u_quant.product_valid && u_quant.product_tag[0];
+      last[3] = u_quant.total_valid && u_quant.total_tag[0];
+      last[4] = u_quant.out_valid && u_quant.out_tag[0];
+      last[5] = u_pack.out_valid;
+      assert (4'(last[1]) + 4'(last[2]) + 4'(last[3]) + 4'(last[4]) <= 4'd1);
+      assert (4'(last[2]) + 4'(last[3]) + 4'(last[4]) + 4'(last[5]) <= 4'd1);
+      for (int stage = 1; stage <= 3; stage++) begin
+        if (int'(dut.u_feed.sub) >= stage) begin
+          assert (!last[stage]);
+        end
+      end
+    end
+  end
+
+  // words owed to each region
+  function automatic logic [5:0] copy_words_after(input logic [2:0] word);
+    logic [5:0] total;
+    total = '0;
+    for (int index = 0; index < 8; index++) begin
+      if (3'(index) >= word) begin
+        total = total + (index % 2 == 0 ? 6'd5 : 6'd4);
+      end
+    end
+    return total;
+  endfunction
+
+  logic [3:0] owed_code   [2][4];
+  logic [5:0] owed_copy   [2][4];
+  logic [1:0] owed_scale  [2][4];
+  logic       owed_header [2][4];
+  logic       owed_config [2][4];
+  logic       region_live [2][4];
+  logic [4:0] region_kind [2][4];
+  logic [5:0] region_fill [2][4];
+  logic [1:0] queue_alloc [2];
+  logic [1:0] queue_commit [2];
+
+  for (genvar head = 0; head < 2; head++) begin : g_region
+    assign queue_alloc[head]  = dut.g_queue[head].u_queue.alloc_index;
+    assign queue_commit[head] = dut.g_queue[head].u_queue.commit_index;
+
+    always_comb begin
+      for (int region = 0; region < 4; region++) begin
+        logic [3:0] code;
+        logic [5:0] copy;
+        logic [1:0] rank;
+        code = 4'(dut.flight_valid && dut.flight_head == 1'(head) && dut.flight_id == 2'(region));
+        for (int index = 0; index < 3; index++) begin
+          logic [1:0] entry;
+          entry = 2'((int'(dut.u_feed.read_index) + index) % 3);
+          if (2'(index) < dut.feed_count && dut.u_feed.tag[entry][5:3] == {1'(head), 2'(region)}) begin
+            code = code + 4'd1;
+          end
+        end
+        code = code + 4'(u_quant.diff_valid && u_quant.diff_tag[0] && u_quant.diff_tag[6:4] == {1'(head), 2'(region)});
+        code = code + 4'(u_quant.product_valid && u_quant.product_tag[0] &&
+                         u_quant.product_tag[6:4] == {1'(head), 2'(region)});
+        code = code + 4'(u_quant.total_valid && u_quant.total_tag[0] && u_quant.total_tag[6:4] == {1'(head), 2'(region)});
+        code = code + 4'(u_quant.out_valid && u_quant.out_tag[0] && u_quant.out_tag[6:4] == {1'(head), 2'(region)});
+        code = code + 4'(u_pack.out_valid && u_pack.out_tag[5:3] == {1'(head), 2'(region)});
+        copy = '0;
+        if (dut.code_id[head] == 2'(region) && dut.read_ptr[head][2:0] != 3'd0) begin
+          code = code + 4'd8 - 4'(dut.read_ptr[head][2:0]);
+          if (dut.g_queue[head].u_queue.region_size[region] == 5'd29) begin
+            copy = copy_words_after(dut.read_ptr[head][2:0]);
+          end
+        end
+        if (dut.flight_valid && dut.flight_copy && dut.flight_head == 1'(head) && dut.flight_id == 2'(region)) begin
+          copy = copy + (dut.flight_word[0] ? 6'd4 : 6'd5);
+        end
+        if (dut.copy_busy && dut.copy_head == 1'(head) && dut.copy_id == 2'(region)) begin
+          copy = copy + 6'd5 - 6'(dut.copy_step);
+        end
+        owed_code[head][region]   = code;
+        owed_copy[head][region]   = copy;
+        owed_scale[head][region]  = dut.scale_active && dut.scale_head == 1'(head) && dut.scale_id == 2'(region) ?
+                                    2'd3 - dut.scale_step : 2'd0;
+        owed_header[head][region] = dut.header_pending[head] && dut.header_id[head] == 2'(region);
+        owed_config[head][region] = dut.config_pending[head] && dut.config_id[head] == 2'(region);
+        rank = 2'(region) - dut.g_queue[head].u_queue.commit_index;
+        region_live[head][region] = {1'b0, rank} < dut.g_queue[head].u_queue.region_count;
+        region_kind[head][region] = dut.g_queue[head].u_queue.region_size[region];
+        region_fill[head][region] = dut.g_queue[head].u_queue.region_filled[region];
+      end
+    end
+  end
+
+  // word order from the feed to the queue
+  always_comb begin
+    if (rst_n) begin
+      logic       valid [9];
+      logic       owner [9];
+      logic [1:0] id    [9];
+      logic [2:0] word  [9];
+      valid[0] = u_pack.out_valid;
+      {owner[0], id[0], word[0]} = u_pack.out_tag;
+      valid[1] = u_quant.out_valid && u_quant.out_tag[0];
+      {owner[1], id[1], word[1]} = u_quant.out_tag[6:1];
+      valid[2] = u_quant.total_valid && u_quant.total_tag[0];
+      {owner[2], id[2], word[2]} = u_quant.total_tag[6:1];
+      valid[3] = u_quant.product_valid && u_quant.product_tag[0];
+      {owner[3], id[3], word[3]} = u_quant.product_tag[6:1];
+      valid[4] = u_quant.diff_valid && u_quant.diff_tag[0];
+      {owner[4], id[4], word[4]} = u_quant.diff_tag[6:1];
+      for (int index = 0; index < 3; index++) begin
+        logic [1:0] entry;
+        entry = 2'((int'(dut.u_feed.read_index) + index) % 3);
+        valid[5 + index] = 2'(index) < dut.feed_count;
+        {owner[5 + index], id[5 + index], word[5 + index]} = dut.u_feed.tag[entry];
+      end
+      valid[8] = dut.flight_valid;
+      {owner[8], id[8], word[8]} = {dut.flight_head, dut.flight_id, dut.flight_word};
+      for (int first = 0; first < 9; first++) begin
+        if (valid[first] && id[first] == dut.code_id[owner[first]] && dut.read_ptr[owner[first]][2:0] != 3'd0) begin
+          assert (word[first] < dut.read_ptr[owner[first]][2:0]);
+        end
+        for (int second = first + 1; second < 9; second++) begin
+          if (valid[first] && valid[second] && owner[first] == owner[second]) begin
+            assert ({2'(id[first] - queue_commit[owner[first]]), word[first]} <
+                    {2'(id[second] - queue_commit[owner[second]]), word[second]});
+          end
+        end
+      end
+    end
+  end
+
+  // group and token of each region, with groups counted by releases
+  logic [1:0] release_seq [2];
+  logic [1:0] owner_seq   [2][4];
+  logic [2:0] owner_token [2][4];
+
+  always_ff @(posedge clk) begin
+    for (int head = 0; head < 2; head++) begin
+      if (!rst_n) begin
+        release_seq[head] <= '0;
+      end else if (dut.release_record[head]) begin
+        release_seq[head] <= release_seq[head] + 2'd1;
+      end
+      if (dut.alloc_valid[head]) begin
+        owner_seq[head][dut.alloc_id[head]]   <= release_seq[head];
+        owner_token[head][dut.alloc_id[head]] <= dut.read_ptr[head][5:3];
+      end
+    end
+  end
+
+  // owners of live regions
+  always_comb begin
+    if (rst_n) begin
+      for (int head = 0; head < 2; head++) begin
+        logic [1:0] old;
+        logic [2:0] current;
+        logic [2:0] previous_codes;
+        logic [2:0] previous_scales;
+        logic [2:0] scales;
+        logic [2:0] previous;
+        previous        = '0;
+        old             = dut.record_old[head];
+        current         = 3'((dut.read_ptr[head] - 7'd1) >> 3);
+        previous_codes  = '0;
+        previous_scales = '0;
+        scales          = '0;
+        for (int region = 0; region < 4; region++) begin
+          logic complete;
+          logic drained;
+          complete = owed_code[head][region] == 4'd0 && owed_copy[head][region] == 6'd0 &&
+                     owed_scale[head][region] == 2'd0 && !owed_header[head][region] && !owed_config[head][region];
+          drained  = owed_copy[head][region] == 6'd0 && owed_scale[head][region] == 2'd0 &&
+                     !owed_header[head][region] && !owed_config[head][region] &&
+                     !(dut.code_id[head] == 2'(region) && dut.read_ptr[head][2:0] != 3'd0);
+          if (region_live[head][region] && region_kind[head][region] != 5'd2) begin
+            assert (owner_seq[head][region] == release_seq[head] || owner_seq[head][region] == release_seq[head] - 2'd1);
+            if (owner_seq[head][region] == release_seq[head]) begin
+              assert (dut.record_count[head] != 2'd0);
+              case (region_kind[head][region])
+                5'd1: begin
+                  assert (dut.record_decode[head][old]);
+                end
+                5'd3: begin
+                  assert (dut.record_finished[head][old]);
+                  assert (dut.record_scaled[head][old] == (owed_scale[head][region] == 2'd0));
+                  scales = scales + 3'd1;
+                end
+                default: begin
+                  assert (dut.record_finished[head][old] && dut.read_ptr[head] != 7'd0);
+                  if (2'(region) == dut.code_id[head]) begin
+                    assert (owner_token[head][region] == current);
+                  end else begin
+                    assert (owner_token[head][region] == current - 3'd1 ||
+                            (owner_token[head][region] == current - 3'd2 && complete));
+                    assert (current != 3'd0);
+                    if (owner_token[head][region] == current - 3'd2) begin
+                      assert (current != 3'd1);
+                    end
+                  end
+                end
+              endcase
+            end else begin
+              // A fetch that ends in error before its header is written leaves the header owed after the release.
+              assert (drained || (region_kind[head][region] == 5'd1 && owed_header[head][region]));
+              assert (dut.read_ptr[head] <= 7'd7);
+              previous = previous + 3'd1;
+              if (region_kind[head][region] == 5'd3) begin
+                previous_scales = previous_scales + 3'd1;
+              end else if (region_kind[head][region] != 5'd1) begin
+                previous_codes = previous_codes + 3'd1;
+              end
+            end
+          end
+        end
+        assert (scales <= 3'd1 && previous_scales <= 3'd1 && previous_codes <= 3'd1 && previous <= 3'd2);
+
+        // allocation and fill order
+        for (int first = 0; first < 4; first++) begin
+          for (int second = 0; second < 4; second++) begin
+            logic [1:0] first_rank;
+            logic [1:0] second_rank;
+            first_rank  = 2'(first) - queue_commit[head];
+            second_rank = 2'(second) - queue_commit[head];
+            if (region_live[head][first] && region_live[head][second] && first_rank < second_rank &&
+                region_kind[head][first] != 5'd2 && region_kind[head][second] != 5'd2) begin
+              assert (!(owner_seq[head][first] == release_seq[head] &&
+                        owner_seq[head][second] == release_seq[head] - 2'd1));
+            end
+            if (region_live[head][first] && region_live[head][second] && first_rank < second_rank &&
+                region_kind[head][first] inside {5'd9, 5'd29} && region_kind[head][second] inside {5'd9, 5'd29} &&
+                owed_code[head][first] != 4'd0) begin
+              assert (owed_code[head][second] == 4'd8);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // writers and regions
+  always_comb begin
+    if (rst_n) begin
+      for (int head = 0; head < 2; head++) begin
+        if (dut.copy_busy) begin
+          assert (dut.copy_step <= 3'd4);
+        end
+        if (dut.copy_busy && dut.copy_head == 1'(head)) begin
+          assert (dut.record_count[head] != 2'd0 && dut.record_finished[head][dut.record_old[head]] &&
+                  dut.record_scaled[head][dut.record_old[head]] &&
+                  (dut.record_partial[head][dut.record_old[head]] || dut.record_decode[head][dut.record_old[head]]));
+        end
+        if (dut.flight_valid && dut.flight_copy && dut.flight_head == 1'(head)) begin
+          assert (!dut.copy_busy);
+          assert (dut.record_partial[head][dut.record_old[head]] || dut.record_decode[head][dut.record_old[head]]);
+        end
+        if (dut.scale_active) begin
+          assert (dut.scale_step <= 2'd2);
+        end
+        if (dut.scale_active && dut.scale_head == 1'(head)) begin
+          assert (dut.record_count[head] != 2'd0 && dut.record_finished[head][dut.record_old[head]] &&
+                  !dut.record_scaled[head][dut.record_old[head]]);
+        end
+        // newest region during a read-back
+        if (dut.read_ptr[head] != 7'd0) begin
+          logic [1:0] newest;
+          logic [1:0] after;
+          logic [2:0] token;
+          logic [1:0] old;
+          logic       copying;
+          old     = dut.record_old[head];
+          newest  = queue_alloc[head] - 2'd1;
+          after   = newest - dut.code_id[head];
+          token   = 3'((dut.read_ptr[head] - 7'd1) >> 3);
+          copying = dut.record_partial[head][old] ||
+                    (dut.record_decode[head][old] && {1'b0, token} == dut.record_tokens[head][old] - 4'd1);
+          assert (after <= 2'd1);
+          if (after == 2'd1) begin
+            assert (region_kind[head][newest] == 5'd3);
+            assert (dut.record_scaled[head][old] ||
+                    (dut.scale_active && dut.scale_head == 1'(head) && dut.scale_id == newest));
+          end
+          if (region_live[head][dut.code_id[head]]) begin
+            assert (region_kind[head][dut.code_id[head]] == (copying ? 5'd29 : 5'd9));
+          end
+        end
+        for (int region = 0; region < 4; region++) begin
+          if (owed_copy[head][region] != 6'd0) begin
+            assert (2'(region) == dut.code_id[head]);
+          end
+        end
+        begin
+          logic [1:0] newest;
+          newest = queue_alloc[head] - 2'd1;
+          if (dut.header_pending[head]) begin
+            assert (dut.header_id[head] == newest ||
+                    (dut.header_id[head] == newest - 2'd1 && region_kind[head][newest] == 5'd3));
+          end
+          if (dut.config_pending[head]) begin
+            assert (dut.config_id[head] == newest);
+          end
+        end
+        if (dut.read_ptr[head][2:0] != 3'd0) begin
+          assert (region_live[head][dut.code_id[head]]);
+        end
+
+        // fill count and words owed make the size of each live region
+        for (int region = 0; region < 4; region++) begin
+          if (region_live[head][region]) begin
+            case (region_kind[head][region])
+              5'd1: begin
+                assert (owed_code[head][region] == 4'd0 && owed_copy[head][region] == 6'd0 &&
+                        owed_scale[head][region] == 2'd0 && !owed_config[head][region]);
+                assert (region_fill[head][region] == 6'(!owed_header[head][region]));
+              end
+              5'd2: begin
+                assert (owed_code[head][region] == 4'd0 && owed_copy[head][region] == 6'd0 &&
+                        owed_scale[head][region] == 2'd0);
+                assert (region_fill[head][region] == 6'(!owed_header[head][region]) + 6'(!owed_config[head][region]));
+              end
+              5'd3: begin
+                assert (owed_code[head][region] == 4'd0 && owed_copy[head][region] == 6'd0 &&
+                        !owed_header[head][region] && !owed_config[head][region]);
+                assert (region_fill[head][region] == 6'd3 - 6'(owed_scale[head][region]));
+              end
+              5'd9: begin
+                assert (owed_copy[head][region] == 6'd0 && owed_scale[head][region] == 2'd0 &&
+                        !owed_config[head][region]);
+                assert (owed_code[head][region] <= 4'd8);
+                assert (region_fill[head][region] == 6'd9 - 6'(owed_header[head][region]) - 6'(owed_code[head][region]));
+              end
+              5'd29: begin
+                assert (owed_scale[head][region] == 2'd0 && !owed_config[head][region]);
+                assert (owed_code[head][region] <= 4'd8 && owed_copy[head][region] <= 6'd36);
+                assert (region_fill[head][region] == 6'd45 - 6'(owed_header[head][region]) - 6'(owed_code[head][region]) -
+                                                     owed_copy[head][region]);
+              end
+              default: begin
+                assert (1'b0);
+              end
+            endcase
+          end else begin
+            assert (owed_code[head][region] == 4'd0 && owed_copy[head][region] == 6'd0 &&
+                    owed_scale[head][region] == 2'd0 && !owed_header[head][region] && !owed_config[head][region]);
+          end
+        end
+      end
     end
   end
 
