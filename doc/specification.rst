@@ -1288,8 +1288,8 @@ partition ports are replaced by the assumptions below. Two reductions keep the m
 behaviour. The clock gates become clock enables (``formalff -declockgate``), so that one clock steps the model.
 The free space of both page queues (``unreserved`` and ``space_hold``) takes a free value in every cycle, which
 covers every amount of back-pressure and leaves the request port and the reservation counters out of the proof.
-The other assertions of the RTL are removed. The model has 581 flops, 28,445 AND nodes and 2,406 free inputs,
-and the rotation model 122 flops and 2,595 AND nodes.
+The other assertions of the RTL are removed. With the invariants and their ghost registers the model has 625
+flops, 42,657 AND nodes and 3,256 inputs, and the rotation model 122 flops and 2,595 AND nodes.
 
 ========================================= =========================================================================
 Assumption                                Rule
@@ -1321,7 +1321,8 @@ Invariants
 The property is not inductive on its own. Auxiliary assertions in ``seq_alloc_invariants``, bound to the internal
 signals by hierarchical names, relate the state of the sequencer to that of the queues, the window and the
 pipelines. Ghost counters in the same module hold the age of the last input and output slot of each head and the
-gap between its last two vectors.
+gap between its last two vectors. Ghost registers tag each page-queue region, when it is allocated, with its
+group, counted in releases of the head, and with the token that the read-back of that group has reached.
 
 =============================== ==================================================================================
 Group                           Contents
@@ -1338,17 +1339,44 @@ records                         ring of three per head, live flags, the newest o
                                 finished, every record whose vectors have left accumulated (``acc_record``)
 decode step                     a fetch or wait only for the one decode record, unfinished, with no read-back,
                                 accumulating and busy
-read-back                       ``read_ptr`` at most the oldest group's tokens, none before it is closed or while
-                                its own vectors rotate, and ahead of every token that the next group has written,
-                                including the word of the front vector in progress
+read-back                       ``read_ptr`` at most the oldest group's tokens, none before it is closed and
+                                finished or while its own vectors rotate, and ahead of every token that the next
+                                group has written, including the word of the front vector in progress
 ages                            the input age of a head at least 30 plus ``since_take`` while it enters, the gap
                                 between its last two vectors at least 63, its output age at least the age of its
                                 oldest vector in the window plus 23, so at least 31 when a vector's first slot
                                 leaves
-page queues                     region count at most 4 and equal to the distance of the indices
+page queues                     region count at most 4 and equal to the distance of the indices, every live
+                                region of a request's size (1, 2, 3, 9 or 45 words), its fill count plus the
+                                words still owed to it equal to that size, and no word owed to a region that is
+                                not live
+words owed                      code words of the token being read that are not yet read or are in the read
+                                register, the feed, the quantizer or the packer (each counted at its last slot),
+                                the pending header and configuration words, the scale writer's remaining steps,
+                                and the tail-copy words of the token being read, the read register and the copy
+                                writer
+writers                         the scale and tail-copy writers within their steps and on the oldest group of
+                                their head, finished and, for a tail copy, scaled and partial or decode, the
+                                region of the token being read live and of its kind, tail-copy words owed only to
+                                it, the header and configuration words owed to the newest region or to the one
+                                before a newer scale record, and only the scale record allocated after the token
+                                being read
+word order                      word ends at least four stages apart in the quantizer and packer and none in the
+                                stages that the front word of the feed has begun to fill, the words of each head
+                                in the order of their regions and word indices from the read register to the
+                                packer, those of the token being read below ``read_ptr``, and code words filling
+                                regions in order
+region owners                   every live region other than a configuration barrier owned by the oldest group or
+                                the one released before it, never an older group's region after a newer one's,
+                                the oldest group's being its fetch, its scale record (complete exactly when the
+                                group is scaled) and the code requests of the token being read and the token
+                                before it, or a complete one of the token before that, the released group's being
+                                at most two, owing only words past the read register (or an abandoned fetch's
+                                header), and live only while the next group's read-back has passed at most 7 words
 timing                          the feed never overflows, its words of each head are ``read_ptr - sample_ptr`` and
                                 belong to a finished group with ``params_ready``, finish requests counted through
-                                the statistics pipeline per channel group with ``acc_busy``, the oldest group
+                                the statistics pipeline per channel group with ``acc_busy``, no request left to
+                                want for a group once all four are out, the oldest group
                                 released before the first slot of the newest, its group finished before a newer
                                 group's first slot, and the head clean at the first slot of a group
 =============================== ==================================================================================
@@ -1358,40 +1386,37 @@ The invariants and the property are asserted together, and every one of them mus
 Result
 ^^^^^^
 
-The proof has not decided. In ``make formal`` ``abc pdr`` ran to its limit of 3,000 s and reached frame 104 in
-its longest pass without a trace, and the target fails. The target took 3,002 s with the rotation proof already
-built, which takes 42 s more. The model has 317 outputs, two for the property and 315 for the 124 invariant
-assertions, because an assertion inside a loop over heads, entries or stages gives one output for each index.
-ABC proved 88 of them, neither of the property's. All outputs of 41 assertions are among them:
+The proof has not decided. In ``make formal`` ``abc pdr`` ran to its limit of 3,000 s and reached frame 74 in its
+longest pass without a trace, and the target fails. The target took 3,001 s after the rotation proof, which took
+37 s. The model has 677 outputs, two for the property and 675 for the 174 invariant assertions, because an
+assertion inside a loop over heads, regions, entries or stages gives one output for each index. ABC proved 86 of
+them, neither of the property's, and all outputs of 25 assertions are among them. On the invariants as they stood
+before the page-queue account (124 assertions, 317 outputs) the same limit gave frame 104 and 88 outputs, so the
+account has not yet shortened the search.
 
-* the stream slot against the window's input count and the output slot against the window's,
-* the descriptor count, pointers, entering order and front registers, the record index of every entry and the
-  token of a fetch entry,
-* the record indices, the open record and its token, the token counts of closed, full and partial groups and
-  every older record closed,
-* no read-back of a head without a group, the feed's count and indices,
-* the pacing of each head (``since_take`` and ``since_input`` within their limits, ``since_take`` against the
-  stream, conversion and rotation-input slots, and the input age against ``since_input``),
-* the index distance of both page queues.
+Induction with ``smtbmc`` and Yices over 10 to 20 steps located the gaps that the page-queue rows now state. The
+first counterexample to induction broke only the property, with four live regions in queue 0 whose sizes and fill
+counts match no request of the sequencer. Once the fill counts were tied to the words owed, the counterexamples
+showed a read-back running through a group that was not finished, a 45-word tail-copy region as the token region
+of a full group, a scale writer still working for a group that had been released and a group finished while its
+last vector was still in the descriptors. With the timing assertions below made assumptions they also showed a
+code word of a newer token written ahead of an older one, a word in the quantizer that had not been read, a fetch
+abandoned before its header was written and a released group's region allocated after one of the next group. Each
+of these is excluded by a row above, asserted with the rest. None of the assertions fails within 70 steps of reset
+(``abc bmc3``), so no invariant has been shown false on a real trace.
 
-Of the 83 other assertions, two (the gap of at least 63 between the last two vectors of a head and the input age
-while it enters) were proved for one head only.
-
-Induction with ``smtbmc`` and Yices shows where the invariants fall short. Over 16 steps the first
-counterexample to induction breaks only the property. It reaches a forced allocation of head 0 with four live
-regions in its queue whose sizes and fill counts match no request of the sequencer, and no invariant yet states
-which request each live region holds. With the property made an assumption, which was run only to locate the gap,
-induction over 16 steps fails at the timing row, where a newer group's first slot finds the oldest group not
-finished. Over 44 steps, on the invariants as they stood before the page-queue row, it still failed at the
-release of the oldest group before the newest group starts and at the clear before a group's first slot. In
-that counterexample queue 0 started full and the read-back of the oldest group of head 0 advanced 7 words in 44
-cycles. The chain behind the timing row runs through the page queues. A leftover read starts a token only while
-``alloc_ready`` is high, so a full queue stalls the read-back of the oldest group, which delays its release, the
-finish requests of the next group and the clear before the first slot of the group after it. Closing it needs an
-account of the live regions of each queue (which request each one holds and how many of its words wait for the
-packer, a header, the scale writer or the tail copy) and a bound on how long each waits, and that account has not
-been written. The statistics control marks a group finished as the oldest record or the one after it only, so it
-also relies on the oldest group being released before the newest one starts.
+The last counterexample that induction gave, on the set without the rows on word order and on the order of owners,
+is at the timing row. In it head 0 holds three groups. The oldest has been read back completely but not scaled,
+because the one scale writer served head 1 first, and it is released in the cycle before the first slot of the
+newest group. The group between them then has all four finish requests wanted and none issued, since they wait for
+the oldest group's scale, so the head is not clean at that slot. With the four timing assertions made assumptions,
+which was run only to locate the gap, the proof is still undecided (``abc pdr`` at 2,400 s, 88 of 673 outputs,
+neither of the property's). Induction over 12 steps with them assumed, and over 16 steps on the full set, gave no
+answer within 1,700 s and 1,500 s. Closing the timing row needs a bound on how long the scale writer, the
+quantizer feed and the finish requests of both heads can hold back the release of the oldest group, against the 31
+cycles of the window, and that bound has not been written. The statistics control marks a group finished as the
+oldest record or the one after it only, so it also relies on the oldest group being released before the newest one
+starts.
 
 The window gives 31 cycles between the last slot of a head's vector and the first slot of its next vector, the
 ``SLOTS`` - 1 of Tail SRAM schedule. Within them the oldest group must be released and the next group finished,

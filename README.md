@@ -185,8 +185,9 @@ Open (each also in signoff/pending where a sign-off check covers it):
   interface rules, whose closest approach left 5 cycles; specification, Formal proof). The partition bench's `forced_alloc` test, which
   needs at least one on each head, fails, so the partition's bench and mutants are open (the test came after P8). The
   SymbiYosys proof (`make formal`) holds the rotation to a proven window of 8 to 39 cycles and checks the
-  property on the sequencer with the rotation replaced by that window, beside 124 auxiliary assertions. It has not
-  decided (`abc pdr` at its 3,000 s limit, frame 104, 88 of 317 outputs proved, not the property's) and fails;
+  property on the sequencer with the rotation replaced by that window, beside 174 auxiliary assertions that include
+  an account of the page-queue contents. It has not decided (`abc pdr` at its 3,000 s limit, frame 74, 86 of 677
+  outputs proved, not the property's, with the release timing of the oldest group as the gap left) and fails;
   `make formal-fails` shows the property failing on a broken copy and the window failing one cycle narrower. The
   RTL assertion that stands in for the proof is vacuous for this case on every input the bench drives.
 - C8's sign-off bench run with late synchronizers (`reset_sweep+reset_release +sync_late`) passes on the RTL before
