@@ -1405,18 +1405,17 @@ abandoned before its header was written and a released group's region allocated 
 of these is excluded by a row above, asserted with the rest. None of the assertions fails within 70 steps of reset
 (``abc bmc3``), so no invariant has been shown false on a real trace.
 
-The last counterexample that induction gave, on the set without the rows on word order and on the order of owners,
-is at the timing row. In it head 0 holds three groups. The oldest has been read back completely but not scaled,
-because the one scale writer served head 1 first, and it is released in the cycle before the first slot of the
-newest group. The group between them then has all four finish requests wanted and none issued, since they wait for
-the oldest group's scale, so the head is not clean at that slot. With the four timing assertions made assumptions,
-which was run only to locate the gap, the proof is still undecided (``abc pdr`` at 2,400 s, 88 of 673 outputs,
-neither of the property's). Induction over 12 steps with them assumed, and over 16 steps on the full set, gave no
-answer within 1,700 s and 1,500 s. Closing the timing row needs a bound on how long the scale writer, the
-quantizer feed and the finish requests of both heads can hold back the release of the oldest group, against the 31
-cycles of the window, and that bound has not been written. The statistics control marks a group finished as the
-oldest record or the one after it only, so it also relies on the oldest group being released before the newest one
-starts.
+On the full set, induction over 8 steps fails at the timing row. In its counterexample head 1 holds three groups.
+The oldest has been read back completely but not scaled, because the one scale writer served head 0 first, and it
+is released in the cycle before the first slot of the newest group. The group between them then has all four
+finish requests wanted and none issued, since they wait for the oldest group's scale, so that group is not
+finished and the head is not clean at that slot. With the four timing assertions made assumptions, which was run
+only to locate the gap, the proof is still undecided (``abc pdr`` at 2,400 s, 88 of 673 outputs, neither of the
+property's). Induction over 12 steps with them assumed, and over 16 steps on the full set, gave no answer within
+1,700 s and 1,500 s. Closing the timing row needs a bound on how long the scale writer, the quantizer feed and the
+finish requests of both heads can hold back the release of the oldest group, against the 31 cycles of the window,
+and that bound has not been written. The statistics control marks a group finished as the oldest record or the one
+after it only, so it also relies on the oldest group being released before the newest one starts.
 
 The window gives 31 cycles between the last slot of a head's vector and the first slot of its next vector, the
 ``SLOTS`` - 1 of Tail SRAM schedule. Within them the oldest group must be released and the next group finished,
