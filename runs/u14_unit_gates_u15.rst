@@ -1,4 +1,4 @@
-Clock gates sized after the clock stage's leaf splits, and gate copies in the ECO's leaf split (run U14)
+Clock gates sized to their loads (run U14), and the top on P10's partition to global routing (run U15)
 =======================================================================================================
 
 U11e's worst paths on both sides ran through the merge's header gates, ICGx1 cells that the platform bars from
@@ -61,4 +61,36 @@ middle ends late after routing. The pessimism removal returns 63.2 ps of the 156
 on sign-off's extraction is the step that sees this. In U11e's first pass it ran before the leaf splits, which
 then overloaded the gates.
 
-Not run: U14 beyond global routing. The next top run is built on the partition of run P9.
+Not run: U14 beyond global routing.
+
+U15
+---
+
+U15 is the top built by ``make unit-gds`` at 19cddac from synthesis on P10's final views (the partition with
+the hot-spot grid, runs/p10_partition.rst), in ``build/vcq_unit``. Synthesis gave 33,883 top cells. Two clock
+gates took ICGx2 after the clock stage's splits, the core target came to 786.0 ps and the balance used 651
+chain stages. Global routing left no overflow (14.78% of the resources used), with setup at -115.0 ps, TNS
+-18,924 ps and hold -44.7 ps at FF in the flow's view. The make run was stopped before detailed routing: P10
+did not pass sign-off and its second ECO (P11) changes the partition's views, from which the top is built again.
+
+.. image:: pictures/u15_unit_groute.png
+   :width: 800
+
+.. image:: pictures/u15_unit_clock.png
+   :width: 800
+
+Its worst setup paths are of the same kind as U14's, launched in the middle and captured in a region or in the
+middle's other groups, 160 to 190 ps later::
+
+    -115.0  u_merge.attribute_owner[4]                   to u_merge.in_ready[7]            launch 1026.8, capture 856.1 ps
+    -112.8  u_merge.g_port[6].u_assembler.header_address to u_merge.g_port[6].target_high  launch 1028.3, capture 868.2 ps
+    -103.4  g_spine[3].u_rq_stage.read_index             to port 3's lane word              launch 1014.6, capture 848.3 ps
+    -101.4  u_bist.hold                                  to u_merge.ar_select[5]            launch 1023.6, capture 840.1 ps
+
+The clock stage had every group within 15.4 to 22.3 ps of its 786.0 ps target on the placement estimate. On
+the global route the middle's registers arrive 230 to 265 ps after that target and the regions' 55 to 85 ps,
+so the balance of the clock stage is undone by about 180 ps by the wires of the middle's deeper trees. Hold at
+global routing is on the sub-stream inputs of partition 3 (-44.1 ps at FF on ``ss3_data[41]``), which the
+repair leaves to the routed database. The next change is to balance the middle against the regions on
+parasitics of the routed clock nets, before the ECO's own leaf splits, which the ECO's balance does on
+sign-off's extraction.

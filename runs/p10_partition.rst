@@ -1,0 +1,44 @@
+Partition with the hot-spot grid, built by make and signed off (runs P10 and P11)
+=================================================================================
+
+P10 is the partition built by ``make part-gds part-final-views`` in ``build/vcq_part`` with the grid and placement
+changes of P9's trial (M5 pairs at the row ends beside the SRAM halos, two free sites beside every clock buffer
+and gate), the hold repair, slew margin, ECO and finish of the flow since P8, and the partition's own thread
+count (6). The netlist is the one synthesized at 94dcd42 (54,330 cells), so the run started at the power grid.
+Every stage digest of P10 matches the files of commit 19cddac. Sign-off ran as ``make signoff-part-run`` from a
+checkout of 19cddac.
+
+.. image:: pictures/p10_part_routed.png
+   :width: 600
+
+Sign-off of P10
+---------------
+
+SIGNOFF FAIL, with 22 checks passing. The failures, from sign-off's report::
+
+    fail setup/func/SS: -0.040776 ns (at least 0), u_seq/rr_write[0]$_SDFF_PN0_/QN to u_tail0/u_ram/wd_in[101];
+         37 of 22043 endpoints miss, by 0.6597 ns in all
+    fail hold/func/FF: -0.001852 ns (at least 0), u_fwht/out_values[17]$_SDFF_PP1_/QN to u_seq/gather[68]$_DFF_P_/SI
+    fail slew/func/SS: 1 pins over; worst u_tail0/u_collar/_0714_/A2 0.3707 ns (at most 0.32)
+    fail run/test=single_head+forced_alloc,seed=3: BENCH FAIL, after: ERROR at cycle 19079: forced allocation:
+         no forced read started a token of head 0
+
+The bench, coverage and mutants are open, and gatesim fails, on the ``forced_alloc`` test alone, which no run
+has passed since it was added (specification, Formal proof); the record check fails on the setup figure.
+Grid, power, ir, drc, lvs, equiv, rtl, routing, clocks, sdc, constrained, exceptions, macros, structure and
+placement pass. The lock check did not apply, since the checkout that ran it has no lock beside it; run alone
+in the project's own checkout at 27a100e (``signoff run --only lock``) it passes at both levels.
+
+The setup misses are the sequencer's write selects into the west tail SRAM's write data. ``rr_write[0]`` fans
+out through a buffer tree to 75 loads on its last buffer (64.0 fF, 118 ps) and ends at the SRAM at 1,177.4 ps
+against 1,136.6 ps required. The ECO's repair on sign-off's extraction of the routed database brought every
+endpoint to its 20 ps margin (the repair's last line: WNS 19.977 ps), and the ECO then routed every signal net
+again, which on these paths cost about 60 ps, where P8 lost up to 16 ps.
+
+Second ECO pass (P11)
+---------------------
+
+Commit 69cc02f gives the partition a second ECO pass, as the top has: it repairs slew, setup and hold on
+sign-off's extraction of the first pass's database, with the clock as it stands and no leaf split or port
+skew step, and routes only the nets it touches (setup margin 5 ps, hold margin 8 ps as before). The finish reads
+its database. P11 is P10 continued by ``make part-gds part-final-views`` at that commit.

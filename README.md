@@ -22,8 +22,10 @@ The merge has since been changed to register its target addresses and to open it
 their own. That RTL was routed and taken through the first ECO pass (U11e): setup -195.2 ps and hold -218.2 ps
 at SS, both through the merge's header gates, ICGx1 cells that drive split leaves at 359 to 485 ps of slew, and
 the ECO's router ended with 1,636 violations of its own. The outer partitions' requests now pass a relay stage
-halfway to the merge (U13, global routing only: -116.9 ps, with no request-stage path among the misses). The
-open items below give each figure.
+halfway to the merge (U13, global routing only: -116.9 ps, with no request-stage path among the misses; U15,
+built by `make` on the partition with the hot-spot grid: -115.0 ps at global routing). The partition with the
+hot-spot grid, built by `make` (P10), halves P8's IR drop but fails sign-off on setup (-40.8 ps), and is being
+taken through a second ECO pass (P11). The open items below give each figure.
 
 RTL freeze: the RTL was frozen at commit 0c1267b. Since then these changes have been made, each with its reason
 in its commit: 9de443d lets the core side of the crossing reset run again only after it sees the acknowledge
@@ -173,7 +175,14 @@ Open (each also in signoff/pending where a sign-off check covers it):
 - The relay request stages (31be16a) have been built to global routing only (U13: setup -116.9 ps and hold
   -87.5 ps in the flow's view, no overflow, no request-stage path among the misses); they have not been routed or
   signed off. Trials that held only the stages or only the port ready flops in place failed at placement or
-  global routing (U12a, U12).
+  global routing (U12a, U12). With the clock gates sized to their loads after the clock stage's leaf splits
+  (U14, U13's placement) global routing gives -110.6 ps and -51.7 ps, and built by `make unit-gds` on P10's
+  views (U15) -115.0 ps, TNS -18,924 ps and hold -44.7 ps, with no overflow. In both, every clk_core setup miss is
+  launched in the mid-edge logic 130 to 200 ps after its capture: the clock stage balances the middle within
+  22 ps of the regions on the placement estimate, and on the global route the middle's deeper trees come out
+  about 180 ps later than the regions'. U15 was stopped before detailed routing, since the partition's views
+  change with P11. The ECO's leaf split now takes a copy of a clock gate with a leaf that is the gate's only
+  load (U11e's overloaded gates); no routed top has been through it yet. runs/u14_unit_gates_u15.rst.
 - U9b's sign-off ran without drc, lvs, ir, power, grid, bench, coverage and mutants, and its clocks, sdc,
   constrained, exceptions, routing, macros, levels, goals and faults checks were lost when the machine's disk
   filled during the run. U9c's sign-off, from a checkout of its own commit, judges the same constraints: sdc
@@ -192,20 +201,20 @@ Open (each also in signoff/pending where a sign-off check covers it):
   RTL assertion that stands in for the proof is vacuous for this case on every input the bench drives.
 - C8's sign-off bench run with late synchronizers (`reset_sweep+reset_release +sync_late`) passes on the RTL before
   9de443d as well as now; only the FIFO and link test shows the old RTL failing.
-- A clean `make signoff` of both levels in one pass has not been run. The shared hold repair, slew margin, ECO
-  and finish changed after P8, and the partition's power grid, placement and clock stage after it for the hot
-  spots, so the next `make` builds the partition again from its power grid, and the top from synthesis. A rebuild of the partition from its clock stage with the current flow (P9) was killed
-  twice by the machine's memory limit when its detailed route (19 to 21 GB) ran beside the top's routing or
-  ECO (14 to 23 GB), and has not been run again; the two must not run side by side, which `make signoff` does
-  not yet prevent. The top's flow has a second ECO pass, which no make run has been through (U11 was stopped
-  before it).
+- A clean `make signoff` of both levels in one pass has not been run. Built by `make` with the hot-spot grid
+  and the flow since P8 (P10), the partition fails sign-off on setup (-40.8 ps at SS on 37 endpoints, the
+  sequencer's write selects into the west tail SRAM, after the ECO routed every net again), hold (-1.9 ps at
+  FF on one scan input) and slew (one pin at 370.7 ps), besides the `forced_alloc` test. Its flow now has a
+  second ECO pass that routes only the nets it touches (P11, runs/p10_partition.rst). Detailed routing, the ECOs
+  and the finish of both levels take turns on one lock per machine (19cddac), since two of them side by side
+  ran out of memory. The top's flow has a second ECO pass, which no make run has been through (U11 was stopped
+  before it), and one top run takes longer than a session.
 - The unit bench's reset_sweep, reset_core and bist_idle runs take more than the 20,000 clk_core cycles aimed at.
 - IR hot spots: P8's are named in the specification (Power, Hot spots), and the partition's grid now adds M5
-  pairs at the row ends beside the SRAM halos and keeps two free sites beside every clock buffer and gate. A
-  trial of these to global routing (P9, the flow's own static estimate at P8's per-instance power, not sign-off)
-  halves the worst drop on both rails (VDD 5.63 to 2.71 mV, VSS 3.98 to 1.92 mV at the east side of `u_tail1`)
-  with timing unchanged. The partition has not been routed or signed off with them, and no top hot spot has been
-  named from a closed design. The hand-off views of the final design and the release are not done.
+  pairs at the row ends beside the SRAM halos and keeps two free sites beside every clock buffer and gate. On the
+  routed partition (P10) sign-off's ir gives VDD 2.94 mV (0.42%) and VSS 2.95 mV (0.42%) at virus power, against
+  P8's 5.01 mV and 4.53 mV, both now at (41.7, 122.4 um); P10 did not pass sign-off on its timing. No top hot
+  spot has been named from a closed design. The hand-off views of the final design and the release are not done.
 
 ## Use
 
