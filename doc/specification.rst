@@ -885,6 +885,42 @@ the mean), but the regular grid holds them to 2.1 mV. The buffers of the rotatio
      - a BUFx6f and a BUFx10 of the stage beside the root buffers of its gated entry clocks and three register
        leaf buffers
 
+With the added M5 pairs and the spacing around clock cells, sign-off's solution of the routed partition (run
+P10, at the same virus power) takes each of these points down. The worst drop is then at the supply pins of
+``u_tail0``, which the pairs do not reach, and the worst cell pin is the gather gate's spot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place (x, y in um)
+     - Rail
+     - P8
+     - P10
+   * - east side of ``u_tail1`` (153.6, 114.2)
+     - VDD
+     - 5.01 mV
+     - 2.71 mV
+   * - the same edge (153.4, 125.6)
+     - VDD
+     - 4.78 mV
+     - 2.24 mV
+   * - north-west corner of the centre pin channel (78.4, 143.6)
+     - VSS
+     - 4.53 mV
+     - 1.49 mV
+   * - east side of ``u_tail1`` (153.3, 125.8)
+     - VSS
+     - 3.41 mV
+     - 1.47 mV
+   * - west edge of the centre pin channel (77.3, 111.8)
+     - VSS
+     - 2.67 mV
+     - 1.38 mV
+   * - supply pins of ``u_tail0`` (41.7, 122.4)
+     - VDD, VSS
+     - 2.95 mV at most
+     - 2.94 mV, 2.95 mV
+
 The worst points of the top's maps at virus power so far are these. None of them comes from a closed design.
 
 .. list-table::
