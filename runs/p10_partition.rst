@@ -35,6 +35,27 @@ against 1,136.6 ps required. The ECO's repair on sign-off's extraction of the ro
 endpoint to its 20 ps margin (the repair's last line: WNS 19.977 ps), and the ECO then routed every signal net
 again, which on these paths cost about 60 ps, where P8 lost up to 16 ps.
 
+IR drop
+-------
+
+Sign-off's ir passes on P10: VDD 2.94 mV (0.42%) and VSS 2.95 mV (0.42%) at virus power (51.9 mW at TT), against
+P8's 5.01 mV and 4.53 mV. The maps below are drawn by ``scripts/ir_picture.py`` from sign-off's solutions, P8
+first and then P10, each rail on P8's scale (ten steps up to 5.01 mV on VDD and 4.53 mV on VSS). The worst points
+are now the supply pins of ``u_tail0`` (41.7, 122.4 um), which the added pairs do not reach; P8's hot spots at the
+SRAM halos are at 1.4 to 2.7 mV (specification, Power, Hot spots).
+
+.. image:: pictures/p8_part_ir_vdd.png
+   :width: 400
+
+.. image:: pictures/p10_part_ir_vdd.png
+   :width: 400
+
+.. image:: pictures/p8_part_ir_vss.png
+   :width: 400
+
+.. image:: pictures/p10_part_ir_vss.png
+   :width: 400
+
 Second ECO pass (P11)
 ---------------------
 
