@@ -24,8 +24,8 @@ at SS, both through the merge's header gates, ICGx1 cells that drive split leave
 the ECO's router ended with 1,636 violations of its own. The outer partitions' requests now pass a relay stage
 halfway to the merge (U13, global routing only: -116.9 ps, with no request-stage path among the misses; U15,
 built by `make` on the partition with the hot-spot grid: -115.0 ps at global routing). The partition with the
-hot-spot grid, built by `make` (P10), halves P8's IR drop but fails sign-off on setup (-40.8 ps), and is being
-taken through a second ECO pass (P11). The open items below give each figure.
+hot-spot grid, built by `make` (P10), halves P8's IR drop but fails sign-off on setup (-40.8 ps); its second
+ECO pass (P11) was started and had not ended. The open items below give each figure.
 
 RTL freeze: the RTL was frozen at commit 0c1267b. Since then these changes have been made, each with its reason
 in its commit: 9de443d lets the core side of the crossing reset run again only after it sees the acknowledge
@@ -59,7 +59,7 @@ path through an SRAM rests on its typical-only model, so it is an estimate.
 | Partition throughput, cycles per vector x lanes | at most 128 | 32 x 4 = 128 | P8 sign-off bench, 94dcd42 |
 | Unit throughput, cycles per vector x lanes | at most 16 | 4 x 4 = 16 | U6 sign-off bench, f916571 |
 | Credit loop | credit within 4 cycles of the slot freeing | 2 register stages from the slot release to `ss<p>_credit` in every partition, by the own check on the final netlists; asserted in vcq_rx in every bench run | U9 own checks |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | P8 sign-off, flow 0f0bc49, RTL 94dcd42 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (open on the current flow: P10, the hot-spot grid built by `make`, fails on setup -40.8 ps, hold -1.9 ps, one pin at 370.7 ps and the `forced_alloc` test) | P8 sign-off, flow 0f0bc49, RTL 94dcd42; P10 sign-off, flow 19cddac |
 | Partition setup at SS, 888.9 ps, 5% OCV | 0 | +15.7 ps | P8 sign-off |
 | Partition hold at FF | 0 | +2.0 ps | P8 sign-off |
 | Partition rtl proof | every register and SRAM input | 10,591 of 10,591 registers, 680 of 680 SRAM inputs | P6 to P8 sign-off |
@@ -67,12 +67,12 @@ path through an SRAM rests on its typical-only model, so it is an estimate.
 | Top hold | 0 | -8.7 ps at SS (1 endpoint) and -3.1 ps at FF (7), output hold -11.6 ps on `ss5_credit` at FF; in shift `jtag_trst_n` removal -109.1 ps at four TAP flops and output hold -9.7 ps on AXI outputs at FF (open; U11e: -218.2 ps at SS and -89.0 ps at FF; U9b: -111.0 and -52.5 ps); 5,491 hold cells | U9d sign-off |
 | Partition cells | 54,000 (the plan's size at 4 lanes; the requirement's estimate was 27,000); 1.5 times by the size check | 54,330 synthesized, 50,183 logic cells; size check passes | P6 sign-off size, 94dcd42 |
 | Partition die | at most 26,400 um2 | 25,849 um2 (175.986 x 146.880 um) | P6 sign-off, 94dcd42 |
-| Top cells of its own | 30,000 (the plan's size at 4 lanes; the requirement's estimate was 15,000) | 33,883 synthesized at the RTL of 31be16a with the relay stages, the eight partition instances among them (U13's synthesis; the size check passed on U11's 32,249 and on U8's 31,715, and has not run on U13's) | U13 synthesis; U8 sign-off size |
+| Top cells of its own | 30,000 (the plan's size at 4 lanes; the requirement's estimate was 15,000) | 33,883 synthesized at the RTL of 31be16a with the relay stages, the eight partition instances among them (U13's and U15's synthesis; the size check passed on U11's 32,249 and on U8's 31,715, and has not run on U13's) | U13, U15 synthesis; U8 sign-off size |
 | Partition utilization | 53% | 53.1% | P8 sign-off |
 | SLVT share | at most 28% of cells | 17.8% in the partition, 17.0% of the top's own cells (4,895 of its 5,272 hold cells SLVT), 17.8% over the unit, by the own check on the final netlists | U9 own checks |
 | Clock-pin slew at TT | 60 ps (sign-off's ASAP7 bar) | partition 43.6 ps; top 119.3 ps at an assembler lane register, 57 of 14,004 pins over (open; U9: 205.1 ps at the TAP's TDO flop, 58 over; U6: 2,119 over) | P8, U9c sign-off |
 | Port register skew, clk_core | 44.4 ps | partition 30.2 ps at SS; top 35.9 ps at SS, none of 1,552 over, by the own port-clock check (U8: 641 over, worst 84.3 ps) | P8 sign-off; U9 own checks |
-| Static IR drop per rail, 1.25 x virus power | 1.2% (8.4 mV) per level; 21 mV over both levels at 1.25 x | partition at virus power (51.9 mW at TT): VDD 5.01 mV (0.72%), VSS 4.53 mV (0.65%); top at virus power: VDD 7.05 mV (1.01%), VSS 7.76 mV (1.11%), sign-off ir passes, worst at the region-3 tap's clock buffers in the spine (x = 654 um); over both levels at 1.25 x, worst 8.96 mV (u_part5, VDD) by `make ir-whole` on U9 with P8 | P8 sign-off; U9 sign-off and own check |
+| Static IR drop per rail, 1.25 x virus power | 1.2% (8.4 mV) per level; 21 mV over both levels at 1.25 x | partition at virus power (51.9 mW at TT): VDD 5.01 mV (0.72%), VSS 4.53 mV (0.65%) at P8, VDD 2.94 mV (0.42%), VSS 2.95 mV (0.42%) with the hot-spot grid at P10; top at virus power: VDD 7.05 mV (1.01%), VSS 7.76 mV (1.11%), sign-off ir passes, worst at the region-3 tap's clock buffers in the spine (x = 654 um); over both levels at 1.25 x, worst 8.96 mV (u_part5, VDD) by `make ir-whole` on U9 with P8 | P8, P10 sign-off; U9 sign-off and own check |
 | DRC, LVS, antennas | clean | partition: DRC and LVS pass; top: LVS passes on U8 and U9, DRC not run on U8 or U9 (it takes about 96 minutes; U6 passed); ASAP7 has no antenna rules | P8, U9 sign-off |
 
 `LANES` is 4, the parameter's floor: at 8 lanes the partition synthesized to 71,970 cells and at 4 lanes to
@@ -205,7 +205,8 @@ Open (each also in signoff/pending where a sign-off check covers it):
   and the flow since P8 (P10), the partition fails sign-off on setup (-40.8 ps at SS on 37 endpoints, the
   sequencer's write selects into the west tail SRAM, after the ECO routed every net again), hold (-1.9 ps at
   FF on one scan input) and slew (one pin at 370.7 ps), besides the `forced_alloc` test. Its flow now has a
-  second ECO pass that routes only the nets it touches (P11, runs/p10_partition.rst). Detailed routing, the ECOs
+  second ECO pass that routes only the nets it touches (P11, runs/p10_partition.rst), whose route had not ended
+  when this session's results were taken (820 router violations after two of its iterations). Detailed routing, the ECOs
   and the finish of both levels take turns on one lock per machine (19cddac), since two of them side by side
   ran out of memory. The top's flow has a second ECO pass, which no make run has been through (U11 was stopped
   before it), and one top run takes longer than a session.
