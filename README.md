@@ -14,8 +14,8 @@ The picture, drawn by scripts/layout_picture.py from the final database of run P
 SRAMs along the north edge, the sequencer (navy) on the west, the statistics (olive) in the middle, the
 rotation (purple) on the south-east and the receiver (grey) on the south-west, where the ports are.
 
-The design is **not signed off**. The partition is: run P8, made by `make signoff-part`, gives SIGNOFF PASS with
-30 checks. The top is not. Its best sign-off figures are those of U9d, U9's routed top with the ECO run twice on
+The design is **not signed off**. The partition was: run P8, made by `make signoff-part`, gives SIGNOFF PASS with
+30 checks; the current flow's build of it with the hot-spot grid (P10) does not pass yet. The top is not. Its best sign-off figures are those of U9d, U9's routed top with the ECO run twice on
 sign-off's extraction: setup -106.6 ps at SS on 207 endpoints, all inside the mid-edge merge or into it, hold
 -8.7 ps at SS and -3.1 ps at FF, and four TAP flops' reset removal in shift open, with no slew over the limit.
 The merge has since been changed to register its target addresses and to open its clock gates from flops of
