@@ -63,3 +63,38 @@ Commit 69cc02f gives the partition a second ECO pass, as the top has: it repairs
 sign-off's extraction of the first pass's database, with the clock as it stands and no leaf split or port
 skew step, and routes only the nets it touches (setup margin 5 ps, hold margin 8 ps as before). The finish reads
 its database. P11 is P10 continued by ``make part-gds part-final-views`` at that commit.
+
+On sign-off's extraction of P10's ECO database the second pass found 1 load over the slew margin and 40 setup
+endpoints, repaired setup to its margin (the repair's last line: WNS 5.373 ps, 25 cells resized, 11 pin swaps),
+added 9 hold cells and routed 66 nets again. The router stopped on a pin without an access point (the SE pin of
+``u_stats/g_result[7].result_scale[5]``), the pass took up the wires of 177 nets near it and routed again, and
+that route fell to 274 violations by its 8th iteration and held 274 to its 64th and last. Keeping the other
+wires leaves the router without room around the touched pins, as the first pass found before it came to route
+every net again (735 violations then).
+
+.. image:: pictures/p11_part_routed.png
+   :width: 600
+
+Sign-off of P11 ran as ``make signoff-part-run`` in the project's checkout at 1815735 (the lock passes). Setup
+is -4.3 ps at SS on 2 endpoints, the same write selects (``u_seq/rr_write[0]`` into ``u_tail0/u_ram/wd_in[242]``),
+hold +7.1 ps at FF, and no pin is over the slew limit. Routing (6 of 6), drc, lvs, grid, ir, equiv, rtl, clocks,
+sdc, constrained, exceptions and macros pass, so sign-off's own routing check finds no open or short where the
+router counted 274 violations. IR stays at VDD 2.94 mV and VSS 2.95 mV (0.42%). The run ends in SIGNOFF FAIL
+because two pending rows written for P10 (electrical and record) no longer fail, which sign-off reports as a
+failure until they are removed (they are); the setup row is open, and bench, coverage, mutants and gatesim stay
+open on the ``forced_alloc`` test alone.
+
+=================== ============================= ============================= =============================
+Sign-off            P8                            P10                           P11
+=================== ============================= ============================= =============================
+setup, SS           +15.7 ps                      -40.8 ps, 37 endpoints        -4.3 ps, 2 endpoints
+hold, FF            +2.0 ps                       -1.9 ps, 1 endpoint           +7.1 ps
+slew over 320 ps    none                          1 pin, 370.7 ps               none
+IR VDD / VSS        5.01 / 4.53 mV                2.94 / 2.95 mV                2.94 / 2.95 mV
+forced_alloc test   not yet written               fails                         fails
+=================== ============================= ============================= =============================
+
+Not run: the top on P11's views. The two setup endpoints left are the next ECO target: the select tree of
+``rr_write[0]`` loses its margin each time its wires are routed again, so it needs a stronger tree in the first
+pass rather than a larger margin.
+

@@ -324,6 +324,26 @@ U7 the flow's estimate after the clock tree.
      - 0
      - not routed
      - 54,334 cells synthesized, 13,339 um2, 53%
+   * - P10
+     - vcq_part, 4
+     - 94dcd42, flow 19cddac (the hot-spot grid built by make), 6 threads
+     - make part-gds part-final-views from the power grid; sign-off
+     - -40.8 by sign-off
+     - -659.7
+     - -1.9 at FF
+     - 0
+     - sign-off drc passes
+     - 54,330 cells synthesized, 53%
+   * - P11
+     - vcq_part, 4
+     - 94dcd42, flow 69cc02f (second ECO pass), 6 threads
+     - P10 continued through the second ECO pass; sign-off
+     - -4.3 by sign-off
+     - -7.6
+     - +7.1 at FF
+     - 0
+     - sign-off drc passes (274 router violations left)
+     - 54,330 cells synthesized, 53%
    * - U14
      - vcq_unit, 4
      - 31be16a, flow 531f369 (clock gates sized to their loads after the leaf splits), P8's views
@@ -354,4 +374,4 @@ routing <u4_unit_route.rst>`_, P5 in `partition ECO <p5_partition_eco.rst>`_, U5
 <u8a_unit_clock_trial.rst>`_, U8, U8b and U8c in `top routed on the signed-off partition <u8_unit_route.rst>`_, U9 in `top with the clock balanced
 again in the ECO <u9_unit_eco.rst>`_, U9b, U9c, U9d, U10 and U11 at global routing in `top with scan hold repaired last and the merge's registers
 <u9b_unit_eco.rst>`_, U11 routed, U11e, U12a, U12, U13a and U13 in `top with the changed merge routed, and the
-request stages under their partitions <u11_unit_route.rst>`_, P9 in `partition hot spots, trial to global routing <p9_part_ir_trial.rst>`_, U14 and U15 in `clock gates sized to their loads, and the top on P10's partition <u14_unit_gates_u15.rst>`_. The BIST on the final netlists of U6 and P6 is in `BIST over JTAG <bist_netlist.rst>`_.
+request stages under their partitions <u11_unit_route.rst>`_, P9 in `partition hot spots, trial to global routing <p9_part_ir_trial.rst>`_, P10 and P11 in `partition with the hot-spot grid <p10_partition.rst>`_, U14 and U15 in `clock gates sized to their loads, and the top on P10's partition <u14_unit_gates_u15.rst>`_. The BIST on the final netlists of U6 and P6 is in `BIST over JTAG <bist_netlist.rst>`_.

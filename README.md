@@ -15,7 +15,8 @@ SRAMs along the north edge, the sequencer (navy) on the west, the statistics (ol
 rotation (purple) on the south-east and the receiver (grey) on the south-west, where the ports are.
 
 The design is **not signed off**. The partition was: run P8, made by `make signoff-part`, gives SIGNOFF PASS with
-30 checks; the current flow's build of it with the hot-spot grid (P10) does not pass yet. The top is not. Its best sign-off figures are those of U9d, U9's routed top with the ECO run twice on
+30 checks; the current flow's build of it with the hot-spot grid and a second ECO pass (P11) misses setup by
+4.3 ps on 2 endpoints and fails the bench's `forced_alloc` test, and passes the rest. The top is not. Its best sign-off figures are those of U9d, U9's routed top with the ECO run twice on
 sign-off's extraction: setup -106.6 ps at SS on 207 endpoints, all inside the mid-edge merge or into it, hold
 -8.7 ps at SS and -3.1 ps at FF, and four TAP flops' reset removal in shift open, with no slew over the limit.
 The merge has since been changed to register its target addresses and to open its clock gates from flops of
@@ -24,8 +25,8 @@ at SS, both through the merge's header gates, ICGx1 cells that drive split leave
 the ECO's router ended with 1,636 violations of its own. The outer partitions' requests now pass a relay stage
 halfway to the merge (U13, global routing only: -116.9 ps, with no request-stage path among the misses; U15,
 built by `make` on the partition with the hot-spot grid: -115.0 ps at global routing). The partition with the
-hot-spot grid, built by `make` (P10), halves P8's IR drop but fails sign-off on setup (-40.8 ps); its second
-ECO pass (P11) was started and had not ended. The open items below give each figure.
+hot-spot grid, built by `make` (P10), halves P8's IR drop but failed sign-off on setup (-40.8 ps); with a
+second ECO pass (P11) it is at -4.3 ps on 2 endpoints. The open items below give each figure.
 
 RTL freeze: the RTL was frozen at commit 0c1267b. Since then these changes have been made, each with its reason
 in its commit: 9de443d lets the core side of the crossing reset run again only after it sees the acknowledge
@@ -59,9 +60,9 @@ path through an SRAM rests on its typical-only model, so it is an estimate.
 | Partition throughput, cycles per vector x lanes | at most 128 | 32 x 4 = 128 | P8 sign-off bench, 94dcd42 |
 | Unit throughput, cycles per vector x lanes | at most 16 | 4 x 4 = 16 | U6 sign-off bench, f916571 |
 | Credit loop | credit within 4 cycles of the slot freeing | 2 register stages from the slot release to `ss<p>_credit` in every partition, by the own check on the final netlists; asserted in vcq_rx in every bench run | U9 own checks |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (open on the current flow: P10, the hot-spot grid built by `make`, fails on setup -40.8 ps, hold -1.9 ps, one pin at 370.7 ps and the `forced_alloc` test) | P8 sign-off, flow 0f0bc49, RTL 94dcd42; P10 sign-off, flow 19cddac |
-| Partition setup at SS, 888.9 ps, 5% OCV | 0 | +15.7 ps | P8 sign-off |
-| Partition hold at FF | 0 | +2.0 ps | P8 sign-off |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (open on the current flow: P11, the hot-spot grid built by `make` with a second ECO pass, misses setup by 4.3 ps on 2 endpoints and fails the `forced_alloc` test; P10 without the second pass: setup -40.8 ps, hold -1.9 ps, one pin at 370.7 ps) | P8 sign-off, flow 0f0bc49, RTL 94dcd42; P10, P11 sign-off, flows 19cddac, 69cc02f |
+| Partition setup at SS, 888.9 ps, 5% OCV | 0 | +15.7 ps (P11: -4.3 ps on 2 endpoints, open) | P8, P11 sign-off |
+| Partition hold at FF | 0 | +2.0 ps (P11: +7.1 ps) | P8, P11 sign-off |
 | Partition rtl proof | every register and SRAM input | 10,591 of 10,591 registers, 680 of 680 SRAM inputs | P6 to P8 sign-off |
 | Top setup at SS (clk_core, clk_noc) | 0 | -106.6 ps on 207 of 32,251 endpoints by sign-off, all inside the mid-edge merge or into it; no sub-stream input misses (open; on the changed merge, U11e after one ECO pass: -195.2 ps; U9b: -147.6 ps on 335, U9: -222.9 ps on 1,020) | U9d sign-off |
 | Top hold | 0 | -8.7 ps at SS (1 endpoint) and -3.1 ps at FF (7), output hold -11.6 ps on `ss5_credit` at FF; in shift `jtag_trst_n` removal -109.1 ps at four TAP flops and output hold -9.7 ps on AXI outputs at FF (open; U11e: -218.2 ps at SS and -89.0 ps at FF; U9b: -111.0 and -52.5 ps); 5,491 hold cells | U9d sign-off |
@@ -72,7 +73,7 @@ path through an SRAM rests on its typical-only model, so it is an estimate.
 | SLVT share | at most 28% of cells | 17.8% in the partition, 17.0% of the top's own cells (4,895 of its 5,272 hold cells SLVT), 17.8% over the unit, by the own check on the final netlists | U9 own checks |
 | Clock-pin slew at TT | 60 ps (sign-off's ASAP7 bar) | partition 43.6 ps; top 119.3 ps at an assembler lane register, 57 of 14,004 pins over (open; U9: 205.1 ps at the TAP's TDO flop, 58 over; U6: 2,119 over) | P8, U9c sign-off |
 | Port register skew, clk_core | 44.4 ps | partition 30.2 ps at SS; top 35.9 ps at SS, none of 1,552 over, by the own port-clock check (U8: 641 over, worst 84.3 ps) | P8 sign-off; U9 own checks |
-| Static IR drop per rail, 1.25 x virus power | 1.2% (8.4 mV) per level; 21 mV over both levels at 1.25 x | partition at virus power (51.9 mW at TT): VDD 5.01 mV (0.72%), VSS 4.53 mV (0.65%) at P8, VDD 2.94 mV (0.42%), VSS 2.95 mV (0.42%) with the hot-spot grid at P10; top at virus power: VDD 7.05 mV (1.01%), VSS 7.76 mV (1.11%), sign-off ir passes, worst at the region-3 tap's clock buffers in the spine (x = 654 um); over both levels at 1.25 x, worst 8.96 mV (u_part5, VDD) by `make ir-whole` on U9 with P8 | P8, P10 sign-off; U9 sign-off and own check |
+| Static IR drop per rail, 1.25 x virus power | 1.2% (8.4 mV) per level; 21 mV over both levels at 1.25 x | partition at virus power (51.9 mW at TT): VDD 5.01 mV (0.72%), VSS 4.53 mV (0.65%) at P8, VDD 2.94 mV (0.42%), VSS 2.95 mV (0.42%) with the hot-spot grid at P10 and P11; top at virus power: VDD 7.05 mV (1.01%), VSS 7.76 mV (1.11%), sign-off ir passes, worst at the region-3 tap's clock buffers in the spine (x = 654 um); over both levels at 1.25 x, worst 8.96 mV (u_part5, VDD) by `make ir-whole` on U9 with P8 | P8, P10 sign-off; U9 sign-off and own check |
 | DRC, LVS, antennas | clean | partition: DRC and LVS pass; top: LVS passes on U8 and U9, DRC not run on U8 or U9 (it takes about 96 minutes; U6 passed); ASAP7 has no antenna rules | P8, U9 sign-off |
 
 `LANES` is 4, the parameter's floor: at 8 lanes the partition synthesized to 71,970 cells and at 4 lanes to
@@ -202,11 +203,12 @@ Open (each also in signoff/pending where a sign-off check covers it):
 - C8's sign-off bench run with late synchronizers (`reset_sweep+reset_release +sync_late`) passes on the RTL before
   9de443d as well as now; only the FIFO and link test shows the old RTL failing.
 - A clean `make signoff` of both levels in one pass has not been run. Built by `make` with the hot-spot grid
-  and the flow since P8 (P10), the partition fails sign-off on setup (-40.8 ps at SS on 37 endpoints, the
+  and the flow since P8 (P10), the partition failed sign-off on setup (-40.8 ps at SS on 37 endpoints, the
   sequencer's write selects into the west tail SRAM, after the ECO routed every net again), hold (-1.9 ps at
-  FF on one scan input) and slew (one pin at 370.7 ps), besides the `forced_alloc` test. Its flow now has a
-  second ECO pass that routes only the nets it touches (P11, runs/p10_partition.rst), whose route had not ended
-  when this session's results were taken (820 router violations after two of its iterations). Detailed routing, the ECOs
+  FF on one scan input) and slew (one pin at 370.7 ps), besides the `forced_alloc` test. A second ECO pass that
+  routes only the nets it touches (P11, runs/p10_partition.rst) leaves setup at -4.3 ps on 2 endpoints of the
+  same selects, with hold, slew, routing, drc, lvs and ir passing; its router ended with 274 violations of its
+  own, which sign-off's routing and drc checks do not find. Detailed routing, the ECOs
   and the finish of both levels take turns on one lock per machine (19cddac), since two of them side by side
   ran out of memory. The top's flow has a second ECO pass, which no make run has been through (U11 was stopped
   before it), and one top run takes longer than a session.
