@@ -120,6 +120,10 @@ Closed:
   1.8 ps on the arcs compared; doc/integration.rst describes the design as it stands.
 - The spine's top VSS rail joins the grid at every strap, and the power grid stage fails a rail with too few via
   stacks.
+- The partition's IR hot spots at the SRAM halos are cleared by M5 pairs at the row ends and free sites beside
+  the clock cells: on the routed partition (P10, P11) sign-off's ir gives VDD 2.94 mV and VSS 2.95 mV at virus
+  power, worst at `u_tail0`'s supply pins, and P8's worst cell points fall from 5.01 to 2.71 mV (VDD) and from
+  4.53 to 1.49 mV (VSS); maps in runs/p10_partition.rst.
 - The floorplan figures hold the top's placed and final databases to their targets, with its routing layers
   (signals up to M7, only VDD and VSS on M8 and M9), each with a failing case (`make own-floorplan-fails`).
 - Hold is repaired at the top on the functional paths first and on the scan paths after them, so that a scan
