@@ -131,7 +131,7 @@ UNIT_CONSTRAINTS = $(UNIT_SDC) constraints/vcq_unit_func.sdc
 unit-cts: $(UNIT_BUILD)/cts.odb
 unit-groute: $(UNIT_BUILD)/groute.odb
 unit-route: $(UNIT_BUILD)/routed.odb
-unit-eco: $(UNIT_BUILD)/eco2.odb
+unit-eco: $(UNIT_BUILD)/eco3.odb
 unit-final: $(UNIT_BUILD)/final.odb $(UNIT_BUILD)/final.gds
 unit-gds: $(UNIT_BUILD)/final.gds
 
@@ -216,12 +216,33 @@ $(UNIT_BUILD)/eco2.odb: $(UNIT_BUILD)/eco2.digest
 	  VCQ_ECO_PARASITICS=$(UNIT_ECO2_PARASITICS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  -log $(UNIT_BUILD)/logs/eco2.log flow/tcl/eco.tcl
 
-# the top is finished from its second ECO's database
-$(UNIT_BUILD)/final.digest: $(UNIT_BUILD)/eco2.odb flow/tcl/finish.tcl $(UNIT_CLOSURE) FORCE
+# A third ECO pass moves clock pins for the setup misses left on sign-off's extraction of the second pass's
+# routed database, and then repairs as the second pass does (eco3_settings.tcl, unit_eco_skew.tcl).
+UNIT_ECO3_PARASITICS = $(UNIT_BUILD)/eco3_signoff/parasitics
+
+$(UNIT_ECO3_PARASITICS)/SS.spef: $(UNIT_BUILD)/eco2.odb
+	signoff run signoff/vcq_unit.toml --only parasitics -D unit_odb=$< -D part_views=$(UNIT_VIEWS) --out $(UNIT_BUILD)/eco3_signoff \
+	  -j $(NUM_CORES)
+
+$(UNIT_ECO3_PARASITICS)/FF.spef: $(UNIT_ECO3_PARASITICS)/SS.spef ;
+
+$(UNIT_BUILD)/eco3.digest: $(UNIT_BUILD)/eco2.odb $(UNIT_ECO3_PARASITICS)/SS.spef $(UNIT_ECO3_PARASITICS)/FF.spef $(UNIT_CORNER_VIEWS) \
+                           flow/tcl/eco.tcl flow/tcl/unit_eco_skew.tcl flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
+                           $(UNIT_SETTINGS) $(UNIT_CLOSURE) $(UNIT_ECO_SETTINGS) flow/vcq_unit/eco2_settings.tcl \
+                           flow/vcq_unit/eco3_settings.tcl FORCE
+	$(call digest,$(UNIT_VT) $(PART_DONT_USE))
+
+$(UNIT_BUILD)/eco3.odb: $(UNIT_BUILD)/eco3.digest
+	$(ROUTE_SLOT) $(UNIT_ENV) VCQ_ECO_SETTINGS=flow/vcq_unit/eco3_settings.tcl VCQ_ECO_INPUT=$(UNIT_BUILD)/eco2.odb VCQ_ECO_OUTPUT=$@ \
+	  VCQ_ECO_PARASITICS=$(UNIT_ECO3_PARASITICS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  -log $(UNIT_BUILD)/logs/eco3.log flow/tcl/eco.tcl
+
+# the top is finished from its third ECO's database
+$(UNIT_BUILD)/final.digest: $(UNIT_BUILD)/eco3.odb flow/tcl/finish.tcl $(UNIT_CLOSURE) FORCE
 	$(call digest)
 
 $(UNIT_BUILD)/final.odb: $(UNIT_BUILD)/final.digest
-	$(ROUTE_SLOT) $(UNIT_ENV) VCQ_FINISH_DB=$(UNIT_BUILD)/eco2.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	$(ROUTE_SLOT) $(UNIT_ENV) VCQ_FINISH_DB=$(UNIT_BUILD)/eco3.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  -log $(UNIT_BUILD)/logs/finish.log flow/tcl/finish.tcl
 
 $(UNIT_BUILD)/final.def $(UNIT_BUILD)/final.v $(UNIT_BUILD)/final.spef: $(UNIT_BUILD)/final.odb ;

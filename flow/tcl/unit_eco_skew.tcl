@@ -1,0 +1,298 @@
+# Useful skew on the routed top, for the setup misses that the second ECO pass leaves (the third pass). eco.tcl
+# sources it after global_route -start_incremental, with sign-off's extraction of the second pass read, and before
+# repair_design and repair_timing, which then see the moved clocks.
+#
+# Why the clock and not the data: a repair that resizes a driver times the driver's net with no parasitics from
+# then on (EST-0027), so the second pass of run U18 read u_bist.hold into u_merge.ar_select as repaired (-0.7 ps)
+# and sign-off read it at -50.1 ps on the routed result, the same as before the pass. A buffer put in front of a
+# register's clock pin changes no data net: the extracted wires stay valid, and only the buffer's own short net
+# is timed without parasitics.
+#
+# A. Output budgets at SS as sign-off sets them. The flow counts an output's outside delay from the register
+#    nearest the mean clock arrival at every corner, which sat 15.6 ps after the mean of clk_noc at SS on U18 and so
+#    read axi_wdata 30 ps better than sign-off (-39.8 against -69.6 ps). The budgets are set again as numbers,
+#    the late side from the mean at the slow corner and the early side from the mean at the fast corner, as
+#    sign-off sets them at SS and at FF. At the fast corner the late number lies after the mean there, which only
+#    eases setup, and at the slow corner the early one before it, which only eases hold.
+# B. A register whose data input misses setup at the slow corner takes a chain of buffers in front of its clock
+#    pin, if the paths that it launches keep the added delay and a margin, and the hold checks at its inputs keep
+#    the delay at both corners. Registers on one leaf net with the same chain length share one chain.
+# C. A register that launches an output that misses setup moves from its leaf net to the net in front of the leaf
+#    buffer (a buffer only, never a gate or an inverter), if the checks at its inputs keep that advance at the slow
+#    corner and the hold checks of the paths it launches keep it at both corners.
+#
+# Checks B and C take the slack of register-to-register paths as this session times them, both corners loaded;
+# the margin stands between them and sign-off's figures, which were not read here.
+
+set skew_threshold [expr {-1.0 * $eco_skew_threshold}]
+
+proc skew_ps {value} { return [format %.1f $value] }
+
+# worst slack of the paths through a pin at one corner, or a large number when none is constrained
+proc skew_pin_slack {pin side corner} {
+  return [lindex [skew_pin_path $pin $side $corner] 0]
+}
+
+# that slack and the endpoint of its path
+# (one path comes back from each path group: a register's data input can end a clock group's path and a
+# max_delay group's path from a reset port, and the first of them need not be the worst)
+proc skew_pin_path {pin side corner} {
+  set worst [list 1e9 none]
+  foreach path [find_timing_paths -through $pin -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$slack ne "INF" && $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+
+# the worst hold slack at one corner of the paths that a pin launches, apart for functional and scan endpoints,
+# with the functional endpoint; a large number where there is none
+proc skew_launch_hold {pin corner} {
+  set functional [list 1e9 none]
+  set scan 1e9
+  foreach path [find_timing_paths -through $pin -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$slack eq "INF"} continue
+    set end [get_property $path endpoint]
+    if {[string first / [get_full_name $end]] >= 0 && [get_property $end lib_pin_name] eq "SI"} {
+      set scan [expr {min($scan, $slack)}]
+    } elseif {$slack < [lindex $functional 0]} {
+      set functional [list $slack [get_full_name $end]]
+    }
+  }
+  return [list {*}$functional $scan]
+}
+
+# the register's data inputs, clock pin and outputs, by direction and Liberty
+proc skew_register_pins {inst_name} {
+  set clock {}
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+    set lib_pin [get_property $pin lib_pin_name]
+    set direction [get_property $pin direction]
+    if {$lib_pin in {CLK CK}} {
+      set clock $pin
+    } elseif {$direction eq "input"} {
+      lappend inputs $pin
+    } elseif {$direction eq "output"} {
+      lappend outputs $pin
+    }
+  }
+  return [list $clock $inputs $outputs]
+}
+
+# the clock's arrival at a pin of its tree at the slow corner, in ps (sign-off's helper, midway between early and late)
+proc skew_clock_arrival {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {[dict size $found] != 1 || ![dict exists $found [lindex [dict keys $found] 0] slow]} {
+    error "eco skew: no single clock arrival at [get_full_name $pin] ($found)"
+  }
+  return [sta::time_sta_ui [dict get $found [lindex [dict keys $found] 0] slow]]
+}
+
+# the database's instance of a timer's cell name (the database keeps the names' escapes)
+proc skew_db_inst {inst_name} {
+  return [sta::sta_to_db_inst [get_cells $inst_name]]
+}
+
+proc skew_is_register {inst_name} {
+  if {[get_cells -quiet $inst_name] eq ""} { return 0 }
+  set master [[skew_db_inst $inst_name] getMaster]
+  return [expr {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]}]
+}
+
+# A. output budgets as numbers: the late side from the mean at the slow corner, the early side from the mean at
+# the fast corner, each exact at its own corner as sign-off sets it. Added beside the flow's reference-register
+# delays, OpenSTA dropped their reference pin and kept the larger value (axi_wdata[189] from -44.5 to -484.2 ps),
+# so the numbers replace them.
+foreach {clock budget pattern} $eco_skew_output_budgets {
+  set ports [get_ports -filter "direction == output" $pattern]
+  set late [mean_clock_arrival $clock slow]
+  set early [mean_clock_arrival $clock fast]
+  set_output_delay -clock $clock -max [expr {$budget - $late}] $ports
+  set_output_delay -clock $clock -min [expr {0 - $early}] -add_delay $ports
+  puts "eco skew: [llength $ports] outputs $pattern on $clock, $budget ps outside the mean of [skew_ps $late] ps at ss\
+    and 0 ps outside the mean of [skew_ps $early] ps at ff"
+}
+
+# the misses at the slow corner, one path an endpoint
+set captures [dict create]
+set launches [dict create]
+set skipped 0
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $skew_threshold] {
+  set slack [get_property $path slack]
+  set end [get_property $path endpoint]
+  set start [get_property $path startpoint]
+  set end_name [get_full_name $end]
+  # a port's pin has no instance in its name
+  if {[string first / $end_name] < 0} {
+    set start_name [get_full_name $start]
+    set inst_name [file dirname $start_name]
+    if {[string first / $start_name] < 0 || ![skew_is_register $inst_name]} {
+      puts "eco skew: $end_name at [skew_ps $slack] ps is launched by $start_name, left to the repair"
+      incr skipped
+      continue
+    }
+    if {![dict exists $launches $inst_name] || [lindex [dict get $launches $inst_name] 0] > $slack} {
+      dict set launches $inst_name $slack
+    }
+    continue
+  }
+  set inst_name [file dirname $end_name]
+  if {![skew_is_register $inst_name]} {
+    puts "eco skew: $end_name at [skew_ps $slack] ps is no register's input, left to the repair"
+    incr skipped
+    continue
+  }
+  if {![dict exists $captures $inst_name] || [dict get $captures $inst_name] > $slack} {
+    dict set captures $inst_name $slack
+  }
+}
+puts "eco skew: [dict size $captures] capturing and [dict size $launches] launching registers miss setup below\
+  [skew_ps $skew_threshold] ps at ss, $skipped endpoints left to the repair"
+
+# B. capture registers: decide each chain, then build them by leaf net. A stage gains its early-derated delay on
+# the capture, and costs its late-derated delay on the paths that the register launches and on hold at its
+# inputs. Hold at a scan input is left to the hold repair that follows, within eco_skew_scan_debt at ss: a scan
+# path is timed for setup only in shift, on the test clock's period.
+set chains [dict create]
+foreach inst_name [lsort [dict keys $captures]] {
+  set slack [dict get $captures $inst_name]
+  set need [expr {-$slack + $eco_skew_setup_margin}]
+  set stages [expr {int(ceil($need / $eco_skew_stage_gain))}]
+  if {$stages > $eco_skew_max_stages} {
+    puts "eco skew: $inst_name at [skew_ps $slack] ps would need $stages stages, left to the repair"
+    continue
+  }
+  lassign [skew_register_pins $inst_name] clock inputs outputs
+  set late [expr {$stages * $eco_skew_stage_slow}]
+  set early [expr {$stages * $eco_skew_stage_fast}]
+  set reason ""
+  set debts {}
+  foreach pin $outputs {
+    set launch [skew_pin_slack $pin max slow]
+    if {$launch < $late + $eco_skew_setup_margin} {
+      set reason "it launches [skew_ps $launch] ps at ss"
+      break
+    }
+  }
+  if {$reason eq ""} {
+    foreach pin $inputs {
+      lassign [skew_pin_path $pin min slow] hold_slow end_slow
+      lassign [skew_pin_path $pin min fast] hold_fast end_fast
+      if {$hold_slow >= $late + $eco_skew_hold_margin && $hold_fast >= $early + $eco_skew_hold_margin} continue
+      set debt [expr {$late + $eco_skew_hold_margin - $hold_slow}]
+      if {[get_property $pin lib_pin_name] eq "SI" && $debt <= $eco_skew_scan_debt} {
+        lappend debts "[get_full_name $pin] [skew_ps $hold_slow] ps at ss and [skew_ps $hold_fast] ps at ff"
+        continue
+      }
+      set reason "hold at [get_full_name $pin] is [skew_ps $hold_slow] ps at ss and [skew_ps $hold_fast] ps at ff"
+      break
+    }
+  }
+  if {$reason ne ""} {
+    puts "eco skew: $inst_name at [skew_ps $slack] ps kept, $reason"
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $clock]]
+  dict lappend chains [list $net $stages] [get_full_name $clock]
+  puts "eco skew: $inst_name at [skew_ps $slack] ps takes $stages stages on $net"
+  foreach debt $debts {
+    puts "eco skew:     scan hold left to the repair: $debt"
+  }
+}
+
+set count 0
+dict for {key clock_pins} $chains {
+  lassign $key net stages
+  # beside the first register of the group
+  set inst [skew_db_inst [file dirname [lindex $clock_pins 0]]]
+  lassign [$inst getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set loads $clock_pins
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name eco_skew_[incr count]
+    insert_buffer -buffer_cell $eco_skew_stage_cell -load_pins $loads -location $location -buffer_name $name -net_name ${name}_net
+    # the next stage drives this one, found from its load since the tool may change the name that it was given
+    set load [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
+    set loads [list "[[[[$load getNet] getFirstOutput] getInst] getName]/A"]
+  }
+  puts "eco skew: [llength $clock_pins] clock pins on $net behind $stages stages"
+}
+puts "eco skew: [dict size $chains] chains, $count buffers"
+
+# C. launch registers of output misses: up to eco_skew_launch_levels buffers earlier on their tree, the fewest
+# that meet the miss with the margin, or the most that the checks allow
+set advanced 0
+foreach inst_name [lsort [dict keys $launches]] {
+  set slack [dict get $launches $inst_name]
+  if {[dict exists $captures $inst_name]} {
+    puts "eco skew: $inst_name at [skew_ps $slack] ps kept, it also captures a miss"
+    continue
+  }
+  lassign [skew_register_pins $inst_name] clock inputs outputs
+  set clock_iterm [sta::sta_to_db_pin $clock]
+  set leaf [$clock_iterm getNet]
+  set capture 1e9
+  foreach pin $inputs {
+    set capture [expr {min($capture, [skew_pin_slack $pin max slow])}]
+  }
+  # hold of the functional paths that it launches must keep the advance; scan paths may leave it to the repair
+  set hold_slow 1e9
+  set hold_fast 1e9
+  set hold_end ""
+  set scan_slow 1e9
+  foreach pin $outputs {
+    lassign [skew_launch_hold $pin slow] value end scan
+    set hold_slow [expr {min($hold_slow, $value)}]
+    set scan_slow [expr {min($scan_slow, $scan)}]
+    lassign [skew_launch_hold $pin fast] value end scan
+    if {$value < $hold_fast} { set hold_fast $value; set hold_end $end }
+  }
+  set arrival [skew_clock_arrival $clock]
+  set chosen ""
+  set net $leaf
+  set reason ""
+  for {set level 1} {$level <= $eco_skew_launch_levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set reason "its clock net [$net getName] is not driven by a buffer"
+      break
+    }
+    set buffer [$driver getInst]
+    set parent [[$buffer findITerm A] getNet]
+    set advance [expr {$arrival - [skew_clock_arrival [get_pins "[$buffer getName]/A"]]}]
+    if {$capture < $advance + $eco_skew_setup_margin} {
+      set reason "its inputs have [skew_ps $capture] ps at ss"
+      break
+    }
+    if {$hold_slow < $advance * $eco_skew_stage_slow / $eco_skew_stage_gain + $eco_skew_hold_margin ||
+        $hold_fast < $advance * $eco_skew_stage_fast / $eco_skew_stage_gain + $eco_skew_hold_margin} {
+      set reason "hold of its paths is [skew_ps $hold_slow] ps at ss and [skew_ps $hold_fast] ps at ff (at $hold_end)"
+      break
+    }
+    if {$advance * $eco_skew_stage_slow / $eco_skew_stage_gain + $eco_skew_hold_margin - $scan_slow > $eco_skew_scan_debt} {
+      set reason "hold of its scan paths is [skew_ps $scan_slow] ps at ss"
+      break
+    }
+    set chosen [list $parent $advance $level]
+    if {$advance >= -$slack + $eco_skew_setup_margin} break
+    set net $parent
+  }
+  if {$chosen eq ""} {
+    puts "eco skew: $inst_name at [skew_ps $slack] ps kept on [$leaf getName], $reason"
+    continue
+  }
+  lassign $chosen parent advance level
+  $clock_iterm disconnect
+  $clock_iterm connect $parent
+  lappend rerouted $leaf $parent
+  incr advanced
+  puts "eco skew: $inst_name at [skew_ps $slack] ps moved from [$leaf getName] to [$parent getName], $level buffers and\
+    [skew_ps $advance] ps earlier at ss[expr {$reason ne "" ? ", not further: $reason" : ""}]"
+}
+puts "eco skew: $advanced launching registers moved earlier"
