@@ -3,17 +3,18 @@ Mombasa-VCQ integration notes
 
 Mombasa-VCQ is delivered to the attention cluster as one hard block, ``vcq_unit``, which contains the eight
 partitions ``u_part0`` (west) to ``u_part7`` (east), copies of the hardened ``vcq_part``, above a spine band that
-holds the top level's logic. The unit is built in ASAP7 for 1.125 GHz at the SS corner. The die of run U8 is
+holds the top level's logic. The unit is built in ASAP7 for 1.125 GHz at the SS corner. The die of run U19 is
 1,490.994 x 216.540 um, with the partitions on a pitch of 184.896 um at y = 67.392 um, all signal pins on the
 south edge, signals routed on M1 to M7 and the power meshes on M8 and M9 over the whole die. The cluster has no
 routing resource over the unit. The ports and protocols are given in the interface manual and the design in
-the specification. The unit is not signed off (Status).
+the specification. Neither level is signed off (Status).
 
 Views
 -----
 
 ``make handoff`` writes the views of both levels into build/handoff from the final database of each level,
-with a short README that lists them.
+with a short README that lists them. The present set was written at 4f22690 from the final databases of run P12
+(the partition, with its final views) and run U19 (the top, built on P12's views and GDS).
 
 .. list-table::
    :header-rows: 1
@@ -52,49 +53,44 @@ with a short README that lists them.
      - ``write_sdc`` by OpenSTA after reading the project's constraints on the final netlist and its SPEF at SS
 
 ``vcq_unit.v`` instantiates ``vcq_part`` as ``u_part0`` to ``u_part7``. A flat analysis reads ``vcq_part.v`` with
-it and the partition's SPEF once for each instance. The top's written SDC holds each port delay with the mean
-clock arrival of the layout at SS added to it (inputs) or taken from it (outputs), as the project's sign-off
-constraints take it at each corner; the partition's names as ``-reference_pin`` the register clock pin nearest
-the mean. Either belongs to its layout and is written again with each one.
+it and the partition's SPEF once for each instance. In mode ``func`` the top's written SDC holds each port delay
+with the mean clock arrival of the layout at SS added to it (inputs) or taken from it (outputs), as the project's
+sign-off constraints take it at each corner. In U19's set the means are 838.0 ps for ``clk_core``, 423.9 ps for
+``clk_noc`` and 339.7 ps for ``jtag_tck``. In mode ``shift``, and in both modes of the partition, each delay
+names as ``-reference_pin`` the register clock pin nearest the mean. Either belongs to its layout and is written
+again with each one.
 
 The top's timing models are written in mode ``func`` from the flow's constraints, which leave ``scan_en`` and
 ``test_mode`` free and put no driver on the clock ports, and without derates, as the partition's are. Their
 arcs count from the unit's clock ports and contain the unit's clock tree, so the cluster must read them with a
 propagated clock. With an ideal clock OpenSTA takes the model's tree path off every check, which at SS moves
-an edge register's setup by 497.9 ps and its hold by 618.0 ps.
+an edge register's setup by 552.2 ps and its hold by 619.4 ps (U19).
 
-The rule for the top's models has been run on U8's final database and SPEF with P8's final views, one
-OpenROAD session of about 1 minute 45 seconds and 4.7 GB for each corner. Each model reads in OpenSTA, and
-its pins are the unit's 2,886 signal ports with VDD and VSS. One input and one output were timed through the
-models, with a propagated clock and nothing ahead of the clock port, and flat on the netlists and flow
-parasitics of U8 and P8, both without derates. The setup and hold of ``ss0_data[0]`` are those of its edge
-register ``g_spine[0].u_edge.rx_data[0]``, and the output is ``ss0_credit`` from ``g_spine[0].u_edge.credit_n``
-into 5 fF. The rise figures are:
+Each model reads in OpenSTA, and its pins are the unit's 2,886 signal ports with VDD and VSS. One input and one
+output were timed through the models of U19's set, with a propagated clock and nothing ahead of the clock port,
+and flat on the set's netlists and SPEF of U19 and P12, both without derates. The input is driven by
+BUFx4_ASAP7_75t_R, as in the constraints. The setup and hold of ``ss0_data[0]`` are those of its edge register
+``g_spine[0].u_edge.rx_data[0]``, and the output is ``ss0_credit`` from ``g_spine[0].u_edge.credit_n`` into 5 fF.
+The rise figures are:
 
 ======= ======================== ======================== ============================ ============================
 Corner  ``ss0_data[0]`` setup    ``ss0_data[0]`` hold     ``ss0_credit``, late         ``ss0_credit``, early
         model / flat             model / flat             model / flat                 model / flat
 ======= ======================== ======================== ============================ ============================
-SS      -630.0 / -628.2 ps       669.0 / 667.5 ps         928.8 / 927.9 ps             928.8 / 908.6 ps
-TT      -492.2 / -490.5 ps       518.5 / 516.9 ps         702.2 / 701.1 ps             702.2 / 687.3 ps
-FF      -409.0 / -407.8 ps       429.3 / 428.2 ps         570.4 / 569.8 ps             570.4 / 559.4 ps
+SS      -676.3 / -678.3 ps       715.7 / 717.7 ps         993.1 / 993.6 ps             993.1 / 967.8 ps
+TT      -513.8 / -515.1 ps       540.2 / 541.5 ps         741.1 / 741.5 ps             741.1 / 723.4 ps
+FF      -416.7 / -417.7 ps       437.1 / 438.1 ps         595.3 / 595.7 ps             595.3 / 582.3 ps
 ======= ======================== ======================== ============================ ============================
 
-The difference lies in the edge register's clock, which arrives 1.1 to 1.8 ps later in the model's session
-than in the flat timing. The fall figures differ by the same amounts. The models have no early clock-to-output
-delay (What the views leave out).
+The difference lies in the edge register's clock, which arrives 1.0 to 2.0 ps later in the flat timing than in the
+model's session. The fall figures differ by about the same amounts. The models have no early clock-to-output delay
+(What the views leave out). The comparison was timed in OpenSTA sessions outside the flow and is not repeated by
+``make handoff``.
 
-No hand-off set has been written yet. The final databases that exist are those of run P8 (the signed-off
-partition, with its final views) and run U8 (the top, routed on P8's views and GDS), so a set written from
-them would be P8's and U8's. The flow has changed since both runs. The partition's hold repair, slew margin and
-finish changed after P8, and the top now finishes from an ECO stage that balances its clock again on
-sign-off's extraction, which no run has been through. ``make handoff`` on the present commit therefore rebuilds
-the partition from its clock stage, and the top again on the new views through its ECO, before
-it writes any view. The set will then come from those runs, which need a sign-off of their own.
-
-The IR maps and the BIST record are kept with the run records and are not part of the set. The maps are the
-partition's of run P6 (P8's worst drops differ from them by at most 0.03 mV) and the top's of run U8, all
-taken before any hot-spot work. The BIST record is that of the final netlists of U6 and P6 (Test).
+The IR maps and the BIST record are kept with the run records and are not part of the set. The partition's maps are
+those of runs P8 (before the hot-spot work) and P10 (with the hot-spot grid, whose figures P12 repeats). The top's
+maps are those of run U9, taken before any hot-spot work at the top. No map has been drawn from U19's solution. The
+BIST record is that of the final netlists of U19 and P12 (Test access).
 
 Pins
 ----
@@ -102,9 +98,9 @@ Pins
 All 2,886 signal pins are M5 shapes on the south edge. VDD and VSS are M9 straps over the whole die (Power). The
 port budgets below are the time outside the unit, counted from the mean clock arrival at the unit's registers of
 the port's clock, with all minimum delays at 0. The unit's sign-off applies its 5% OCV to its own port registers'
-clock and the path inside, not to the outside delay, which must hold the other side's own variation. The inputs are timed as driven by BUFx4_ASAP7_75t_R and the
-outputs as loaded with 5 fF, so the cluster must buffer each port close to its pin. Positions are those of run
-U8, in um from the west edge.
+clock and the path inside, not to the outside delay, which must hold the other side's own variation. The inputs are
+timed as driven by BUFx4_ASAP7_75t_R and the outputs as loaded with 5 fF, so the cluster must buffer each port
+close to its pin. Positions are those of run U19, in um from the west edge.
 
 Sub-streams
 ~~~~~~~~~~~
@@ -124,23 +120,23 @@ sub-stream p lie under partition p, where the engine's lanes for it should arriv
 ========== ======================= =======================
 Stream     Pins, x                 Partition, x
 ========== ======================= =======================
-``ss0``    60.4 to 137.1           10.4 to 186.4
-``ss1``    246.1 to 321.0          195.3 to 371.3
-``ss2``    427.6 to 502.0          380.2 to 556.1
-``ss3``    608.8 to 666.5          565.1 to 741.0
-``ss4``    829.8 to 870.2          750.0 to 925.9
-``ss5``    984.8 to 1,058.6        934.8 to 1,110.8
-``ss6``    1,168.9 to 1,243.4      1,119.7 to 1,295.7
-``ss7``    1,352.6 to 1,426.2      1,304.6 to 1,480.6
+``ss0``    60.5 to 136.2           10.4 to 186.4
+``ss1``    243.2 to 319.8          195.3 to 371.3
+``ss2``    428.0 to 504.0          380.2 to 556.1
+``ss3``    609.9 to 666.5          565.1 to 741.0
+``ss4``    829.8 to 869.8          750.0 to 925.9
+``ss5``    983.6 to 1,062.0        934.8 to 1,110.8
+``ss6``    1,171.0 to 1,244.9      1,119.7 to 1,295.7
+``ss7``    1,353.9 to 1,426.3      1,304.6 to 1,480.6
 ========== ======================= =======================
 
 The receive buffer of each partition has 8 slots, and a credit is at ``ss<p>_credit`` 2 cycles after its slot is
-freed, against the 4 that the interface manual (Credits) allows. The project's credit-loop check finds these 2
-register stages in all eight partitions of U8's final netlists. The 8 slots cover a round trip of 8 cycles, of
-which the unit takes 5 and the engine at least one (specification, Performance). A register between the engine and
-the unit on either path, or an engine that takes more than one cycle to turn a credit into a beat, spends the other
-2, and beyond them the stream runs below full rate. As built, with 4 lanes, a partition takes a beat in two cycles
-at full rate, and the 8 slots then cover a round trip of 16 cycles.
+freed, against the 4 that the interface manual (Credits) allows. The project's credit-loop check found these 2
+register stages in all eight partitions of U9's final netlists, and it has not been run on U19's. The 8 slots cover
+a round trip of 8 cycles, of which the unit takes 5 and the engine at least one (specification, Performance). A
+register between the engine and the unit on either path, or an engine that takes more than one cycle to turn a
+credit into a beat, spends the other 2, and beyond them the stream runs below full rate. As built, with 4 lanes, a
+partition takes a beat in two cycles at full rate, and the 8 slots then cover a round trip of 16 cycles.
 
 AXI manager
 ~~~~~~~~~~~
@@ -177,8 +173,8 @@ are set in-band, by configuration packets on the sub-streams, before the traffic
 JTAG, test, clocks and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock and reset pins lie in the group west of the AXI port, at x = 666.6 to 667.2 um, and the JTAG and test
-pins east of it, at x = 820.6 to 829.7 um.
+The clock and reset pins, ``jtag_tck`` and ``jtag_trst_n`` among them, lie in the group west of the AXI port, at
+x = 666.6 to 670.4 um, and the other JTAG and test pins east of it, at x = 820.6 to 829.7 um.
 
 .. list-table::
    :header-rows: 1
@@ -239,16 +235,16 @@ arrival, or the difference comes off the 578 ps of the sub-streams or the 360 ps
 Partition
 ~~~~~~~~~
 
-The partition's figures are those of its final views of run P8, counted from its ``clk`` pin. The mean is what
+The partition's figures are those of its final views of run P12, counted from its ``clk`` pin. The mean is what
 the top's clock is balanced to. The Liberty model gives only the fastest and slowest tree paths.
 
 ========= ===================== ============================= ============================= ====================
-Corner    Mean register arrival Liberty min tree path         Liberty max tree path         P8 sign-off mean
+Corner    Mean register arrival Liberty min tree path         Liberty max tree path         P12 sign-off mean
                                 (rise, fall)                  (rise, fall)
 ========= ===================== ============================= ============================= ====================
-SS        259.48 ps             208.8, 224.1 ps               313.4, 341.7 ps               287.9 ps
-TT        195.35 ps             160.5, 168.4 ps               236.5, 248.0 ps               211.6 ps
-FF        158.41 ps             132.7, 137.3 ps               198.4, 203.8 ps               168.5 ps
+SS        259.93 ps             212.4, 227.5 ps               317.7, 337.1 ps               288.6 ps
+TT        195.81 ps             163.0, 170.9 ps               239.9, 251.5 ps               212.2 ps
+FF        158.83 ps             134.6, 139.3 ps               200.8, 206.3 ps               169.0 ps
 ========= ===================== ============================= ============================= ====================
 
 The views are written without derates and without a driver on the clock pin. The sign-off command reads the mean
@@ -257,73 +253,87 @@ under the constraints of mode ``func``, which also drive the clock port with a B
 Top
 ~~~
 
-The top's figures are those of run U8 (marked U8), read by the project's port-clock check on the final netlists
-with sign-off's parasitics, from the unit's clock pins. The partitions' registers are included in the
-``clk_core`` and ``clk_test`` figures. The TT corner was not measured at the top.
+The top's figures are those of run U19, from the clock arrivals that its sign-off reports for every register of
+the top at each corner, counted from the unit's clock pins with the constraints' BUFx4 on them. Sign-off times
+the partitions by their Liberty views, so their registers are in none of these figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 24 24
+   :widths: 31 9 20 20 20
 
-   * - Registers
+   * - Registers of the top
      - Count
-     - SS, mean (range), U8
-     - FF, mean (range), U8
+     - SS, mean (range)
+     - TT, mean (range)
+     - FF, mean (range)
    * - ``clk_core``, all
-     - 96,615
-     - 825.5 (733.6 to 940.6) ps
-     - 532.5 (432.0 to 630.0) ps
-   * - ``clk_core``, the top's own
-     -
-     - 810.7 ps
-     - 487.8 ps
-   * - ``clk_core``, sub-stream edge registers
+     - 12,273
+     - 838.2 (799.2 to 928.3) ps
+     - 637.8 (606.5 to 707.4) ps
+     - 521.5 (494.1 to 578.3) ps
+   * - ``clk_core``, sub-stream edge registers (``g_spine[*].u_edge``)
      - 1,552
-     - 741.2 to 908.8 ps
-     - 463.1 to 584.9 ps
+     - 832.6 (799.2 to 864.3) ps
+     - 628.3 (606.5 to 649.8) ps
+     - 509.8 (494.1 to 530.0) ps
    * - ``clk_noc``
      - 2,515
-     - 464.5 (444.1 to 490.9) ps
-     - 263.1 (249.8 to 278.4) ps
+     - 423.9 (394.3 to 453.4) ps
+     - 309.7 (288.8 to 332.7) ps
+     - 245.3 (229.2 to 265.0) ps
    * - ``jtag_tck``
      - 162
-     - 365.6 (337.0 to 498.5) ps
-     - 220.5 (204.0 to 322.9) ps
+     - 339.7 (231.6 to 381.9) ps
+     - 259.8 (165.6 to 290.7) ps
+     - 215.2 (128.6 to 248.9) ps
    * - ``clk_test``, mode ``shift``
-     - 99,292
-     - 869.0 (651.4 to 989.5) ps
-     - 552.8 (357.0 to 655.3) ps
+     - 14,950
+     - 896.6 (850.7 to 1,070.1) ps
+     - 670.6 (633.2 to 767.1) ps
+     - 540.5 (486.2 to 604.7) ps
 
-The mean arrival at each partition's registers at SS after routing (U8):
+The mean arrival at each partition's registers is not measured, because sign-off does not time the partitions
+flat. What stands for it below is the mean over the 194 edge registers under each partition, from the same
+sign-off figures, and the arrival at each partition's clock pin at SS, timed on the hand-off set's netlist and
+SPEF with P12's views under the constraints of mode ``func`` without derates (late, rising edge). The pin's
+arrival plus the partition's own mean (259.93 ps) estimates the mean at that partition's registers.
 
-========= ======== ======== ======== ======== ======== ======== ======== ========
-Partition 0        1        2        3        4        5        6        7
-========= ======== ======== ======== ======== ======== ======== ======== ========
-mean, ps  820.4    822.9    871.0    893.9    832.4    813.2    778.7    787.4
-========= ======== ======== ======== ======== ======== ======== ======== ========
+=================================== ======== ======== ======== ======== ======== ======== ======== ========
+U19                                 0        1        2        3        4        5        6        7
+=================================== ======== ======== ======== ======== ======== ======== ======== ========
+edge registers, mean at SS, ps      833.6    841.1    845.1    836.3    839.1    824.0    826.8    814.4
+edge registers, mean at FF, ps      507.0    509.2    516.4    511.9    517.7    507.4    507.0    501.6
+partition clock pin at SS, ps       571.1    578.4    570.6    626.7    572.6    572.5    581.4    580.7
+=================================== ======== ======== ======== ======== ======== ======== ======== ========
 
-The clock stage of U8 had balanced all figures within 8 ps of its targets at SS (740.5 ps for ``clk_core``,
-454.9 ps for ``clk_noc`` and 335.4 ps for ``jtag_tck``, on placement parasitics). The spread after routing
-follows the trunk's branches, and 641 of the 1,552 edge registers lie more than 44.4 ps from the mean (worst
-84.3 ps, U8). These figures will change with the ECO's balance, which no run has been through.
+Partition 3's pin comes 48 to 56 ps after the others. Its balance chain had no stage left to take out when the
+first ECO pass read it on sign-off's extraction (874.2 ps at SS for its registers against a target of 826.1 ps).
+Sign-off's port-register skew on ``clk_core`` is 39.0 ps at SS against 44.4 ps, 31.3 ps at TT and 27.3 ps at
+FF, with no edge register over, the earliest being ``g_spine[5].u_edge.rx_data[15]``. On ``clk_noc`` it is 29.6 ps
+against 40 ps, and on ``clk_test`` in mode ``shift`` 172.8 ps against 250 ps (U19).
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
 The core clock leaves its mux at the pin group and runs on a trunk to the centre of the die (x = 745.5 um). From
-there it splits three times into two branches of equal length, driver and load (369.8, 184.9 and 92.4 um), to
-eight taps, one under the centre of each partition. Its nets are routed on M4 to M7 under a rule of twice the
-minimum width and spacing. Each tap drives its partition's clock pin, a root for the registers of its region and a
-root for the region's clock gates, and the tree builder works only below the roots. The mid-edge logic (merge,
-FIFOs, read return, configuration, link reset and BIST controller) is a separate region, in four groups by
-location, each hanging from its nearest tap. Clock gates are copied by the location of their registers, at most 24
-registers a copy and none across two regions. A balance step puts a chain of BUFx4 in front of each region root,
-partition pin and gate. At the clock stage it brings each to the latest figure, and in the ECO, on sign-off's
-extraction of the routed layout at SS and FF, to its domain's mean. The NoC and TCK trees start beside their muxes,
-and in mode ``shift`` a chain on the ``clk_test`` input of each of those muxes brings them to the core's arrival.
-U8's clock stage hung the mid-edge region from the trunk's centre, and the grouping by nearest taps has been taken
-only to global routing (run U8b). The specification (Clock distribution of the top) gives the design and its
-budgets.
+there it splits three times into two branches of equal length, driver and load (369.8, 184.9 and 92.4 um), to eight
+taps, one under the centre of each partition. The clock stage builds the trunk under a rule of twice the minimum
+width and spacing. The rule is taken off every clock net, the trunk's included, before routing, and the later
+balances time the trunk at minimum width. Each tap drives its partition's clock pin, a root for the registers of
+its region and a root for the region's clock gates, and the tree builder works only below the roots. The mid-edge
+logic (merge, FIFOs, read return, configuration, link reset and BIST controller) is a separate region, in four
+groups by location, each hanging from its nearest tap. Clock gates are copied by the location of their registers,
+at most 24 registers within 40 um a copy and none across two regions. A balance step puts a chain of BUFx4 in front
+of each region root, partition pin and gate. It brings each to the latest figure at the clock stage, then to the
+core's mean by whole stages on a global route of the placed tree (the balance stage, 881.4 ps at SS), and again in
+the first ECO pass, on sign-off's extraction of the routed layout at SS and FF (826.1 ps at SS and 517.2 ps at FF).
+These figures are U18's, whose stages up to the second ECO pass U19 shares. The NoC and TCK trees start beside
+their muxes, and in mode ``shift`` a chain on the ``clk_test`` input of each of those muxes brings them to the
+core's arrival. The second ECO pass repairs on sign-off's extraction of the first without touching the clock. The
+third, on the extraction of the second, moves clock pins for the setup misses left at SS. In U19 it found 44
+capturing and 7 launching registers below 0 ps, put 14 chains of one to three buffers (21 in all) in front of
+capturing registers' clock pins and moved one launching register up its tree. The specification (Clock distribution
+of the top) gives the design and its budgets.
 
 Resets
 ------
@@ -381,17 +391,18 @@ their lengths belong to the layout.
 ================= ======================= ===================== ====================================
 Chains            Level                   Domain                Flops
 ================= ======================= ===================== ====================================
-0 to 31           partition p, chain c,   ``clk_core``          2,664 or 2,665 each (P8)
+0 to 31           partition p, chain c,   ``clk_core``          2,664 or 2,665 each (P12)
                   as chain 4p + c
-32, 33            top                     ``clk_core``          5,653 and 5,654 (U8)
-34                top                     ``clk_noc``           2,513 (U8)
-35                top                     ``jtag_tck``          100 (U8)
+32, 33            top                     ``clk_core``          6,126 and 6,127 (U19)
+34                top                     ``clk_noc``           2,513 (U19)
+35                top                     ``jtag_tck``          100 (U19)
 ================= ======================= ===================== ====================================
 
-The longest chain sets a load at 5,654 ``clk_test`` cycles (28.3 us). The scan flops have only an inverting
+The longest chain sets a load at 6,127 ``clk_test`` cycles (30.6 us). The scan flops have only an inverting
 output, so a chain of L flops gives at ``scan_out`` the bit shifted in L cycles earlier, inverted when L is odd.
-The TAP's asynchronously reset flops are on no chain. The scan shift simulation passed through all 36 chains of
-U6 with P5's partition, and it has not been run on U8 and P8.
+The TAP's asynchronously reset flops are on no chain. The scan shift simulation (``make scan-shift``, function
+only) passes through all 36 chains of U19's final netlist with P12's, 18,447 bits compared on each chain and none
+lost or flipped, and through the 4 chains of P12's netlist alone.
 
 TAP
 ~~~
@@ -421,10 +432,12 @@ the partitions and of the merge in reset until the next ``rst_core_n`` pulse, an
 queued requests. Writes and fetches may still be presented on AXI for 24 ``clk_core`` cycles after the Update-DR,
 and one write then waiting on AW may follow.
 
-On the final netlists of U6 and P6 (``make bist``, function only, without delays) the first access came 38
+On the final netlists of U19 and P12 (``make bist``, function only, without delays) the first access came 38
 ``clk_core`` cycles after the Update-DR and the last 6,437, and ``done`` was read 6,681 cycles after it. The
-clean and checkerboard runs passed, and five planted stuck and coupling faults in five partitions were each
-reported on the flag of its SRAM. The BIST has not been run on the netlists of U8 and P8.
+clean and checkerboard runs passed with fail flags ``00000000``, and five planted stuck and coupling faults in
+five partitions were each reported on the flag of its SRAM (``80208401``). The failing case of
+``make bist-fails``, which expects SRAM 12's flag in place of SRAM 15's, fails as it must and names SRAMs
+``00009000``.
 
 Power
 -----
@@ -438,7 +451,7 @@ Bump map
 ~~~~~~~~
 
 Bumps on a 50 um pitch cover the whole unit in a checkerboard of 30 columns by 5 rows, 75 on each net, with pads of
-16 um. The array is centred on the die of U8.
+16 um. The array is centred on the die of U19.
 
 =========================== ========================================================
 Item                        Value
@@ -472,68 +485,82 @@ and 8.4 mV at the top from the bumps to the feed sites and to the top level's ce
      - VSS
      - Limit
    * - partition, from its feed sites (51.9 mW at TT)
-     - P8
-     - 5.01 mV (0.72%)
-     - 4.53 mV (0.65%)
+     - P12
+     - 2.94 mV (0.42%)
+     - 2.95 mV (0.42%)
      - 8.4 mV
-   * - top, worst at the top level's cells (442 mW for the unit)
-     - U8
-     - 6.58 mV
-     - 6.41 mV
+   * - top, worst at the top level's cells (447.3 mW for the unit)
+     - U19
+     - 8.10 mV (1.16%)
+     - 6.23 mV (0.89%)
      - 8.4 mV
    * - top, at the partitions' feed sites
-     - U8
-     - 1.79 to 2.15 mV
-     - 1.60 to 1.93 mV
+     - U19
+     - not read
+     - not read
      -
    * - both levels at 1.25 times, worst partition
-     - U8 with P8
-     - 8.96 mV (``u_part5``)
-     - 8.06 mV (``u_part3``)
+     - U19 with P12
+     - not run
+     - not run
      - 21 mV
 
-The top's worst drop is at ``clk_core_trunk_l1_4_1``, a trunk buffer of the first split at x = 838 um, among the
-mid-edge logic. The sum over both levels is that of ``make ir-whole``. The virus power holds the SRAMs at the
-specification's estimate of 3.5 mW for a 64x256 and 2.0 mW for a 256x64 on top of the about 3.2 mW that their
-Liberty gives (23.8 mW of the partition's 51.9 mW), so the IR figures rest on an estimate, which is the
-conservative side. The hot-spot work has not been done.
+The partition's worst drops are at the supply pins of ``u_tail0`` (41.7, 122.4 um). The top's worst drop on VDD is
+at ``clk_core_trunk_l1_4_1``, a trunk buffer of the first split at x = 838 um among the mid-edge logic, and on VSS
+at ``clk_core_trunk_l3_4_1`` beside it. U19's VDD figure lies 0.3 mV under the level's 8.4 mV. The drop at the feed
+sites and the sum over both levels are those of ``make ir-whole``, which has not been run on U19 with P12. Its last
+run, on U9 with P8, gave 8.96 mV on VDD at ``u_part5`` against 21 mV, with 2.16 mV of the top at the feed sites and
+P8's 5.01 mV in the partition, which the hot-spot grid has since brought to 2.94 mV. The virus power holds the
+SRAMs at the specification's estimate of 3.5 mW for a 64x256 and 2.0 mW for a 256x64 on top of the about 3.2 mW
+that their Liberty gives (23.8 mW of the partition's 51.9 mW), so the IR figures rest on an estimate, which is the
+conservative side. The hot-spot work has been done at the partition (P10 onward) and not at the top.
 
 What the views leave out
 ------------------------
 
-* The top's Liberty models hold timing alone and only at the unit's boundary. U8's models have 2,083 setup and
-  2,115 hold arcs on inputs, clock-to-output arcs on 743 outputs, 10 combinational arcs from ``rst_noc_n`` and
-  ``test_mode`` to the AXI valid and ready outputs, and a minimum and maximum tree path on each clock port. No
+* The top's Liberty models hold timing alone and only at the unit's boundary. The models of U19's set have, at
+  each corner, 2,084 setup arcs on 2,079 inputs (one of them on the falling edge of ``jtag_tck``, at
+  ``jtag_trst_n``) and 2,115 hold arcs on 2,112 inputs, clock-to-output arcs on 744 outputs (``jtag_tdo`` on the
+  falling edge), 10 combinational arcs from ``rst_noc_n`` and ``test_mode`` to the five AXI valid and ready
+  outputs, and a minimum and maximum tree path on each of ``clk_core``, ``clk_noc`` and ``jtag_tck``, which has
+  one of each for either edge of its registers. No
   path between two registers of the unit is in them, so a cluster that times the unit by its models sees none
   of its internal setup and hold, its crossings or the two-cycle read-return path. A flat timing from the
   netlists, SPEF and SDC of both levels is the complete analysis.
 * Each check of the top's models is one value, found at the slews of the writing session, and each
   clock-to-output arc has the late delay only, on a load axis taken from the port's driver. A hold check at the
-  cluster's receiving register therefore reads the output later than it is, by 20.2 ps at SS, 14.9 ps at TT and
-  11.0 ps at FF on ``ss0_credit`` (U8 with P8).
+  cluster's receiving register therefore reads the output later than it is, by 25.3 ps at SS, 17.7 ps at TT and
+  13.0 ps at FF on ``ss0_credit`` (U19 with P12).
 * The tree paths of ``clk_core`` in the top's models are the arrivals at the earliest and latest partition clock
-  pin, 497.9 ps (``u_part6``) and 618.0 ps (``u_part3``) for a rising edge at SS in U8, without the partitions'
-  own tree of 208.8 to 313.4 ps. They do not bound the unit's register arrivals, which the Clocks section gives.
-* The cluster's derates apply to a whole arc of the top's models, the unit's clock tree included (about 770 ps
-  to an edge register at SS), and the part of that tree that launch and capture share is not credited back.
+  pin, 552.3 ps (``u_part2``) and 619.4 ps (``u_part3``) for a rising edge at SS in U19, without the partitions'
+  own tree of 212.4 to 317.7 ps. They do not bound the unit's register arrivals, which the Clocks section gives.
+  Three of U19's values are no arrival at a partition clock pin. The maximum tree path of ``clk_core`` for a
+  falling edge is 1,028.6 ps at SS and 763.4 ps at TT, against 593.7 and 458.0 ps for the minimum, and at FF the
+  minimum for a rising edge (486.0 ps) lies above the maximum (394.2 ps). Timed on the set's netlist and SPEF
+  with P12's views, the latest partition clock pin comes 666.8 ps after a falling edge at SS and 397.1 ps after a
+  rising edge at FF, with the constraints' BUFx4 on the clock port and no derates. The cluster must not rely on
+  those three values.
+* The cluster's derates apply to a whole arc of the top's models, the unit's clock tree included (about 830 ps
+  to an edge register at SS in U19), and the part of that tree that launch and capture share is not credited
+  back.
 * The top's models hold mode ``func`` from the flow's constraints, so ``scan_en`` and ``test_mode`` have
   ordinary arcs against one period of each clock, and the maximum delays of the SDC (resets, crossings,
   ``scan_en`` and ``test_mode``) are not carried as such. Mode ``shift`` has no model, and ``clk_test`` has no
   arc. The 21 constant AXI output bits (``axi_awlen``, ``axi_awsize``, ``axi_awburst``, ``axi_arsize``,
   ``axi_arburst``, ``axi_arlock``, ``axi_awlock`` and ``axi_wlast``) and the inputs ``axi_bresp[0]`` and
-  ``axi_rresp[0]``, which nothing reads, have no arcs. The model's ``area`` (114,733.2 um2) is the sum of the
+  ``axi_rresp[0]``, which nothing reads, have no arcs. The model's ``area`` (115,665.3 um2) is the sum of the
   top's cells and the partitions' models, not the outline, which the LEF gives.
-* The SRAMs (``fakeram7_64x256``, ``fakeram_256x64``) have only a typical timing view, which is used at all
-  corners with a 10% derate. ``vcq_part_slow.lib`` and ``vcq_part_fast.lib`` are therefore estimates, and so are
-  the arcs of ``vcq_part_typical.lib`` and the figures in these notes on paths through an SRAM, such as P8's
-  hold of +2.0 ps at FF into ``u_tail1``. Top figures read with the partition's slow and fast views rest on
-  them as well.
+* The SRAMs (``fakeram7_64x256``, ``fakeram_256x64``) have only a typical timing view, which is used at all corners
+  with a 10% derate. ``vcq_part_slow.lib`` and ``vcq_part_fast.lib`` are therefore estimates, and so are the arcs
+  of ``vcq_part_typical.lib`` and the figures in these notes on paths through an SRAM, such as P12's setup of
+  +15.8 ps at SS into the write data of ``u_tail1``. Top figures read with the partition's slow and fast views
+  rest on them as well.
 * The partition's Liberty models hold timing alone. Setup and hold arcs on 469 input pins and clock-to-output
   arcs on 78 output pins are relative to ``clk``, and ``clk`` has only its minimum and maximum tree paths. They
   have no power data and no ``pg_pin`` groups, and VDD and VSS appear as input pins without arcs. ``test_mode``
   and ``rx_hdr[46:40]``, which nothing reads, have no arcs. The models are written for mode ``func`` from the
   flow's constraints, in which ``scan_en`` is free, without derates (the top applies them) and without a
-  driver on the clock pin. Their ``area`` (13,159.7 um2) is not the outline, which the LEF gives as 175.986 x
+  driver on the clock pin. Their ``area`` (13,160.0 um2) is not the outline, which the LEF gives as 175.986 x
   146.880 um.
 * The LEF has no antenna data. ASAP7 has no antenna rules, and the sign-off command's antenna check does not
   apply to the kit. The partition's abstract blocks M1 to M6 over nearly its whole area.
@@ -545,16 +572,20 @@ What the views leave out
 * The top's SDC contains the two-cycle path of the read-return data into the partitions (specification, Top
   level). A flat timing of the cluster must keep it, and it rests on a bench assertion, not on timing.
 * The sign-off command times the partitions by their views, while the project's flat timing reads them flat, and
-  the worst paths differ (in U8, setup of -233.7 ps at the east read return into ``u_part7/rr_data[23]`` by
-  sign-off and of -324.4 ps into ``u_part7`` by flat timing). The partition's hold of +2.0 ps at FF is under the 4
-  to 6 ps by which flat timing of a top on this kit reads worse than a block alone (P8).
+  the worst paths can differ (in U8, setup of -233.7 ps at the east read return into ``u_part7/rr_data[23]`` by
+  sign-off and of -324.4 ps into ``u_part7`` by flat timing). The flat timing has not been run on U19 with P12.
+  The partition's hold of +7.1 ps at FF (P12) is above the 4 to 6 ps by which flat timing of a top on this kit
+  read worse than a block alone (P8).
 
 Status
 ------
 
-The partition is signed off. The top is not, and the hand-off set has not been built.
-U8 was timed before the read-return data was constrained as a two-cycle path, and the worst setup paths of both
-its sign-off and its flat timing lie on that data.
+Neither level is signed off. The partition (P12) is held open by the ``forced_alloc`` bench test alone. The top
+(U19) misses setup at SS by 49.4 ps at the AXI write data outputs and by 29.2 ps inside the merge, hold by up to
+16.9 ps on one or two paths into the merge, and in mode ``shift`` removal by 120.6 ps on ``jtag_trst_n`` at the TAP
+and hold by 18.6 ps from ``scan_in[35]``. It also misses the slew limit on 2 pins at SS. All of these are listed as
+open. Its other failures are records: a pending row for clocks that nothing fails under any more, the partition's
+report of SIGNOFF FAIL, which the top's levels check reads, and no row for the top in runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -564,56 +595,50 @@ its sign-off and its flat timing lie on that data.
      - Run
      - Result
    * - partition sign-off
-     - P8
-     - SIGNOFF PASS, 30 checks (frozen, antenna, levels and faults not applicable). Setup +15.7 ps at SS, hold
-       +2.0 ps at FF (estimate), port skew 30.2 ps, no pin over the slew limit, DRC and LVS clean.
+     - P12 (flow 4c8af0b)
+     - Setup +15.8 ps at SS (estimate, into an SRAM), hold +7.1 ps at FF, port skew 36.3 ps, worst slew
+       283.7 ps, IR 2.94 mV on VDD and 2.95 mV on VSS at virus power, DRC (54 of the die's 270 windows) and LVS
+       clean. Every check passes but bench, coverage, mutants and gatesim, which are open on the
+       ``forced_alloc`` rows of the pending list, so the verdict on the present list is SIGNOFF OPEN. The run
+       itself ended in SIGNOFF FAIL, since the list it read still held a row for the partition's slack, under
+       which nothing failed, and that row has been removed since.
    * - partition bench on the present RTL
-     - after P8
-     - the ``forced_alloc`` test, added after P8, fails because no forced allocation occurs, so the
-       partition's bench is open and its coverage and mutants are not judged
-   * - partition rebuilt with the later flow
-     - none
-     - not done
+     - P12
+     - the ``forced_alloc`` test fails because no forced allocation occurs, so the partition's bench is open and
+       its coverage and mutants are not judged. The other 14 bench runs and 22 gate-level items pass.
    * - top sign-off
-     - U8
-     - not signed off. Lock, rebuilt, size, structure, design, equiv, rtl, crossings, placement, grid, lvs,
-       macros, power, ir, parasitics and corners pass. Slack fails (setup -233.7 ps at SS, hold -92.7 ps at
-       FF, hold -226.7 ps in ``shift``), and so does electrical (22 pins over 320 ps, worst 403.2 ps). Clocks,
-       sdc and the later checks had not finished. DRC, gatesim, bench, coverage and mutants were not run.
-   * - top RTL bench and mutants
-     - U8's RTL
-     - 18 of 18 runs pass, mutants 27 of 30 and 20 of 20, run apart from sign-off
-   * - top DRC
-     - U6
-     - passes on U6, not run on U8
+     - U19 (flow 4f22690)
+     - SIGNOFF FAIL, 27 checks passing (frozen and antenna not applicable). Slack is open, with setup -29.2 ps
+       at SS on 14 of 34,856 endpoints, output setup -49.4 ps at SS on 39 of 708 (``axi_wdata``), hold -15.4,
+       -16.9 and -15.9 ps at SS, TT and FF on one or two endpoints, and in ``shift`` removal -120.6 ps at SS on
+       43 of 62 endpoints and hold -18.6 ps at SS. Electrical is open on 2 pins over 320 ps of slew at SS (worst
+       325.5 ps). Clocks passes every item and fails on a pending row alone, levels fails on the partition's
+       report and record on the run table. Bench 18 of 18, coverage, mutants, gatesim 24 of 24, crossings, DRC
+       (660 of the die's 3,300 windows), LVS, routing and IR pass.
    * - flat timing of both levels
-     - U8 with P8
-     - setup -324.4 ps at SS and +24.0 ps at FF. Hold -64.2 ps at SS and -49.6 ps at FF at the sub-stream
-       inputs, -226.1 ps in ``shift``.
-   * - port register skew, ``clk_core``
-     - U8
-     - 84.3 ps against 44.4 ps, 641 of 1,552 over. ``clk_noc`` and ``jtag_tck`` pass.
+     - none on U19
+     - not run on U19 with P12. The last run, on U9 with P8, gave setup -222.9 ps and hold -110.3 ps at SS.
    * - credit loop
-     - U8
-     - 2 register stages in each partition, against 4
+     - U9
+     - 2 register stages in each partition, against 4. Not run on U19.
    * - static IR drop over both levels
-     - U8 with P8
-     - 8.96 mV against 21 mV
+     - none on U19
+     - ``make ir-whole`` has not been run on U19 with P12. On U9 with P8 it gave 8.96 mV against 21 mV.
    * - top ECO with the clock balanced again
-     - none
-     - in the flow, not run
-   * - scan shift simulation, 36 chains
-     - U6 with P5
-     - passes, not run on U8 and P8
+     - U19
+     - three passes, the third moving clock pins (Clock distribution)
+   * - scan shift simulation
+     - U19 with P12
+     - passes through all 36 chains, and through the partition's 4 alone
    * - BIST on the final netlists
-     - U6 with P6
-     - passes, not run on U8 and P8
+     - U19 with P12
+     - clean and checkerboard runs pass, five planted faults reported on their SRAMs' flags
    * - IR hot-spot work
-     - none
-     - not done, only the maps before it exist
+     - P10 onward
+     - done at the partition (hot-spot grid, VDD from 5.01 to 2.94 mV), not at the top
    * - hand-off views
-     - none
-     - not built
+     - U19 and P12
+     - built by ``make handoff`` at 4f22690
    * - ``make signoff`` of both levels in one pass
      - none
      - not run
