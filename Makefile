@@ -82,8 +82,9 @@ signoff-part: part-gds part-final-views
 signoff-part-run:
 	signoff run signoff/vcq_part.toml --out build/signoff/vcq_part -j $(JOBS)
 
-# the top is judged with the partition views that it was built with
-signoff-unit: unit-gds
+# the top is judged with the partition views that it was built with, and its rebuilt check compares the bump
+# sites that the power grid gives with the committed ones (U18's sign-off errored there: unit-gds does not make them)
+signoff-unit: unit-gds $(UNIT_BUILD)/bumps.toml
 	signoff run signoff/vcq_unit.toml -D part_views=$(UNIT_VIEWS) --out build/signoff/vcq_unit -j $(JOBS)
 
 own-signoff: fourstate fourstate-fails scan-shift scan-shift-fails own-checks own-checks-fails ir-whole ir-whole-fails bist bist-fails

@@ -96,8 +96,9 @@ $(HANDOFF)/README: FORCE
 	  'vcq_unit.v instantiates vcq_part as u_part0 to u_part7. A flat analysis reads vcq_part.v with it, and' \
 	  'the SPEF of vcq_part once for each of those instances. The ASAP7 extraction rules have one corner, so' \
 	  'the three SPEF files of a level are one extraction. The SDC files are written by the timer from the' \
-	  'constraints of the project. Their port delays count from the register clock pin named by -reference_pin,' \
-	  'the one nearest the mean clock arrival of the layout.' \
+	  'constraints of the project. The port delays of vcq_unit hold the mean clock arrival of its layout at SS,' \
+	  'added to each input delay and taken from each output delay; those of vcq_part count from the register' \
+	  'clock pin named by -reference_pin, the one nearest the mean clock arrival of its layout.' \
 	  '' \
 	  'The timing models of vcq_unit hold mode func and are written on the models of vcq_part of the same' \
 	  'corner, without derates. Their arcs include the clock tree of the unit, so they must be read with a' \

@@ -199,7 +199,23 @@ foreach inst_name [lsort [dict keys $captures]] {
     continue
   }
   set net [get_full_name [get_nets -of_objects $clock]]
-  dict lappend chains [list $net $stages] [get_full_name $clock]
+  # Registers share a chain only within eco_skew_group_radius of its first one. A chain of U19 drove two
+  # registers far apart through 10.7 fF, 44.6 ps a stage at FF where 17 ps were counted, since the session times
+  # a new net without its wire, and hold at one of them missed by 15.9 ps.
+  lassign [[skew_db_inst $inst_name] getLocation] x y
+  set key ""
+  dict for {candidate pins} $chains {
+    lassign $candidate candidate_net candidate_stages candidate_x candidate_y
+    if {$candidate_net eq $net && $candidate_stages == $stages &&
+        abs($candidate_x - $x) + abs($candidate_y - $y) <= $eco_skew_group_radius * $dbu} {
+      set key $candidate
+      break
+    }
+  }
+  if {$key eq ""} {
+    set key [list $net $stages $x $y]
+  }
+  dict lappend chains $key [get_full_name $clock]
   puts "eco skew: $inst_name at [skew_ps $slack] ps takes $stages stages on $net"
   foreach debt $debts {
     puts "eco skew:     scan hold left to the repair: $debt"
@@ -208,10 +224,8 @@ foreach inst_name [lsort [dict keys $captures]] {
 
 set count 0
 dict for {key clock_pins} $chains {
-  lassign $key net stages
+  lassign $key net stages x y
   # beside the first register of the group
-  set inst [skew_db_inst [file dirname [lindex $clock_pins 0]]]
-  lassign [$inst getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set loads $clock_pins
   for {set stage 0} {$stage < $stages} {incr stage} {

@@ -21,6 +21,8 @@ set eco_skew_stage_gain 32
 set eco_skew_stage_slow 35
 set eco_skew_stage_fast 17
 set eco_skew_max_stages 3
+# registers on one leaf share a chain only this close to its first one, in um (Manhattan)
+set eco_skew_group_radius 5
 # hold at a scan input that a chain may leave to the hold repair, at ss
 set eco_skew_scan_debt 60
 # a launching register may move this many buffers up its tree
