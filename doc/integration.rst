@@ -584,8 +584,10 @@ Neither level is signed off. The partition (P12) is held open by the ``forced_al
 (U19) misses setup at SS by 49.4 ps at the AXI write data outputs and by 29.2 ps inside the merge, hold by up to
 16.9 ps on one or two paths into the merge, and in mode ``shift`` removal by 120.6 ps on ``jtag_trst_n`` at the TAP
 and hold by 18.6 ps from ``scan_in[35]``. It also misses the slew limit on 2 pins at SS. All of these are listed as
-open. Its other failures are records: a pending row for clocks that nothing fails under any more, the partition's
-report of SIGNOFF FAIL, which the top's levels check reads, and no row for the top in runs/signoff.csv.
+open. Its other failures were records: a pending row for clocks that nothing failed under any more, since
+removed, the partition's report of SIGNOFF FAIL, which the top's levels check reads (with the partition's
+sign-off run again on the present list, SIGNOFF OPEN, the top's levels check alone is open), and no row for the
+top in runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -599,9 +601,9 @@ report of SIGNOFF FAIL, which the top's levels check reads, and no row for the t
      - Setup +15.8 ps at SS (estimate, into an SRAM), hold +7.1 ps at FF, port skew 36.3 ps, worst slew
        283.7 ps, IR 2.94 mV on VDD and 2.95 mV on VSS at virus power, DRC (54 of the die's 270 windows) and LVS
        clean. Every check passes but bench, coverage, mutants and gatesim, which are open on the
-       ``forced_alloc`` rows of the pending list, so the verdict on the present list is SIGNOFF OPEN. The run
-       itself ended in SIGNOFF FAIL, since the list it read still held a row for the partition's slack, under
-       which nothing failed, and that row has been removed since.
+       ``forced_alloc`` rows of the pending list. Its first run ended in SIGNOFF FAIL, since the list it read
+       still held a row for the partition's slack, under which nothing failed; run again on the present list
+       from the checkout at 4f22690, it ended SIGNOFF OPEN with 26 checks passing.
    * - partition bench on the present RTL
      - P12
      - the ``forced_alloc`` test fails because no forced allocation occurs, so the partition's bench is open and
@@ -612,8 +614,8 @@ report of SIGNOFF FAIL, which the top's levels check reads, and no row for the t
        at SS on 14 of 34,856 endpoints, output setup -49.4 ps at SS on 39 of 708 (``axi_wdata``), hold -15.4,
        -16.9 and -15.9 ps at SS, TT and FF on one or two endpoints, and in ``shift`` removal -120.6 ps at SS on
        43 of 62 endpoints and hold -18.6 ps at SS. Electrical is open on 2 pins over 320 ps of slew at SS (worst
-       325.5 ps). Clocks passes every item and fails on a pending row alone, levels fails on the partition's
-       report and record on the run table. Bench 18 of 18, coverage, mutants, gatesim 24 of 24, crossings, DRC
+       325.5 ps). Clocks passed every item and failed on a pending row alone (removed since), levels failed on
+       the partition's stale report (open once that was run again) and record on the run table. Bench 18 of 18, coverage, mutants, gatesim 24 of 24, crossings, DRC
        (660 of the die's 3,300 windows), LVS, routing and IR pass.
    * - flat timing of both levels
      - none on U19

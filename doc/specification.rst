@@ -185,6 +185,24 @@ therefore reads sign-off's extraction of the first pass's routed database and re
 it with the clock as it stands: no balance, no leaf split and no gate sizing, since a pass that edits the clock
 times its own edits without parasitics again (U9c).
 
+A repair that resizes a driver also times that driver's net without parasitics from then on, so the second pass
+of run U18 read ``u_bist.hold`` into ``u_merge.ar_select`` at -0.7 ps after its repair, and sign-off read the
+routed result at -50.1 ps, as before the pass. A third pass on sign-off's extraction of the second therefore
+moves clock pins, which leaves every data net's extracted wires in place. A register whose input misses setup at
+SS gets a chain of BUFx4 in front of its clock pin, of as many stages as the miss and a 10 ps margin need (32 ps
+a stage on the capture's early side at SS), if the paths that it launches keep the added delay with that margin
+and the hold checks at its data inputs keep it with 5 ps (35 ps a stage at SS and 17 ps at FF). Hold at a scan
+input is left to the hold repair that follows, up to 60 ps at SS. A register that launches a missed output moves
+up to two buffers up its tree, if its inputs and the hold of its functional paths allow the advance. In this pass
+the output budgets are set as sign-off sets them, from each corner's mean arrival as a number: counted from the
+register nearest the mean, as the flow counts them, they read ``axi_wdata`` 25 ps better than sign-off did on
+U18. The pass then repairs as the second one does, but leaves the hold cells where the earlier passes put them.
+In run U19 it put chains in front of 25 registers and moved one launching register, and sign-off then read setup
+at -29.2 ps inside and -49.4 ps on the outputs (U18: -50.1 and -69.6 ps). One chain, placed at the first of two
+registers far apart, drove 10.7 fF at 44.6 ps a stage at FF, where the pass had counted 17 ps since it times a new
+net without its wire, and hold missed by 15.9 ps there, so a chain now serves only registers within 5 um of its
+first one.
+
 The NoC and TCK clocks each get a root buffer for their registers and one for their gates beside their mux, and a
 tree by the builder over their registers, which lie between x = 456 and 1,000 um. In each domain a short chain
 brings the earlier of its two roots to the later one. In mode ``shift`` all three muxes pass ``clk_test`` into the
@@ -966,6 +984,17 @@ The worst points of the top's maps at virus power so far are these. None of them
      - 7.76 mV
      - ``clk_core_trunk_l3_3_1`` (653.5, 36.7)
      - the tap buffer of region 3
+   * - U19
+     - VDD
+     - 8.10 mV
+     - ``clk_core_trunk_l1_4_1`` and ``clk_core_trunk_l3_4_1`` (838.4, 37.0)
+     - two BUFx12 of the core trunk side by side in one row among the mid-edge logic, a buffer of the first
+       split and the tap under partition 4
+   * - U19
+     - VSS
+     - 6.23 mV
+     - the same two buffers (838.4, 37.3)
+     - the same
 
 Timing budgets
 --------------

@@ -128,7 +128,10 @@ placement, parasitics, structure, design, corners, crossings, goals and record p
 FAIL only because the pending row for the partition's slack no longer failed (``nothing fails under the pending
 row vcq_part:slack:*: remove the row``); the row is removed. Bench, coverage, mutants and gatesim stay open on
 the ``forced_alloc`` test alone, as listed in signoff/pending, so the partition's verdict with the current
-pending list is SIGNOFF OPEN and not SIGNOFF PASS.
+pending list is SIGNOFF OPEN and not SIGNOFF PASS. Run again on the same build from the checkout at 4f22690
+(``make signoff-part-run JOBS=6``, 22 minutes), since the top's levels check reads the partition's report, it
+ended SIGNOFF OPEN: 26 checks passed (slack 36 of 36, drc, ir, record 17 of 17 among them), and bench, coverage,
+mutants and gatesim are open on the ``forced_alloc`` rows.
 
 =================== ============================= =============================
 Sign-off            P11                           P12

@@ -397,10 +397,20 @@ U7 the flow's estimate after the clock tree.
    * - U18
      - vcq_unit, 4
      - 31be16a RTL, flow 4f4f90c (gates cut to 24 registers within 40 um, trunk rule off), P12's views
-     - make unit-gds from U17's placement through the first ECO pass; second pass running when recorded
-     - -81.3 at global routing; -99.7 routed and -75.4 after the first ECO pass, on sign-off's extraction in the flow's view
-     - -22,664 at global routing; -3,613 after the first ECO pass
-     - -33.1 at global routing; -26.7 routed; -31.7 after the first ECO pass
+     - make unit-gds from U17's placement through both ECO passes, finish and GDS; sign-off stopped after drc
+     - -81.3 at global routing; -99.7 routed and -75.4 after the first ECO pass, on sign-off's extraction in the flow's view; by sign-off after the second pass -50.1 inside (u_bist.hold into u_merge.ar_select) and -69.6 on outputs (axi_wdata)
+     - -22,664 at global routing; -3,613 after the first ECO pass; by sign-off after the second -930 inside and -2,184 on outputs
+     - -33.1 at global routing; -26.7 routed; by sign-off after the second pass -0.3 at SS, output hold -9.9 at FF; shift: jtag_trst_n removal -120.0
+     - 0
+     - router: 0 violations; sign-off drc and lvs pass
+     - 33,883 top cells synthesized, 1,491 x 217 um die
+   * - U19
+     - vcq_unit, 4
+     - 31be16a RTL, flow 4f22690 (third ECO pass on the clock pins), P12's views
+     - make unit-gds from U18's second ECO pass: third pass, finish, GDS; sign-off from the checkout of 4f22690
+     - -29.2 inside (u_merge.attribute_owner into u_merge.g_port[7].ready), -49.4 on outputs (axi_wdata), by sign-off
+     - -148 inside on 14 endpoints, -929 on 39 outputs
+     - -15.9 at FF, -16.9 at TT (a target address behind a new clock chain); shift: jtag_trst_n removal -120.6
      - 0
      - router: 0 violations
      - 33,883 top cells synthesized, 1,491 x 217 um die
@@ -414,4 +424,4 @@ routing <u4_unit_route.rst>`_, P5 in `partition ECO <p5_partition_eco.rst>`_, U5
 <u8a_unit_clock_trial.rst>`_, U8, U8b and U8c in `top routed on the signed-off partition <u8_unit_route.rst>`_, U9 in `top with the clock balanced
 again in the ECO <u9_unit_eco.rst>`_, U9b, U9c, U9d, U10 and U11 at global routing in `top with scan hold repaired last and the merge's registers
 <u9b_unit_eco.rst>`_, U11 routed, U11e, U12a, U12, U13a and U13 in `top with the changed merge routed, and the
-request stages under their partitions <u11_unit_route.rst>`_, P9 in `partition hot spots, trial to global routing <p9_part_ir_trial.rst>`_, P10, P11 and P12 in `partition with the hot-spot grid <p10_partition.rst>`_, U14 and U15 in `clock gates sized to their loads, and the top on P10's partition <u14_unit_gates_u15.rst>`_, U16 to U18 in `the top's clock balanced again on a global route <u16_unit_balance.rst>`_. The BIST on the final netlists of U6 and P6 is in `BIST over JTAG <bist_netlist.rst>`_.
+request stages under their partitions <u11_unit_route.rst>`_, P9 in `partition hot spots, trial to global routing <p9_part_ir_trial.rst>`_, P10, P11 and P12 in `partition with the hot-spot grid <p10_partition.rst>`_, U14 and U15 in `clock gates sized to their loads, and the top on P10's partition <u14_unit_gates_u15.rst>`_, U16 to U18 in `the top's clock balanced again on a global route <u16_unit_balance.rst>`_, U18's sign-off and U19 in `the top's sign-off after its second ECO pass, and a third pass on the clock pins <u18_unit_signoff.rst>`_. The BIST on the final netlists of U6 and P6 is in `BIST over JTAG <bist_netlist.rst>`_.

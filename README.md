@@ -8,34 +8,28 @@ buffers), under a top level with the sub-stream edge registers, in-band configur
 and read return on the NoC clock, and a JTAG port that runs March C- over all 32 SRAMs. It is built in ASAP7 for
 1.125 GHz at the SS corner.
 
-![vcq_part signed off, run P8](runs/pictures/p8_part_routed.png)
+![vcq_unit routed, run U19](runs/pictures/u19_unit_routed.png)
 
-The picture, drawn by scripts/layout_picture.py from the final database of run P8, is the routed partition: the
-SRAMs along the north edge, the sequencer (navy) on the west, the statistics (olive) in the middle, the
-rotation (purple) on the south-east and the receiver (grey) on the south-west, where the ports are.
+The picture, drawn by scripts/layout_picture.py from the final DEF of run U19, is the routed unit: the eight
+partitions (grey) along the north, above the spine band with the top's logic, whose mid-edge part holds the
+merge, the FIFOs and the AXI side under partitions 3 and 4; all signal pins are on the south edge.
 
 The design is **not signed off**. The partition was: run P8, made by `make signoff-part`, gives SIGNOFF PASS with
 30 checks. The current flow's build of it, with the hot-spot grid and a second ECO pass at a 20 ps setup margin
 (P12), passes every sign-off check but the bench's `forced_alloc` test (setup +15.8 ps, hold +7.1 ps), so with
-that test's rows in signoff/pending its verdict is SIGNOFF OPEN. The top is not signed off. Its best sign-off figures are those of U9d, U9's routed top with the ECO run twice on
-sign-off's extraction: setup -106.6 ps at SS on 207 endpoints, all inside the mid-edge merge or into it, hold
--8.7 ps at SS and -3.1 ps at FF, and four TAP flops' reset removal in shift open, with no slew over the limit.
-The merge has since been changed to register its target addresses and to open its clock gates from flops of
-their own. That RTL was routed and taken through the first ECO pass (U11e): setup -195.2 ps and hold -218.2 ps
-at SS, both through the merge's header gates, ICGx1 cells that drive split leaves at 359 to 485 ps of slew, and
-the ECO's router ended with 1,636 violations of its own. The outer partitions' requests now pass a relay stage
-halfway to the merge (U13, global routing only: -116.9 ps, with no request-stage path among the misses; U15,
-built by `make` on the partition with the hot-spot grid: -115.0 ps at global routing). The top's clock is now
-balanced a third time, on a global route ahead of the routing stage, and its gates are cut into groups of at
-most 24 registers within 40 um: on P12's views that gives -81.3 ps at global routing, -74.3 ps on clk_core (U18,
-built by `make` at 4f4f90c). U18 routed with no violation, and on sign-off's extraction of the routed layout,
-before any ECO, reads setup -99.7 ps and hold -26.7 ps (U11 routed: -156.0 ps and -33.5 ps); after its first
-ECO pass -75.4 ps, TNS -3,613 ps, and hold -31.7 ps, in the flow's view of sign-off's extraction (U11e after the
-same pass, by sign-off: -195.2 ps and -218.2 ps). Its second ECO pass had not finished when these figures were
-taken, and it has no sign-off. The partition with the
-hot-spot grid, built by `make` (P10), halves P8's IR drop but failed sign-off on setup (-40.8 ps); with a
-second ECO pass it was at -4.3 ps on 2 endpoints (P11) and is at +15.8 ps with that pass's margin at 20 ps (P12).
-The open items below give each figure.
+that test's rows in signoff/pending its verdict is SIGNOFF OPEN. The top is not signed off. Its best figures are
+those of U19, signed off from the checkout of 4f22690: U18's layout (`make unit-gds` at 4f4f90c on P12's views)
+through three ECO passes, the third of which moves clock pins on sign-off's extraction of the second. Setup is
+-29.2 ps at SS on 14 endpoints in the mid-edge merge and -49.4 ps on 39 AXI write outputs behind
+`u_axi_write.select[2]`; hold misses by 15.9 ps at FF on one target address, behind a clock chain of the third
+pass that drives a second register far away; two pins are at 325.5 and 323.6 ps of slew against 320 ps; in mode
+shift the `jtag_trst_n` removal at the TAP flops (-120.6 ps) and one scan input's hold (-18.6 ps) miss. DRC, LVS,
+IR (VDD 8.10 mV, VSS 6.23 mV at virus power), clocks, sdc, constrained, exceptions and every logic check pass.
+Its run ended SIGNOFF FAIL also on levels (the partition's report was P12's stale one; with P12's sign-off run
+again on the present pending list, SIGNOFF OPEN, the top's levels check alone is open), record (the top has no
+row in runs/signoff.csv yet) and a pending clocks row that no longer failed, now removed. Before the third pass, U18
+gave setup -50.1 ps inside and -69.6 ps on the outputs (runs/u18_unit_signoff.rst); the best top before U18 was
+U9d (-106.6 ps). The open items below give each figure.
 
 RTL freeze: the RTL was frozen at commit 0c1267b. Since then these changes have been made, each with its reason
 in its commit: 9de443d lets the core side of the crossing reset run again only after it sees the acknowledge
@@ -73,17 +67,17 @@ path through an SRAM rests on its typical-only model, so it is an estimate.
 | Partition setup at SS, 888.9 ps, 5% OCV | 0 | +15.8 ps at P12 (P8: +15.7 ps; P11: -4.3 ps) | P12, P8 sign-off |
 | Partition hold at FF | 0 | +7.1 ps at P12 (P8: +2.0 ps) | P12, P8 sign-off |
 | Partition rtl proof | every register and SRAM input | 10,591 of 10,591 registers, 680 of 680 SRAM inputs | P6 to P8 sign-off |
-| Top setup at SS (clk_core, clk_noc) | 0 | -106.6 ps on 207 of 32,251 endpoints by sign-off, all inside the mid-edge merge or into it; no sub-stream input misses (open; U18, the current flow on P12, routed and before its ECO: -99.7 ps on sign-off's extraction in the flow's view, not a sign-off figure; on the changed merge, U11e after one ECO pass: -195.2 ps; U9b: -147.6 ps on 335, U9: -222.9 ps on 1,020) | U9d sign-off |
-| Top hold | 0 | -8.7 ps at SS (1 endpoint) and -3.1 ps at FF (7), output hold -11.6 ps on `ss5_credit` at FF; in shift `jtag_trst_n` removal -109.1 ps at four TAP flops and output hold -9.7 ps on AXI outputs at FF (open; U11e: -218.2 ps at SS and -89.0 ps at FF; U9b: -111.0 and -52.5 ps); 5,491 hold cells | U9d sign-off |
+| Top setup at SS (clk_core, clk_noc) | 0 | -29.2 ps on 14 of 34,856 endpoints inside the mid-edge merge (`u_merge.attribute_owner` into a port's ready; header addresses and offsets into the target addresses), -49.4 ps on 39 of 708 outputs (`axi_wdata` and `axi_awaddr` behind `u_axi_write.select[2]`); no sub-stream input misses (open; U18 after two ECO passes: -50.1 ps and -69.6 ps; U9d: -106.6 ps) | U19 sign-off, 4f22690 |
+| Top hold | 0 | -15.9 ps at FF, -16.9 ps at TT and -15.4 ps at SS on `u_merge.g_port[7].target_high[32]` (a third-pass clock chain over 10.7 fF); no output hold miss; in shift `jtag_trst_n` removal -120.6 ps at 43 TAP flops and scan hold -18.6 ps at SS on `scan_in[35]` (open; U18: -0.3 ps at SS, output hold -9.9 ps at FF on `ss6_credit`; U9d: -8.7 and -3.1 ps) | U19 sign-off |
 | Partition cells | 54,000 (the plan's size at 4 lanes; the requirement's estimate was 27,000); 1.5 times by the size check | 54,330 synthesized, 50,183 logic cells; size check passes | P6 sign-off size, 94dcd42 |
 | Partition die | at most 26,400 um2 | 25,849 um2 (175.986 x 146.880 um) | P6 sign-off, 94dcd42 |
 | Top cells of its own | 30,000 (the plan's size at 4 lanes; the requirement's estimate was 15,000) | 33,883 synthesized at the RTL of 31be16a with the relay stages, the eight partition instances among them (U13's and U15's synthesis; the size check passed on U11's 32,249 and on U8's 31,715, and has not run on U13's) | U13, U15 synthesis; U8 sign-off size |
 | Partition utilization | 53% | 53.1% | P8 sign-off |
 | SLVT share | at most 28% of cells | 17.8% in the partition, 17.0% of the top's own cells (4,895 of its 5,272 hold cells SLVT), 17.8% over the unit, by the own check on the final netlists | U9 own checks |
-| Clock-pin slew at TT | 60 ps (sign-off's ASAP7 bar) | partition 43.6 ps; top 119.3 ps at an assembler lane register, 57 of 14,004 pins over (open; U9: 205.1 ps at the TAP's TDO flop, 58 over; U6: 2,119 over) | P8, U9c sign-off |
-| Port register skew, clk_core | 44.4 ps | partition 30.2 ps at SS; top 35.9 ps at SS, none of 1,552 over, by the own port-clock check (U8: 641 over, worst 84.3 ps) | P8 sign-off; U9 own checks |
-| Static IR drop per rail, 1.25 x virus power | 1.2% (8.4 mV) per level; 21 mV over both levels at 1.25 x | partition at virus power (51.9 mW at TT): VDD 5.01 mV (0.72%), VSS 4.53 mV (0.65%) at P8, VDD 2.94 mV (0.42%), VSS 2.95 mV (0.42%) with the hot-spot grid at P10 and P11; top at virus power: VDD 7.05 mV (1.01%), VSS 7.76 mV (1.11%), sign-off ir passes, worst at the region-3 tap's clock buffers in the spine (x = 654 um); over both levels at 1.25 x, worst 8.96 mV (u_part5, VDD) by `make ir-whole` on U9 with P8 | P8, P10 sign-off; U9 sign-off and own check |
-| DRC, LVS, antennas | clean | partition: DRC and LVS pass; top: LVS passes on U8 and U9, DRC not run on U8 or U9 (it takes about 96 minutes; U6 passed); ASAP7 has no antenna rules | P8, U9 sign-off |
+| Clock-pin slew at TT | 60 ps (sign-off's ASAP7 bar) | partition 43.6 ps; top 50.8 ps, clocks check passes (U9c: 119.3 ps, 57 pins over) | P8, U19 sign-off |
+| Port register skew, clk_core | 44.4 ps | partition 30.2 ps at SS; top: sign-off's clocks check passes on U19 (every port-register item) | P8, U19 sign-off |
+| Static IR drop per rail, 1.25 x virus power | 1.2% (8.4 mV) per level; 21 mV over both levels at 1.25 x | partition at virus power (51.9 mW at TT): VDD 5.01 mV (0.72%), VSS 4.53 mV (0.65%) at P8, VDD 2.94 mV (0.42%), VSS 2.95 mV (0.42%) with the hot-spot grid at P10 and P11; top at virus power (447.3 mW): VDD 8.10 mV (1.16%), VSS 6.23 mV (0.89%) at U19, sign-off ir passes, worst at two core trunk buffers side by side at (838.4, 37.0 um) in the mid-edge logic (U9: 7.05 and 7.76 mV); over both levels at 1.25 x, worst 8.96 mV (u_part5, VDD) by `make ir-whole` on U9 with P8 | P8, P10, U19 sign-off; U9 own check |
+| DRC, LVS, antennas | clean | partition: DRC and LVS pass; top: DRC (660 of 3,300 windows, the command's draw) and LVS pass on U19 and U18; ASAP7 has no antenna rules | P12, U19 sign-off |
 
 `LANES` is 4, the parameter's floor: at 8 lanes the partition synthesized to 71,970 cells and at 4 lanes to
 57,931 (54,330 now). The planned sizes were corrected to the design as first synthesized at 4 lanes (54,000 and
@@ -150,6 +144,13 @@ Closed:
   with its five planted faults on U9b's netlist with P8's.
 - The unit bench checks the write merge's round robin on AW (`write_round_robin`), which catches the write
   arbiter mutant that the merge change had left standing; top mutants 27 of 30 and 20 of 20.
+- On U19's and P12's final netlists the JTAG March C- BIST passes clean, with the checkerboard background and
+  with five planted faults (flags 80208401 as expected; `make bist-fails` fails as it should), and the scan
+  shift simulation passes through the partition's 4 chains and the unit's 36 (runs/u18_unit_signoff.rst).
+- The hand-off set of both levels (`make handoff` at 4f22690, from U19's and P12's final databases): GDS, LEF,
+  Liberty at SS, TT and FF, netlists, SPEF and SDC by mode; doc/integration.rst gives the design as it stands.
+- The top's clocks check passes on U19: clock-pin slew 50.8 ps at worst (limit 60 ps) and every port-register
+  skew item (U9c: 57 pins over, clk_noc 41.0 ps of 40 ps).
 - The JTAG March C- BIST on the final netlists of U6 and P6 over all 32 SRAMs (`make bist`): clean with two
   backgrounds, and with five planted stuck and coupling faults in five partitions, each reported over JTAG with
   its SRAM; 6,400 clk_core cycles a run (runs/bist_netlist.rst).
@@ -159,20 +160,18 @@ Closed:
   `make check-floorplan-fails`), and `make handoff` for the hand-off views.
 
 Open (each also in signoff/pending where a sign-off check covers it):
-- Top (U9b, routed, not closed): setup -147.6 ps at SS on 335 endpoints, all inside the mid-edge merge or into it:
-  an assembler's header register into the fetch and write selects (clocked 126 ps after the select register,
-  with two hold cells still on its output for a functional path), the ready into the assemblers' lane gate
-  enables, header addresses into the FIFO words, and the far request stages into the merge and `u_part0/rq_ready`.
-  Hold -111.0 ps at SS and -52.5 ps at FF on scan paths between assemblers of different ports (the capturing gate,
-  an ICGx1, drives a split leaf at 299 ps) and request-stage words into lane words; output hold -22.6 ps at FF on
-  `ss1_credit`. In shift: removal -112.3 ps from `jtag_trst_n` at four TAP flops, output hold -7.0 ps at FF on AXI
-  outputs. Electrical: 11 pins over 320 ps of slew at SS (worst 484.3 ps). A second ECO pass that split leaves and
-  sized gates again (U9c) took setup to -127.1 ps and hold to -194.7 ps; the flow's second pass now repairs only,
-  and as such (U9d) it leaves setup at -106.6 ps on 207 endpoints (the ready into the lane gate enables, the far
-  request stage into `u_part0/rq_ready`, header addresses and offsets into the FIFO words), hold at -8.7 ps at
-  SS and -3.1 ps at FF, output hold -11.6 ps on `ss5_credit`, and in shift the `jtag_trst_n` removal
-  (-109.1 ps) and AXI output hold (-9.7 ps at FF); its electrical check passes. U9d's clocks, sdc, constrained,
-  exceptions, structure, equivalence and gate-level checks were not run. runs/u9b_unit_eco.rst.
+- Top (U19, routed and signed off from 4f22690, not closed): setup -29.2 ps at SS on 14 endpoints of the
+  mid-edge merge (`u_merge.attribute_owner[4]` into `u_merge.g_port[7].ready`, header addresses and offsets into
+  the ports' target addresses, the read FIFO's gate enables) and -49.4 ps on 39 AXI outputs behind
+  `u_axi_write.select[2]`, whose own inputs from `axi_awready` leave its clock no room and whose 30 wire buffers
+  to the write-data multiplexers the repair could not buffer again. Hold -15.9 ps at FF (-16.9 ps at TT, -15.4 ps
+  at SS) on `u_merge.g_port[7].target_high[32]`, behind a chain of the third pass that drives a second register
+  through 10.7 fF (44.6 ps at FF where the pass counted 17 ps): a chain now serves registers within 5 um only,
+  which no make run has been through yet. In shift, the `jtag_trst_n` removal at the TAP's falling-edge flops
+  (-120.6 ps at SS; they are clocked at 1,092.7 ps through a BUFx12 with 113 loads and an inverter each, against
+  an input at the core's mean of 838.2 ps) and the hold of `scan_in[35]` into the TAP's error synchronizer
+  (-18.6 ps). Electrical: 2 pins over 320 ps at SS (325.5 and 323.6 ps). runs/u18_unit_signoff.rst. Earlier
+  tops (U9b, U9d, U11e) are in their records.
 - The merge RTL of baacd18 (registered target addresses, gate enables from flops, a head copy for the queue
   lookups), built by `make` as U11 and taken through detailed routing (0 violations) and the first ECO pass, then
   finished as U11e without the second pass, which would not have ended in this session: sign-off gives setup
@@ -226,14 +225,7 @@ Open (each also in signoff/pending where a sign-off check covers it):
   without its parent's stages; the leaves are now decided from the root down. The clock's non-default rule on
   the trunk's 26 nets (68 ps of insertion on U15's clock database) is taken off before routing as before: U17,
   which kept it, was stopped in detailed routing on a misread log (OpenROAD writes its log in blocks), so
-  whether the router copes with it is not known. U18 (`make unit-gds` at 4f4f90c) routed in 40 minutes with no
-  violation; on sign-off's extraction, before its ECO, setup is -99.7 ps (clk_core: the merge's target
-  addresses and sub-stream inputs; clk_noc: `axi_wdata` behind `u_axi_write.select[2]`, -66.2 ps) and hold
-  -26.7 ps (sub-stream inputs at FF); after the first ECO pass setup is -75.4 ps (`u_bist.hold` into
-  `u_merge.ar_select[20]`, launched 112.6 ps after its capture; the reset's bound into the same selects -44.6
-  ps; `axi_wdata` -39.8 ps) and hold -31.7 ps (partition 5's sub-stream inputs at FF), in the flow's view of
-  sign-off's extraction. The second ECO pass, the finish and sign-off of U18 have not run to their end.
-  None of these top runs has been signed off. runs/u16_unit_balance.rst.
+  whether the router copes with it is not known. U18 (`make unit-gds` at 4f4f90c) routed in 40 minutes with no violation and is the base of U19 above. runs/u16_unit_balance.rst.
 - A clean `make signoff` of both levels in one pass has not been run. Built by `make` with the hot-spot grid
   and the flow since P8 (P10), the partition failed sign-off on setup (-40.8 ps at SS on 37 endpoints, the
   sequencer's write selects into the west tail SRAM, after the ECO routed every net again), hold (-1.9 ps at
@@ -243,14 +235,22 @@ Open (each also in signoff/pending where a sign-off check covers it):
   `forced_alloc` rows stay open. Its router ended with 385 violations of its own (P11: 274), which sign-off's
   routing and drc checks do not find. Detailed routing, the ECOs
   and the finish of both levels take turns on one lock per machine (19cddac), since two of them side by side
-  ran out of memory. The top's flow has a second ECO pass, which no make run has been through (U11 was stopped
-  before it), and one top run takes longer than a session.
+  ran out of memory. The top's flow has three ECO passes; U18 and U19 went through them by `make unit-gds`
+  over two sessions, and a top run from synthesis takes longer than one. The top has no row in runs/signoff.csv,
+  so its record check fails until a run of its settled figures is recorded with `signoff run --record`.
 - The unit bench's reset_sweep, reset_core and bist_idle runs take more than the 20,000 clk_core cycles aimed at.
 - IR hot spots: P8's are named in the specification (Power, Hot spots), and the partition's grid now adds M5
   pairs at the row ends beside the SRAM halos and keeps two free sites beside every clock buffer and gate. On the
   routed partition (P10) sign-off's ir gives VDD 2.94 mV (0.42%) and VSS 2.95 mV (0.42%) at virus power, against
-  P8's 5.01 mV and 4.53 mV, both now at (41.7, 122.4 um), the same at P12, whose timing passes. No top hot
-  spot has been named from a closed design. The hand-off views of the final design and the release are not done.
+  P8's 5.01 mV and 4.53 mV, both now at (41.7, 122.4 um), the same at P12, whose timing passes. At the top,
+  U19's worst points (VDD 8.10 mV, 1.16% against 1.2%; VSS 6.23 mV) are two core trunk buffers side by side at
+  (838.4, 37.0 um) in the mid-edge logic, as in U8; they are named in the specification (Power, Hot spots), but
+  not from a closed design, and no top change has been made for them. `make ir-whole` has not been run on U19
+  with P12. The hand-off set is built from U19 and P12 (`make handoff` at 4f22690, doc/integration.rst), and the
+  release is not done.
+- The top's Liberty models, as `make handoff` writes them, have three clk_core tree-path values that match no
+  clock pin: the falling-edge maximum reads 1,028.6 ps at SS and 763.4 ps at TT, about half a period too high,
+  and at FF the rising-edge minimum (486.0 ps) lies above the maximum (394.2 ps).
 
 ## Use
 
@@ -276,10 +276,8 @@ SymbiYosys (`sby`) with ABC and Z3.
 the content of its inputs changes.
 
 The partition's figures come from the sign-off run of P8 (RTL of 94dcd42, the partition's files of commit 0f0bc49,
-`make signoff-part` in build/vcq_part; runs/signoff.csv still holds P7's figures, within 2% of P8's), the top's
-from U9d (U9's routed database: netlist of 44f4fb1, U8b's clock stage and global route, detailed route; the ECO
-again at b03e876 as U9b, then the second ECO pass at 31839b8, finish and stream, on P8's views and GDS, in scratch
-folders by the stages' recipes; sign-off of parasitics, slack and electrical with the constraints of b03e876)
-and, where marked, from U11e (U11 by `make` at baacd18 through its first ECO pass, finished and streamed at
-6ccd1b1, signed off from a checkout of that commit), U13 at global routing, U9b or U9c, U9's own checks and IR
-run, or U8's or U6's sign-off; each table row names its run.
+`make signoff-part` in build/vcq_part; runs/signoff.csv still holds P7's figures, within 2% of P8's) and, where
+marked, from P12 (`make part-gds part-final-views` at 4c8af0b, signed off from the project's checkout). The top's
+come from U19 (`make unit-gds` at 4f22690 on U18's databases, which `make unit-gds` built at 4f4f90c on P12's
+views; `make signoff-unit` from the checkout of 4f22690), and where marked from U18 (its partial sign-off from
+a229a8f), U9d, U11e, U9 or earlier runs; each table row names its run.
