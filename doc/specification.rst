@@ -201,7 +201,10 @@ In run U19 it put chains in front of 25 registers and moved one launching regist
 at -29.2 ps inside and -49.4 ps on the outputs (U18: -50.1 and -69.6 ps). One chain, placed at the first of two
 registers far apart, drove 10.7 fF at 44.6 ps a stage at FF, where the pass had counted 17 ps since it times a new
 net without its wire, and hold missed by 15.9 ps there, so a chain now serves only registers within 5 um of its
-first one.
+first one. The pass also puts delay cells (HB4xp67, about 83 ps each at SS) behind two inputs whose misses lie in
+mode shift, which the flow does not time: two in front of ``jtag_trst_n``'s input buffer for the removal at the
+TAP's falling-edge flops (-120.6 ps at SS in U19) and one in front of ``scan_in[35]``'s for the hold into the TAP's
+error synchronizer (-18.6 ps).
 
 The NoC and TCK clocks each get a root buffer for their registers and one for their gates beside their mux, and a
 tree by the builder over their registers, which lie between x = 456 and 1,000 um. In each domain a short chain

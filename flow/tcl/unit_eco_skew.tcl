@@ -310,3 +310,29 @@ foreach inst_name [lsort [dict keys $launches]] {
     [skew_ps $advance] ps earlier at ss[expr {$reason ne "" ? ", not further: $reason" : ""}]"
 }
 puts "eco skew: $advanced launching registers moved earlier"
+
+# D. Delay cells behind two inputs whose misses lie in mode shift, which the flow's constraints do not time. The
+# TAP's falling-edge flops are clocked late in shift (1,092.7 ps at SS on U19, through a BUFx12 with 113 loads and
+# an inverter each), and jtag_trst_n, which may change at the core's mean arrival (838.2 ps), missed their removal
+# by 120.6 ps at SS, 53.4 ps at TT and 19.2 ps at FF; scan_in[35] missed hold into the TAP's error synchronizer by
+# 18.6 ps at SS. Recovery and setup there have over a nanosecond to spare. One HB4xp67_ASAP7_75t_R in front of
+# jtag_trst_n's input buffer on U19's database added about 83 ps at SS.
+unset_dont_use [get_lib_cells $eco_skew_port_delay_cell]
+foreach {port stages} $eco_skew_port_delays {
+  set loads [get_full_name [get_pins -of_objects [get_nets $port] -filter "direction == input"]]
+  if {[llength $loads] != 1} {
+    error "eco skew: $port drives [llength $loads] pins, where one input buffer was expected"
+  }
+  set inst [skew_db_inst [file dirname [lindex $loads 0]]]
+  lassign [$inst getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name eco_port_delay_[incr count]
+    insert_buffer -buffer_cell $eco_skew_port_delay_cell -load_pins $loads -location $location -buffer_name $name \
+      -net_name ${name}_net
+    set load [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
+    set loads [list "[[[[$load getNet] getFirstOutput] getInst] getName]/A"]
+  }
+  puts "eco skew: $port behind $stages $eco_skew_port_delay_cell"
+}
+set_dont_use [get_lib_cells $eco_skew_port_delay_cell]

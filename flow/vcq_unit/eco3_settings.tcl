@@ -27,6 +27,10 @@ set eco_skew_group_radius 5
 set eco_skew_scan_debt 60
 # a launching register may move this many buffers up its tree
 set eco_skew_launch_levels 2
+# delay cells behind inputs whose misses lie in mode shift (unit_eco_skew.tcl, part D): the TAP's reset removal
+# needs about 120 ps at SS, 2 stages give about 165 ps; the TAP's scan input about 19 ps
+set eco_skew_port_delay_cell HB4xp67_ASAP7_75t_R
+set eco_skew_port_delays {jtag_trst_n 2 scan_in[35] 1}
 # the func constraints' output budgets (clock, ps outside, ports), counted from the mean arrival at ss
 set eco_skew_output_budgets {clk_noc 360 axi_* clk_core 578 ss*_credit}
 

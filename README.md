@@ -170,7 +170,8 @@ Open (each also in signoff/pending where a sign-off check covers it):
   which no make run has been through yet. In shift, the `jtag_trst_n` removal at the TAP's falling-edge flops
   (-120.6 ps at SS; they are clocked at 1,092.7 ps through a BUFx12 with 113 loads and an inverter each, against
   an input at the core's mean of 838.2 ps) and the hold of `scan_in[35]` into the TAP's error synchronizer
-  (-18.6 ps). Electrical: 2 pins over 320 ps at SS (325.5 and 323.6 ps). runs/u18_unit_signoff.rst. Earlier
+  (-18.6 ps); the third pass now puts two HB4xp67 in front of `jtag_trst_n`'s input buffer and one in front of
+  `scan_in[35]`'s (about 83 ps a cell at SS on U19's database), which no make run has been through. Electrical: 2 pins over 320 ps at SS (325.5 and 323.6 ps). runs/u18_unit_signoff.rst. Earlier
   tops (U9b, U9d, U11e) are in their records.
 - The merge RTL of baacd18 (registered target addresses, gate enables from flops, a head copy for the queue
   lookups), built by `make` as U11 and taken through detailed routing (0 violations) and the first ECO pass, then
