@@ -120,7 +120,8 @@ Closed:
 - The scan shift simulation passes through all 36 chains of U9 with P8's partition netlist, and the four-state
   check passes at both levels again.
 - `make handoff` also writes the top's Liberty models at SS, TT and FF, checked against flat timing within
-  1.8 ps on the arcs compared; doc/integration.rst describes the design as it stands.
+  2.0 ps on the setup, hold and late output arcs compared on U19 with P12 (the models have no early output arc,
+  which reads 13.0 to 25.3 ps late); doc/integration.rst describes the design as it stands.
 - The spine's top VSS rail joins the grid at every strap, and the power grid stage fails a rail with too few via
   stacks.
 - The partition's IR hot spots at the SRAM halos are cleared by M5 pairs at the row ends and free sites beside
