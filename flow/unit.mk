@@ -227,7 +227,7 @@ $(UNIT_ECO3_PARASITICS)/SS.spef: $(UNIT_BUILD)/eco2.odb
 $(UNIT_ECO3_PARASITICS)/FF.spef: $(UNIT_ECO3_PARASITICS)/SS.spef ;
 
 $(UNIT_BUILD)/eco3.digest: $(UNIT_BUILD)/eco2.odb $(UNIT_ECO3_PARASITICS)/SS.spef $(UNIT_ECO3_PARASITICS)/FF.spef $(UNIT_CORNER_VIEWS) \
-                           flow/tcl/eco.tcl flow/tcl/unit_eco_skew.tcl flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
+                           flow/tcl/eco.tcl flow/tcl/unit_eco_skew.tcl flow/tcl/unit_eco_detour.tcl flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
                            $(UNIT_SETTINGS) $(UNIT_CLOSURE) $(UNIT_ECO_SETTINGS) flow/vcq_unit/eco2_settings.tcl \
                            flow/vcq_unit/eco3_settings.tcl FORCE
 	$(call digest,$(UNIT_VT) $(PART_DONT_USE))

@@ -20,6 +20,10 @@
 # C. A register that launches an output that misses setup moves from its leaf net to the net in front of the leaf
 #    buffer (a buffer only, never a gate or an inverter), if the checks at its inputs keep that advance at the slow
 #    corner and the hold checks of the paths it launches keep it at both corners.
+# D. Delay cells behind the inputs whose misses lie in mode shift.
+# E. Before B: a detour of buffers and inverters on a miss's path is cut short (unit_eco_detour.tcl).
+# F. After B: a register-to-register miss whose capture took no chain has its launching register tried by C.
+# G. A load near or over the slew limit on a net of two loads gets a buffer halfway from its driver.
 #
 # Checks B and C take the slack of register-to-register paths as this session times them, both corners loaded;
 # the margin stands between them and sign-off's figures, which were not read here.
@@ -118,8 +122,12 @@ foreach {clock budget pattern} $eco_skew_output_budgets {
     and 0 ps outside the mean of [skew_ps $early] ps at ff"
 }
 
+# E. buffer detours on the misses' paths (unit_eco_detour.tcl), before any clock moves, on the budgets of A
+source [file join [file dirname [info script]] unit_eco_detour.tcl]
+
 # the misses at the slow corner, one path an endpoint
 set captures [dict create]
+set internal {}
 set launches [dict create]
 set skipped 0
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
@@ -150,6 +158,12 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
   }
   if {![dict exists $captures $inst_name] || [dict get $captures $inst_name] > $slack} {
     dict set captures $inst_name $slack
+  }
+  # the launching register, for C when no chain serves this capture
+  set start_name [get_full_name $start]
+  if {[string first / $start_name] >= 0 && [skew_is_register [file dirname $start_name]] &&
+      [file dirname $start_name] ne $inst_name} {
+    lappend internal [list $inst_name [file dirname $start_name] $slack]
   }
 }
 puts "eco skew: [dict size $captures] capturing and [dict size $launches] launching registers miss setup below\
@@ -239,7 +253,30 @@ dict for {key clock_pins} $chains {
 }
 puts "eco skew: [dict size $chains] chains, $count buffers"
 
-# C. launch registers of output misses: up to eco_skew_launch_levels buffers earlier on their tree, the fewest
+# F. A register-to-register miss whose capture took no chain goes to C with its launching register: on U19,
+# u_merge.attribute_owner[4] launched u_merge.g_port[7].ready's miss (-29.2 ps at SS) on a clock 108 ps later
+# than the capture's, and the capture itself could take no chain since the paths that it launches had 60.3 ps.
+set chained [dict create]
+dict for {key clock_pins} $chains {
+  foreach pin $clock_pins {
+    dict set chained [file dirname $pin] 1
+  }
+}
+set internal_launches 0
+foreach miss $internal {
+  lassign $miss capture_name launch_name slack
+  if {[dict exists $chained $capture_name]} continue
+  if {![dict exists $launches $launch_name]} {
+    incr internal_launches
+  }
+  if {![dict exists $launches $launch_name] || [dict get $launches $launch_name] > $slack} {
+    dict set launches $launch_name $slack
+  }
+}
+puts "eco skew: $internal_launches launching registers of register misses without a chain go to C"
+
+# C. launch registers of output misses, and of register misses that B left (F): up to eco_skew_launch_levels
+# buffers earlier on their tree, the fewest
 # that meet the miss with the margin, or the most that the checks allow
 set advanced 0
 foreach inst_name [lsort [dict keys $launches]] {
@@ -336,3 +373,40 @@ foreach {port stages} $eco_skew_port_delays {
   puts "eco skew: $port behind $stages $eco_skew_port_delay_cell"
 }
 set_dont_use [get_lib_cells $eco_skew_port_delay_cell]
+
+# G. A load within eco_slew_several_margin percent of the slew limit, or over it, on a net of two to
+# eco_slew_max_loads loads gets a buffer halfway from its driver, as eco.tcl gives a single load after
+# repair_design. (With eco.tcl's margin of 10% it took 35 loads, most of them partition inputs at 288 to 300 ps,
+# which sign-off passes.) repair_design judges a net with extracted wires on
+# its pins alone (EST-0027), so it never found wire54253/A on U19 (324.1 ps here, 323.6 ps at sign-off, over the
+# 320 ps limit), whose net has two loads; eco.tcl's own rule leaves such a net alone.
+set count 0
+foreach {load_name driver pin_count slew} $slow_loads {
+  if {$pin_count < 3 || $pin_count > $eco_slew_max_loads + 1 ||
+      $slew < $eco_slew_limit * (1 - $eco_slew_several_margin / 100.0)} continue
+  set net [get_nets -of_objects [get_pins $load_name]]
+  if {[llength [get_pins -of_objects $net]] != $pin_count ||
+      [get_full_name [get_pins -of_objects $net -filter "direction == output"]] ne $driver} {
+    puts "eco slew: $load_name at $slew ps left alone, its net changed in this pass"
+    continue
+  }
+  set driver_inst [$block findInst [file dirname $driver]]
+  if {$driver_inst eq "NULL"} {
+    puts "eco slew: $load_name at $slew ps left alone, a port drives it"
+    continue
+  }
+  set load_inst [$block findInst [file dirname $load_name]]
+  lassign [$driver_inst getLocation] x1 y1
+  lassign [$load_inst getLocation] x2 y2
+  set location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]]
+  set name eco_slew_load_[incr count]
+  set cell [[$driver_inst getMaster] getName]
+  if {![string match BUF* $cell]} {
+    set cell BUFx6f_ASAP7_75t_L
+  }
+  insert_buffer -buffer_cell $cell -load_pins [list $load_name] -location $location -buffer_name $name \
+    -net_name ${name}_net
+  puts [format "eco slew: %s at %s ps on a net of %d loads, one %s at (%.1f, %.1f)" $load_name $slew \
+    [expr {$pin_count - 1}] $cell {*}$location]
+}
+puts "eco slew: $count loads of nets with several loads buffered"

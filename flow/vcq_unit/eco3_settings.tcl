@@ -37,3 +37,15 @@ set eco_skew_output_budgets {clk_noc 360 axi_* clk_core 578 ss*_credit}
 # The hold cells stay where the earlier passes put them. Moved beside their registers again in U18's second
 # pass, 1,782 of them were legalized and their nets routed again (4,719 nets in all).
 set hold_cells_at_registers 0
+
+# Part E (unit_eco_detour.tcl): a run of buffers and inverters on a miss's path is cut short where its wire is
+# this much longer than the straight way, in um; the new inverter where the run inverts, and its delay at SS as
+# counted against the delay removed, in ps
+set eco_detour_min_saving 40
+set eco_detour_inverter INVx3_ASAP7_75t_SL
+set eco_detour_inverter_delay 20
+
+# Part G (unit_eco_skew.tcl): a load on a net of up to this many loads gets its own buffer where its slew
+set eco_slew_max_loads 2
+# and is within this percentage of the limit (U19's in-session reads: 324.1, 317.5 and 315.6 ps)
+set eco_slew_several_margin 3
