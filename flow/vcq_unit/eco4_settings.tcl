@@ -1,0 +1,18 @@
+# The fourth ECO pass reads sign-off's extraction of the third one's routed database (U21). It makes hold room on
+# the short branches of the target addresses' adders (unit_eco_hold_room.tcl), so that their registers can take
+# the third pass's clock chains, then runs the third pass's edits and repair again on what U21 left: its setup
+# misses launched from registers that the third pass did not move (offsets and header addresses into the target
+# addresses, u_merge.attribute_owner[1] into g_port[7].ready), a wire buffer over the slew limit that the third
+# pass's repair made (wire55210/A, 338.2 ps at sign-off) and the scan hold misses at FF that its chains left
+# (-13.1 ps at u_merge.w_select[41]).
+source [file join [file dirname [info script]] eco3_settings.tcl]
+set eco_clock_balance_script unit_eco_hold_room.tcl
+
+# the third pass put its delay cells behind jtag_trst_n and scan_in[35]; U21 passes both checks in mode shift
+set eco_skew_port_delays {}
+
+# Part H: the delay cell in front of a hold path's branch (HB4xp67, about 83 ps at SS on U19), the setup that the
+# branch's input must keep at SS for it, in ps, and the most cells for one register
+set eco_hold_room_cell HB4xp67_ASAP7_75t_R
+set eco_hold_room_setup_room 120
+set eco_hold_room_cells 2
