@@ -42,17 +42,19 @@ set hold_room_cell [get_lib_cells $eco_hold_room_cell]
 unset_dont_use $hold_room_cell
 set hold_room_count 0
 set hold_room_registers 0
-set hold_room_seen [dict create]
+# the misses are listed before any edit, since an edit deletes the timer's paths (a path kept across
+# insert_buffer crashed the session)
+set hold_room_misses {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
                 -slack_max [expr {-1.0 * $eco_skew_threshold}]] {
   set end [get_property $path endpoint]
   set end_name [get_full_name $end]
   if {[string first / $end_name] < 0} continue
-  set inst_name [file dirname $end_name]
-  if {[dict exists $hold_room_seen $end_name] || ![skew_is_register $inst_name] ||
-      [get_property $end lib_pin_name] eq "SI"} continue
-  dict set hold_room_seen $end_name 1
-  set slack [get_property $path slack]
+  if {![skew_is_register [file dirname $end_name]] || [get_property $end lib_pin_name] eq "SI"} continue
+  lappend hold_room_misses $end_name [get_property $path slack]
+}
+foreach {end_name slack} $hold_room_misses {
+  set end [get_pins $end_name]
   set stages [expr {int(ceil((-$slack + $eco_skew_setup_margin) / $eco_skew_stage_gain))}]
   if {$stages > $eco_skew_max_stages} continue
   set need_slow [expr {$stages * $eco_skew_stage_slow + $eco_skew_hold_margin}]
