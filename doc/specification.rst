@@ -206,6 +206,20 @@ mode shift, which the flow does not time: two in front of ``jtag_trst_n``'s inpu
 TAP's falling-edge flops (-120.6 ps at SS in U19) and one in front of ``scan_in[35]``'s for the hold into the TAP's
 error synchronizer (-18.6 ps).
 
+Three more edits in the same pass act on what U19 left. First, before any clock moves, a run of buffers and
+inverters on a missed path whose wire is at least 40 um longer than the straight way from the run's driver to a
+later buffer of the run is cut short: that buffer takes its input from the driver, through a new INVx3 beside the
+driver where the run inverts, and buffers left with no load are removed, if hold through the buffer keeps the
+delay removed. In U19, ``u_axi_write.select[2]`` reached 30 of its write-data muxes through an inverter 91 um to
+the west of the register and three buffers back east, 167 um of wire between two cells 16 um apart and 118 ps of
+the path at SS. A register that drives a detour is not taken as its driver, since its output is weak. Second, a
+register-to-register miss whose capture takes no chain has its launching register tried as a missed output's
+is, up to two buffers up its tree: ``u_merge.attribute_owner[4]`` launched the miss into ``g_port[7].ready``
+on a clock 108 ps later than the capture's, and the capture could take no chain since the paths that it launches
+had 60.3 ps. Third, a load within 3% of the slew limit, or over it, on a net of two loads gets a buffer halfway
+from its driver, as a single load does after the repair: the repair judges a net with extracted wires on its
+pins alone and never found ``wire54253/A`` (323.6 ps at sign-off on U19).
+
 The NoC and TCK clocks each get a root buffer for their registers and one for their gates beside their mux, and a
 tree by the builder over their registers, which lie between x = 456 and 1,000 um. In each domain a short chain
 brings the earlier of its two roots to the later one. In mode ``shift`` all three muxes pass ``clk_test`` into the
