@@ -220,6 +220,15 @@ had 60.3 ps. Third, a load within 3% of the slew limit, or over it, on a net of 
 from its driver, as a single load does after the repair: the repair judges a net with extracted wires on its
 pins alone and never found ``wire54253/A`` (323.6 ps at sign-off on U19).
 
+A fourth pass reads sign-off's extraction of the third one's routed database and runs the third pass's edits and
+repair again, without the delay cells of the shift inputs, which the third pass placed. Before them it makes hold
+room for the chains: where a register's data input misses setup by no more than three stages can mend, and hold
+there is short of the chain's delay with the margin, the worst hold path into it is walked back from the
+register, and at the first cell input whose worst setup path keeps 120 ps at SS, an HB4xp67 goes in front of that
+input alone; then the input is timed again, up to four cells a register. The target addresses' adders were the
+case: in U21 ``u_merge.g_port[6].target_high[39]`` missed setup by 42.9 ps, and hold into it ran through the last
+carry and sum cells from single offset bits (25.6 ps at FF against the 39 ps that two stages need).
+
 The NoC and TCK clocks each get a root buffer for their registers and one for their gates beside their mux, and a
 tree by the builder over their registers, which lie between x = 456 and 1,000 um. In each domain a short chain
 brings the earlier of its two roots to the later one. In mode ``shift`` all three muxes pass ``clk_test`` into the

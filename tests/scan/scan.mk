@@ -110,8 +110,11 @@ $(SCAN_BUILD)/hold/vcq_part.v: $(SCAN_PART_NETLIST) tests/scan/break_chain.py
 	@mkdir -p $(@D)
 	python3 tests/scan/break_chain.py hold $< $@
 
+# The hold copy's trace table goes too, so that its trace runs again and writes the report that is read below:
+# on a second run with the same netlists the table was up to date, the report gone, and the check failed on it.
 scan-shift-fails: $(SCAN_BUILD)/cut/vcq_part.v $(SCAN_BUILD)/hold/vcq_part.v
-	rm -f $(SCAN_BUILD)/cut/chains.rpt $(SCAN_BUILD)/hold/chains.rpt $(SCAN_BUILD)/hold/shift.log.new
+	rm -f $(SCAN_BUILD)/cut/chains.rpt $(SCAN_BUILD)/hold/chains.rpt $(SCAN_BUILD)/hold/chains.txt \
+	  $(SCAN_BUILD)/hold/shift.log.new
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-shift-part \
 	  SCAN_PART_NETLIST=$(SCAN_BUILD)/cut/vcq_part.v SCAN_PART_DIR=$(SCAN_BUILD)/cut
 	grep -Eq '^ERROR chain [0-9]+: .* reaches no scan input' $(SCAN_BUILD)/cut/chains.rpt
