@@ -434,6 +434,16 @@ U7 the flow's estimate after the clock tree.
      - 0
      - router: 0 violations; sign-off lvs passes, drc not reached
      - 33,883 top cells synthesized, 1,491 x 217 um die
+   * - U22
+     - vcq_unit, 4
+     - 31be16a RTL, flow 8de3ef0 (fourth ECO pass with hold room on the adders' short branches), P12's views
+     - make unit-gds from U21's third pass: fourth pass, finish, GDS; sign-off from the checkout of 8de3ef0, recorded in runs/signoff.csv
+     - -37.8 inside (a header address into u_merge.g_port[5].target_high[38]), -7.7 on one output (axi_awaddr[29]), by sign-off
+     - -138 inside on 12 endpoints, -7.7 on 1 output
+     - func passes at every corner; shift -0.6 at FF (one scan input)
+     - 0
+     - router: 0 violations; sign-off drc and lvs pass
+     - 33,883 top cells synthesized (34,387 by sign-off's count), 1,491 x 217 um die
 
 Records: P1, P2 and P3 in `partition placement <p2_partition_placement.rst>`_, U1, U2 and U3 in `top placement
 <u2_unit_placement.rst>`_, P4 in `partition to routed GDS <p4_partition_route.rst>`_, U4 in `top level toward

@@ -117,3 +117,110 @@ they should.
 
 The picture, by ``scripts/layout_picture.py`` from U21's final DEF, shows no change at this scale from U19's:
 the pass moves a few dozen cells.
+
+U22: a fourth ECO pass with hold room
+-------------------------------------
+
+What U21 left, read from its sign-off reports: the target addresses were launched by header addresses and
+offsets that the third pass had not moved, and the registers that it had moved onto a clock gate's output loaded
+that gate (``u_cfg.g_offset[6]``'s ICGx1 drove 4.05 fF at 65 ps of slew, and the other offsets came at 926.2 ps
+at SS). The capture registers could take no chain, since hold into them ran through the adder's short branches.
+A fourth pass (c58d25b, 8de3ef0) reads sign-off's extraction of U21's third-pass database, puts delay cells on
+those branches (part H, ``flow/tcl/unit_eco_hold_room.tcl``) and runs the third pass's edits and repair again. Its
+first trial crashed in the timer (SIGSEGV in getProperty), since it kept the list of paths across its edits; it
+now lists the misses first. That trial also showed two cells a register too few: each mends one branch.
+
+U22 is ``make unit-gds`` at 8de3ef0 in 35 minutes (the extraction of U21's third pass before it, 2.5 minutes):
+
+- H: 20 HB4xp67 in front of 7 target-address registers' short branches; five reached the hold that their chains
+  need, and ``g_port[5].target_high[38]`` and ``g_port[7].target_high[33]`` stayed 1.3 and 1.8 ps short at FF
+  after four cells each;
+- B: 7 chains of 8 BUFx4 (``g_port[6].target_high[37]`` and ``[39]`` two stages each);
+- F and C: three launching registers moved up their tree, ``u_merge.attribute_owner[1]`` by 51.0 ps,
+  ``g_port[5]``'s ``header_address[8]`` by 73.8 ps onto its header gate's output, and ``g_port[7]``'s
+  ``header_address[16]`` by 63.4 ps; ``u_axi_write.select[8]`` kept (its inputs had 23.7 ps);
+- E and G: nothing left to take;
+- the repair: 4 buffers on 13 slew misses, 18 cells resized, 9 hold buffers; 122 nets routed again, no router
+  violation.
+
+Sign-off ran from the checkout of 8de3ef0 (``signoff run signoff/vcq_unit.toml -D part_views=build/vcq_part/final_views
+-j 8 --record``, P12's views). The slack items that failed, against U21's::
+
+    func   SS  setup         -37.8 ps  g_port[5].u_assembler.header_address[7] into g_port[5].target_high[38];
+                                       12 of 34,856 endpoints, -138.0 ps in all   (U21: -42.9 ps, 20, -290.4)
+    func   SS  output setup   -7.7 ps  u_axi_write.select[8] into axi_awaddr[29]; 1 of 708 outputs
+                                                                                  (U21: -4.7 ps, 13, -28.1)
+    shift  FF  hold           -0.6 ps  scan_in[33] into g_spine[4].u_edge.rx_data[100]'s scan input (1)
+
+Hold in mode func passes at SS, TT and FF (U21: -13.1 ps at FF), and no pin is over the slew limit (worst 311.1 ps
+at SS on a clock gate's test enable; U21: ``wire55210/A`` at 338.2 ps). The setup misses at SS (endpoints)::
+
+    -37.8  g_port[5]'s header_address[7] into its target_high[38] (1)
+    -27.3  g_port[7]'s header_address[20] into its target_high[33] (1)
+    -18.5  u_merge.attribute_owner[2] into g_port[7].ready (1)
+    -17.6  u_cfg.g_offset[6].offset[8] into g_port[6].target_high[29] (1)
+     -9.3  u_axi_read.r_id[0] into the R FIFO's entry-1 gate enables (5)
+     -2.2  u_bist.hold into the AR FIFO's entry-1 gate enables (2)
+     -0.5  u_bist.bist_addr[5] into g_spine[7].u_part_stage/bist_addr[5] (1)
+
+The worst is a register behind the header gate ``g_port[5].u_header_gate.u_icg_c5``, at 957.8 ps at SS: the
+third pass had moved ``header_address[14]`` and the fourth ``header_address[8]`` onto that ICGx1's output, which now
+drives 5.97 fF at 93.9 ps of slew (71.6 ps of delay), so every other register behind it arrives later than the
+passes counted. Moving a register onto a clock gate's output is the weak point of part C: the check looks at the
+net that the register leaves, not at what drives the net it joins. The two registers that part H left 1.3 and
+1.8 ps short of their chain's hold are the first two misses.
+
+The run ended SIGNOFF FAIL (27 passed; failed: clocks, electrical; open: slack, levels; record not applicable,
+its 17 figures written to runs/signoff.csv, the top's first rows there). Besides slack:
+
+============ ========================================================================================================
+Check        Result
+============ ========================================================================================================
+lock         pass; rebuilt pass; size, design, structure, equiv (with scan_en and test_mode at 0) pass
+bench        pass (18 of 18); coverage, mutants (2 of 2 items), gatesim (24 of 24), rtl (6 of 6) pass
+crossings    pass (10 of 10); placement, power (447.33 mW), grid, parasitics, corners, macros pass
+lvs          pass (the GDS's metal and vias traced to the cells' pins)
+drc          pass (3 of 3; the deck on 660 of the die's 3,300 windows, the command's draw)
+electrical   fail on the pending row alone: no pin is over a limit, and the row, read from the checkout when the
+             run began, had nothing left to stand for; it is now removed
+clocks       fail: clock-pin slew 60.5 ps at TT in both modes on 2 of 14,950 pins (limit 60 ps), worst
+             ``u_merge.g_port[5].u_assembler.header_address[14]/CLK``, the register that the third pass moved onto its
+             header gate's output; a pending row now stands for it. Port-register skew passes
+sdc          pass (23 of 23); constrained (19 of 19), exceptions (3 of 3) pass
+ir           pass: VDD 8.08 mV (1.15%) and VSS 6.24 mV at virus power, both at (838.4, 37.0 um) by the core trunk
+             buffers ``clk_core_trunk_l1_4_1`` and ``clk_core_trunk_l3_4_1``, as in U19
+routing      pass (6 of 6)
+levels       open: the partition's report (P12's run again) is SIGNOFF OPEN on its listed ``forced_alloc`` rows
+goals, faults pass
+============ ========================================================================================================
+
+Sign-off has not been run again with the pending list as it now stands (the electrical row removed, a clocks
+row added), so no verdict of that list is on record; by the items above it would leave clocks, slack and levels
+open.
+
+``make ir-whole`` on U22's and P12's sign-off solutions sums each partition's own drop with the top's at its feed
+sites, at 1.25 times the virus power: every rail of every partition passes, worst ``u_part5`` VDD at 6.37 mV of
+21 mV (1.25 x (2.16 mV in the top + 2.94 mV in the partition)); the top's own pins drop at most 8.08 mV on VDD and
+6.24 mV on VSS at the analysed power, 10.10 and 7.80 mV at 1.25 times.
+
+The BIST (clean, checkerboard, five planted faults; ``bist-fails`` fails as it should) and the scan shift through
+4 and 36 chains pass on U22's and P12's final netlists. ``scan-shift-fails`` failed on its second run with the
+same netlists, since the broken hold copy's trace table was up to date and the report that it reads had been
+removed; it now removes the table too (be49e54), and passed twice in a row after that.
+
+.. image:: pictures/u22_unit_routed.png
+   :width: 800
+
+IR maps of U22 at virus power, by ``scripts/ir_picture.py`` from sign-off's solutions on a common scale of 0 to
+8.4 mV, VDD and then VSS:
+
+.. image:: pictures/u22_unit_ir_vdd.png
+   :width: 800
+
+.. image:: pictures/u22_unit_ir_vss.png
+   :width: 800
+
+What is next: part C should not move a register onto a net that a clock gate drives, or should count the load
+it adds there, which would also undo U22's clock-slew miss; the two target addresses that part H left short by
+1.3 and 1.8 ps need a fifth delay cell or a larger one; ``select[8]`` needs room at its inputs from
+``axi_awready``, whose hold buffer (69 ps at SS) sits on its setup path.
