@@ -238,7 +238,7 @@ Open (each also in signoff/pending where a sign-off check covers it):
   without its parent's stages; the leaves are now decided from the root down. The clock's non-default rule on
   the trunk's 26 nets (68 ps of insertion on U15's clock database) is taken off before routing as before: U17,
   which kept it, was stopped in detailed routing on a misread log (OpenROAD writes its log in blocks), so
-  whether the router copes with it is not known. U18 (`make unit-gds` at 4f4f90c) routed in 40 minutes with no violation and is the base of U19 above. runs/u16_unit_balance.rst.
+  whether the router copes with it is not known. U18 (`make unit-gds` at 4f4f90c) routed in 40 minutes with no violation and is the base of U19 to U22 above. runs/u16_unit_balance.rst.
 - A clean `make signoff` of both levels in one pass has not been run. Built by `make` with the hot-spot grid
   and the flow since P8 (P10), the partition failed sign-off on setup (-40.8 ps at SS on 37 endpoints, the
   sequencer's write selects into the west tail SRAM, after the ECO routed every net again), hold (-1.9 ps at
