@@ -193,7 +193,8 @@ SS gets a chain of BUFx4 in front of its clock pin, of as many stages as the mis
 a stage on the capture's early side at SS), if the paths that it launches keep the added delay with that margin
 and the hold checks at its data inputs keep it with 5 ps (35 ps a stage at SS and 17 ps at FF). Hold at a scan
 input is left to the hold repair that follows, up to 60 ps at SS. A register that launches a missed output moves
-up to two buffers up its tree, if its inputs and the hold of its functional paths allow the advance. In this pass
+up to two buffers up its tree, onto nets that buffers drive, if its inputs and the hold of its functional paths
+allow the advance. In this pass
 the output budgets are set as sign-off sets them, from each corner's mean arrival as a number: counted from the
 register nearest the mean, as the flow counts them, they read ``axi_wdata`` 25 ps better than sign-off did on
 U18. The pass then repairs as the second one does, but leaves the hold cells where the earlier passes put them.
@@ -227,7 +228,10 @@ there is short of the chain's delay with the margin, the worst hold path into it
 register, and at the first cell input whose worst setup path keeps 120 ps at SS, an HB4xp67 goes in front of that
 input alone; then the input is timed again, up to four cells a register. The target addresses' adders were the
 case: in U21 ``u_merge.g_port[6].target_high[39]`` missed setup by 42.9 ps, and hold into it ran through the last
-carry and sum cells from single offset bits (25.6 ps at FF against the 39 ps that two stages need).
+carry and sum cells from single offset bits (25.6 ps at FF against the 39 ps that two stages need). In U22 two
+registers were moved onto a header gate's output, whose ICGx1 then drove 5.97 fF at 93.9 ps of slew, and the
+registers left behind it came later than counted; a register now moves only onto a net that a buffer drives,
+and part H may put five cells on a register (not yet through a make run).
 
 The NoC and TCK clocks each get a root buffer for their registers and one for their gates beside their mux, and a
 tree by the builder over their registers, which lie between x = 456 and 1,000 um. In each domain a short chain

@@ -316,6 +316,14 @@ foreach inst_name [lsort [dict keys $launches]] {
     }
     set buffer [$driver getInst]
     set parent [[$buffer findITerm A] getNet]
+    # The net joined must be a buffer's too. U22 moved two header-address registers onto a header gate's
+    # output, an ICGx1, which then drove 5.97 fF at 93.9 ps of slew: the registers left behind the gate came
+    # later than counted (the worst setup miss, -37.8 ps) and two clock pins broke the 60 ps slew limit at TT.
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_driver eq "NULL" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} {
+      set reason "the net in front of [$buffer getName] is not driven by a buffer"
+      break
+    }
     set advance [expr {$arrival - [skew_clock_arrival [get_pins "[$buffer getName]/A"]]}]
     if {$capture < $advance + $eco_skew_setup_margin} {
       set reason "its inputs have [skew_ps $capture] ps at ss"

@@ -13,7 +13,8 @@ set eco_skew_port_delays {}
 
 # Part H: the delay cell in front of a hold path's branch (HB4xp67, about 83 ps at SS on U19), the setup that the
 # branch's input must keep at SS for it, in ps, and the most cells for one register (a first trial on U21 with two
-# left u_merge.g_port[6].target_high[39] at 32.5 ps at FF against 39: each cell mends one branch of the adder)
+# left u_merge.g_port[6].target_high[39] at 32.5 ps at FF against 39: each cell mends one branch of the adder;
+# with four, U22 left g_port[5].target_high[38] and g_port[7].target_high[33] 1.3 and 1.8 ps short)
 set eco_hold_room_cell HB4xp67_ASAP7_75t_R
 set eco_hold_room_setup_room 120
-set eco_hold_room_cells 4
+set eco_hold_room_cells 5

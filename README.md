@@ -183,7 +183,10 @@ Open (each also in signoff/pending where a sign-off check covers it):
   which looks at the net that a register leaves and not at the driver of the net it joins). Two target-address
   registers stayed 1.3 and 1.8 ps short of the hold that their chains need after four delay cells each (part H),
   and `u_axi_write.select[8]`'s inputs (23.7 ps at SS) leave its clock no room. The fourth pass's hold room and
-  the third pass's detours, launch moves and slew buffers have each been through one make run (U21, U22).
+  the third pass's detours, launch moves and slew buffers have each been through one make run (U21, U22). Since
+  U22 the flow moves a register only onto a net that a buffer drives and lets part H put five cells on a
+  register; no make run has been through that change (the next `make unit-gds` runs the third and fourth passes
+  again), so the figures above are those of 8de3ef0's flow.
   Earlier tops (U19, U18, U9b, U9d, U11e) are in their records.
 - The merge RTL of baacd18 (registered target addresses, gate enables from flops, a head copy for the queue
   lookups), built by `make` as U11 and taken through detailed routing (0 violations) and the first ECO pass, then
