@@ -237,9 +237,9 @@ $(UNIT_BUILD)/eco3.odb: $(UNIT_BUILD)/eco3.digest
 	  VCQ_ECO_PARASITICS=$(UNIT_ECO3_PARASITICS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  -log $(UNIT_BUILD)/logs/eco3.log flow/tcl/eco.tcl
 
-# A fourth ECO pass makes hold room on the short branches of the registers that the third could not chain, and
-# runs the third pass's edits and repair again on sign-off's extraction of its routed database
-# (eco4_settings.tcl, unit_eco_hold_room.tcl).
+# A fourth ECO pass moves clock buffers that share a rail off it (unit_eco_clock_spread.tcl), makes hold room on
+# the short branches of the registers that the third could not chain, and runs the third pass's edits and repair
+# again on sign-off's extraction of its routed database (eco4_settings.tcl, unit_eco_hold_room.tcl).
 UNIT_ECO4_PARASITICS = $(UNIT_BUILD)/eco4_signoff/parasitics
 
 $(UNIT_ECO4_PARASITICS)/SS.spef: $(UNIT_BUILD)/eco3.odb
@@ -249,7 +249,8 @@ $(UNIT_ECO4_PARASITICS)/SS.spef: $(UNIT_BUILD)/eco3.odb
 $(UNIT_ECO4_PARASITICS)/FF.spef: $(UNIT_ECO4_PARASITICS)/SS.spef ;
 
 $(UNIT_BUILD)/eco4.digest: $(UNIT_BUILD)/eco3.odb $(UNIT_ECO4_PARASITICS)/SS.spef $(UNIT_ECO4_PARASITICS)/FF.spef $(UNIT_CORNER_VIEWS) \
-                           flow/tcl/eco.tcl flow/tcl/unit_eco_hold_room.tcl flow/tcl/unit_eco_skew.tcl flow/tcl/unit_eco_detour.tcl \
+                           flow/tcl/eco.tcl flow/tcl/unit_eco_hold_room.tcl flow/tcl/unit_eco_clock_spread.tcl \
+                           flow/tcl/unit_eco_skew.tcl flow/tcl/unit_eco_detour.tcl \
                            flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) $(UNIT_SETTINGS) $(UNIT_CLOSURE) $(UNIT_ECO_SETTINGS) \
                            flow/vcq_unit/eco2_settings.tcl flow/vcq_unit/eco3_settings.tcl flow/vcq_unit/eco4_settings.tcl FORCE
 	$(call digest,$(UNIT_VT) $(PART_DONT_USE))

@@ -14,6 +14,11 @@
 # timed again, and at most eco_hold_room_cells cells go on each register. The chains of unit_eco_skew.tcl then
 # see the hold room. The delay cells' nets are timed here without parasitics, like the chains.
 
+# part I first: clock buffers that share a rail and drive long wires are moved apart before any edit here
+if {[info exists eco_spread_wire]} {
+  source [file join [file dirname [info script]] unit_eco_clock_spread.tcl]
+}
+
 # unit_eco_skew.tcl's helpers, needed here before that file runs (it defines them again, the same)
 proc skew_ps {value} { return [format %.1f $value] }
 proc skew_pin_slack {pin side corner} {

@@ -18,3 +18,11 @@ set eco_skew_port_delays {}
 set eco_hold_room_cell HB4xp67_ASAP7_75t_R
 set eco_hold_room_setup_room 120
 set eco_hold_room_cells 5
+
+# Part I (unit_eco_clock_spread.tcl): a pair of clock buffers on one rail that together drive this many um of
+# wire or more has its longer-wire buffer moved this far along its row. On U22 the six pairs at 140 um and more
+# (143 to 246 um) lie under four of the worst clock points of its IR maps at virus power (VDD 8.08, 7.57 and
+# 6.92 mV, VSS 5.99 mV); the next pair drives 130 um and lies under no point above 5 mV. The drop around the worst
+# point falls from 8.08 mV to about 5.7 mV within 2 um and to 4.4 mV within 8 um.
+set eco_spread_wire 140
+set eco_spread_distance 5.0
