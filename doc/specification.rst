@@ -233,6 +233,18 @@ registers were moved onto a header gate's output, whose ICGx1 then drove 5.97 fF
 registers left behind it came later than counted; a register now moves only onto a net that a buffer drives,
 and part H may put five cells on a register (not yet through a make run).
 
+The fourth pass first moves clock buffers off shared rails (part I). Two clock buffers share a rail where they
+overlap in x in adjacent rows or abut in one row; where such a pair together drives 140 um of wire or more (the
+half perimeters of their output nets), the one with the longer wire is moved 5 um along its row towards the
+middle of its nets' pins, and the legalization places it on free sites there. The worst point of the top's IR
+maps (U19 and U22, VDD 8.08 mV) is two BUFx12 of the trunk stacked in two rows, the first split's repeater
+``clk_core_trunk_l1_4_1`` and the tap ``clk_core_trunk_l3_4_1``: the clock stage puts the trunk's odd levels in
+one row pair, and a level-3 tap meets a level-1 repeater where their x coincide. On U22 the rule takes six pairs
+(143 to 246 um of wire), which lie under four of the worst clock points of its maps (VDD 8.08, 7.57 and 6.92 mV,
+VSS 5.99 mV). Tried on U22's final database, the six moved buffers were legalized within 0.8 um of their targets,
+and none then shared a rail with another clock buffer under the rule (not yet through a make run). The clock stage
+itself still places the trunk's levels 1 and 3 in one row pair; changing it takes a top run from the clock stage.
+
 The NoC and TCK clocks each get a root buffer for their registers and one for their gates beside their mux, and a
 tree by the builder over their registers, which lie between x = 456 and 1,000 um. In each domain a short chain
 brings the earlier of its two roots to the later one. In mode ``shift`` all three muxes pass ``clk_test`` into the
