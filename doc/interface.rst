@@ -41,6 +41,9 @@ The engine must count from the first of these pulses, so the following start-up 
 * the engine must hold no credits and send no beat while BIST runs, and a BIST run must be followed by a
   ``rst_core_n`` pulse, released under the first rule.
 
+``ss<p>_credit`` may still pulse in the cycle in which ``rst_core_n`` asserts, and it is low from the next
+``clk_core`` edge. The engine must clear its credit counter after that edge and before the release.
+
 A pulse that arrives while the engine is in reset is lost for good, and the stream then runs below full rate
 or hangs. The testbenches assert the rule on their engine models.
 
@@ -76,7 +79,7 @@ end-of-sequence beat carries only ``kind`` and ``head``. A reserved beat is drop
 Head alternation rule
 ~~~~~~~~~~~~~~~~~~~~~
 
-Full rate is one vector per 16 cycles for each partition, and it is reached only when the two heads alternate
+Full rate is one vector per 16 cycles for each partition (32 at 4 lanes), and it is reached only when the two heads alternate
 vector by vector. A data vector of head ``h`` is taken into the rotation no earlier than 32 cycles (64 at 4
 lanes) after the previous vector of the same head, and no earlier than 14 cycles (30 at 4 lanes) after that
 vector's last slot has entered the rotation, so
@@ -251,7 +254,7 @@ it, and ``rq_ready`` falls once the words behind the fetch have filled the unit'
 after the previous fetch of its queue has ended, and a write of a queue waits while a fetch of that queue is
 outstanding. Fetches of different partitions are issued round-robin: once a fetch of partition ``p`` has been
 issued, every other partition with a fetch waiting at the unit has one issued before the next fetch of ``p``.
-After a reset of either side, the unit issues no new write until every write that it issued before the
+After a core reset, the unit issues no new write until every write that it issued before the
 reset has received its B response, whatever its ID. A write that is being assembled when ``rst_noc_n`` asserts is completed after the reset, and a later
 fetch of its queue still waits for its B response. The NoC side keeps at most three fetches and 31 writes of one
 ID outstanding on AXI, counting those issued before a core reset, so after core resets a fetch may wait for the R
@@ -264,7 +267,8 @@ Error responses
 
 ``SLVERR`` and ``DECERR`` are errors, ``OKAY`` is success, and ``EXOKAY`` is never expected. A B error still
 closes its entry in the fence, and it increments the write error count. An R error on any beat ends the fetch in
-error at the partition, and increments the read error count once for the fetch. Both counts saturate at 255 and
+error at the partition, and increments the read error count once for the fetch. Fetches ended by
+``rst_noc_n`` are not counted. Both counts saturate at 255 and
 are read over JTAG.
 
 Order on one address
@@ -292,9 +296,9 @@ Index     Register                Fields                                        
 others    none                    the packet is dropped at the unit                          -
 ========= ======================= ========================================================== =======
 
-A request uses the registers as they stand when the unit takes its header word. Every request taken in before a
-change of the attribute register reaches AXI before any request taken in after it, on AW and on AR, so neither
-channel returns to the older attributes once the newer ones have appeared. The offset should be a multiple
+A request uses the registers as they stand when the unit takes its header word. On each of AW and AR, every
+request taken in before a change of the attribute register is presented before any request taken in after it,
+so neither channel returns to the older attributes once the newer ones have appeared. The offset should be a multiple
 of 2 KiB, so that no fetch crosses a 4 KiB boundary. Writes of the attribute register by different partitions
 take effect in the order the unit takes them, which is free.
 
@@ -318,7 +322,8 @@ partition and of the unit in reset, clears all fail flags, and runs March C- ove
 each partition: 0 tail 0, 1 page 0, 2 page 1, 3 tail 1). Bit ``i`` of the background of word ``a`` is
 ``bg[0] xor (bg[1] and (i[0] xor a[0]))``, so ``bg[1]`` selects a checkerboard. ``done`` is set at the end,
 with the fail flags stable, and the functional logic stays in reset until the next ``rst_core_n`` pulse. A start
-written while ``rst_core_n`` is low is ignored. A run also clears the error counts. Writes and fetches may still be
+written while ``rst_core_n`` is low is ignored, and one written within a ``clk_core`` period of the release may or
+may not start a run. A start while a run is busy is ignored. A run also clears the error counts. Writes and fetches may still be
 presented on AXI for 24 ``clk_core`` cycles after the Update-DR that starts a run, and one write then waiting on AW
 may follow, but none after that. A run
 erases every open group and queued request. Status is read through synchronizers, so it may lag by a few TCK
@@ -329,14 +334,15 @@ At the partition the collar ports are:
 ====================== ===== ======================================================================================
 Port                   Dir   Meaning
 ====================== ===== ======================================================================================
-``bist_en``            in    the collars drive the SRAMs; asserted only while ``rst_n`` is low
+``bist_en``            in    the collars drive the SRAMs; asserted only while ``rst_n`` is low. While it is low
+                             the collars ignore every input but ``bist_clear``
 ``bist_ce``            in    access SRAM ``bist_sel`` at ``bist_addr`` (its low bits) in this cycle
 ``bist_we``            in    write the background given by ``bist_pattern``, else read
 ``bist_sel[1:0]``      in    SRAM, numbered as above
 ``bist_addr[7:0]``     in    word address
 ``bist_pattern[1:0]``  in    background
 ``bist_check``         in    compare this read with the background
-``bist_clear``         in    clear all fail flags
+``bist_clear``         in    clear all fail flags, erasing the failures of reads issued 2 or more cycles before it
 ``bist_fail[3:0]``     out   sticky fail flag of each SRAM, set within 4 cycles of a failing read, cleared only by
                              ``bist_clear`` (``rst_n`` leaves it), and undefined until the first clear
 ====================== ===== ======================================================================================
@@ -346,6 +352,7 @@ Resets
 
 Each clock domain has its own reset, asserted asynchronously and released synchronously. No port completes a
 transfer while the logic behind it is in reset, and every port works in the first cycle after its reset ends.
+At the partition, ``rq_valid`` and ``rx_credit`` are low from the first rising edge of ``clk`` with ``rst_n`` low.
 
 ================= ================= ====================================================================
 Reset             Minimum length    Clears, and what is lost
@@ -357,10 +364,12 @@ Reset             Minimum length    Clears, and what is lost
                                     B and R responses of earlier transactions are dropped.
 ``rst_noc_n``     16 ``clk_noc``    the AXI side and, through the crossing FIFOs, every request queued for
                   cycles, with      AXI. Those writes are lost, the write fence opens, and each outstanding
-                  ``clk_core``      fetch ends in error at its partition. Partitions are not reset. AXI
-                  running           valid and ready outputs stay low during the reset. The AXI
-                                    subordinate must be reset with it, or answer no transaction issued
-                                    before it.
+                  ``clk_core``      fetch ends in error at its partition. B and R responses not yet passed
+                  running           to the core side are dropped, and their errors are not counted. Only
+                                    responses accepted fewer than 10 ``clk_noc`` cycles before the
+                                    assertion can be dropped. Partitions are not reset. AXI valid and
+                                    ready outputs stay low during the reset. The AXI subordinate must be
+                                    reset with it, or answer no transaction issued before it.
 ``jtag_trst_n``   10 ns, with or    the TAP, asynchronously, and ``BIST_CTRL`` (Test-Logic-Reset does not
                   without TCK       clear it). The TAP acts on the first rising TCK edge after the release.
                                     A BIST run in progress continues.
