@@ -725,8 +725,9 @@ Decode
 
 Decode has no throughput target. A step of head ``h`` at position ``k`` enters the rotation in ``SLOTS``
 cycles, leaves it within 2 x ``SLOTS`` + 8 cycles of its last slot, and then queues its fetch, which waits for
-the write fence of its queue. The fetch returns 8k words, one every other cycle, the statistics take up to 12 cycles,
-the read-back takes k + 1 tokens at ``SLOTS`` cycles each, and 9k + 48 words are queued. The latency of the NoC
+the write fence of its queue. The fetch returns 8k words, one every other cycle from the unit, though the partition
+can take one in every cycle. The statistics take up to 12 cycles, the read-back takes k + 1 tokens at ``SLOTS``
+cycles each, and 9k + 48 words are queued. The latency of the NoC
 and HBM comes on top. The other head streams on meanwhile.
 
 End of a sequence
@@ -779,7 +780,7 @@ it is taken.
      - 176
      - 213
      - smoke bench
-   * - decode at k = 7, the same, with a fetch latency of 20 cycles
+   * - decode at k = 7, the same, with a fetch latency of 20 cycles and one read-return word in every cycle
      - 395
      - 523
      - smoke bench
@@ -1154,7 +1155,7 @@ leaves only 40% of the period outside for ``rst_n`` (Timing budgets), which a pa
 meet. The eight stages are alike and are kept as modules of their own, so that synthesis does not merge them into one.
 One cycle with ``rst_n`` low clears a partition.
 
-Valid and ready outputs are gated by the synchronized reset of their domain, which asserts at once.
+The valid and ready outputs of the unit's AXI ports are gated by the synchronized NoC reset, which asserts at once.
 
 One domain alone
 ~~~~~~~~~~~~~~~~
