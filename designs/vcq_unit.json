@@ -68,7 +68,7 @@
       "+test=config +seed=3",
       "+test=axi_error +seed=4",
       "+test=bist_idle +seed=5",
-      "+test=bist_traffic +seed=6",
+      "+test=bist_tck_stop+bist_traffic +seed=6",
       "+test=startup +seed=7",
       "+test=reset_core +seed=8",
       "+test=reset_noc +seed=9",

@@ -156,13 +156,33 @@ module vcq_tb_jtag (
     endtask
 
     task automatic dr_scan(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+      dr_shift_to_exit(length, data_in, data_out);
+      step_quiet(1'b1);
+      step_quiet(1'b0);
+    endtask
+
+    // a DR scan that stops in Exit1-DR
+    task automatic dr_shift_to_exit(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
       go_idle();
       step_quiet(1'b1);
       step_quiet(1'b0);
       step_quiet(1'b0);
       shift(length, data_in, data_out);
-      step_quiet(1'b1);
-      step_quiet(1'b0);
+    endtask
+
+    // After a step, which ends at a rising edge, TCK stops low right after the next falling edge. The clock is
+    // marked stopped before that edge, so that the generator does not start another period.
+    task automatic hold_low();
+      running = 0;
+      @(negedge tck);
+    endtask
+
+    // TCK runs again, and TMS is already set for its first rising edge, 10 ns later
+    task automatic resume(input bit mode);
+      tms = mode;
+      running = 1;
+      @(posedge tck);
+      state = next_state(state, mode);
     endtask
 
     // from Exit1 through Pause to Exit2, then on to Shift or, with no bits left, to Update

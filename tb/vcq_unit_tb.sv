@@ -1654,6 +1654,125 @@ module vcq_unit_tb;
       fresh_traffic("traffic after BIST");
     endtask
 
+    // BIST start with TCK stopped low right after the falling edge in Update-DR, while writes wait on AW
+    task automatic run_bist_tck_stop();
+      logic [63:0] out;
+      realtime period = core_high + core_low;
+      realtime update_fall;
+      realtime capture;
+      longint starts;
+      longint starts_held;
+      int expected;
+      int polls;
+      real done_cycles;
+      style = STYLE_RANDOM;
+      back_pressure(90, 8, 12);
+      hbm.aw_ready_percent = 10;
+      phase_lossy = 1;
+      for (int p = 0; p < PARTS; p++) begin
+        plan_mixed_head(p, 0, 2);
+        plan_mixed_head(p, 1, 2);
+        flush_plan(p);
+      end
+      core_cycles(600);
+      if (!axi_awvalid || hbm.pending_writes(0) < 8) begin
+        fail($sformatf("AW valid %0b with %0d writes expected when BIST starts, expected writes waiting", axi_awvalid,
+                       hbm.pending_writes(0)));
+      end
+
+      // start 1, background 0, and TCK stopped for 2,000 clk_core cycles
+      engine_rst_n = '0;
+      jtag.tap.instruction(IR_BIST_CTRL);
+      jtag.tap.dr_scan(3, 64'b000, out);
+      jtag.tap.dr_shift_to_exit(3, 64'b001, out);
+      jtag.tap.step_quiet(1'b1);
+      jtag.tap.hold_low();
+      update_fall = $realtime;
+      starts = hbm.aw_starts;
+      expected = hbm.pending_writes(0);
+      hbm.mark_stale();
+      bist_hold = 1;
+      #(24.0 * period);
+      hbm.hold_requests();
+      credit_forbidden = 1;
+      starts_held = hbm.aw_starts;
+      #(1976.0 * period);
+      $display("bist_tck_stop: %0d writes expected at the falling edge in Update-DR, %0d presented on AXI in the first 24 cycles after it, %0d later while TCK was stopped",
+               expected, starts_held - starts, hbm.aw_starts - starts_held);
+      jtag.tap.resume(1'b0);
+
+      // done read by two-bit scans, each captured three TCK periods after it begins
+      jtag.tap.instruction(IR_BIST_STATUS);
+      for (polls = 0; polls < 80; polls++) begin
+        capture = $realtime + 60.0;
+        jtag.tap.dr_scan(2, 64'd0, out);
+        if (out[1]) begin
+          break;
+        end
+      end
+      done_cycles = (capture - update_fall) / period;
+      $display("bist_tck_stop: done read %0.0f clk_core cycles after the falling edge in Update-DR", done_cycles);
+      if (!out[1] || done_cycles < 6400.0 || done_cycles > 6681.0) begin
+        fail($sformatf("done read %0.0f clk_core cycles after the falling edge in Update-DR, expected 6400 to 6681",
+                       done_cycles));
+      end
+
+      wait_quiet(2000, "traffic cut by BIST");
+      hbm.settle_expectations();
+      phase_lossy = 0;
+      core_reset(16);
+      hbm.aw_forbidden = 0;
+      hbm.ar_forbidden = 0;
+      back_pressure(90, 8, 12);
+
+      // starts whose falling edge in Update-DR comes while rst_core_n is low
+      jtag.tap.instruction(IR_BIST_CTRL);
+      jtag.tap.dr_scan(3, 64'b000, out);
+      start_in_reset(100.0 * period, 50);
+      start_in_reset(3.0, 0);
+    endtask
+
+    // BIST_CTRL written with start 1, the falling edge in Update-DR coming the given time before the release of
+    // rst_core_n, and TCK stopped low after it until some cycles after the release
+    task automatic start_in_reset(input realtime ahead, input int linger);
+      localparam int CYCLES = 200;
+      logic [63:0] out;
+      realtime period = core_high + core_low;
+      realtime update_fall;
+      realtime released;
+      int lead = int'($ceil((ahead + 20.0) / period)) + 1;
+      jtag.tap.dr_shift_to_exit(3, 64'b001, out);
+      jtag.tap.hold_low();
+      fork
+        core_reset(CYCLES);
+        begin
+          repeat (CYCLES - lead) @(posedge clk_core);
+          #(lead * period + 0.1 - ahead - 20.0);
+          jtag.tap.resume(1'b1);
+          jtag.tap.hold_low();
+          update_fall = $realtime;
+          wait (rst_core_n);
+          released = $realtime;
+          core_cycles(linger);
+          jtag.tap.resume(1'b0);
+        end
+      join
+      if (released - update_fall < ahead - 0.01 || released - update_fall > ahead + 0.01) begin
+        fail($sformatf("falling edge in Update-DR %0.3f ns before the release, expected %0.3f ns", released - update_fall,
+                       ahead));
+      end
+
+      jtag.tap.instruction(IR_BIST_STATUS);
+      jtag.tap.dr_scan(2, 64'd0, out);
+      if (out[1:0] !== 2'b00) begin
+        fail($sformatf("a start whose falling edge in Update-DR came %0.1f ns before the release of rst_core_n gave busy and done %02b, expected 00",
+                       ahead, out[1:0]));
+        core_reset(16);
+      end
+      jtag.tap.instruction(IR_BIST_CTRL);
+      jtag.tap.dr_scan(3, 64'b000, out);
+    endtask
+
     task automatic run_startup();
       style = STYLE_RANDOM;
       back_pressure(90, 8, 12);
@@ -2533,6 +2652,7 @@ module vcq_unit_tb;
         "axi_error": bench.run_axi_error();
         "bist_idle": bench.run_bist_idle();
         "bist_traffic": bench.run_bist_traffic();
+        "bist_tck_stop": bench.run_bist_tck_stop();
         "startup": bench.run_startup();
         "reset_core": bench.run_reset_core();
         "reset_noc": bench.run_reset_noc();

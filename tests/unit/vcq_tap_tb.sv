@@ -381,6 +381,45 @@ module vcq_tap_tb;
     read_data(4'b1000, 3, 64'h0, out);
     finish_test("BIST_CTRL and Test-Logic-Reset");
 
+    // the instruction and BIST_CTRL change on the falling edge in Update-IR and Update-DR
+    go_idle();
+    clock_tms(1'b1);
+    clock_tms(1'b1);
+    clock_tms(1'b0);
+    clock_tms(1'b0);
+    for (int index = 0; index < 4; index++) begin
+      @(negedge tck);
+      tdi = index == 3;
+      tms = index == 3;
+      @(posedge tck);
+    end
+    clock_tms(1'b1);
+    #1;
+    if (u_tap.instruction != 4'b1111) note_error("the instruction changed on entering Update-IR");
+    @(negedge tck);
+    tms = 1'b1;
+    #1;
+    if (u_tap.instruction != 4'b1000) note_error("the instruction did not change on the falling edge in Update-IR");
+    @(posedge tck);
+    clock_tms(1'b0);
+    clock_tms(1'b0);
+    for (int index = 0; index < 3; index++) begin
+      @(negedge tck);
+      tdi = index != 0;
+      tms = index == 2;
+      @(posedge tck);
+    end
+    clock_tms(1'b1);
+    #1;
+    if (control != 3'h0) note_error("BIST_CTRL changed on entering Update-DR");
+    @(negedge tck);
+    tms = 1'b0;
+    #1;
+    if (control != 3'h6) note_error("BIST_CTRL did not change on the falling edge in Update-DR");
+    @(posedge tck);
+    read_data(4'b1000, 3, 64'h0, out);
+    finish_test("update edges");
+
     // error counts cross in Gray code
     for (int trial = 0; trial < 6; trial++) begin
       logic [7:0] writes;
