@@ -116,19 +116,15 @@ module vcq_tap (
   // the TAP resets with TCK stopped, so its flops take jtag_trst_n asynchronously
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= TEST_LOGIC_RESET;
-      instruction <= BYPASS;
-      ir_shift    <= '0;
-      dr_shift    <= '0;
-      control     <= '0;
+      state    <= TEST_LOGIC_RESET;
+      ir_shift <= '0;
+      dr_shift <= '0;
     end else begin
       state <= state_next;
 
       case (state)
-        TEST_LOGIC_RESET: instruction <= BYPASS;
         CAPTURE_IR:       ir_shift <= 4'b0001;
         SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:        instruction <= ir_shift;
         CAPTURE_DR: begin
           case (instruction)
             BIST_CTRL:   dr_shift <= {31'd0, control};
@@ -142,6 +138,20 @@ module vcq_tap (
             dr_shift[index] <= (6'(index) == dr_top) ? tdi : (index < 33) ? dr_shift[(index + 1) % 34] : 1'b0;
           end
         end
+        default:          ;
+      endcase
+    end
+  end
+
+  // instruction and BIST_CTRL load on the falling edge in their Update state (IEEE 1149.1)
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      instruction <= BYPASS;
+      control     <= '0;
+    end else begin
+      case (state)
+        TEST_LOGIC_RESET: instruction <= BYPASS;
+        UPDATE_IR:        instruction <= ir_shift;
         UPDATE_DR:        if (instruction == BIST_CTRL) control <= dr_shift[2:0];
         default:          ;
       endcase
