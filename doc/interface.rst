@@ -322,12 +322,12 @@ partition and of the unit in reset, clears all fail flags, and runs March C- ove
 each partition: 0 tail 0, 1 page 0, 2 page 1, 3 tail 1). Bit ``i`` of the background of word ``a`` is
 ``bg[0] xor (bg[1] and (i[0] xor a[0]))``, so ``bg[1]`` selects a checkerboard. ``done`` is set at the end,
 with the fail flags stable, and the functional logic stays in reset until the next ``rst_core_n`` pulse. A start
-written while ``rst_core_n`` is low is ignored, and one written within a ``clk_core`` period of the release may or
-may not start a run. A start while a run is busy is ignored. A run also clears the error counts. Writes and fetches may still be
-presented on AXI for 24 ``clk_core`` cycles after the Update-DR that starts a run, and one write then waiting on AW
-may follow, but none after that. A run
-erases every open group and queued request. Status is read through synchronizers, so it may lag by a few TCK
-cycles.
+whose falling TCK edge in Update-DR comes while ``rst_core_n`` is low is ignored, unless that edge comes within two
+``clk_core`` periods of the release, when it may or may not start a run. A start while a run is busy is ignored. A
+run also clears the error counts. Writes and fetches may still be presented on AXI for 24 ``clk_core`` cycles
+after the falling TCK edge in Update-DR that starts a run, and one write then waiting on AW may follow, but none
+after that. A run erases every open group and queued request. Status is read through synchronizers, so it may lag
+by a few TCK cycles.
 
 At the partition the collar ports are:
 
