@@ -54,11 +54,11 @@ build/unit-tests/%.log: tests/unit/%.sv $(wildcard rtl/lib/*.sv rtl/part/*.sv rt
 # the FIFO and link reset test again, with synchronizers that take a late change one edge later at random
 unit-tests: build/unit-tests/vcq_async_fifo_late.log
 
-build/unit-tests/vcq_async_fifo_late.log: tests/unit/vcq_async_fifo_tb.sv tb/vcq_tb_sync_late.sv $(wildcard rtl/lib/*.sv rtl/part/*.sv rtl/unit/*.sv)
+build/unit-tests/vcq_async_fifo_late.log: tests/unit/vcq_async_fifo_tb.sv tb/vcq_tb_sync_late.sv tb/vcq_tb_stop_skew.sv $(wildcard rtl/lib/*.sv rtl/part/*.sv rtl/unit/*.sv)
 	@mkdir -p build/unit-tests/vcq_async_fifo_late
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -DVCQ_SYNC_LATE --top-module vcq_async_fifo_tb \
 	  -Mdir build/unit-tests/vcq_async_fifo_late rtl/lib/*.sv tests/unit/ICGx1_ASAP7_75t_R.sv \
-	  $(wildcard rtl/part/*.sv rtl/unit/*.sv) tb/vcq_tb_sync_late.sv $< > build/unit-tests/vcq_async_fifo_late.build.log
+	  $(wildcard rtl/part/*.sv rtl/unit/*.sv) tb/vcq_tb_sync_late.sv tb/vcq_tb_stop_skew.sv $< > build/unit-tests/vcq_async_fifo_late.build.log
 	build/unit-tests/vcq_async_fifo_late/Vvcq_async_fifo_tb +sync_late +episodes=0 +nominal_episodes=700 > $@.new
 	grep -Eq '^[0-9]+ passed, 0 failed' $@.new
 	mv $@.new $@

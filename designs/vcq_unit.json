@@ -55,6 +55,7 @@
       "tb/vcq_tb_axi_hbm.sv",
       "tb/vcq_tb_engine.sv",
       "tb/vcq_tb_jtag.sv",
+      "tb/vcq_tb_stop_skew.sv",
       "tb/vcq_tb_sync_late.sv",
       "tb/vcq_unit_tb.sv"
     ],
@@ -71,7 +72,7 @@
       "+test=bist_tck_stop+bist_traffic +seed=6",
       "+test=startup +seed=7",
       "+test=reset_core +seed=8",
-      "+test=reset_noc +seed=9",
+      "+test=reset_noc+reset_stop +seed=9 +stop_skew +sync_late",
       "+test=reset_jtag +seed=10",
       "+test=reset_sweep+reset_release +seed=11 +sync_late",
       "+test=reset_all+reset_waiting +seed=12 +verilator+rand+reset+2"

@@ -1335,7 +1335,10 @@ Unit run                             Contents
 ``+test=bist_traffic``               BIST started in mid-traffic, then an ``rst_core_n`` pulse and fresh traffic
 ``+test=startup``                    reset release orders that keep the start-up rule
 ``+test=reset_core``                 ``rst_core_n`` alone at its minimum length in mid-traffic
-``+test=reset_noc``                  ``rst_noc_n`` alone at its minimum length with a decode fetch outstanding
+``+test=reset_noc+reset_stop``       ``rst_noc_n`` alone at its minimum length with a decode fetch outstanding,
+                                     then (``reset_stop``) 16 NoC resets at random points of the core cycle while
+                                     the merge grants the decode fetches of every partition, each followed by a
+                                     decode step on the cut head, with both bench timing models on
 ``+test=reset_jtag``                 ``jtag_trst_n`` with TCK stopped, during a BIST run
 ``+test=reset_sweep+reset_release``  each reset started in each cycle of a crossing transfer, then
                                      (``reset_release``) ``rst_core_n`` in each cycle of the release after a NoC
@@ -1401,7 +1404,15 @@ sign-off never set. The first stage of ``vcq_sync`` then takes its input through
 ``vcq_tb_sync_late``, and with ``+sync_late`` a change that comes less than 0.79 ns before an edge is missed by that
 edge at random, one time in two, and taken at the next. This stands for a crossing delay of up to its 0.8 ns
 maximum delay and for a first stage that resolves late. The window is shorter than both clock periods, so at most
-one bit of a Gray pointer can be late at an edge. The unit run ``+test=reset_sweep+reset_release`` has the model on.
+one bit of a Gray pointer can be late at an edge. The unit runs ``+test=reset_sweep+reset_release`` and
+``+test=reset_noc+reset_stop`` have the model on.
+
+The same macro places the bench model ``vcq_tb_stop_skew`` between the link reset and its two users on the core
+side. With ``+stop_skew`` a change of the stop (``core_run``) that does not come at a rising edge of ``clk_core``
+reaches the merge or the read return, at random, only after the next edge, and the read return then takes a fetch
+from the merge only while its own copy runs. This stands for the spread of the paths from an asynchronous change to
+the flops that sample it. A change at an edge, which comes from a flop, reaches both at once. The unit run
+``+test=reset_noc+reset_stop`` has the model on.
 
 The crossing reset handshake is checked where its signals are ports, in the FIFO and link test of
 ``make unit-tests`` (``vcq_async_fifo_tb``). At every edge of either clock it asserts the rule of the handshake,

@@ -13,6 +13,12 @@ module vcq_unit_tb;
   localparam realtime NOC_PERIOD = 0.8;
   localparam realtime TRST_LENGTH = 10.0;
 
+  // NoC resets of reset_stop, in the cycles around the first fetch of a step on AR, where the merge grants the
+  // fetches of the first partitions
+  localparam int STOP_TRIALS = 16;
+  localparam int STOP_EARLIEST = -5;
+  localparam int STOP_LATEST = 3;
+
   // writes held past the merge while AW waits: the write FIFO's 4 entries and the 2 output entries
   localparam int WRITES_BUFFERED = 6;
 
@@ -2112,6 +2118,72 @@ module vcq_unit_tb;
       end
     endtask
 
+    // a random delay that ends inside the present clk_core cycle and 20 ps or more from a clk_noc edge, where
+    // the NoC side and the AXI checks would see the reset pin in either order
+    function automatic realtime inside_core_cycle();
+      automatic realtime delay = 0.01 * real'(pick(1, 79));
+      automatic realtime phase = $realtime + delay - noc_edge_last;
+      phase = phase - NOC_PERIOD * $floor(phase / NOC_PERIOD);
+      if (phase < 0.02 || phase > NOC_PERIOD - 0.02) begin
+        delay += 0.04;
+      end
+      return delay;
+    endfunction
+
+    // NoC resets at random points of the core cycle while the decode fetches of all partitions are granted at the
+    // merge. Each cut step is followed by another on its head, which completes only if the cut fetch has ended at
+    // its partition, in data or in error, exactly once.
+    task automatic run_reset_stop();
+      automatic int ar_at = 0;
+      automatic int cut_steps = 0;
+      automatic longint start;
+      automatic longint fetches_before;
+      automatic head_sequence s [PARTS];
+      style = STYLE_RANDOM;
+      back_pressure(100, 2, 2);
+
+      // calibration
+      for (int p = 0; p < PARTS; p++) begin
+        s[p] = new_sequence(p, p % 2, 1);
+        plan_decode(s[p], 1);
+        flush_plan(p);
+      end
+      fetches_before = hbm.fetches;
+      wait_sent();
+      start = engine.cycle;
+      while (hbm.fetches == fetches_before && engine.cycle - start < 2000) begin
+        core_cycles(1);
+      end
+      ar_at = int'(engine.cycle - start);
+      $display("reset_stop: first fetch on AR %0d cycles after the last beat of a decode step", ar_at);
+      wait_done(4000, "calibration of the NoC resets");
+      hbm.settle_expectations();
+
+      for (int trial = 0; trial < STOP_TRIALS && total_errors() == 0; trial++) begin
+        phase_lossy = 1;
+        for (int p = 0; p < PARTS; p++) begin
+          s[p] = new_sequence(p, (p + trial) % 2, 1);
+          plan_decode(s[p], 1);
+          flush_plan(p);
+        end
+        cut_steps += PARTS;
+        wait_sent();
+        core_cycles(ar_at + pick(STOP_EARLIEST, STOP_LATEST));
+        #(inside_core_cycle());
+        noc_reset(16);
+        phase_lossy = 0;
+
+        for (int p = 0; p < PARTS; p++) begin
+          s[p] = new_sequence(p, (p + trial) % 2, 1);
+          plan_decode(s[p], 1);
+          flush_plan(p);
+        end
+        wait_done(4000, $sformatf("decode steps after NoC reset %0d", trial));
+        hbm.settle_expectations();
+      end
+      $display("reset_stop: %0d decode steps cut by NoC resets, %0d fetches on AR in all", cut_steps, hbm.fetches);
+    endtask
+
     // all resets together
     task automatic run_reset_all();
       style = STYLE_RANDOM;
@@ -2661,6 +2733,7 @@ module vcq_unit_tb;
         "reset_all": bench.run_reset_all();
         "reset_release": bench.run_reset_release();
         "reset_waiting": bench.run_reset_waiting();
+        "reset_stop": bench.run_reset_stop();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
     end

@@ -101,6 +101,9 @@ module vcq_unit (
   logic [7:0]         part_rst_n;
   logic               core_run;
   logic               core_clear;
+  logic               merge_run;
+  logic               rdret_run;
+  logic               fetch_issue;
   logic               noc_run;
   logic               noc_clear;
 
@@ -269,6 +272,24 @@ module vcq_unit (
     .noc_run          (noc_run),
     .noc_clear        (noc_clear)
   );
+
+  // The testbench may set this macro to let a stop that comes between two clock edges reach the merge and the
+  // read return at different edges, at random. The read return then takes a fetch from the merge only while its
+  // own copy of the stop runs. Synthesis and sign-off never set it.
+`ifdef VCQ_SYNC_LATE
+  vcq_tb_stop_skew u_stop_skew (
+    .clk       (core_clk),
+    .run       (core_run),
+    .merge_run (merge_run),
+    .rdret_run (rdret_run)
+  );
+
+  assign fetch_issue = ar_push & rdret_run;
+`else
+  assign merge_run   = core_run;
+  assign rdret_run   = core_run;
+  assign fetch_issue = ar_push;
+`endif
 
   // sub-streams
   assign ss_valid[0] = ss0_valid;
@@ -680,7 +701,7 @@ module vcq_unit (
     .clk             (core_clk),
     .rst_n           (func_rst_n),
     .test_enable     (scan_en),
-    .link_run        (core_run),
+    .link_run        (merge_run),
     .in_valid        (spine_valid),
     .in_ready        (spine_ready),
     .in_head         (spine_head),
@@ -856,8 +877,8 @@ module vcq_unit (
   vcq_rdret u_rdret (
     .clk         (core_clk),
     .rst_n       (func_rst_n),
-    .link_run    (core_run),
-    .fetch_issue (ar_push),
+    .link_run    (rdret_run),
+    .fetch_issue (fetch_issue),
     .fetch_id    (ar_push_entry[62:59]),
     .fetch_busy  (fetch_busy),
     .r_empty     (r_empty),
