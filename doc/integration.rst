@@ -373,14 +373,14 @@ Reset             Minimum length                           Clears
 ``rst_core_n``    16 ``clk_core`` cycles, ``clk_noc``      partitions, edge registers, the core side of merge
                   running                                  and read return, configuration, BIST engine and
                                                            error counts
-``rst_noc_n``     16 ``clk_noc`` cycles, ``clk_core``      the AXI side and the requests queued for AXI, with
+``rst_noc_n``     20 ``clk_noc`` cycles, ``clk_core``      the AXI side and the requests queued for AXI, with
                   running                                  the write fence opened and outstanding fetches ended
                                                            in error
 ``jtag_trst_n``   10 ns, with or without TCK               the TAP and ``BIST_CTRL``, asynchronously
 ================= ======================================== =====================================================
 
 The longest task of a reset is the handshake that clears the crossing FIFOs. Its longest case, a NoC reset that
-asserts while the core side is releasing, takes 10.76 ns (13.5 ``clk_noc`` cycles), inside the 16 cycles
+asserts just before or while the core side releases, takes 13.43 ns (16.8 ``clk_noc`` cycles), inside the 20 cycles
 (specification, Minimum lengths). What each reset loses is listed in the interface manual (Resets). The AXI
 subordinate must be reset with ``rst_noc_n`` or answer no transaction issued before it.
 

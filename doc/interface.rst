@@ -362,7 +362,7 @@ Reset             Minimum length    Clears, and what is lost
                   ``clk_noc``       queued requests and beats in the receive buffers are lost. Writes not
                   running           yet taken by the NoC side are dropped; one already on AXI is completed.
                                     B and R responses of earlier transactions are dropped.
-``rst_noc_n``     16 ``clk_noc``    the AXI side and, through the crossing FIFOs, every request queued for
+``rst_noc_n``     20 ``clk_noc``    the AXI side and, through the crossing FIFOs, every request queued for
                   cycles, with      AXI. Those writes are lost, the write fence opens, and each outstanding
                   ``clk_core``      fetch ends in error at its partition. B and R responses not yet passed
                   running           to the core side are dropped, and their errors are not counted. Only
@@ -375,8 +375,8 @@ Reset             Minimum length    Clears, and what is lost
                                     A BIST run in progress continues.
 ================= ================= ====================================================================
 
-After ``rst_core_n`` asserts, the NoC side takes writes and fetches from the core side for at most one
-``clk_core`` and three ``clk_noc`` periods (3.3 ns). Each one that it takes is presented on AXI at once, or as soon
+After ``rst_core_n`` asserts, the NoC side takes writes and fetches from the core side for at most four
+``clk_core`` and three ``clk_noc`` periods (6.0 ns). Each one that it takes is presented on AXI at once, or as soon
 as the one ahead of it is accepted, and one still waiting behind another when the NoC side stops is dropped. No
 write or fetch from before a core reset is therefore presented on AXI for the first time after the reset ends,
 though one already presented holds its valid until the subordinate accepts it.

@@ -1213,34 +1213,37 @@ and runs from the edge after (1.78 ns).
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-A level that crosses a two-stage synchronizer is seen within three periods of the receiving clock. The longest
-task of a reset is the handshake of the crossing FIFOs. The side in reset must have cleared its pointers in a
-round that the other side acknowledged before the reset is released, and a NoC reset must also last until the core
-side has seen its request bit. The FIFOs then resume a few cycles after the release, and no port refuses a
-transfer meanwhile, because the FIFO simply looks full or empty until it resumes.
+A level that crosses a two-stage synchronizer is seen within three periods of the receiving clock. Both resets reach
+the core side of the crossings through such a synchronizer, so that its logic enters reset, and the link stops, at
+one ``clk_core`` edge. The longest task of a reset is the handshake of the crossing FIFOs. The side in reset must
+have cleared its pointers in a round that the other side acknowledged before the reset is released, and a NoC reset
+must also last until the core side has seen its request bit. The FIFOs then resume a few cycles after the release,
+and no port refuses a transfer meanwhile, because the FIFO simply looks full or empty until it resumes.
 
 ======================================================== ========================= =========================
 Step                                                     ``rst_core_n`` alone      ``rst_noc_n`` alone
 ======================================================== ========================= =========================
+core side sees the reset (three ``clk_core`` periods)    2.67 ns                   2.67 ns
 core side enters request (one ``clk_core`` period)       0.89 ns                   0.89 ns
 NoC side sees the request (three ``clk_noc`` periods)    2.40 ns                   2.40 ns
 NoC side registers its acknowledge                       0.80 ns                   0.80 ns
 NoC side clears its pointers                             within the next step      0.80 ns
 core side sees the acknowledge (three periods)           2.67 ns
 core side clears its pointers                            0.89 ns
-handshake                                                7.65 ns                   4.89 ns
-in periods of the clock of the reset                     8.6 ``clk_core``          6.1 ``clk_noc``
+handshake                                                10.32 ns                  7.56 ns
+in periods of the clock of the reset                     11.6 ``clk_core``         9.5 ``clk_noc``
 ======================================================== ========================= =========================
 
-A NoC reset that asserts while the core side is in release must first let the round in progress end. The NoC
-side sees the request fall (2.40 ns) and drops its acknowledge (0.80 ns), the core side sees that (2.67 ns) and
-enters idle and then request (0.89 ns), and the handshake above follows from the NoC side seeing the request. This
-takes 10.76 ns, 13.5 ``clk_noc`` cycles, and it is the longest case. The request bit is seen by the core side
-within 0.80 + 2.67 = 3.47 ns, well inside it.
+A NoC reset that asserts while the core side is in release, or up to 2.67 ns before the core side enters release and
+so before it has seen the reset, must first let the round in progress end. The NoC side sees the request fall (2.40
+ns) and drops its acknowledge (0.80 ns), the core side sees that (2.67 ns) and enters idle and then request (0.89
+ns), and the handshake above follows from the NoC side seeing the request. This takes up to 13.43 ns, 16.8
+``clk_noc`` cycles, with the 2.67 ns, and it is the longest case. The request bit is seen by the core side within
+0.80 + 2.67 = 3.47 ns, well inside it.
 
 The partitions, the spine stages and the fence counters clear within a few cycles of the synchronized reset, well
-inside the handshake. A minimum length of 16 cycles of the clock of the reset, with the other clock running,
-leaves 7.4 ``clk_core`` or 2.5 ``clk_noc`` cycles of margin.
+inside the handshake. Minimum lengths of 16 ``clk_core`` and 20 ``clk_noc`` cycles, with the other clock running,
+leave 4.4 ``clk_core`` and 3.2 ``clk_noc`` cycles of margin.
 
 ``jtag_trst_n`` clears the TAP flops directly. It has only to exceed their minimum reset pulse width and the
 spread of its net, a small fraction of a nanosecond. No handshake leaves the TCK domain on a TAP reset, because

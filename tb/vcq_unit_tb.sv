@@ -11,6 +11,7 @@ module vcq_unit_tb;
   localparam real FULL_RATE_CYCLES = 128.0 / LANES / PARTS;
   localparam int DEPTH = 8;
   localparam realtime NOC_PERIOD = 0.8;
+  localparam int NOC_RESET_CYCLES = 20;  // minimum length of rst_noc_n
   localparam realtime TRST_LENGTH = 10.0;
 
   // NoC resets of reset_stop, in the cycles around the first fetch of a step on AR, where the merge grants the
@@ -1946,7 +1947,7 @@ module vcq_unit_tb;
         hbm.forbid_tag(held_tags[k]);
       end
       #0.17;
-      noc_reset(16);
+      noc_reset(NOC_RESET_CYCLES);
       for (int p = 0; p < PARTS; p++) begin
         hold_packet[p] = -1;
       end
@@ -1982,7 +1983,7 @@ module vcq_unit_tb;
         core_cycles(1);
       end
       core_cycles(3);
-      noc_reset(16);
+      noc_reset(NOC_RESET_CYCLES);
       back_pressure(70, 30, 30);
       wait_quiet(8000, "writes cut by the NoC reset", 500);
       hbm.settle_expectations();
@@ -2049,7 +2050,7 @@ module vcq_unit_tb;
       // the partitions run on through a NoC reset, so the fresh step on the other head goes at once, beside what is
       // left of the cut one, and the lossy expectations are settled when both are done.
       if (noc) begin
-        noc_reset(16);
+        noc_reset(NOC_RESET_CYCLES);
       end else begin
         core_reset(16);
         wait_quiet(4000, $sformatf("step cut by core reset %0d", step), 120);
@@ -2170,7 +2171,7 @@ module vcq_unit_tb;
         wait_sent();
         core_cycles(ar_at + pick(STOP_EARLIEST, STOP_LATEST));
         #(inside_core_cycle());
-        noc_reset(16);
+        noc_reset(NOC_RESET_CYCLES);
         phase_lossy = 0;
 
         for (int p = 0; p < PARTS; p++) begin
@@ -2208,7 +2209,7 @@ module vcq_unit_tb;
         engine_rst_n = '0;
         jtag.tap.trst_assert();
         if (round == 0) begin
-          noc_cycles(16);
+          noc_cycles(NOC_RESET_CYCLES);
           #0.1;
           rst_noc_n = 1'b1;
           jtag.tap.trst_release();
@@ -2353,14 +2354,14 @@ module vcq_unit_tb;
       hbm.forbidden_reason = "while the core logic is held in reset";
     endfunction
 
-    // the NoC side stops within 3.3 ns of rst_core_n, and from the cycle after only the presented request may be
+    // the NoC side stops within 6.0 ns of rst_core_n, and from the cycle after only the presented request may be
     // accepted. Its readies rise at random until a few cycles after the reset. The B of a presented write is
     // delayed to make fresh writes wait for it.
     task automatic stop_core(input string what, input bit write, input int id);
       fork
         core_reset(16);
         begin
-          noc_cycles(6);
+          noc_cycles(9);
           forbid_requests($sformatf("after the link stopped (%s)", what));
           if (write) begin
             hbm.writes_before_stop = hbm.writes_unanswered();
@@ -2388,7 +2389,7 @@ module vcq_unit_tb;
 
     task automatic stop_noc(input string what);
       forbid_requests($sformatf("after the NoC reset (%s)", what));
-      noc_reset(16);
+      noc_reset(NOC_RESET_CYCLES);
       back_pressure(100, 4, 8);
     endtask
 

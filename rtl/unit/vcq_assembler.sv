@@ -124,9 +124,15 @@ module vcq_assembler (
     end
   end
 
-  // request framing
+  // request framing, once the reset has acted, because the flops start at random in simulation
+`ifndef SYNTHESIS
+  bit checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+    if (checking && rst_n) begin
       assert (!(header_take && (active || full)))
         else $error("vcq_assembler: header while a write is held");
       assert (!(write_header && (word[63:56] == 8'd0 || word[63:56] > 8'd8 ||
@@ -144,5 +150,6 @@ module vcq_assembler (
         else $error("vcq_assembler: lane gates %b open at lane %0d", lane_open, lane);
     end
   end
+`endif
 
 endmodule

@@ -159,19 +159,30 @@ module vcq_async_fifo #(
     assign rd_data[HIGH:LOW] = slice_data;
   end
 
-  // occupancy checks
+  // occupancy checks, from the first clear of each side, because the pointers start at random in simulation
+`ifndef SYNTHESIS
+  bit wr_checking = 1'b0;
+  bit rd_checking = 1'b0;
+
   always_ff @(posedge wr_clk) begin
-    if (wr_push || wr_write) begin
+    if (wr_clear) begin
+      wr_checking <= 1'b1;
+    end
+    if (wr_checking && (wr_push || wr_write)) begin
       assert (!wr_full)
         else $error("vcq_async_fifo: write while full");
     end
   end
 
   always_ff @(posedge rd_clk) begin
-    if (rd_pop) begin
+    if (rd_clear) begin
+      rd_checking <= 1'b1;
+    end
+    if (rd_checking && rd_pop) begin
       assert (!rd_empty)
         else $error("vcq_async_fifo: pop while empty");
     end
   end
+`endif
 
 endmodule

@@ -125,10 +125,11 @@ module vcq_axi_read (
   // The ready rises in the cycle after a beat is first offered, when the subordinate still holds it. The beat
   // is pushed, or dropped, in that cycle from its registered fields, so that no path runs from the R inputs to
   // the read FIFO's entry gates or through the drop decision. R then takes a beat every other cycle at most,
-  // which is still faster than the read return hands them on.
+  // which is still faster than the read return hands them on. The push takes the ready flop, not the port that
+  // the reset gates, so that the write pointer and the entry gate never see the reset assert.
   assign r_offered = axi_rvalid & ~axi_rready;
   assign r_drop    = ~link_run | (stale[r_id] != 2'd0) | (outstanding[r_id] == 2'd0);
-  assign r_push    = axi_rready & ~r_drop;
+  assign r_push    = r_ready & ~r_drop;
   assign r_entry   = {axi_rid, axi_rresp[1], axi_rlast, axi_rdata};
 
   always_ff @(posedge clk) begin

@@ -26,6 +26,7 @@ module vcq_link_reset (
   logic        ack;
   logic        noc_need;
   logic        need_sync;
+  logic        noc_seen_sync_n;
   logic        noc_run_q;
 
   // The core side asks for a stop, clears once the NoC side has stopped, and runs again only once it sees the
@@ -33,7 +34,7 @@ module vcq_link_reset (
   // acknowledge of the last round while the NoC side was already running (Mombasa-VCQ protocol models,
   // Counterexamples, C8). By the time the acknowledge is seen low, the cleared NoC pointers, which changed before
   // it through synchronizers of the same depth, have settled too.
-  assign trigger = ~core_rst_n | ~noc_reset_seen_n | need_sync;
+  assign trigger = ~core_rst_n | ~noc_seen_sync_n | need_sync;
   // the request crosses straight from its state bit, so it never glitches
   assign request = state[0];
 
@@ -52,8 +53,17 @@ module vcq_link_reset (
     core_run_q <= !trigger && state == IDLE;
   end
 
-  assign core_run   = core_run_q & ~trigger;
+  // Every user of the stop takes it from the one flop, so that all of them see it at the same edge. The core
+  // reset comes synchronized, and the NoC reset as seen on the core side, which asserts at once, passes a
+  // synchronizer here, so that neither this flop nor the state samples an asynchronous change.
+  assign core_run   = core_run_q;
   assign core_clear = request & ack_sync;
+
+  vcq_sync u_noc_seen_sync (
+    .clk      (core_clk),
+    .async_in (noc_reset_seen_n),
+    .sync_out (noc_seen_sync_n)
+  );
 
   vcq_sync u_ack_sync (
     .clk      (core_clk),

@@ -94,6 +94,18 @@ module vcq_merge (
   logic [39:0]        ar_address;
   logic [7:0]         ar_beats;
 
+`ifndef SYNTHESIS
+  // The flops start at random in simulation, and the reset reaches this logic some edges after rst_core_n, so
+  // the checks wait for it.
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+`endif
+
   // request ports
   for (genvar part = 0; part < 8; part++) begin : g_port
     logic       take;
@@ -254,8 +266,9 @@ module vcq_merge (
     end
 
     // request framing
+`ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (rst_n && take) begin
+      if (checking && rst_n && take) begin
         assert (in_kind[part] != 2'd3)
           else $error("vcq_merge: partition %0d sent request kind 3", part);
         assert (!busy || (in_kind[part] == request_kind && in_head[part] == queue_head[part]))
@@ -269,7 +282,7 @@ module vcq_merge (
         assert (!(config_value && !in_last[part]))
           else $error("vcq_merge: partition %0d sent a configuration of more than one value", part);
       end
-      if (rst_n) begin
+      if (checking && rst_n) begin
         assert (!(fetch_valid[part] && full[part]))
           else $error("vcq_merge: partition %0d holds a fetch and a beat at once", part);
         assert (header_open == ((!busy && !full[part] && !fetch_valid[part] && !attribute_taken[part]) ||
@@ -280,11 +293,12 @@ module vcq_merge (
         assert (!((fetch_valid[part] || full[part]) && queue_head[part] != header_head[part]))
           else $error("vcq_merge: partition %0d queue head differs from its header", part);
       end
-      if (rst_n && (w_select[part][FIELDS] || ar_select[part][ADDRESS_COPIES])) begin
+      if (checking && rst_n && (w_select[part][FIELDS] || ar_select[part][ADDRESS_COPIES])) begin
         assert (target_high == header_address[part][39:6] + offsets[part])
           else $error("vcq_merge: partition %0d target address does not follow its header and offset", part);
       end
     end
+`endif
 
     // beat assembler, which also holds a waiting fetch
     vcq_assembler u_assembler (
@@ -470,8 +484,9 @@ module vcq_merge (
     end
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n && link_run) begin
+    if (checking && rst_n && link_run) begin
       assert (!(b_pop && fence[b_entry[4:1]] == 5'd0))
         else $error("vcq_merge: write response for queue %0d with no write outstanding", b_entry[4:1]);
       assert (!(ar_push && (fence[{ar_port, ar_head}] != 5'd0 || full[ar_port])))
@@ -480,5 +495,6 @@ module vcq_merge (
         else $error("vcq_merge: more than one beat pushed");
     end
   end
+`endif
 
 endmodule

@@ -173,8 +173,15 @@ module vcq_rdret (
     end
   end
 
+  // checks, once the reset has acted, because the flops start at random in simulation
+`ifndef SYNTHESIS
+  bit checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+    if (checking && rst_n) begin
       assert (!((data_word || error_end) && !pending[entry_id]))
         else $error("vcq_rdret: read data for queue %0d with no fetch outstanding", entry_id);
       assert (!(fetch_issue && (pending[fetch_id] || aborted[fetch_id])))
@@ -183,5 +190,6 @@ module vcq_rdret (
         else $error("vcq_rdret: abort of queue %0d planned twice", planned_abort_id);
     end
   end
+`endif
 
 endmodule

@@ -258,8 +258,14 @@ module vcq_unit (
     .rst_n     (noc_reset_seen_n)
   );
 
-  // a BIST run keeps the functional core logic in reset until the next rst_core_n
-  assign func_rst_n = core_rst_n & ~bist_hold;
+  // The core logic at the crossings takes its reset through two flops, so that it enters reset at one clock edge,
+  // the edge at which the link stops, and none of its flops samples the asynchronous assertion. A BIST run holds
+  // it in reset until the next rst_core_n.
+  vcq_sync u_func_reset_sync (
+    .clk      (core_clk),
+    .async_in (core_rst_n & ~bist_hold),
+    .sync_out (func_rst_n)
+  );
 
   vcq_link_reset u_link (
     .core_clk         (core_clk),

@@ -18,6 +18,7 @@ module vcq_async_fifo_tb;
 
   // resets and link
   logic core_rst_n;
+  logic func_rst_n;
   logic noc_rst_n;
   logic noc_reset_seen_n;
   logic core_run;
@@ -28,10 +29,11 @@ module vcq_async_fifo_tb;
   vcq_reset_sync u_core_reset (.clk(core_clk), .arst_n(rst_core_n), .test_mode(1'b0), .rst_n(core_rst_n));
   vcq_reset_sync u_noc_reset (.clk(noc_clk), .arst_n(rst_noc_n), .test_mode(1'b0), .rst_n(noc_rst_n));
   vcq_reset_sync u_noc_seen (.clk(core_clk), .arst_n(rst_noc_n), .test_mode(1'b0), .rst_n(noc_reset_seen_n));
+  vcq_sync u_func_reset (.clk(core_clk), .async_in(core_rst_n), .sync_out(func_rst_n));
 
   vcq_link_reset u_link (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (func_rst_n),
     .noc_reset_seen_n (noc_reset_seen_n),
     .core_run         (core_run),
     .core_clear       (core_clear),
@@ -231,8 +233,12 @@ module vcq_async_fifo_tb;
     rst_noc_n = 1'b1;
   endtask
 
-  function automatic int reset_length();
-    return ($urandom_range(2) == 0) ? 16 : 16 + $urandom_range(40);
+  // minimum lengths of the two resets, in cycles of their clocks
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int NOC_RESET_CYCLES = 20;
+
+  function automatic int reset_length(int minimum);
+    return ($urandom_range(2) == 0) ? minimum : minimum + $urandom_range(40);
   endfunction
 
   task automatic wait_up(int limit_ns);
@@ -265,8 +271,8 @@ module vcq_async_fifo_tb;
     push_percent = 20 + $urandom_range(80);
     pop_percent  = 20 + $urandom_range(80);
     #($urandom_range(200) * 0.1 + 0.013 * $urandom_range(100));
-    core_cycles = reset_length();
-    noc_cycles  = reset_length();
+    core_cycles = reset_length(CORE_RESET_CYCLES);
+    noc_cycles  = reset_length(NOC_RESET_CYCLES);
     gap         = $urandom_range(60) * 0.137;
     case (kind)
       0: begin
@@ -294,17 +300,17 @@ module vcq_async_fifo_tb;
       4: begin
            pulse_core(core_cycles);
            #(gap * 0.2);
-           pulse_core(16);
+           pulse_core(CORE_RESET_CYCLES);
          end
       5: begin
            pulse_noc(noc_cycles);
            #(gap * 0.2);
-           pulse_core(16);
+           pulse_core(CORE_RESET_CYCLES);
          end
       default: begin
            pulse_core(core_cycles);
            #(gap * 0.2);
-           pulse_noc(16);
+           pulse_noc(NOC_RESET_CYCLES);
          end
     endcase
     wait_up(400);
@@ -341,7 +347,7 @@ module vcq_async_fifo_tb;
     $display("at 888.9 and 800 ps: link up at most %0.1f ns after the last reset release", worst_up);
     $display("at 888.9 and 800 ps: core side up %0.1f ns after rst_core_n alone, NoC side %0.1f ns after rst_noc_n alone",
              worst_core_up, worst_noc_up);
-    if (worst_core_clear >= 16.0 || worst_noc_clear >= 16.0) begin
+    if (worst_core_clear >= CORE_RESET_CYCLES || worst_noc_clear >= NOC_RESET_CYCLES) begin
       $display("ERROR: the clear does not fit in the minimum reset length");
       failed++;
     end else begin
@@ -373,7 +379,7 @@ module vcq_async_fifo_tb;
     $display("with periods within 1.35x: clear within %0.1f core cycles of a core reset, %0.1f NoC cycles of a NoC reset",
              worst_core_clear, worst_noc_clear);
     $display("link up at most %0.1f ns after the last reset release", worst_up);
-    if (worst_core_clear >= 16.0 || worst_noc_clear >= 16.0) begin
+    if (worst_core_clear >= CORE_RESET_CYCLES || worst_noc_clear >= NOC_RESET_CYCLES) begin
       $display("ERROR: the clear does not fit in the minimum reset length");
       failed++;
     end else begin
