@@ -42,8 +42,9 @@ merge, core side     a fence counter per head, cleared while the core side does 
                      register
 read return          an outstanding-fetch, a failed-fetch and a lost-fetch flag per head
 crossings            write, fetch, response and read FIFOs of 2 entries, each with the state of its two pointers
-handshake            the core states idle, request and release, and the NoC side's acknowledge, request bit for
-                     a round and run flag, with the four synchronizers between them
+handshake            the core states idle, request and release, the core run flop, and the NoC side's
+                     acknowledge, request bit for a round and run flag, with the synchronizers between them and
+                     those of both resets
 merge, NoC side      AW and AR output registers, one count of outstanding writes with a stale flag, and
                      outstanding and stale read bursts per ID
 AXI subordinate      takes AW and W together, answers in order per ID and in any order across IDs, and may give an
@@ -68,8 +69,13 @@ while the other had moved. A side clears its own pointers only. Clearing a point
 side of the FIFO runs is an error, and so is any use of a broken FIFO. A pointer at 0 can be cleared at any time,
 because that changes nothing.
 
-Each synchronizer of ``vcq_link_reset`` is a copy of its source that a rule of its own updates at any time. The
-core side sees ``rst_noc_n`` assert in the same step, as its reset synchronizer does.
+Each synchronizer of ``vcq_link_reset``, and ``u_func_reset_sync``, is a copy of its source that a rule of its own
+updates at any time. The core side's reset synchronizer of ``rst_noc_n`` asserts in the same step as the reset,
+and ``u_noc_seen_sync`` passes it on to the handshake. The core reset reaches the partition at once, and the merge,
+the read return and the core side of the handshake through ``u_func_reset_sync``. That logic enters reset at the
+core edge at which the core side stops, because ``core_run`` is the run flop alone, and until then it goes on
+with the requests that it holds. A partition in reset ignores the read return, and the merge checks each write
+response against the core resets that it has taken itself.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -228,14 +234,15 @@ Results
 -------
 
 The runs below were made with rumur 2025.02.02 on one thread of a shared machine, so their times vary by a few
-tens of percent. A clean ``make model`` with ``MODEL_THREADS=1``, with generation and compilation, passed in 5
-minutes 28 seconds (88 s and 219 s for the two verifiers). Its default of 4 threads takes less.
+tens of percent. A clean ``make model`` with ``MODEL_THREADS=1``, with generation and compilation, passed in 9
+minutes 36 seconds (234 s and 286 s for the two verifiers), and with its default of 4 threads in 2 minutes 50
+seconds.
 
 ================================================ ============ ============= ======== ======== ==================
 Run                                              States       Rules fired   Time     Memory   Result
 ================================================ ============ ============= ======== ======== ==================
-``vcq_message``                                  4,804,074    20,719,404    88 s     0.56 GB  no error
-``vcq_message``, earlier core side               523,712      2,287,983     8 s      0.06 GB  C8
+``vcq_message``                                  9,848,135    44,801,484    234 s    1.14 GB  no error
+``vcq_message``, earlier core side               1,499,258    6,871,324     29 s     0.17 GB  C8
 ``vcq_pipeline``                                 3,737,053    10,117,413    243 s    0.4 GB   no error
 ``vcq_pipeline``, spacing of 16 cycles           2,752,672    7,326,102     166 s    0.3 GB   C9
 ``vcq_pipeline``, ``CONFIG_PACKET`` true         7,150,000    19,688,177    453 s    \-       stopped, no error
@@ -245,9 +252,9 @@ Run                                              States       Rules fired   Time
 The message model includes a core reset that asserts while the core side is in release and still sees the
 acknowledge of the last round. The earlier core side, which ran again 3 cycles after it entered release, failed
 in that case (C8), and the model then left it out unless ``RESET_IN_RELEASE`` was set. Now that the core side runs
-only in idle, the case passes and the option is gone. The run with the earlier core side is that of the model
-before the invariant that the core side does not run while the NoC side acknowledges, which such a core side breaks
-at once (see the rule removed below).
+only in idle, the case passes and the option is gone. The run with the earlier core side leaves out the invariant
+that the core side does not run while the NoC side acknowledges, which such a core side breaks at once (see the
+rule removed below).
 
 The pipeline model in ``make model`` has ``INPUT_GAPS``, ``WRITER_STALLS`` and ``CONFIG_PACKET`` false and the
 spacing of 24 cycles. The two runs with options turned on were stopped before they ended, so they checked only
@@ -263,7 +270,7 @@ Rule removed                                                        First error
 a fetch waits for a fence of 0 (message model)                      requests of one head out of queue order, after
                                                                     12,962 states
 the core side runs only in idle, the earlier core side instead      the core side runs while the NoC side
-(message model)                                                     acknowledges, after 1,898 states
+(message model)                                                     acknowledges, after 6,161 states
 a finish request waits for the older group's read-back (pipeline)   word quantized with the parameters of another
                                                                     group, after 246,543 states
 a leftover read waits for a feed of at most one word (pipeline)     quantizer feed overflow, after 21,459 states
@@ -417,9 +424,10 @@ The documents leave the following open, and the models take these choices.
 * The BIST hold acts on the merge and read return as a core reset does. The edge registers are held too, so no
   credit pulse reaches the engine during a run.
 * A reset is released only after its own side has cleared its pointers in a round that the other side
-  acknowledged. A NoC reset also lasts until the core side has seen its request bit and, when it asserted during
-  a release, until the NoC side has seen that round's request fall. This is what the minimum lengths of the
-  specification cover (Resets, Minimum lengths).
+  acknowledged. A core reset also lasts until the merge and read return have entered reset. A NoC reset also
+  lasts until the core side has seen it through ``u_noc_seen_sync`` and has seen its request bit and, when it
+  asserted during a release, until the NoC side has seen that round's request fall. This is what the minimum
+  lengths of the specification cover (Resets, Minimum lengths).
 * The NoC side clears its pointers at the first edge after its acknowledge rises, and the core side sees the
   acknowledge only after that, because its synchronizer needs two of its edges. The model therefore lets the core
   side see a rising acknowledge only once the NoC pointers are at 0.

@@ -96,12 +96,13 @@ var
   -- crossings
   fifo: array [fifo_id] of xfifo;
 
-  -- vcq_link_reset, core side
+  -- vcq_link_reset, core side; noc_seen is the NoC reset through the core side's reset synchronizer
   cst: core_hs;
   run_q: boolean;
   ack_sync: boolean;
   need_sync: boolean;
   noc_seen: boolean;
+  noc_seen_sync: boolean;
 
   -- vcq_link_reset, NoC side
   request_sync: boolean;
@@ -123,9 +124,13 @@ var
   b_pend: array [head_t] of sub_queue;
   r_pend: array [head_t] of sub_queue;
 
-  -- resets; old_round tells that the NoC side still sees the request of a round from before its reset
+  -- Resets. old_round tells that the NoC side still sees the request of a round from before its reset.
+  -- func_down is the core reset through u_func_reset_sync, and func_epoch counts the core resets that the
+  -- merge and read return have taken.
   core_rst: boolean;
   bist_hold: boolean;
+  func_down: boolean;
+  func_epoch: epoch_t;
   noc_rst: boolean;
   old_round: boolean;
   core_epoch: epoch_t;
@@ -140,12 +145,12 @@ end;
 
 function trigger(): boolean;
 begin
-  return core_down() | noc_seen | need_sync;
+  return func_down | noc_seen_sync | need_sync;
 end;
 
 function core_run(): boolean;
 begin
-  return run_q & !trigger();
+  return run_q;
 end;
 
 function noc_run(): boolean;
@@ -425,6 +430,7 @@ begin
   end;
 end;
 
+-- engine counter, receiver and partition
 procedure core_logic_reset();
 begin
   eng_credits := 0;
@@ -438,15 +444,29 @@ begin
     decoding[h] := d_none;
     undefine words[h];
     q_clear(hq[h]);
+    seq_next[h] := 0;
+  end;
+  cfg_taken := 0;
+end;
+
+-- merge, configuration and read return, which func_rst_n resets
+procedure func_logic_reset();
+begin
+  for h: head_t do
     fence[h] := 0;
     fetch_pending[h] := false;
     fetch_failed[h] := false;
     fetch_aborted[h] := false;
-    seq_next[h] := 0;
   end;
   undefine port;
-  cfg_taken := 0;
   cfg_applied := 0;
+  func_epoch := core_epoch;
+end;
+
+function func_logic_clear(): boolean;
+begin
+  return isundefined(port.kind) & cfg_applied = 0 & func_epoch = core_epoch
+    & (forall h: head_t do fence[h] = 0 & !fetch_pending[h] & !fetch_failed[h] & !fetch_aborted[h] end);
 end;
 
 -- the AXI subordinate is reset with the NoC and forgets its outstanding transactions
@@ -474,7 +494,9 @@ begin
     issued[h] := 0;
     issued_epoch[h] := 0;
   end;
+  core_epoch := 0;
   core_logic_reset();
+  func_logic_reset();
   noc_logic_reset();
   for f: fifo_id do
     undefine fifo[f].ent;
@@ -488,15 +510,16 @@ begin
   ack_sync := false;
   need_sync := false;
   noc_seen := false;
+  noc_seen_sync := false;
   request_sync := false;
   ack := false;
   noc_need := false;
   noc_run_q := true;
   core_rst := false;
   bist_hold := false;
+  func_down := false;
   noc_rst := false;
   old_round := false;
-  core_epoch := 0;
   core_events := CORE_EVENTS;
   noc_resets := NOC_RESETS;
   errors := R_ERRORS;
@@ -662,7 +685,7 @@ end;
 
 ruleset h: head_t do
   rule "port takes a request"
-    !core_down() & isundefined(port.kind)
+    !core_down() & !func_down & isundefined(port.kind)
     & (front_is(hq[h], wr_data) | front_is(hq[h], rd_fetch))
   ==>
   begin
@@ -673,7 +696,7 @@ ruleset h: head_t do
 end;
 
 rule "merge takes the configuration barrier"
-  !core_down() & isundefined(port.kind) & (forall h: head_t do front_is(hq[h], barrier) end)
+  !core_down() & !func_down & isundefined(port.kind) & (forall h: head_t do front_is(hq[h], barrier) end)
 ==>
 begin
   cfg_applied := 1;
@@ -709,7 +732,7 @@ var m: msg;
 begin
   x_pop(f_b, m);
   if m.kind != wr_resp then error "unexpected entry in the B FIFO"; end;
-  if m.epoch != core_epoch then error "write response of a write from before the core reset"; end;
+  if m.epoch != func_epoch then error "write response of a write from before the core reset"; end;
   if fence[m.head] = 0 then error "write response with no write outstanding"; end;
   fence[m.head] := fence[m.head] - 1;
 end;
@@ -727,24 +750,25 @@ begin
     else
       if !fetch_pending[h] then error "read beat with no fetch outstanding"; end;
       if m.err then
-        read_return(h, false, true, m.epoch);
+        if !core_down() then read_return(h, false, true, m.epoch); end;
         fetch_pending[h] := false;
         fetch_failed[h] := !m.last;
       else
-        read_return(h, true, m.last, m.epoch);
+        if !core_down() then read_return(h, true, m.last, m.epoch); end;
         if m.last then fetch_pending[h] := false; end;
       end;
     end;
   end;
 end;
 
--- a fetch lost to a stop of the link ends in error at the partition, with or without the link
+-- A fetch lost to a stop of the link ends in error at the partition, with or without the link. A partition
+-- in reset ignores the read return, which enters reset some edges later.
 ruleset h: head_t do
   rule "read return ends a lost fetch"
-    !core_down() & fetch_aborted[h]
+    fetch_aborted[h]
   ==>
   begin
-    read_return(h, false, true, core_epoch);
+    if !core_down() then read_return(h, false, true, core_epoch); end;
     fetch_aborted[h] := false;
   end;
 end;
@@ -782,15 +806,31 @@ begin
   noc_seen := false;
 end;
 
--- vcq_link_reset, one core clock edge; while the link is down the fences are zero and the read return
--- ends every outstanding fetch in error
+rule "NoC reset passes u_noc_seen_sync"
+  noc_seen_sync != noc_seen
+==>
+begin
+  noc_seen_sync := noc_seen;
+end;
+
+rule "core reset passes u_func_reset_sync"
+  func_down != core_down()
+==>
+begin
+  func_down := core_down();
+end;
+
+-- vcq_link_reset, one core clock edge. While the link is down the fences are zero and the read return ends
+-- every outstanding fetch in error. The merge and read return enter reset at the edge at which the link
+-- stops, and they stay in it while func_rst_n is low.
 function core_edge_changes(): boolean;
 begin
   if cst = c_request & ack_sync & core_pointers_moved() then return true; end;
   if !core_run() & (exists h: head_t do fence[h] != 0 | fetch_pending[h] | fetch_failed[h] end) then
     return true;
   end;
-  if core_down() then
+  if func_down & !func_logic_clear() then return true; end;
+  if func_down then
     if cst != c_request then return true; end;
   else
     switch cst
@@ -813,7 +853,7 @@ var next: core_hs;
 begin
   clearing := cst = c_request & ack_sync;
   next := cst;
-  if core_down() then
+  if func_down then
     next := c_request;
   else
     switch cst
@@ -833,6 +873,9 @@ begin
       fetch_pending[h] := false;
       fetch_failed[h] := false;
     end;
+  end;
+  if func_down then
+    func_logic_reset();
   end;
 
   if clearing then
@@ -1011,10 +1054,11 @@ begin
   core_rst := true;
 end;
 
--- a reset is released only once its own side has cleared its pointers in a round that the other side
--- acknowledged, which the minimum length covers
+-- A reset is released only once its own side has cleared its pointers in a round that the other side
+-- acknowledged, and a core reset only once the merge and read return have taken it. The minimum length
+-- covers both.
 rule "core reset releases"
-  core_rst & cst = c_request & ack_sync & ack & request_sync & !core_pointers_moved()
+  core_rst & func_epoch = core_epoch & cst = c_request & ack_sync & ack & request_sync & !core_pointers_moved()
 ==>
 begin
   core_rst := false;
@@ -1046,8 +1090,9 @@ begin
   noc_logic_reset();
 end;
 
+-- the minimum length also covers u_noc_seen_sync
 rule "NoC reset releases"
-  noc_rst & noc_need & need_sync & !old_round & ack & request_sync & !noc_pointers_moved()
+  noc_rst & noc_seen_sync & noc_need & need_sync & !old_round & ack & request_sync & !noc_pointers_moved()
 ==>
 begin
   noc_rst := false;
@@ -1087,7 +1132,7 @@ cover "stale write response on AXI"
   w_stale & (exists h: head_t do b_pend[h].n > 0 end);
 
 cover "core reset in release with the acknowledge still seen"
-  core_down() & cst = c_release & ack_sync;
+  func_down & cst = c_release & ack_sync;
 
 cover "core logic held after a BIST run"
   bist_hold & !core_rst & cst = c_request & ack_sync;
