@@ -94,18 +94,6 @@ module vcq_merge (
   logic [39:0]        ar_address;
   logic [7:0]         ar_beats;
 
-`ifndef SYNTHESIS
-  // The flops start at random in simulation, and the reset reaches this logic some edges after rst_core_n, so
-  // the checks wait for it.
-  bit checking = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checking <= 1'b1;
-    end
-  end
-`endif
-
   // request ports
   for (genvar part = 0; part < 8; part++) begin : g_port
     logic       take;
@@ -265,9 +253,15 @@ module vcq_merge (
       old_work_q[part]      <= old_work[part];
     end
 
-    // request framing
+    // request framing, once the reset has acted, because the flops start at random in simulation and the
+    // reset reaches this logic some edges after rst_core_n
 `ifndef SYNTHESIS
+    bit checking = 1'b0;
+
     always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        checking <= 1'b1;
+      end
       if (checking && rst_n && take) begin
         assert (in_kind[part] != 2'd3)
           else $error("vcq_merge: partition %0d sent request kind 3", part);
@@ -485,7 +479,12 @@ module vcq_merge (
   end
 
 `ifndef SYNTHESIS
+  bit checking = 1'b0;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
     if (checking && rst_n && link_run) begin
       assert (!(b_pop && fence[b_entry[4:1]] == 5'd0))
         else $error("vcq_merge: write response for queue %0d with no write outstanding", b_entry[4:1]);
