@@ -14,7 +14,9 @@ The picture, drawn by scripts/layout_picture.py from the final DEF of run U25, i
 partitions (grey) along the north, above the spine band with the top's logic, whose mid-edge part holds the
 merge, the FIFOs and the AXI side under partitions 3 and 4; all signal pins are on the south edge.
 
-The design is **not signed off**. The partition was: run P8, made by `make signoff-part`, gives SIGNOFF PASS with
+The design is **not signed off**, and its present RTL has not been laid out: the crossing reset stop
+(b967cf1) and the TAP's update edge (5fd278a) changed the top's RTL after U25, the last signed-off top layout, was
+built, and the top is to be built again from synthesis with them (run U27, below). The partition was: run P8, made by `make signoff-part`, gives SIGNOFF PASS with
 30 checks. The current flow's build of it, with the hot-spot grid and a second ECO pass at a 20 ps setup margin
 (P12), passes every sign-off check but the bench's `forced_alloc` test (setup +15.8 ps, hold +7.1 ps), so with
 that test's rows in signoff/pending its verdict is SIGNOFF OPEN. The top, run U25, passes every check of
@@ -49,7 +51,12 @@ assemblers' header and lane gates from flops of their own, for the reports on th
 stages into the gate enables; 5b2a754 gives the merge's queue lookups a copy of the header head and its
 round-robin pointer a mask, for the reports on the header head into the selects; 31be16a gives the requests of
 the four outer partitions a relay stage halfway to the merge, for the reports of U9d, U11 and U12 on the request
-stages' paths to and from the partitions. A later RTL change needs a reason from a report, a review or a failing
+stages' paths to and from the partitions; 5fd278a loads the TAP's instruction and BIST_CTRL on the falling
+edge of TCK in Update-IR and Update-DR, since a BIST start waited for the next rising edge (bench test
+`bist_tck_stop`, which failed before); b967cf1 takes the link stop from a flop alone and gives the core side of
+the crossings both resets through a two-stage synchronizer, since a NoC reset could lose a decode fetch and a core
+reset could advance a write FIFO's pointer without its entry (bench test `reset_stop` with the simulation-only
+stop-skew model, which failed before). A later RTL change needs a reason from a report, a review or a failing
 test, given in its commit.
 
 ## Targets against results
@@ -86,6 +93,16 @@ path through an SRAM rests on its typical-only model, so it is an estimate.
 ## Closed and open
 
 Closed:
+- On the RTL and its bench: a BIST start takes effect at the falling edge of TCK in Update-DR (5fd278a). With TCK
+  stopped right after that edge, `bist_tck_stop` sees the run start, `done` 6,556 `clk_core` cycles after the
+  edge and no request first presented more than 24 cycles after it but the one waiting write, and a start written
+  in `rst_core_n` ignored; on the TAP before, 102 writes were presented after the 24 cycles and `done` came 8,603
+  cycles after the edge.
+- On the RTL and its bench: the link stop is a flop, and the core side of the crossings takes both resets through
+  a two-stage synchronizer (b967cf1). `reset_noc+reset_stop` with the simulation-only stop-skew model, which lets
+  an asynchronous change of the stop reach the merge and the read return one edge apart, passes (16 NoC resets in
+  the grant window, 297 fetches on AR); before the change it failed at the third NoC reset with a fetch never
+  ended. The minimum length of `rst_noc_n` is 20 `clk_noc` cycles (specification, Minimum lengths).
 - Specification, interface manual, protocol model results and the review table in doc/, with the top's clock
   distribution planned in the specification (Levels and clocks) and its reviews (rows K1 to K24).
 - Murphi message and pipeline models (`make model`), which follow the RTL's crossing handshake, its release after
@@ -188,6 +205,14 @@ Closed:
   `make check-floorplan-fails`), and `make handoff` for the hand-off views.
 
 Open (each also in signoff/pending where a sign-off check covers it):
+- The top with the crossing reset stop (b967cf1) and the TAP's update edge (5fd278a) has not been laid out or
+  signed off at either level, nor run through the own checks. The build folder was lost with a change of
+  machine, so `make part-gds part-final-views` is rebuilding P12 (the partition's files are unchanged; it reached
+  its first ECO pass in this session), and U27 will be `make unit-gds` from synthesis on its views. The top's
+  flow, with its seven ECO passes, takes longer than a session. Until U27 is signed off, every top figure in this
+  README is U25's, a layout of the RTL before those two changes. The ECO passes are the flow's own stages and
+  will run on U27 as on U18 to U26. The partition's sign-off with the gate-level pending row narrowed to the
+  `forced_alloc` run has not been run yet either.
 - Top, own checks (U25 with P12): the flat port-clock check counts the top's port registers from the mean over
   every `clk_core` register, the partitions' included (842.6 ps), and 6 edge registers are 45.1 ps early against
   44.4 ps (`g_spine[5].u_edge.rx_data[15]` at 797.5 ps). Sign-off, which counts from the top's own registers
@@ -196,8 +221,9 @@ Open (each also in signoff/pending where a sign-off check covers it):
   a global route, and routed it drives 10.5 fF and adds 77.3 ps; the ECO's balance walks a root's chain through
   `clock_delay_*` buffers alone, so it never takes out a stage that it added itself (`eco_clock_*`). A seventh ECO
   pass (e6ca350) takes such a stage out where a partition pin is more than 30 ps late; U26 (`make unit-gds` at
-  e6ca350) took out `eco_clock_u_part3_1` and routed with no violation, and has not yet been signed off or
-  through the own checks (runs/u25_unit_eco6.rst). Flat timing in func at SS passes
+  e6ca350) took out `eco_clock_u_part3_1` and routed with no violation. U26 was not signed off or run through the
+  own checks: its build folder was lost with a change of machine, and its RTL is older than b967cf1 and 5fd278a,
+  so U27 takes its place (runs/u25_unit_eco6.rst). Flat timing in func at SS passes
   (setup +1.1 ps, hold +3.3 ps) and the credit loop is 2 stages in every partition. Flat output hold misses at
   FF for the same reason: -3.3 ps on 3 outputs in func (`ss2_credit`) and -11.2 ps on 25 in shift
   (`axi_wdata[188]`), against sign-off's +5.5 and +2.2 ps from the top's own mean. Shift at SS, the SLVT share
