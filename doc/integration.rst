@@ -380,7 +380,7 @@ Reset             Minimum length                           Clears
 ================= ======================================== =====================================================
 
 The longest task of a reset is the handshake that clears the crossing FIFOs. Its longest case, a NoC reset that
-asserts just before or while the core side releases, takes 13.43 ns (16.8 ``clk_noc`` cycles), inside the 20 cycles
+asserts just before or while the core side releases, takes 14.32 ns (17.9 ``clk_noc`` cycles), inside the 20 cycles
 (specification, Minimum lengths). What each reset loses is listed in the interface manual (Resets). The AXI
 subordinate must be reset with ``rst_noc_n`` or answer no transaction issued before it.
 

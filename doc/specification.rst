@@ -1172,7 +1172,7 @@ follows.
   while the acknowledge is high, and runs again one cycle after the request, the acknowledge and its own request bit
   have all fallen. Each NoC reset sets a request bit for a round, which is cleared once the NoC side acknowledges a
   request after the reset. The core side takes ``rst_noc_n`` through a reset synchronizer of its own, which asserts at
-  once, and that request bit through a synchronizer.
+  once and is followed by a two-stage synchronizer, and that request bit through a synchronizer.
 * While the core side does not run, every fence counter is held at zero and every outstanding fetch is marked to
   end in error. The read return ends these fetches at their partitions one at a time, with or without the
   crossings. Requests are assembled on the core side, and one that was half assembled is completed after the
@@ -1236,14 +1236,14 @@ in periods of the clock of the reset                     11.6 ``clk_core``      
 
 A NoC reset that asserts while the core side is in release, or up to 2.67 ns before the core side enters release and
 so before it has seen the reset, must first let the round in progress end. The NoC side sees the request fall (2.40
-ns) and drops its acknowledge (0.80 ns), the core side sees that (2.67 ns) and enters idle and then request (0.89
-ns), and the handshake above follows from the NoC side seeing the request. This takes up to 13.43 ns, 16.8
+ns) and drops its acknowledge (0.80 ns), the core side sees that (2.67 ns) and enters idle and then request (1.78
+ns), and the handshake above follows from the NoC side seeing the request. This takes up to 14.32 ns, 17.9
 ``clk_noc`` cycles, with the 2.67 ns, and it is the longest case. The request bit is seen by the core side within
 0.80 + 2.67 = 3.47 ns, well inside it.
 
 The partitions, the spine stages and the fence counters clear within a few cycles of the synchronized reset, well
 inside the handshake. Minimum lengths of 16 ``clk_core`` and 20 ``clk_noc`` cycles, with the other clock running,
-leave 4.4 ``clk_core`` and 3.2 ``clk_noc`` cycles of margin.
+leave 4.4 ``clk_core`` and 2.1 ``clk_noc`` cycles of margin.
 
 ``jtag_trst_n`` clears the TAP flops directly. It has only to exceed their minimum reset pulse width and the
 spread of its net, a small fraction of a nanosecond. No handshake leaves the TCK domain on a TAP reset, because
