@@ -72,7 +72,7 @@
       "+test=bist_tck_stop+bist_traffic +seed=6",
       "+test=startup +seed=7",
       "+test=reset_core +seed=8",
-      "+test=reset_noc+reset_stop +seed=9 +stop_skew +sync_late",
+      "+test=reset_noc+reset_stop+reset_rbeat +seed=9 +stop_skew +sync_late",
       "+test=reset_jtag +seed=10",
       "+test=reset_sweep+reset_release +seed=11 +sync_late",
       "+test=reset_all+reset_waiting +seed=12 +verilator+rand+reset+2"

@@ -120,6 +120,10 @@ module vcq_tb_axi_hbm (
   int          b_extra [16];
   bit          r_hold [16];
   bit          force_ready = 0;
+  bit          r_reset_drive = 0;
+  logic [3:0]  r_reset_id;
+  logic [511:0] r_reset_data;
+  logic        r_reset_last;
   bit          judge = 0;
   bit          aw_forbidden = 0;
   bit          ar_forbidden = 0;
@@ -166,6 +170,13 @@ module vcq_tb_axi_hbm (
   longint        lost_writes = 0;
   longint        aw_starts = 0;
   realtime       last_aw_time = 0;
+
+  // R registers, which the outputs show except in a reset with r_reset_drive set
+  logic [3:0]    r_id_q;
+  logic [511:0]  r_data_q;
+  logic [1:0]    r_resp_q;
+  logic          r_last_q;
+  logic          r_valid_q;
 
   // previous edge
   bit            was_in_reset = 1;
@@ -568,6 +579,21 @@ module vcq_tb_axi_hbm (
     return force_ready || percent >= 100 || int'(next_random() % 100) < percent;
   endfunction
 
+  // A subordinate reset with the unit may drop RVALID at once and drive any value on the other R signals. With
+  // r_reset_drive set, the assertion of rst_n does so, with another ID, other data and OKAY. The switch is a
+  // process on rst_n, because Verilator does not update these assignments at once from the bench's writes.
+  bit r_reset_shown = 0;
+
+  always @(rst_n) begin
+    r_reset_shown = r_reset_drive && !rst_n;
+  end
+
+  assign rvalid = r_valid_q & ~r_reset_shown;
+  assign rid    = r_reset_shown ? r_reset_id : r_id_q;
+  assign rdata  = r_reset_shown ? r_reset_data : r_data_q;
+  assign rresp  = r_reset_shown ? OKAY : r_resp_q;
+  assign rlast  = r_reset_shown ? r_reset_last : r_last_q;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
@@ -590,7 +616,7 @@ module vcq_tb_axi_hbm (
       r_active = 0;
       writes_before_stop = 0;
       bvalid <= 1'b0;
-      rvalid <= 1'b0;
+      r_valid_q <= 1'b0;
       awready <= ready_draw(aw_ready_percent);
       wready <= ready_draw(w_ready_percent);
       arready <= ready_draw(ar_ready_percent);
@@ -738,13 +764,13 @@ module vcq_tb_axi_hbm (
           automatic int i = choices[pick(0, choices.size() - 1)];
           r_active = 1;
           r_current = 4'(i);
-          rid <= 4'(i);
-          rdata <= r_pending[i][0].data[0];
-          rresp <= r_pending[i][0].resp[0];
-          rlast <= (r_pending[i][0].data.size() == 1);
+          r_id_q <= 4'(i);
+          r_data_q <= r_pending[i][0].data[0];
+          r_resp_q <= r_pending[i][0].resp[0];
+          r_last_q <= (r_pending[i][0].data.size() == 1);
         end
       end
-      rvalid <= r_active;
+      r_valid_q <= r_active;
 
       // AW takes at most aw_budget more writes, or any number at -1
       awready <= ready_draw(aw_ready_percent) && aw_budget != 0;

@@ -23,6 +23,12 @@ module vcq_unit_tb;
   // writes held past the merge while AW waits: the write FIFO's 4 entries and the 2 output entries
   localparam int WRITES_BUFFERED = 6;
 
+  // NoC resets of reset_rbeat, one at each of as many points of the clk_noc cycle in which axi_rready is high. The
+  // R data of the cut fetch is held until RBEAT_HOLD cycles after the stream starts, when every prefill group of
+  // the trial is still open.
+  localparam int RBEAT_TRIALS = 8;
+  localparam int RBEAT_HOLD = 120;
+
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_ERR_STATUS = 4'b1010;
@@ -424,6 +430,7 @@ module vcq_unit_tb;
   bit                    attr_moving = 0;
   bit                    phase_lossy = 0;
   bit                    phase_loose_decode = 0;
+  bit                    fetch_cut_by_reset = 0;
   int                    fetch_packet [PARTS];
   int                    hold_packet [PARTS];
   int                    held_tags [$];
@@ -511,7 +518,7 @@ module vcq_unit_tb;
           REQUEST_FETCH: begin
             fetch_packet[p] = r.packet_index;
             hbm.expect_fetch(r.address + offset[p], 8'(r.length - 1), {3'(p), r.head}, attr, attr_alt, phase_lossy,
-                             r.fetch_error ? next_error_resp() : 2'd0,
+                             (r.fetch_error && !fetch_cut_by_reset) ? next_error_resp() : 2'd0,
                              (hold_packet[p] == r.packet_index) ? 1000000 : 0, make_tag(p, r.packet_index));
             expected_fetches++;
           end
@@ -2185,6 +2192,88 @@ module vcq_unit_tb;
       $display("reset_stop: %0d decode steps cut by NoC resets, %0d fetches on AR in all", cut_steps, hbm.fetches);
     endtask
 
+    // NoC resets inside the clk_noc cycle in which axi_rready is high for the first R beat of a decode fetch, at
+    // RBEAT_TRIALS points of that cycle and as many phases of the two clocks, while every other head streams a
+    // prefill group. At the assertion the subordinate drops RVALID and drives the ID of a prefill head, other
+    // data and OKAY. No beat was transferred, so the fetch must end in error at its partition, with no write of
+    // its step, the prefill results must stay exact, and a further step on the cut head must complete.
+    task automatic run_reset_rbeat();
+      style = STYLE_RANDOM;
+      back_pressure(100, 2, 2);
+      for (int trial = 0; trial < RBEAT_TRIALS; trial++) begin
+        automatic realtime offset = (real'(trial) + 0.5) * NOC_PERIOD / RBEAT_TRIALS;
+        automatic realtime phase = (real'((5 * trial + 2) % RBEAT_TRIALS) + 0.5) * NOC_PERIOD / RBEAT_TRIALS;
+        rbeat_trial(trial, offset, phase);
+      end
+    endtask
+
+    task automatic rbeat_trial(input int trial, input realtime offset, input realtime phase);
+      automatic int cut_part = pick(0, PARTS - 1);
+      automatic int cut_head = pick(0, 1);
+      automatic int cut_id = 2 * cut_part + cut_head;
+      automatic int victim_id;
+      automatic int waited = 0;
+      automatic longint start;
+      automatic head_sequence s;
+      do begin
+        victim_id = pick(0, 2 * PARTS - 1);
+      end while (victim_id / 2 == cut_part);
+
+      core_cycles(1);
+      align_clocks(phase);
+
+      // a fetching decode step on the cut head, a prefill group on every other head
+      hbm.r_hold[cut_id] = 1;
+      fetch_cut_by_reset = 1;
+      for (int p = 0; p < PARTS; p++) begin
+        for (int h = 0; h < 2; h++) begin
+          if (2 * p + h == cut_id) begin
+            s = new_sequence(p, h, pick(1, 7));
+            plan_decode(s, 1, 1'b1);
+          end else begin
+            plan_prefill(new_sequence(p, h), GROUP_TOKENS, END_WITH_LAST);
+          end
+        end
+        flush_plan(p);
+      end
+      fetch_cut_by_reset = 0;
+      start = engine.cycle;
+      while (hbm.r_pending[cut_id].size() == 0 || engine.cycle - start < RBEAT_HOLD) begin
+        core_cycles(1);
+        if (engine.cycle - start > 2000) begin
+          fail($sformatf("reset_rbeat %0d: fetch of queue %0d not on AXI", trial, cut_id));
+          break;
+        end
+      end
+
+      // the beat offered, and axi_rready high in the cycle after
+      hbm.r_hold[cut_id] = 0;
+      do begin
+        @(posedge clk_noc);
+        #0.01;
+        waited++;
+      end while (!(axi_rvalid && axi_rready && axi_rid == 4'(cut_id)) && waited < 100);
+      if (waited >= 100) begin
+        fail($sformatf("reset_rbeat %0d: no R beat of queue %0d taken up", trial, cut_id));
+      end
+
+      hbm.r_reset_id = 4'(victim_id);
+      hbm.r_reset_data = {16{next_random()}};
+      hbm.r_reset_last = 1'(next_random());
+      hbm.r_reset_drive = 1;
+      #(noc_edge_last + offset - $realtime);
+      $display("reset_rbeat %0d: rst_noc_n %0.3f ns into the cycle with axi_rready high for queue %0d, clk_noc %0.3f ns ahead of clk_core at the start, R then shows queue %0d",
+               trial, offset, cut_id, phase, victim_id);
+      noc_reset(NOC_RESET_CYCLES);
+      hbm.r_reset_drive = 0;
+
+      // the cut head takes a further step
+      s = new_sequence(cut_part, cut_head, pick(1, 7));
+      plan_decode(s, 1);
+      flush_plan(cut_part);
+      drain(20000, $sformatf("prefill and decode after NoC reset %0d of reset_rbeat", trial));
+    endtask
+
     // all resets together
     task automatic run_reset_all();
       style = STYLE_RANDOM;
@@ -2257,8 +2346,18 @@ module vcq_unit_tb;
     // the reset so that a clk_core edge follows a clk_noc edge by phase ns, rst_noc_n is released just after
     // that clk_core edge, and rst_core_n asserts delay cycles later, while the link resumes. The writes from
     // before the core reset may be lost or completed, but none may reach AXI after the reset has ended.
+    // clk_noc is shifted so that at the ninth clk_core edge from here a clk_noc edge comes phase ns before it. The
+    // shift is taken at the next falling edge of clk_noc, well before that clk_core edge.
+    task automatic align_clocks(input realtime phase);
+      automatic realtime shift = noc_phase_now() + 9.0 * (core_high + core_low) - phase;
+      noc_shift = shift - NOC_PERIOD * $floor(shift / NOC_PERIOD);
+      core_cycles(9);
+      if (noc_phase_now() < phase - 0.002 || noc_phase_now() > phase + 0.002) begin
+        fail($sformatf("clk_noc edge %0.3f ns before the clk_core edge, expected %0.3f ns", noc_phase_now(), phase));
+      end
+    endtask
+
     task automatic release_trial(input realtime phase, input int delay, input int trial);
-      automatic realtime shift;
       automatic int waited = 0;
       phase_lossy = 1;
       for (int p = 0; p < PARTS; p++) begin
@@ -2270,14 +2369,7 @@ module vcq_unit_tb;
       core_cycles(40);
       rst_noc_n = 1'b0;
       core_cycles(80);
-
-      // the shift is taken at the next falling edge of clk_noc, well before the ninth clk_core edge from here
-      shift = noc_phase_now() + 9.0 * (core_high + core_low) - phase;
-      noc_shift = shift - NOC_PERIOD * $floor(shift / NOC_PERIOD);
-      core_cycles(9);
-      if (noc_phase_now() < phase - 0.002 || noc_phase_now() > phase + 0.002) begin
-        fail($sformatf("clk_noc edge %0.3f ns before the clk_core edge, expected %0.3f ns", noc_phase_now(), phase));
-      end
+      align_clocks(phase);
       #0.05;
       rst_noc_n = 1'b1;
       core_cycles(delay);
@@ -2735,6 +2827,7 @@ module vcq_unit_tb;
         "reset_release": bench.run_reset_release();
         "reset_waiting": bench.run_reset_waiting();
         "reset_stop": bench.run_reset_stop();
+        "reset_rbeat": bench.run_reset_rbeat();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
