@@ -75,7 +75,7 @@
       "+test=reset_noc+reset_stop+reset_rbeat +seed=9 +stop_skew +sync_late",
       "+test=reset_jtag +seed=10",
       "+test=reset_sweep+reset_release +seed=11 +sync_late",
-      "+test=reset_all+reset_waiting +seed=12 +verilator+rand+reset+2"
+      "+test=reset_all+reset_waiting+reset_assembly +seed=12 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,6 +29,18 @@ module vcq_unit_tb;
   localparam int RBEAT_TRIALS = 8;
   localparam int RBEAT_HOLD = 120;
 
+  // NoC resets of reset_assembly, from 6.3 ns to 1.8 ns before the ninth write of a group reaches AW undisturbed
+  localparam int ASSEMBLY_STEPS = 16;
+  localparam realtime ASSEMBLY_EARLIEST = 6.3;
+  localparam realtime ASSEMBLY_STEP = 0.3;
+
+  // A NoC reset may lose only the writes already in the write FIFO or on the NoC side at its assertion. With AW
+  // always ready, one pushed just before it passes the two stages of the FIFO's synchronizer and the output stage
+  // and is transferred at the fourth clk_noc edge after the push at the latest. A write that the undisturbed trial
+  // transferred later than this after the assertion instant was still at the merge then. The bound holds for the
+  // synchronizers without +sync_late, which the test needs anyway to repeat a trial.
+  localparam realtime ASSEMBLY_LOSS_WINDOW = 4 * NOC_PERIOD;
+
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_ERR_STATUS = 4'b1010;
@@ -337,6 +349,18 @@ module vcq_unit_tb;
       shift = noc_shift;
       noc_shift = 0.0;
       #(NOC_PERIOD / 2 + shift);
+    end
+  end
+
+  // AW transfers, logged for reset_assembly
+  bit          aw_logging = 0;
+  realtime     aw_log_time [$];
+  logic [39:0] aw_log_address [$];
+
+  always @(posedge clk_noc) begin
+    if (aw_logging && rst_noc_n && axi_awvalid && axi_awready) begin
+      aw_log_time.push_back($realtime);
+      aw_log_address.push_back(axi_awaddr);
     end
   end
 
@@ -2274,6 +2298,148 @@ module vcq_unit_tb;
       drain(20000, $sformatf("prefill and decode after NoC reset %0d of reset_rbeat", trial));
     endtask
 
+    // One prefill group of two tokens, whose 11 writes the partition sends one after another, from a given phase
+    // of the clocks, with a NoC reset assert_at ns after the group is queued, or none if it is negative. Gives the
+    // addresses of the writes in model order. Transfers on AW are in the AW log, and the trial waits for all of
+    // them or until horizon ns after the start.
+    task automatic assembly_trial(input int p, input int h, input realtime phase, input realtime assert_at,
+                                  input realtime horizon, output logic [39:0] addresses [$], output realtime start,
+                                  output realtime released);
+      automatic int first = model[p].requests.size();
+      automatic int waited = 0;
+      core_cycles(1);
+      align_clocks(phase);
+      start = $realtime;
+      released = start;
+      aw_log_time.delete();
+      aw_log_address.delete();
+      aw_logging = 1;
+      phase_lossy = assert_at >= 0.0;
+      plan_prefill(new_sequence(p, h), 2, END_WITH_LAST);
+      flush_plan(p);
+      phase_lossy = 0;
+      addresses.delete();
+      for (int i = first; i < model[p].requests.size(); i++) begin
+        if (model[p].requests[i].kind == REQUEST_WRITE) begin
+          addresses.push_back(model[p].requests[i].address + offset[p]);
+        end
+      end
+
+      if (assert_at >= 0.0) begin
+        #(start + assert_at - $realtime);
+        noc_reset(NOC_RESET_CYCLES);
+        released = $realtime;
+      end
+      while (aw_log_address.size() < addresses.size() && $realtime < start + horizon) begin
+        core_cycles(1);
+      end
+
+      // late and repeated transfers, then the B responses
+      core_cycles(24);
+      aw_logging = 0;
+      while (!hbm.quiet() && waited < 200) begin
+        core_cycles(1);
+        waited++;
+      end
+      hbm.settle_expectations();
+    endtask
+
+    // NoC resets swept in 0.3 ns steps across the cycles in which the ninth write of a prefill group is assembled,
+    // granted and pushed into the write FIFO, with AW always ready and B after 4 cycles. Every trial starts from
+    // the same state and clock phase as an undisturbed one, which gives the time at which each write reaches AW
+    // when nothing intervenes. A write that it transferred before the assertion must come at the same time, one
+    // that it transferred within ASSEMBLY_LOSS_WINDOW after the assertion may be lost, and every other write must
+    // be transferred exactly once after the reset, with its data checked by the subordinate.
+    task automatic run_reset_assembly();
+      automatic int part = pick(0, PARTS - 1);
+      automatic int head = pick(0, 1);
+      automatic realtime phase = 0.01 * real'(pick(2, 78));
+      automatic logic [39:0] addresses [$];
+      automatic realtime undisturbed [$];
+      automatic realtime sorted [$];
+      automatic realtime start;
+      automatic realtime released;
+      automatic realtime target;
+      if ($test$plusargs("sync_late") || $test$plusargs("stop_skew")) begin
+        fail("reset_assembly compares each trial with an undisturbed one, which the random timing of +sync_late and +stop_skew does not repeat");
+        return;
+      end
+      style = STYLE_RANDOM;
+      back_pressure(100, 4, 4);
+      hbm.b_latency_min = 4;
+
+      // undisturbed trial
+      assembly_trial(part, head, phase, -1.0, 4000.0, addresses, start, released);
+      foreach (addresses[i]) begin
+        undisturbed.push_back(-1.0);
+        foreach (aw_log_address[j]) begin
+          if (aw_log_address[j] == addresses[i]) begin
+            undisturbed[i] = aw_log_time[j] - start;
+          end
+        end
+        if (undisturbed[i] < 0.0) begin
+          fail($sformatf("reset_assembly: write %0d of the undisturbed group (%010h) not on AW", i, addresses[i]));
+          return;
+        end
+      end
+      sorted = undisturbed;
+      sorted.sort();
+      target = sorted[8];
+      $display("reset_assembly: partition %0d head %0d, %0d writes on AW from %0.3f to %0.3f ns after the group was queued, the ninth at %0.3f ns",
+               part, head, addresses.size(), sorted[0], sorted[sorted.size() - 1], target);
+
+      for (int step = 0; step < ASSEMBLY_STEPS; step++) begin
+        automatic realtime assert_at = target - ASSEMBLY_EARLIEST + ASSEMBLY_STEP * real'(step);
+        automatic realtime noc_offset = assert_at + 0.05 + phase;
+        automatic int lost = 0;
+        automatic int late = 0;
+        automatic bit diverged = 0;
+
+        // 20 ps or more from a clk_noc edge, where the subordinate's checks would see the reset pin in either order
+        noc_offset -= NOC_PERIOD * $floor(noc_offset / NOC_PERIOD);
+        if (noc_offset < 0.02 || noc_offset > NOC_PERIOD - 0.02) begin
+          assert_at += 0.04;
+        end
+        assembly_trial(part, head, phase, assert_at, sorted[sorted.size() - 1] + 2.0 * NOC_RESET_CYCLES * NOC_PERIOD + 20.0,
+                       addresses, start, released);
+
+        foreach (addresses[i]) begin
+          automatic int seen = 0;
+          automatic realtime at = -1.0;
+          foreach (aw_log_address[j]) begin
+            if (aw_log_address[j] == addresses[i]) begin
+              seen++;
+              at = aw_log_time[j] - start;
+            end
+          end
+          if (seen > 1) begin
+            fail($sformatf("reset_assembly: write %0d of the group (%010h) transferred %0d times with a NoC reset %0.3f ns after the group was queued",
+                           i, addresses[i], seen, assert_at));
+          end else if (undisturbed[i] < assert_at) begin
+            if (seen == 0 || at < undisturbed[i] - 0.002 || at > undisturbed[i] + 0.002) begin
+              diverged = 1;
+            end
+          end else if (seen == 0) begin
+            lost++;
+            if (undisturbed[i] > assert_at + ASSEMBLY_LOSS_WINDOW) begin
+              fail($sformatf("reset_assembly: write %0d of the group (%010h) lost to a NoC reset %0.3f ns after the group was queued, though undisturbed it reached AW %0.3f ns after the assertion",
+                             i, addresses[i], assert_at, undisturbed[i] - assert_at));
+            end
+          end else if (at < released - start) begin
+            diverged = 1;
+          end else begin
+            late++;
+          end
+        end
+        if (diverged) begin
+          fail($sformatf("reset_assembly: the trial with a NoC reset %0.3f ns after the group was queued left the undisturbed timing before the reset",
+                         assert_at));
+        end
+        $display("reset_assembly: NoC reset %0.3f ns after the group was queued, %0d writes lost, %0d after the reset", assert_at,
+                 lost, late);
+      end
+    endtask
+
     // all resets together
     task automatic run_reset_all();
       style = STYLE_RANDOM;
@@ -2828,6 +2994,7 @@ module vcq_unit_tb;
         "reset_waiting": bench.run_reset_waiting();
         "reset_stop": bench.run_reset_stop();
         "reset_rbeat": bench.run_reset_rbeat();
+        "reset_assembly": bench.run_reset_assembly();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
