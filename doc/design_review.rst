@@ -194,8 +194,9 @@ budget) before that was built.
      - serious
      - Outstanding-fetch flags on the core side end each such fetch in error. Requests are assembled on the core
        side, and every write is a single beat.
-     - ``vcq_unit_tb +test=reset_noc``, and ``+test=reset_stop`` with the stop reaching the merge and the read
-       return at different edges
+     - ``vcq_unit_tb +test=reset_noc``, ``+test=reset_stop`` with the stop reaching the merge and the read
+       return at different edges, and ``+test=reset_assembly`` with the reset across the assembly and grant of a
+       write
    * - L5
      - A core reset clears the write pointer of an empty crossing FIFO while the NoC side holds a non-zero read
        pointer. The NoC side sees the FIFO as not empty and issues a stale write.

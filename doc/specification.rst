@@ -1325,35 +1325,46 @@ Partition run                        Contents
                                      first cycle after, random start state
 ==================================== ==========================================================================
 
-==================================== ===============================================================================
-Unit run                             Contents
-==================================== ===============================================================================
-``vcq_unit_tb +test=virus``          power virus on all partitions, no back-pressure
-``+test=mixed``                      prefill and decode on all partitions, back-pressure on the AXI channels, random
-                                     response order across IDs, then the round robin of the fetches and of the
-                                     writes
-``+test=config``                     attributes and address offsets mid-stream, mid-group and behind a decode fetch
-``+test=axi_error``                  SLVERR and DECERR on B and R, counts read over JTAG
-``+test=bist_idle``                  BIST over JTAG while idle, passing and with an injected stuck bit
-``+test=bist_traffic``               BIST started in mid-traffic, then an ``rst_core_n`` pulse and fresh traffic
-``+test=startup``                    reset release orders that keep the start-up rule
-``+test=reset_core``                 ``rst_core_n`` alone at its minimum length in mid-traffic
-``+test=reset_noc+reset_stop``       ``rst_noc_n`` alone at its minimum length with a decode fetch outstanding,
-                                     then (``reset_stop``) 16 NoC resets at random points of the core cycle while
-                                     the merge grants the decode fetches of every partition, each followed by a
-                                     decode step on the cut head, with both bench timing models on
-``+test=reset_jtag``                 ``jtag_trst_n`` with TCK stopped, during a BIST run
-``+test=reset_sweep+reset_release``  each reset started in each cycle of a crossing transfer, then
-                                     (``reset_release``) ``rst_core_n`` in each cycle of the release after a NoC
-                                     reset, at 9 phases of ``clk_noc``, with writes of every partition held at the
-                                     merge
-``+test=reset_all+reset_waiting``    all resets together, from a random start state, then (``reset_waiting``)
-                                     core and NoC resets with requests waiting behind the presented one on AR or AW
-==================================== ===============================================================================
+================================================ ====================================================================
+Unit run                                         Contents
+================================================ ====================================================================
+``vcq_unit_tb +test=virus``                      power virus on all partitions, no back-pressure
+``+test=mixed``                                  prefill and decode on all partitions, back-pressure on the AXI
+                                                 channels, random response order across IDs, then the round robin of
+                                                 the fetches and of the writes
+``+test=config``                                 attributes and address offsets mid-stream, mid-group and behind a
+                                                 decode fetch
+``+test=axi_error``                              SLVERR and DECERR on B and R, counts read over JTAG
+``+test=bist_idle``                              BIST over JTAG while idle, passing and with an injected stuck bit
+``+test=bist_traffic``                           BIST started in mid-traffic, then an ``rst_core_n`` pulse and fresh
+                                                 traffic
+``+test=startup``                                reset release orders that keep the start-up rule
+``+test=reset_core``                             ``rst_core_n`` alone at its minimum length in mid-traffic
+``+test=reset_noc+reset_stop+reset_rbeat``       ``rst_noc_n`` alone at its minimum length with a decode fetch
+                                                 outstanding, then (``reset_stop``) 16 NoC resets at random points of
+                                                 the core cycle while the merge grants the decode fetches of every
+                                                 partition, each followed by a decode step on the cut head, with both
+                                                 bench timing models on, then (``reset_rbeat``) 8 NoC resets inside
+                                                 the ``clk_noc`` cycle in which ``axi_rready`` is high for the first
+                                                 R beat of a decode fetch, at 8 points of that cycle and 8 phases of
+                                                 the clocks, while every other head streams a prefill group
+``+test=reset_jtag``                             ``jtag_trst_n`` with TCK stopped, during a BIST run
+``+test=reset_sweep+reset_release``              each reset started in each cycle of a crossing transfer, then
+                                                 (``reset_release``) ``rst_core_n`` in each cycle of the release
+                                                 after a NoC reset, at 9 phases of ``clk_noc``, with writes of every
+                                                 partition held at the merge
+``+test=reset_all+reset_waiting+reset_assembly`` all resets together, from a random start state, then
+                                                 (``reset_waiting``) core and NoC resets with requests waiting behind
+                                                 the presented one on AR or AW, then (``reset_assembly``) 16 NoC
+                                                 resets in 0.3 ns steps across the cycles in which the ninth write of
+                                                 a two-token prefill group is assembled, granted and pushed into the
+                                                 write FIFO
+================================================ ====================================================================
 
 A run may join several tests with ``+``, and they then follow one power-on. Because a bench has at most 12 runs,
-``clear_margin`` runs after ``prefill``, ``forced_alloc`` after ``single_head``, ``reset_release`` after
-``reset_sweep`` and ``reset_waiting`` after ``reset_all``.
+``clear_margin`` runs after ``prefill``, ``forced_alloc`` after ``single_head``, ``reset_stop`` and ``reset_rbeat``
+after ``reset_noc``, ``reset_release`` after ``reset_sweep``, and ``reset_waiting`` and ``reset_assembly`` after
+``reset_all``.
 
 Two checks of the partition bench go beyond bit-exact results. In ``+test=prefill`` the read-return port also
 gives ``rr_last`` with ``rr_valid`` low, the end of a failed fetch, for a head with no fetch open, in 2% of the
@@ -1375,6 +1386,19 @@ last of the 6 must come after all the others.
 Each reset run ends with an access in the first cycle after the release and with fresh traffic checked
 bit-exactly. The AXI subordinate of the unit bench asserts the AXI4 rules that the design relies on (no
 interleaved W, ``AWLEN`` = 0, ``WLAST``, stable payload, ``ARLEN``, no transfer during ``rst_noc_n``).
+In ``reset_rbeat`` it acts as a subordinate reset with the unit may. At the assertion of ``rst_noc_n`` it drops
+RVALID and drives the ID of a head in mid-group, other data and OKAY on R. No beat was transferred, so the cut
+fetch must end in error at its partition with no write of its step, every prefill result must be exact, and a
+further decode step on the cut head must complete.
+
+``reset_assembly`` repeats each trial from the state and clock phase of an undisturbed one, in which AW is always
+ready and B comes after 4 cycles, and judges each write of the group by the time at which the undisturbed trial
+transferred it on AW. A write transferred before the assertion must come at the same time again. Only a write
+transferred at most 4 ``clk_noc`` cycles after the assertion may be lost, because a write pushed into the write
+FIFO just before the assertion passes the two synchronizer stages and the output stage and is transferred by the
+fourth ``clk_noc`` edge after its push. Every other write was still at the merge, and it must be transferred
+exactly once after the reset, with its data. The comparison needs repeatable timing, so the test fails when the
+run has ``+sync_late`` or ``+stop_skew``.
 
 The stream, request and write-fence protocols are model-checked in Murphi before their RTL, and ``make model`` runs
 the models outside CI. The message model has one partition, two heads, credits, both queues, the configuration
@@ -1408,14 +1432,14 @@ sign-off never set. The first stage of ``vcq_sync`` then takes its input through
 edge at random, one time in two, and taken at the next. This stands for a crossing delay of up to its 0.8 ns
 maximum delay and for a first stage that resolves late. The window is shorter than both clock periods, so at most
 one bit of a Gray pointer can be late at an edge. The unit runs ``+test=reset_sweep+reset_release`` and
-``+test=reset_noc+reset_stop`` have the model on.
+``+test=reset_noc+reset_stop+reset_rbeat`` have the model on.
 
 The same macro places the bench model ``vcq_tb_stop_skew`` between the link reset and its two users on the core
 side. With ``+stop_skew`` a change of the stop (``core_run``) that does not come at a rising edge of ``clk_core``
 reaches the merge or the read return, at random, only after the next edge, and the read return then takes a fetch
 from the merge only while its own copy runs. This stands for the spread of the paths from an asynchronous change to
 the flops that sample it. A change at an edge, which comes from a flop, reaches both at once. The unit run
-``+test=reset_noc+reset_stop`` has the model on.
+``+test=reset_noc+reset_stop+reset_rbeat`` has the model on.
 
 The crossing reset handshake is checked where its signals are ports, in the FIFO and link test of
 ``make unit-tests`` (``vcq_async_fifo_tb``). At every edge of either clock it asserts the rule of the handshake,
