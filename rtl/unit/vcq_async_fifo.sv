@@ -10,9 +10,12 @@ module vcq_async_fifo #(
   input  logic             wr_clear,
   input  logic             wr_write,
   input  logic             wr_push,
+  input  logic             wr_commit,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
   output logic             wr_full_next,
+  output logic [(1 << ADDR_BITS)-1:0] wr_held,
+  output logic [(1 << ADDR_BITS)-1:0][WIDTH-1:0] wr_entries,
 
   input  logic             rd_clk,
   input  logic             rd_clear,
@@ -47,6 +50,8 @@ module vcq_async_fifo #(
   logic [ADDR_BITS:0] rd_bin_sync;
   logic               full_after_push;
   logic               full_after_idle;
+  logic               advance;
+  logic [ADDR_BITS:0] held_count;
   logic [ADDR_BITS:0] rd_bin;
   logic [ADDR_BITS:0] rd_bin_step;
   logic [ADDR_BITS:0] rd_gray;
@@ -57,24 +62,38 @@ module vcq_async_fifo #(
   // Both outcomes of a push or pop are prepared from the pointers, so that the push and pop inputs, which
   // come late, only select between them.
 
-  // write pointer. wr_full_next is set when fewer than SPARE + 1 slots will be free after this cycle.
+  // write pointer. wr_full_next is set when fewer than SPARE + 1 slots will be free after this cycle. A commit
+  // makes the slot at the write pointer visible without writing it, after an earlier write without a push.
+  assign advance         = wr_push | wr_commit;
   assign wr_bin_step     = wr_bin + 1'b1;
   assign wr_gray_step    = gray(wr_bin_step);
   assign rd_bin_sync     = binary(rd_gray_sync);
   assign wr_full         = (wr_gray ^ rd_gray_sync) == FULL_MASK;
   assign full_after_push = (wr_bin_step - rd_bin_sync) > LIMIT;
   assign full_after_idle = (wr_bin - rd_bin_sync) > LIMIT;
-  assign wr_full_next    = ~wr_clear & (wr_push ? full_after_push : full_after_idle);
+  assign wr_full_next    = ~wr_clear & (advance ? full_after_push : full_after_idle);
 
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
       wr_bin  <= '0;
       wr_gray <= '0;
-    end else if (wr_push) begin
+    end else if (advance) begin
       wr_bin  <= wr_bin_step;
       wr_gray <= wr_gray_step;
     end
   end
+
+  // slots pushed and not yet popped, as the write side sees them
+  assign held_count = wr_bin - rd_bin_sync;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_held
+    logic [ADDR_BITS-1:0] offset;
+
+    assign offset         = ADDR_BITS'(entry) - rd_bin_sync[ADDR_BITS-1:0];
+    assign wr_held[entry] = (ADDR_BITS + 1)'(offset) < held_count;
+  end
+
+  assign wr_entries = storage;
 
   // read pointer
   assign rd_bin_step  = rd_bin + 1'b1;
@@ -168,7 +187,7 @@ module vcq_async_fifo #(
     if (wr_clear) begin
       wr_checking <= 1'b1;
     end
-    if (wr_checking && (wr_push || wr_write)) begin
+    if (wr_checking && (wr_push || wr_write || wr_commit)) begin
       assert (!wr_full)
         else $error("vcq_async_fifo: write while full");
     end

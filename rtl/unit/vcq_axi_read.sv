@@ -8,7 +8,8 @@ module vcq_axi_read (
   input  logic [62:0]  ar_entry,
   output logic         ar_pop,
 
-  output logic         r_push,
+  output logic         r_write,
+  output logic         r_commit,
   output logic [517:0] r_entry,
   input  logic         r_full_next,
 
@@ -42,6 +43,7 @@ module vcq_axi_read (
   logic             dropped;
   logic [3:0]       dropped_id;
   logic             r_ready;
+  logic             r_taken;
   logic             r_offered;
   logic [3:0]       r_id;
   logic             r_last;
@@ -123,20 +125,26 @@ module vcq_axi_read (
   assign axi_rready  = r_ready & rst_n;
 
   // The ready rises in the cycle after a beat is first offered, when the subordinate still holds it. The beat
-  // is pushed, or dropped, in that cycle from its registered fields, so that no path runs from the R inputs to
-  // the read FIFO's entry gates or through the drop decision. R then takes a beat every other cycle at most,
-  // which is still faster than the read return hands them on. The push takes the ready flop, not the port that
-  // the reset gates, so that the write pointer and the entry gate never see the reset assert.
+  // is written into the read FIFO, or dropped, in that cycle from the registered ready and fields, so that no
+  // path runs from the R inputs to the entry gates or through the drop decision. It is made visible to the core
+  // side two cycles later, through two flops that the reset clears. A reset that asserts before the write edge
+  // has reached the second of them by then, since the reset input is bounded to one NoC period, so a beat that
+  // the subordinate withdrew in reset is never committed. R takes a beat every third cycle at most, which is
+  // still faster than the read return hands them on.
   assign r_offered = axi_rvalid & ~axi_rready;
   assign r_drop    = ~link_run | (stale[r_id] != 2'd0) | (outstanding[r_id] == 2'd0);
-  assign r_push    = r_ready & ~r_drop;
+  assign r_write   = r_ready & ~r_drop;
   assign r_entry   = {axi_rid, axi_rresp[1], axi_rlast, axi_rdata};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r_ready <= 1'b0;
+      r_ready  <= 1'b0;
+      r_taken  <= 1'b0;
+      r_commit <= 1'b0;
     end else begin
-      r_ready <= r_offered & ~r_full_next;
+      r_ready  <= r_offered & ~r_full_next & ~r_taken;
+      r_taken  <= r_write;
+      r_commit <= r_taken;
     end
     r_id   <= axi_rid;
     r_last <= axi_rlast;

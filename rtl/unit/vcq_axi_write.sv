@@ -51,6 +51,9 @@ module vcq_axi_write (
   logic              b_taken;
   logic [3:0]        b_id;
   logic              b_error;
+  logic              b_held;
+  logic [3:0]        b_held_id;
+  logic              b_held_error;
   logic              b_drop;
   logic              popped;
   logic [8:0]        outstanding;
@@ -162,23 +165,29 @@ module vcq_axi_write (
   assign axi_wvalid  = w_full[read_index] & rst_n;
   assign axi_bready  = b_ready & rst_n;
 
-  // Responses are registered as they arrive and pushed in the next cycle, so the B FIFO keeps one spare slot
-  // for a response taken while the last one is still in the register.
+  // Responses are registered as they arrive, judged in the next cycle and pushed in the one after, from a
+  // second register that the reset clears. A reset that asserts before the edge that takes a response has
+  // reached that register by the next edge, since the reset input is bounded to one NoC period, so a response
+  // that the subordinate withdrew in reset is never pushed. The B FIFO keeps two spare slots for them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_taken <= 1'b0;
+      b_held  <= 1'b0;
       b_ready <= 1'b0;
     end else begin
       b_taken <= axi_bvalid & axi_bready;
+      b_held  <= b_taken & ~b_drop;
       b_ready <= ~b_full_next;
     end
-    b_id    <= axi_bid;
-    b_error <= axi_bresp[1];
+    b_id         <= axi_bid;
+    b_error      <= axi_bresp[1];
+    b_held_id    <= b_id;
+    b_held_error <= b_error;
   end
 
   assign b_drop  = ~link_run | stale | none_out;
-  assign b_push  = b_taken & ~b_drop;
-  assign b_entry = {b_id, b_error};
+  assign b_push  = b_held & link_run;
+  assign b_entry = {b_held_id, b_held_error};
 
   // Writes popped and not yet answered, in one count for all IDs, which takes each pop a cycle late. A link
   // stop marks them all stale: their responses are dropped, and no new write is issued until the last of them

@@ -59,7 +59,7 @@ module vcq_bist (
     start_seen <= start_sync;
   end
 
-  assign begin_run = rst_n && start_sync && !start_seen && (state == IDLE || state == FINISHED);
+  assign begin_run = start_sync && !start_seen && (state == IDLE || state == FINISHED);
 
   // March C-: up w0, up (r0 w1), up (r1 w0), down (r0 w1), down (r1 w0), up r0
   assign two_ops       = element != 3'd0 && element != 3'd5;

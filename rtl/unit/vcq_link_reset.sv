@@ -4,11 +4,13 @@ module vcq_link_reset (
   input  logic noc_reset_seen_n,
   output logic core_run,
   output logic core_clear,
+  output logic core_flush,
 
   input  logic noc_clk,
   input  logic noc_rst_n,
   output logic noc_run,
-  output logic noc_clear
+  output logic noc_clear,
+  output logic noc_flush
 );
 
   typedef enum logic [1:0] {
@@ -28,6 +30,9 @@ module vcq_link_reset (
   logic        need_sync;
   logic        noc_seen_sync_n;
   logic        noc_run_q;
+  logic        owed;
+  logic        drop;
+  logic        drop_sync;
 
   // The core side asks for a stop, clears once the NoC side has stopped, and runs again only once it sees the
   // acknowledge fall. Running earlier in the release let a core reset there clear the write pointers on the
@@ -38,19 +43,41 @@ module vcq_link_reset (
   // the request crosses straight from its state bit, so it never glitches
   assign request = state[0];
 
+  // A reset in the release waits there for the acknowledge to fall, so that no clear follows an acknowledge
+  // of the round before, when the NoC side may already run again.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      state <= REQUEST;
+      state <= (state == RELEASE && ack_sync) ? RELEASE : REQUEST;
     end else begin
       case (state)
-        IDLE:    if (trigger) state <= REQUEST;
+        IDLE:    if (trigger || owed) state <= REQUEST;
         REQUEST: if (ack_sync && !trigger) state <= RELEASE;
         RELEASE: if (!ack_sync) state <= IDLE;
         default: state <= REQUEST;
       endcase
     end
 
-    core_run_q <= !trigger && state == IDLE;
+    core_run_q <= !trigger && !owed && state == IDLE;
+  end
+
+  // Requests still in the write and fetch FIFOs are dropped only by a round that follows a core reset. After a
+  // NoC reset alone both sides keep those pointers, and the NoC side presents what it had not yet taken. The
+  // drop flag crosses like the request, so it changes only outside the release, while the NoC side is
+  // stopped or the request is low, and a reset in the release is owed to the next round.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      owed <= 1'b1;
+    end else if (state == RELEASE && !ack_sync && drop) begin
+      owed <= 1'b0;
+    end
+
+    if (state == RELEASE) begin
+      if (!ack_sync) begin
+        drop <= 1'b0;
+      end
+    end else if (owed || !core_rst_n) begin
+      drop <= 1'b1;
+    end
   end
 
   // Every user of the stop takes it from the one flop, so that all of them see it at the same edge. The core
@@ -58,6 +85,7 @@ module vcq_link_reset (
   // synchronizer here, so that neither this flop nor the state samples an asynchronous change.
   assign core_run   = core_run_q;
   assign core_clear = request & ack_sync;
+  assign core_flush = core_clear & drop;
 
   vcq_sync u_noc_seen_sync (
     .clk      (core_clk),
@@ -79,6 +107,12 @@ module vcq_link_reset (
   );
 
   // NoC side
+  vcq_sync u_drop_sync (
+    .clk      (noc_clk),
+    .async_in (drop),
+    .sync_out (drop_sync)
+  );
+
   vcq_sync u_request_sync (
     .clk      (noc_clk),
     .async_in (request),
@@ -99,5 +133,6 @@ module vcq_link_reset (
 
   assign noc_run   = noc_run_q & ~request_sync;
   assign noc_clear = ack;
+  assign noc_flush = ack & drop_sync;
 
 endmodule

@@ -30,6 +30,8 @@ module vcq_merge (
   output logic                 ar_push,
   output logic [62:0]          ar_entry,
   input  logic                 ar_full_next,
+  input  logic [3:0]           w_held,
+  input  logic [3:0][3:0]      w_held_queue,
   input  logic [15:0]          fetch_busy
 );
 
@@ -456,22 +458,32 @@ module vcq_merge (
   assign b_pop       = link_run & ~b_empty;
   assign write_error = b_pop & b_entry[0];
 
-  // Write fence per head queue, counting writes pushed and not yet answered, which a link reset loses. The
-  // fences are cleared a cycle after the link stops, from a copy of its state, because no write or response
-  // is counted while it is down.
+  // Write fence per head queue, counting writes pushed and not yet answered. A link stop loses those that the
+  // NoC side has taken, and the writes still in the write FIFO are presented after it, so while the link is
+  // down each fence is loaded with the writes of its queue that the FIFO holds. The load starts a cycle after
+  // the stop, from a copy of its state, because no write or response is counted while the link is down.
   always_ff @(posedge clk) begin
     link_was_running <= link_run;
   end
 
   for (genvar queue = 0; queue < 16; queue++) begin : g_fence
+    logic [4:0] held;
+
     assign queue_push[queue]   = w_sent[queue / 2] & (header_head[queue / 2] == queue[0]);
     assign queue_answer[queue] = b_pop & (b_entry[4:1] == 4'(queue));
     assign fence_open[queue]   = fence[queue] != 5'd31;
     assign fence_clear[queue]  = fence[queue] == 5'd0;
 
+    always_comb begin
+      held = '0;
+      for (int slot = 0; slot < 4; slot++) begin
+        held += 5'(w_held[slot] && w_held_queue[slot] == 4'(queue));
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!link_was_running) begin
-        fence[queue] <= '0;
+        fence[queue] <= held;
       end else if (queue_push[queue] != queue_answer[queue]) begin
         fence[queue] <= queue_push[queue] ? fence[queue] + 5'd1 : fence[queue] - 5'd1;
       end

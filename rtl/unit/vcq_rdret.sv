@@ -6,6 +6,8 @@ module vcq_rdret (
   input  logic         fetch_issue,
   input  logic [3:0]   fetch_id,
   output logic [15:0]  fetch_busy,
+  input  logic [1:0]   fetch_held,
+  input  logic [1:0][3:0] fetch_held_queue,
 
   input  logic         r_empty,
   input  logic [517:0] r_entry,
@@ -46,6 +48,7 @@ module vcq_rdret (
   logic [15:0] pending;
   logic [15:0] failed;
   logic [15:0] aborted;
+  logic [15:0] kept;
 
   assign entry_id    = r_entry[517:514];
   assign entry_error = r_entry[513];
@@ -140,6 +143,15 @@ module vcq_rdret (
     end
   end
 
+  // A fetch still in the fetch FIFO when the link stops is issued after it, so it stays outstanding. The
+  // others end in error.
+  always_comb begin
+    kept = '0;
+    for (int slot = 0; slot < 2; slot++) begin
+      kept |= 16'(fetch_held[slot]) << fetch_held_queue[slot];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       upper   <= 1'b0;
@@ -148,9 +160,9 @@ module vcq_rdret (
       aborted <= '0;
     end else if (!run) begin
       upper   <= 1'b0;
-      pending <= '0;
+      pending <= pending & kept;
       failed  <= '0;
-      aborted <= (aborted | pending) & ~(16'(abort_end) << planned_abort_id);
+      aborted <= (aborted | (pending & ~kept)) & ~(16'(abort_end) << planned_abort_id);
     end else begin
       upper <= data_word ? ~upper : upper;
       for (int id = 0; id < 16; id++) begin

@@ -101,11 +101,13 @@ module vcq_unit (
   logic [7:0]         part_rst_n;
   logic               core_run;
   logic               core_clear;
+  logic               core_flush;
   logic               merge_run;
   logic               rdret_run;
   logic               fetch_issue;
   logic               noc_run;
   logic               noc_clear;
+  logic               noc_flush;
 
   logic [7:0]         ss_valid;
   logic [7:0][127:0]  ss_data;
@@ -163,8 +165,15 @@ module vcq_unit (
   logic               ar_full_next;
   logic               ar_pop;
   logic [62:0]        ar_pop_entry;
+  logic [3:0]         w_held;
+  logic [3:0][574:0]  w_held_entry;
+  logic [1:0]         ar_held;
+  logic [1:0][62:0]   ar_held_entry;
+  logic [3:0][3:0]    w_held_queue;
+  logic [1:0][3:0]    ar_held_queue;
   logic               ar_empty;
-  logic               r_push;
+  logic               r_write;
+  logic               r_commit;
   logic [517:0]       r_push_entry;
   logic               r_full_next;
   logic               r_pop;
@@ -273,10 +282,12 @@ module vcq_unit (
     .noc_reset_seen_n (noc_reset_seen_n),
     .core_run         (core_run),
     .core_clear       (core_clear),
+    .core_flush       (core_flush),
     .noc_clk          (noc_clk),
     .noc_rst_n        (noc_rst_n),
     .noc_run          (noc_run),
-    .noc_clear        (noc_clear)
+    .noc_clear        (noc_clear),
+    .noc_flush        (noc_flush)
   );
 
   // The testbench may set this macro to let a stop that comes between two clock edges reach the merge and the
@@ -730,6 +741,8 @@ module vcq_unit (
     .ar_push         (ar_push),
     .ar_entry        (ar_push_entry),
     .ar_full_next    (ar_full_next),
+    .w_held          (w_held),
+    .w_held_queue    (w_held_queue),
     .fetch_busy      (fetch_busy)
   );
 
@@ -749,32 +762,46 @@ module vcq_unit (
     .read_error_gray  (read_error_gray)
   );
 
-  // crossings to clk_noc
+  // crossings to clk_noc, with the queues of the requests that they still hold
+  for (genvar slot = 0; slot < 4; slot++) begin : g_w_held
+    assign w_held_queue[slot] = w_held_entry[slot][574:571];
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_ar_held
+    assign ar_held_queue[slot] = ar_held_entry[slot][62:59];
+  end
+
   vcq_async_fifo #(.WIDTH(575), .ADDR_BITS(2)) u_w_fifo (
     .test_enable  (scan_en),
     .wr_clk       (core_clk),
-    .wr_clear     (core_clear),
+    .wr_clear     (core_flush),
     .wr_write     (1'b0),
     .wr_push      (w_push),
+    .wr_commit    (1'b0),
     .wr_data      (w_push_entry),
     .wr_full      (),
     .wr_full_next (w_full_next),
+    .wr_held      (w_held),
+    .wr_entries   (w_held_entry),
     .rd_clk       (noc_clk),
-    .rd_clear     (noc_clear),
+    .rd_clear     (noc_flush),
     .rd_pop       (w_pop),
     .rd_data      (w_pop_entry),
     .rd_empty     (w_empty)
   );
 
-  vcq_async_fifo #(.WIDTH(5), .ADDR_BITS(3), .SPARE(1)) u_b_fifo (
+  vcq_async_fifo #(.WIDTH(5), .ADDR_BITS(3), .SPARE(2)) u_b_fifo (
     .test_enable  (scan_en),
     .wr_clk       (noc_clk),
     .wr_clear     (noc_clear),
     .wr_write     (1'b0),
     .wr_push      (b_push),
+    .wr_commit    (1'b0),
     .wr_data      (b_push_entry),
     .wr_full      (),
     .wr_full_next (b_full_next),
+    .wr_held      (),
+    .wr_entries   (),
     .rd_clk       (core_clk),
     .rd_clear     (core_clear),
     .rd_pop       (b_pop),
@@ -785,14 +812,17 @@ module vcq_unit (
   vcq_async_fifo #(.WIDTH(63), .ADDR_BITS(1)) u_ar_fifo (
     .test_enable  (scan_en),
     .wr_clk       (core_clk),
-    .wr_clear     (core_clear),
+    .wr_clear     (core_flush),
     .wr_write     (1'b0),
     .wr_push      (ar_push),
+    .wr_commit    (1'b0),
     .wr_data      (ar_push_entry),
     .wr_full      (),
     .wr_full_next (ar_full_next),
+    .wr_held      (ar_held),
+    .wr_entries   (ar_held_entry),
     .rd_clk       (noc_clk),
-    .rd_clear     (noc_clear),
+    .rd_clear     (noc_flush),
     .rd_pop       (ar_pop),
     .rd_data      (ar_pop_entry),
     .rd_empty     (ar_empty)
@@ -802,11 +832,14 @@ module vcq_unit (
     .test_enable  (scan_en),
     .wr_clk       (noc_clk),
     .wr_clear     (noc_clear),
-    .wr_write     (1'b0),
-    .wr_push      (r_push),
+    .wr_write     (r_write),
+    .wr_push      (1'b0),
+    .wr_commit    (r_commit),
     .wr_data      (r_push_entry),
     .wr_full      (),
     .wr_full_next (r_full_next),
+    .wr_held      (),
+    .wr_entries   (),
     .rd_clk       (core_clk),
     .rd_clear     (core_clear),
     .rd_pop       (r_pop),
@@ -856,7 +889,8 @@ module vcq_unit (
     .ar_empty    (ar_empty),
     .ar_entry    (ar_pop_entry),
     .ar_pop      (ar_pop),
-    .r_push      (r_push),
+    .r_write     (r_write),
+    .r_commit    (r_commit),
     .r_entry     (r_push_entry),
     .r_full_next (r_full_next),
     .axi_arid    (axi_arid),
@@ -887,6 +921,8 @@ module vcq_unit (
     .fetch_issue (fetch_issue),
     .fetch_id    (ar_push_entry[62:59]),
     .fetch_busy  (fetch_busy),
+    .fetch_held  (ar_held),
+    .fetch_held_queue (ar_held_queue),
     .r_empty     (r_empty),
     .r_entry     (r_pop_entry),
     .r_pop       (r_pop),
