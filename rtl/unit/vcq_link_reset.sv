@@ -24,6 +24,7 @@ module vcq_link_reset (
   logic        core_run_q;
   logic        request;
   logic        ack_sync;
+  logic        ack_seen;
   logic        request_sync;
   logic        ack;
   logic        noc_need;
@@ -44,20 +45,23 @@ module vcq_link_reset (
   assign request = state[0];
 
   // A reset in the release waits there for the acknowledge to fall, so that no clear follows an acknowledge
-  // of the round before, when the NoC side may already run again.
+  // of the round before, when the NoC side may already run again. The request is held for one edge after the
+  // acknowledge is seen, so that the clear lasts two edges, the second of them with the NoC side's last read
+  // pointer settled through its synchronizers even when one bit of it was late.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       state <= (state == RELEASE && ack_sync) ? RELEASE : REQUEST;
     end else begin
       case (state)
         IDLE:    if (trigger || owed) state <= REQUEST;
-        REQUEST: if (ack_sync && !trigger) state <= RELEASE;
+        REQUEST: if (ack_sync && ack_seen && !trigger) state <= RELEASE;
         RELEASE: if (!ack_sync) state <= IDLE;
         default: state <= REQUEST;
       endcase
     end
 
     core_run_q <= !trigger && !owed && state == IDLE;
+    ack_seen   <= ack_sync;
   end
 
   // Requests still in the write and fetch FIFOs are dropped only by a round that follows a core reset. After a

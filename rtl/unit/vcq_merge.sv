@@ -30,6 +30,8 @@ module vcq_merge (
   output logic                 ar_push,
   output logic [62:0]          ar_entry,
   input  logic                 ar_full_next,
+  input  logic                 fence_load,
+  input  logic                 fence_drop,
   input  logic [3:0]           w_held,
   input  logic [3:0][3:0]      w_held_queue,
   input  logic [15:0]          fetch_busy
@@ -79,7 +81,8 @@ module vcq_merge (
   logic [7:0][ADDRESS_COPIES:0] ar_select;
   logic [7:0]         ar_sent;
 
-  logic               link_was_running;
+  logic               load;
+  logic               load_empty;
   logic [15:0][4:0]   fence;
   logic [15:0]        fence_open;
   logic [15:0]        fence_clear;
@@ -459,11 +462,13 @@ module vcq_merge (
   assign write_error = b_pop & b_entry[0];
 
   // Write fence per head queue, counting writes pushed and not yet answered. A link stop loses those that the
-  // NoC side has taken, and the writes still in the write FIFO are presented after it, so while the link is
-  // down each fence is loaded with the writes of its queue that the FIFO holds. The load starts a cycle after
-  // the stop, from a copy of its state, because no write or response is counted while the link is down.
+  // NoC side has taken, and the writes still in the write FIFO are presented after it, so each fence is loaded
+  // with the writes of its queue that the FIFO holds, at the clear of the round, when the NoC side is stopped
+  // and its read pointer has settled. A round that drops the FIFO's contents loads zero. The load follows the
+  // clear a cycle late, from a copy near the fences.
   always_ff @(posedge clk) begin
-    link_was_running <= link_run;
+    load       <= fence_load;
+    load_empty <= fence_drop;
   end
 
   for (genvar queue = 0; queue < 16; queue++) begin : g_fence
@@ -482,8 +487,8 @@ module vcq_merge (
     end
 
     always_ff @(posedge clk) begin
-      if (!link_was_running) begin
-        fence[queue] <= held;
+      if (load) begin
+        fence[queue] <= load_empty ? 5'd0 : held;
       end else if (queue_push[queue] != queue_answer[queue]) begin
         fence[queue] <= queue_push[queue] ? fence[queue] + 5'd1 : fence[queue] - 5'd1;
       end

@@ -6,6 +6,8 @@ module vcq_rdret (
   input  logic         fetch_issue,
   input  logic [3:0]   fetch_id,
   output logic [15:0]  fetch_busy,
+  input  logic         fetch_load,
+  input  logic         fetch_drop,
   input  logic [1:0]   fetch_held,
   input  logic [1:0][3:0] fetch_held_queue,
 
@@ -49,6 +51,8 @@ module vcq_rdret (
   logic [15:0] failed;
   logic [15:0] aborted;
   logic [15:0] kept;
+  logic        load;
+  logic        load_empty;
 
   assign entry_id    = r_entry[517:514];
   assign entry_error = r_entry[513];
@@ -143,13 +147,19 @@ module vcq_rdret (
     end
   end
 
-  // A fetch still in the fetch FIFO when the link stops is issued after it, so it stays outstanding. The
-  // others end in error.
+  // A fetch still in the fetch FIFO at the clear of a round is issued after it, so it stays outstanding,
+  // unless the round drops the FIFO's contents. The others end in error. The clear is taken a cycle late, as
+  // in the fences.
   always_comb begin
     kept = '0;
     for (int slot = 0; slot < 2; slot++) begin
       kept |= 16'(fetch_held[slot]) << fetch_held_queue[slot];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    load       <= fetch_load;
+    load_empty <= fetch_drop;
   end
 
   always_ff @(posedge clk) begin
@@ -160,9 +170,13 @@ module vcq_rdret (
       aborted <= '0;
     end else if (!run) begin
       upper   <= 1'b0;
-      pending <= pending & kept;
       failed  <= '0;
-      aborted <= (aborted | (pending & ~kept)) & ~(16'(abort_end) << planned_abort_id);
+      if (load) begin
+        pending <= load_empty ? '0 : pending & kept;
+        aborted <= (aborted | (load_empty ? pending : pending & ~kept)) & ~(16'(abort_end) << planned_abort_id);
+      end else begin
+        aborted <= aborted & ~(16'(abort_end) << planned_abort_id);
+      end
     end else begin
       upper <= data_word ? ~upper : upper;
       for (int id = 0; id < 16; id++) begin

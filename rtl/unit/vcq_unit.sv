@@ -741,6 +741,8 @@ module vcq_unit (
     .ar_push         (ar_push),
     .ar_entry        (ar_push_entry),
     .ar_full_next    (ar_full_next),
+    .fence_load      (core_clear),
+    .fence_drop      (core_flush),
     .w_held          (w_held),
     .w_held_queue    (w_held_queue),
     .fetch_busy      (fetch_busy)
@@ -921,6 +923,8 @@ module vcq_unit (
     .fetch_issue (fetch_issue),
     .fetch_id    (ar_push_entry[62:59]),
     .fetch_busy  (fetch_busy),
+    .fetch_load  (core_clear),
+    .fetch_drop  (core_flush),
     .fetch_held  (ar_held),
     .fetch_held_queue (ar_held_queue),
     .r_empty     (r_empty),
