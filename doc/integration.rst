@@ -170,7 +170,8 @@ R       ``axi_rready``                                                        ``
 ``axi_awlen``, ``awsize``, ``awburst``, ``awlock``, ``wlast``, ``arsize``, ``arburst`` and ``arlock`` are
 constants, because a write is always a single-beat burst of 64 bytes and a fetch an INCR burst of 64-byte beats.
 ``axi_bresp[0]`` and ``axi_rresp[0]`` are not read. ``axi_rready`` rises only in the cycle after an R beat is
-first offered, so the unit takes at most one R beat in two ``clk_noc`` cycles. All valids and readies are
+first offered, and not in the two cycles after a beat is taken, so the unit takes at most one R beat in three
+``clk_noc`` cycles. All valids and readies are
 low while ``rst_noc_n`` is asserted.
 
 No register of the unit is reachable from the NoC. The AXI attributes and the address offsets of the partitions
@@ -373,9 +374,10 @@ Reset             Minimum length                           Clears
 ``rst_core_n``    16 ``clk_core`` cycles, ``clk_noc``      partitions, edge registers, the core side of merge
                   running                                  and read return, configuration, BIST engine and
                                                            error counts
-``rst_noc_n``     20 ``clk_noc`` cycles, ``clk_core``      the AXI side and the requests queued for AXI, with
-                  running                                  the write fence opened and outstanding fetches ended
-                                                           in error
+``rst_noc_n``     20 ``clk_noc`` cycles, ``clk_core``      the AXI side and the requests that it has taken
+                  running                                  from the crossing FIFOs, with those fetches ended
+                                                           in error, and the requests still queued in the unit
+                                                           presented after the reset
 ``jtag_trst_n``   10 ns, with or without TCK               the TAP and ``BIST_CTRL``, asynchronously
 ================= ======================================== =====================================================
 

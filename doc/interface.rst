@@ -255,8 +255,8 @@ after the previous fetch of its queue has ended, and a write of a queue waits wh
 outstanding. Fetches of different partitions are issued round-robin: once a fetch of partition ``p`` has been
 issued, every other partition with a fetch waiting at the unit has one issued before the next fetch of ``p``.
 After a core reset, the unit issues no new write until every write that it issued before the
-reset has received its B response, whatever its ID. A write that is being assembled when ``rst_noc_n`` asserts is completed after the reset, and a later
-fetch of its queue still waits for its B response. The NoC side keeps at most three fetches and 31 writes of one
+reset has received its B response, whatever its ID. A write that is being assembled or queued in the unit when ``rst_noc_n`` asserts, and that the NoC side
+has not yet taken, is presented after the reset, and a later fetch of its queue still waits for its B response. The NoC side keeps at most three fetches and 31 writes of one
 ID outstanding on AXI, counting those issued before a core reset, so after core resets a fetch may wait for the R
 responses of earlier fetches of its ID. Each R beat gives two read-return words, bits 255:0 first. Each head has at most one fetch
 outstanding, and words of the fetches of the two heads of one partition may alternate, two words at a time,
@@ -362,14 +362,18 @@ Reset             Minimum length    Clears, and what is lost
                   ``clk_noc``       queued requests and beats in the receive buffers are lost. Writes not
                   running           yet taken by the NoC side are dropped; one already on AXI is completed.
                                     B and R responses of earlier transactions are dropped.
-``rst_noc_n``     20 ``clk_noc``    the AXI side and, through the crossing FIFOs, every request queued for
-                  cycles, with      AXI. Those writes are lost, the write fence opens, and each outstanding
-                  ``clk_core``      fetch ends in error at its partition. B and R responses not yet passed
-                  running           to the core side are dropped, and their errors are not counted. Only
-                                    responses accepted fewer than 10 ``clk_noc`` cycles before the
-                                    assertion can be dropped. Partitions are not reset. AXI valid and
-                                    ready outputs stay low during the reset. The AXI subordinate must be
-                                    reset with it, or answer no transaction issued before it.
+``rst_noc_n``     20 ``clk_noc``    the AXI side, with the requests that it has taken from the crossing
+                  cycles, with      FIFOs: on each of AW and AR the one presented and at most one waiting
+                  ``clk_core``      behind it. Those writes are lost, and each outstanding fetch that is
+                  running           not still queued in the unit ends in error at its partition. Requests
+                                    still queued in the unit are presented after the reset, each once and
+                                    in order, and the write fence counts the queued writes. B and R
+                                    responses not yet passed to the core side are dropped, and their
+                                    errors are not counted. Only responses accepted fewer than 12
+                                    ``clk_noc`` cycles before the assertion can be dropped. Partitions are
+                                    not reset. AXI valid and ready outputs stay low during the reset. The
+                                    AXI subordinate must be reset with it, or answer no transaction issued
+                                    before it.
 ``jtag_trst_n``   10 ns, with or    the TAP, asynchronously, and ``BIST_CTRL`` (Test-Logic-Reset does not
                   without TCK       clear it). The TAP acts on the first rising TCK edge after the release.
                                     A BIST run in progress continues.

@@ -528,11 +528,15 @@ fetch       core to NoC    2         63      ID, address, burst length, attribut
 read        NoC to core    2         518     R ID, error, last, data
 =========== ============== ========= ======= ==================================================
 
-The NoC side registers each B response as it arrives and pushes it in the next cycle, so the response FIFO keeps
-one entry spare and takes a response while at most 6 entries are in use. The read side raises ``axi_rready`` in the
-cycle after an R beat is first offered, and the beat is written into the read FIFO and pushed in that cycle unless
-it is dropped. R therefore takes a beat in every second NoC cycle at most. The push and the entry gates of the read
-FIFO are decided from the registered ready and R fields, not from ``axi_rvalid``.
+The NoC side registers each B response as it arrives, decides in the next cycle whether to drop it, and pushes it
+in the cycle after from a second register, so the response FIFO keeps two entries spare and takes a response while
+at most 5 entries are in use. The read side raises ``axi_rready`` in the cycle after an R beat is first offered,
+and the beat is written into the read FIFO in that cycle unless it is dropped. The write leaves the FIFO's write
+pointer alone. Two cycles later a commit advances the pointer and so makes the beat visible to the core side, and
+the ready stays low until then, so R takes a beat in every third NoC cycle at most. That is still faster than the
+read return passes beats on (one in four core cycles). The write, the commit and the entry gates of the read FIFO
+are decided from the registered ready and R fields, not from ``axi_rvalid``. The two registers of a response and
+the two of a commit are cleared by the NoC reset, for the reason given in Resets.
 
 Each port adds its offset to the upper 34 bits of its header address in a register of its own, the target
 address, and the write and fetch selects read that register instead of an adder. A select comes two cycles after
@@ -554,7 +558,9 @@ registers, and after the clock tree of run U10 the request stages reached the he
 of the port's ready flop, so that the flop driving the spine drives nothing else.
 
 The write fence keeps a counter for each of the 16 head queues. A counter is incremented when a write enters the
-write FIFO and decremented by its B response, and it is held at zero while the crossings are stopped. A fetch
+write FIFO and decremented by its B response. At the clear of a link round (Resets) it is loaded with the writes of
+its queue that the write FIFO still holds, which are presented after the round, or with zero in a round that drops
+them. A fetch
 enters the fetch FIFO once the counter of its queue is zero and no earlier fetch of its queue is outstanding or
 still to be ended in error. A request port holds either one beat or one waiting fetch and takes no further header
 meanwhile, so a fetch never waits behind a write of its own partition in the assembler. A write of a queue waits
@@ -648,9 +654,10 @@ Register                 Module             Bits      Meaning
 ======================== ================== ========= ==========================================================
 
 Each entry word is loaded through a clock gate of its own, whose enable is the pop while the write index points
-at that entry. The flags, the read index and its copies are reset. When the NoC side stops, an entry that
-waits behind the presented one is dropped and its count taken back in the same cycle, as if the request had
-stayed in the FIFO that the handshake then clears. The presented request is completed. No request is presented
+at that entry. The flags, the read index and its copies are reset. When the NoC side stops for a core reset, an entry
+that waits behind the presented one is dropped and its count taken back in the same cycle, as if the request had
+stayed in the FIFO that the handshake then clears. The presented request is completed. A NoC reset clears the
+entries' flags, and the requests in them are lost. No request is presented
 for the first time later than the cycle after the NoC side stops, as the interface manual requires (Resets).
 The unit bench reaches this case in ``reset_waiting`` (Verification), and ``make unit-tests`` covers it as well.
 The read-return test holds AR through a core reset with a fetch waiting behind the presented one and checks that
@@ -1155,7 +1162,18 @@ leaves only 40% of the period outside for ``rst_n`` (Timing budgets), which a pa
 meet. The eight stages are alike and are kept as modules of their own, so that synthesis does not merge them into one.
 One cycle with ``rst_n`` low clears a partition.
 
+The merge, the configuration registers, the read return with its stages and the core side of ``vcq_link_reset``
+take ``func_rst_n``, which is the synchronized ``rst_core_n``, or the BIST hold, passed through one more two-stage
+synchronizer (``u_func_reset_sync``). This logic therefore enters reset at one ``clk_core`` edge, the edge at which
+the link stops, and none of its flops samples the asynchronous assertion.
+
 The valid and ready outputs of the unit's AXI ports are gated by the synchronized NoC reset, which asserts at once.
+A subordinate in reset drops ``axi_rvalid`` and ``axi_bvalid`` and may change every other R and B signal at the same
+moment, which can be before the unit's own reset reaches its flops. An R beat or B response therefore reaches the
+core side only two ``clk_noc`` edges after the edge that took it, through two flops that the NoC reset clears. A
+reset that asserted before the taking edge has reached the second flop by the next edge, because every path from
+``rst_noc_n`` is bounded to one ``clk_noc`` period (800 ps), so a beat or response that the subordinate withdrew is
+never made visible.
 
 One domain alone
 ~~~~~~~~~~~~~~~~
@@ -1166,18 +1184,27 @@ follows.
 * Each crossing FIFO is cleared from either side, and each side takes the reset of the other through a
   synchronizer. The side in reset stops using the crossings, the other side stops reading and writing and
   acknowledges, and each side clears only its own pointers while the other side is stopped. A FIFO pointer is not
-  reset by its domain's reset, only by the handshake.
+  reset by its domain's reset, only by the handshake. The response and read FIFOs are cleared in every round. The
+  write and fetch FIFOs are cleared only in a round that follows a core reset (the drop flag below). After a NoC
+  reset alone they keep their pointers, so the requests that the NoC side had not yet taken are presented after
+  the round, in order, and only those in its output buffers are lost.
 * One request and acknowledge handshake in ``vcq_link_reset`` serves all crossings. Its core side has the states
   below. The NoC side registers the request as seen through its synchronizer as its acknowledge, clears its pointers
   while the acknowledge is high, and runs again one cycle after the request, the acknowledge and its own request bit
   have all fallen. Each NoC reset sets a request bit for a round, which is cleared once the NoC side acknowledges a
   request after the reset. The core side takes ``rst_noc_n`` through a reset synchronizer of its own, which asserts at
   once and is followed by a two-stage synchronizer, and that request bit through a synchronizer.
-* While the core side does not run, every fence counter is held at zero and every outstanding fetch is marked to
-  end in error. The read return ends these fetches at their partitions one at a time, with or without the
-  crossings. Requests are assembled on the core side, and one that was half assembled is completed after the
-  round. A write is one beat, and no write is cut. A write that the assembler holds through the round enters the
-  write FIFO after it and is counted by the fence then, and its port takes no fetch while it holds the write.
+* At the clear of the round, each fence counter is loaded with the writes of its queue that the write FIFO holds,
+  and every outstanding fetch that is not still in the fetch FIFO is marked to end in error. In a round that drops
+  the FIFOs' contents, the counters are loaded with zero and every outstanding fetch is marked. Both loads read the
+  FIFOs through the core side's synchronized copies of the NoC read pointers. The request is held one edge after
+  the acknowledge is seen, so the clear lasts two edges, and at the second of them a pointer bit that was one edge
+  late through its synchronizer has arrived. The NoC side reads the FIFOs again no earlier than four ``clk_noc``
+  edges after the core side leaves request, so the loads see the pointers at which it stopped. The read return ends
+  the marked fetches at their partitions one at a time, with or without the crossings. Requests are assembled on
+  the core side, and one that was half assembled is completed after the round. A write is one beat, and no write
+  is cut. A write that the assembler holds through the round enters the write FIFO after it and is counted by the
+  fence then, and its port takes no fetch while it holds the write.
 * While the NoC side does not run, it marks the writes outstanding on AXI and the read bursts outstanding on each
   ID as stale and drops their responses (Top level). A write or fetch already presented on AXI is completed, and
   one that waits behind it in an output buffer is dropped.
@@ -1186,24 +1213,35 @@ follows.
 Core state  Meaning
 =========== ======================================================================================================
 idle        The crossings are in use from the cycle after entry. The core side enters request when its logic is in
-            reset (``rst_core_n`` or the BIST hold), while ``rst_noc_n`` is seen asserted, or when the NoC request
-            bit is seen.
+            reset (``rst_core_n`` or the BIST hold), while ``rst_noc_n`` is seen asserted, when the NoC request
+            bit is seen, or while a drop is owed.
 request     The request is high, and the core side stops using the crossings. While it sees the acknowledge it
-            clears its pointers (write pointers of the write and fetch FIFOs, read pointers of the response and read
-            FIFOs). It enters release once it sees the acknowledge and none of the reasons above is left.
+            clears the read pointers of the response and read FIFOs, and with the drop flag also the write pointers
+            of the write and fetch FIFOs. It enters release once it has seen the acknowledge at two edges and none
+            of the reasons above is left.
 release     The request is low, and the core side still does not use the crossings. It enters idle once it sees
-            the acknowledge fall. A core reset takes it back to request, where it finds its pointers still
-            cleared.
+            the acknowledge fall, or request if its logic is then in reset.
 =========== ======================================================================================================
 
 The core side runs again only in idle, after it has seen the acknowledge fall. The message model checks this
 handshake (Mombasa-VCQ protocol models, Message model), and it found that a core side which used the crossings
 again during release could be reset there while it still saw the acknowledge of the last round. It then cleared
 its pointers at once, while the NoC side could already be running (Mombasa-VCQ protocol models, Counterexamples,
-C8). Because the core side now leaves the crossings alone in release, a core reset there finds its pointers still
-cleared from that round, and the clear that it makes in request changes nothing. The NoC pointers are cleared
-before the acknowledge falls and cross through synchronizers of the same depth, so they have settled in the core
-side's view by the time it runs.
+C8). The core side therefore leaves the crossings alone in release, and a core reset there waits in release until
+the acknowledge is seen low before it enters request, so no clear acts on the acknowledge of an earlier round. The
+NoC pointers are cleared before the acknowledge falls and cross through synchronizers of the same depth, so they
+have settled in the core side's view by the time it runs.
+
+Which rounds drop the contents of the write and fetch FIFOs is decided on the core side by two flags. A core reset
+sets ``owed``. The drop flag is set from ``owed`` in idle and request, and it crosses to the NoC side through a
+synchronizer like the request, where it qualifies the NoC side's clear of those two FIFOs. The drop flag falls at
+the last edge of release, and ``owed`` falls with it when the round just ended dropped. A core reset in release
+thus leaves the drop flag as it is for the round that is ending and is owed to the next round, which idle enters
+at once. While ``owed`` is set the core side does not run, so it never runs between a core reset and the round
+that drops what was queued before it, however short the reset. The drop flag rises only while the NoC side is
+stopped or together with the request, and falls only after the acknowledge has fallen. A rise reaches the NoC side
+through a synchronizer of the request's depth, at least one ``clk_core`` period before the request of that round
+falls, so the NoC side clears with it at the last edge of its acknowledge at the latest.
 
 The crossings are in use again at most 7.65 ns (8.6 ``clk_core`` cycles) after the core side enters release. The
 NoC side sees the request fall within three ``clk_noc`` periods (2.40 ns) and drops its acknowledge at its next
@@ -1240,6 +1278,11 @@ ns) and drops its acknowledge (0.80 ns), the core side sees that (2.67 ns) and e
 ns), and the handshake above follows from the NoC side seeing the request. This takes up to 14.32 ns, 17.9
 ``clk_noc`` cycles, with the 2.67 ns, and it is the longest case. The request bit is seen by the core side within
 0.80 + 2.67 = 3.47 ns, well inside it.
+
+A core reset that asserts in release waits there for the round in progress to end and then enters request, which
+takes up to the same 7.65 ns before the handshake above. The drop that it asks for is owed to that next round,
+which drops the queued requests whether or not the reset has ended by then, and the core side does not run before
+it. This case therefore sets no minimum length.
 
 The partitions, the spine stages and the fence counters clear within a few cycles of the synchronized reset, well
 inside the handshake. Minimum lengths of 16 ``clk_core`` and 20 ``clk_noc`` cycles, with the other clock running,
