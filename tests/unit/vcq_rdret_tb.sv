@@ -32,19 +32,26 @@ module vcq_rdret_tb;
 
   // fetch issue, the read FIFOs, the AXI read side and the read return
   logic         core_rst_n;
+  logic         func_rst_n;
   logic         noc_rst_n;
   logic         noc_reset_seen_n;
   logic         core_run;
   logic         core_clear;
+  logic         core_flush;
   logic         noc_run;
   logic         noc_clear;
+  logic         noc_flush;
   logic         ar_push = 1'b0;
   logic [62:0]  ar_push_entry = '0;
   logic         ar_full;
   logic         ar_pop;
   logic [62:0]  ar_pop_entry;
   logic         ar_empty;
-  logic         r_push;
+  logic [1:0]   ar_held;
+  logic [1:0][62:0] ar_held_entry;
+  logic [1:0][3:0]  ar_held_queue;
+  logic         r_write;
+  logic         r_commit;
   logic [517:0] r_push_entry;
   logic         r_full_next;
   logic         r_pop;
@@ -72,6 +79,7 @@ module vcq_rdret_tb;
   logic [3:0]   axi_arqos;
   logic         axi_arvalid;
   logic         axi_arready = 1'b1;
+  int           ar_ready_percent = 100;
   logic [3:0]   axi_rid = '0;
   logic [511:0] axi_rdata = '0;
   logic [1:0]   axi_rresp = '0;
@@ -82,37 +90,45 @@ module vcq_rdret_tb;
   vcq_reset_sync u_core_reset (.clk(core_clk), .arst_n(rst_core_n), .test_mode(1'b0), .rst_n(core_rst_n));
   vcq_reset_sync u_noc_reset (.clk(noc_clk), .arst_n(rst_noc_n), .test_mode(1'b0), .rst_n(noc_rst_n));
   vcq_reset_sync u_noc_seen (.clk(core_clk), .arst_n(rst_noc_n), .test_mode(1'b0), .rst_n(noc_reset_seen_n));
+  vcq_sync u_func_reset (.clk(core_clk), .async_in(core_rst_n), .sync_out(func_rst_n));
 
   vcq_link_reset u_link (
-    .core_clk (core_clk), .core_rst_n (core_rst_n), .noc_reset_seen_n (noc_reset_seen_n),
-    .core_run (core_run), .core_clear (core_clear),
-    .noc_clk (noc_clk), .noc_rst_n (noc_rst_n), .noc_run (noc_run), .noc_clear (noc_clear)
+    .core_clk (core_clk), .core_rst_n (func_rst_n), .noc_reset_seen_n (noc_reset_seen_n),
+    .core_run (core_run), .core_clear (core_clear), .core_flush (core_flush),
+    .noc_clk (noc_clk), .noc_rst_n (noc_rst_n), .noc_run (noc_run), .noc_clear (noc_clear), .noc_flush (noc_flush)
   );
 
   vcq_async_fifo #(.WIDTH(63), .ADDR_BITS(1)) u_ar_fifo (
-    .test_enable (1'b0), .wr_clk (core_clk), .wr_clear (core_clear), .wr_write (1'b0), .wr_push (ar_push),
-    .wr_data (ar_push_entry), .wr_full (ar_full), .wr_full_next (), .rd_clk (noc_clk), .rd_clear (noc_clear),
-    .rd_pop (ar_pop), .rd_data (ar_pop_entry), .rd_empty (ar_empty)
+    .test_enable (1'b0), .wr_clk (core_clk), .wr_clear (core_flush), .wr_write (1'b0), .wr_push (ar_push),
+    .wr_commit (1'b0), .wr_data (ar_push_entry), .wr_full (ar_full), .wr_full_next (), .wr_held (ar_held),
+    .wr_entries (ar_held_entry), .rd_clk (noc_clk), .rd_clear (noc_flush), .rd_pop (ar_pop),
+    .rd_data (ar_pop_entry), .rd_empty (ar_empty)
   );
 
+  for (genvar slot = 0; slot < 2; slot++) begin : g_held
+    assign ar_held_queue[slot] = ar_held_entry[slot][62:59];
+  end
+
   vcq_async_fifo #(.WIDTH(518), .ADDR_BITS(1), .SLICE(64)) u_r_fifo (
-    .test_enable (1'b0), .wr_clk (noc_clk), .wr_clear (noc_clear), .wr_write (1'b0), .wr_push (r_push),
-    .wr_data (r_push_entry), .wr_full (), .wr_full_next (r_full_next), .rd_clk (core_clk),
-    .rd_clear (core_clear), .rd_pop (r_pop), .rd_data (r_pop_entry), .rd_empty (r_empty)
+    .test_enable (1'b0), .wr_clk (noc_clk), .wr_clear (noc_clear), .wr_write (r_write), .wr_push (1'b0),
+    .wr_commit (r_commit), .wr_data (r_push_entry), .wr_full (), .wr_full_next (r_full_next), .wr_held (),
+    .wr_entries (), .rd_clk (core_clk), .rd_clear (core_clear), .rd_pop (r_pop), .rd_data (r_pop_entry),
+    .rd_empty (r_empty)
   );
 
   vcq_axi_read u_axi_read (
     .clk (noc_clk), .rst_n (noc_rst_n), .test_enable (1'b0), .link_run (noc_run),
     .ar_empty (ar_empty), .ar_entry (ar_pop_entry), .ar_pop (ar_pop),
-    .r_push (r_push), .r_entry (r_push_entry), .r_full_next (r_full_next),
+    .r_write (r_write), .r_commit (r_commit), .r_entry (r_push_entry), .r_full_next (r_full_next),
     .axi_arid, .axi_araddr, .axi_arlen, .axi_arsize, .axi_arburst, .axi_arlock, .axi_arcache, .axi_arprot,
     .axi_arqos, .axi_arvalid, .axi_arready, .axi_rid, .axi_rdata, .axi_rresp, .axi_rlast, .axi_rvalid,
     .axi_rready
   );
 
   vcq_rdret u_rdret (
-    .clk (core_clk), .rst_n (core_rst_n), .link_run (core_run),
+    .clk (core_clk), .rst_n (func_rst_n), .link_run (core_run),
     .fetch_issue (ar_push), .fetch_id (ar_push_entry[62:59]), .fetch_busy (fetch_busy),
+    .fetch_load (core_clear), .fetch_drop (core_flush), .fetch_held (ar_held), .fetch_held_queue (ar_held_queue),
     .r_empty (r_empty), .r_entry (r_pop_entry), .r_pop (r_pop),
     .rr_valid (rr_valid_raw), .rr_last (rr_last_raw), .rr_head (rr_head_raw), .rr_data (rr_data_raw),
     .read_error (read_error)
@@ -120,7 +136,7 @@ module vcq_rdret_tb;
 
   for (genvar side = 0; side < 2; side++) begin : g_side
     vcq_rr_stage u_stage (
-      .clk (core_clk), .rst_n (core_rst_n), .test_enable (1'b0),
+      .clk (core_clk), .rst_n (func_rst_n), .test_enable (1'b0),
       .valid_in (rr_valid_raw[4 * side +: 4]), .last_in (rr_last_raw[4 * side +: 4]), .head_in (rr_head_raw),
       .data_in (rr_data_raw), .valid_out (rr_valid[side]), .last_out (rr_last[side]), .head_out (rr_head[side]),
       .data_out (rr_data[side])
@@ -151,9 +167,16 @@ module vcq_rdret_tb;
     return data;
   endfunction
 
+  // the merge grants a fetch in the first cycle of the link and pushes it at the next edge at the earliest
+  logic core_run_before = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_run_before <= core_run;
+  end
+
   task automatic issue(int queue, int beats, int error_beat);
     @(negedge core_clk);
-    while (!core_run || ar_full || fetch_busy[queue] || fetch[queue].open) @(negedge core_clk);
+    while (!core_run || !core_run_before || ar_full || fetch_busy[queue] || fetch[queue].open) @(negedge core_clk);
     fetch[queue]  = '{1'b1, beats, error_beat, serial, 0, 1'b0};
     ar_push       = 1'b1;
     ar_push_entry = {4'(queue), 40'(serial) << 11, 8'(beats - 1), 11'd0};
@@ -194,6 +217,7 @@ module vcq_rdret_tb;
   end
 
   always @(negedge noc_clk) begin
+    axi_arready <= $urandom_range(99) < ar_ready_percent;
     if (!rst_noc_n) begin
       axi_rvalid <= 1'b0;
     end else if (!axi_rvalid || r_taken) begin
@@ -220,7 +244,7 @@ module vcq_rdret_tb;
   // the partitions' side of the read return
   always @(posedge core_clk) begin
     if (read_error) read_errors++;
-    if (!core_rst_n) begin
+    if (!func_rst_n) begin
       for (int queue = 0; queue < 16; queue++) fetch[queue].open = 1'b0;
     end else begin
       for (int part = 0; part < 8; part++) begin
@@ -258,6 +282,35 @@ module vcq_rdret_tb;
         end
       end
       if ($countones(rr_valid_raw | rr_last_raw) > 1) note_error("two partitions on the read return in one cycle");
+    end
+  end
+
+  // Fetch FIFO contents by queue. A fetch that the NoC side has taken from it when it stops may end in
+  // error; one still in it is issued after the round and must return its data.
+  int ar_model[$];
+  int kept_fetches = 0;
+
+  always @(posedge core_clk) begin
+    if (core_flush) begin
+      ar_model.delete();
+    end else if (ar_push) begin
+      ar_model.push_back(int'(ar_push_entry[62:59]));
+    end
+  end
+
+  always @(posedge noc_clk) begin
+    if (ar_pop) void'(ar_model.pop_front());
+  end
+
+  always @(negedge noc_run) begin
+    for (int queue = 0; queue < 16; queue++) begin
+      int found[$];
+      found = ar_model.find_first_index(item) with (item == queue);
+      if (found.size() == 0) begin
+        fetch[queue].lost = fetch[queue].open;
+      end else if (fetch[queue].open) begin
+        kept_fetches++;
+      end
     end
   end
 
@@ -313,6 +366,8 @@ module vcq_rdret_tb;
   initial begin
     int seed;
     int errors_before;
+    int kept_before_random;
+    bit resets_done;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     #4.1 rst_noc_n = 1'b1;
@@ -394,8 +449,8 @@ module vcq_rdret_tb;
 
     // a core reset while AR is held: the fetch waiting behind the presented one is dropped with its count, so
     // later fetches of both IDs return their data
+    ar_ready_percent = 0;
     @(negedge noc_clk);
-    axi_arready = 1'b0;
     plan_error[serial] = -1;
     issue(5, 4, -1);
     plan_error[serial] = -1;
@@ -408,8 +463,7 @@ module vcq_rdret_tb;
     repeat (16) @(posedge core_clk);
     #0.1 rst_core_n = 1'b1;
     repeat (100) @(posedge core_clk);
-    @(negedge noc_clk);
-    axi_arready = 1'b1;
+    ar_ready_percent = 100;
     repeat (100) @(posedge core_clk);
     for (int round = 0; round < 4; round++) begin
       plan_error[serial] = -1;
@@ -419,6 +473,77 @@ module vcq_rdret_tb;
     end
     wait_quiet(20000);
     finish_test("core reset with a fetch waiting behind a held AR");
+
+    // a NoC reset with two fetches in the AR buffer and two in the fetch FIFO: the first two end in error,
+    // the others stay outstanding through the round and return their data, whenever AR is ready after it
+    for (int round = 0; round < 8; round++) begin
+      int kept_before;
+      ar_ready_percent = 0;
+      for (int queue = 2; queue <= 8; queue += 2) begin
+        plan_error[serial] = -1;
+        issue(queue + round % 2, 4 + 4 * (queue % 3), -1);
+      end
+      repeat (30) @(posedge core_clk);
+      if (ar_held != 2'b11 || ar_model.size() != 2) note_error($sformatf("fetch FIFO holds %b", ar_held));
+      errors_before = error_ends;
+      kept_before   = kept_fetches;
+      #(0.17 + 0.05 * round) rst_noc_n = 1'b0;
+      repeat (20) @(posedge noc_clk);
+      if (fetch_busy[6 + round % 2] != 1'b1 || fetch_busy[8 + round % 2] != 1'b1) begin
+        note_error("kept fetches not outstanding in the round");
+      end
+      #0.1 rst_noc_n = 1'b1;
+      if (round % 4 != 3) ar_ready_percent = (round % 4 == 0) ? 100 : 50;
+      repeat (40 * (round % 4)) @(posedge core_clk);
+      ar_ready_percent = 100;
+      wait_quiet(4000);
+      if (error_ends - errors_before != 2 || kept_fetches - kept_before != 2) begin
+        note_error($sformatf("%0d fetches ended in error, %0d kept", error_ends - errors_before,
+                             kept_fetches - kept_before));
+      end
+    end
+    fetch_many(20, 0);
+    wait_quiet(20000);
+    finish_test("NoC reset with fetches kept in the fetch FIFO");
+
+    // NoC resets among random fetches with AR back-pressure, which leaves fetches in the fetch FIFO
+    ar_ready_percent = 2;
+    r_stall          = 30;
+    kept_before_random = kept_fetches;
+    resets_done = 1'b0;
+    fork
+      while (!resets_done) begin
+        int free[$];
+        int queue;
+        int beats;
+        @(negedge core_clk);
+        free.delete();
+        for (int candidate = 0; candidate < 16; candidate++) begin
+          if (!fetch[candidate].open && !fetch_busy[candidate]) free.push_back(candidate);
+        end
+        if (free.size() > 0) begin
+          queue = free[$urandom_range(free.size() - 1)];
+          beats = 4 * (1 + $urandom_range(6));
+          plan_error[serial] = ($urandom_range(99) < 10) ? $urandom_range(beats - 1) : -1;
+          issue(queue, beats, plan_error[serial]);
+        end
+      end
+      begin
+        for (int reset = 0; reset < 20; reset++) begin
+          repeat (100 + $urandom_range(200)) @(posedge core_clk);
+          #($urandom_range(100) * 0.01) rst_noc_n = 1'b0;
+          repeat (20 + $urandom_range(10)) @(posedge noc_clk);
+          #0.1 rst_noc_n = 1'b1;
+        end
+        resets_done = 1'b1;
+      end
+    join
+    ar_ready_percent = 100;
+    r_stall          = 0;
+    wait_quiet(40000);
+    if (kept_fetches - kept_before_random < 10) note_error($sformatf("%0d fetches kept", kept_fetches - kept_before_random));
+    $display("%0d fetches kept through NoC resets among random fetches", kept_fetches - kept_before_random);
+    finish_test("NoC resets among random fetches");
 
     $display("%0d words returned, %0d error ends", data_words, error_ends);
     $display("%0d passed, %0d failed", passed, failed);
