@@ -26,12 +26,15 @@ module vcq_merge_tb;
 
   // the unit's request and response path, wired as in vcq_unit
   logic               core_rst_n;
+  logic               func_rst_n;
   logic               noc_rst_n;
   logic               noc_reset_seen_n;
   logic               core_run;
   logic               core_clear;
+  logic               core_flush;
   logic               noc_run;
   logic               noc_clear;
+  logic               noc_flush;
 
   logic [7:0]         rq_valid = '0;
   logic [7:0]         rq_ready;
@@ -63,6 +66,9 @@ module vcq_merge_tb;
   logic               w_pop;
   logic [574:0]       w_pop_entry;
   logic               w_empty;
+  logic [3:0]         w_held;
+  logic [3:0][574:0]  w_held_entry;
+  logic [3:0][3:0]    w_held_queue;
   logic               b_push;
   logic [4:0]         b_push_entry;
   logic               b_full_next;
@@ -75,7 +81,11 @@ module vcq_merge_tb;
   logic               ar_pop;
   logic [62:0]        ar_pop_entry;
   logic               ar_empty;
-  logic               r_push;
+  logic [1:0]         ar_held;
+  logic [1:0][62:0]   ar_held_entry;
+  logic [1:0][3:0]    ar_held_queue;
+  logic               r_write;
+  logic               r_commit;
   logic [517:0]       r_push_entry;
   logic               r_full_next;
   logic               r_pop;
@@ -136,11 +146,12 @@ module vcq_merge_tb;
   vcq_reset_sync u_core_reset (.clk(core_clk), .arst_n(rst_core_n), .test_mode(1'b0), .rst_n(core_rst_n));
   vcq_reset_sync u_noc_reset (.clk(noc_clk), .arst_n(rst_noc_n), .test_mode(1'b0), .rst_n(noc_rst_n));
   vcq_reset_sync u_noc_seen (.clk(core_clk), .arst_n(rst_noc_n), .test_mode(1'b0), .rst_n(noc_reset_seen_n));
+  vcq_sync u_func_reset (.clk(core_clk), .async_in(core_rst_n), .sync_out(func_rst_n));
 
   vcq_link_reset u_link (
-    .core_clk (core_clk), .core_rst_n (core_rst_n), .noc_reset_seen_n (noc_reset_seen_n),
-    .core_run (core_run), .core_clear (core_clear),
-    .noc_clk (noc_clk), .noc_rst_n (noc_rst_n), .noc_run (noc_run), .noc_clear (noc_clear)
+    .core_clk (core_clk), .core_rst_n (func_rst_n), .noc_reset_seen_n (noc_reset_seen_n),
+    .core_run (core_run), .core_clear (core_clear), .core_flush (core_flush),
+    .noc_clk (noc_clk), .noc_rst_n (noc_rst_n), .noc_run (noc_run), .noc_clear (noc_clear), .noc_flush (noc_flush)
   );
 
   for (genvar part = 0; part < 8; part++) begin : g_stage
@@ -154,18 +165,20 @@ module vcq_merge_tb;
   end
 
   vcq_merge u_merge (
-    .clk (core_clk), .rst_n (core_rst_n), .test_enable (1'b0), .link_run (core_run),
+    .clk (core_clk), .rst_n (func_rst_n), .test_enable (1'b0), .link_run (core_run),
     .in_valid (spine_valid), .in_ready (spine_ready), .in_head (spine_head), .in_kind (spine_kind),
     .in_data (spine_data), .in_last (spine_last),
     .attributes (attributes), .offsets (offsets), .attribute_write (attribute_write),
     .attribute_value (attribute_value), .offset_write (offset_write), .offset_value (offset_value),
     .w_push (w_push), .w_entry (w_push_entry), .w_full_next (w_full_next),
     .b_pop (b_pop), .b_empty (b_empty), .b_entry (b_pop_entry), .write_error (write_error),
-    .ar_push (ar_push), .ar_entry (ar_push_entry), .ar_full_next (ar_full_next), .fetch_busy (fetch_busy)
+    .ar_push (ar_push), .ar_entry (ar_push_entry), .ar_full_next (ar_full_next),
+    .fence_load (core_clear), .fence_drop (core_flush), .w_held (w_held), .w_held_queue (w_held_queue),
+    .fetch_busy (fetch_busy)
   );
 
   vcq_cfg u_cfg (
-    .clk (core_clk), .rst_n (core_rst_n), .test_enable (1'b0),
+    .clk (core_clk), .rst_n (func_rst_n), .test_enable (1'b0),
     .attribute_write (attribute_write), .attribute_value (attribute_value),
     .offset_write (offset_write), .offset_value (offset_value),
     .attributes (attributes), .offsets (offsets), .write_error (write_error), .read_error (read_error),
@@ -173,28 +186,40 @@ module vcq_merge_tb;
   );
 
   vcq_async_fifo #(.WIDTH(575), .ADDR_BITS(2)) u_w_fifo (
-    .test_enable (1'b0), .wr_clk (core_clk), .wr_clear (core_clear), .wr_write (1'b0), .wr_push (w_push),
-    .wr_data (w_push_entry), .wr_full (), .wr_full_next (w_full_next), .rd_clk (noc_clk), .rd_clear (noc_clear),
-    .rd_pop (w_pop), .rd_data (w_pop_entry), .rd_empty (w_empty)
+    .test_enable (1'b0), .wr_clk (core_clk), .wr_clear (core_flush), .wr_write (1'b0), .wr_push (w_push),
+    .wr_commit (1'b0), .wr_data (w_push_entry), .wr_full (), .wr_full_next (w_full_next), .wr_held (w_held),
+    .wr_entries (w_held_entry), .rd_clk (noc_clk), .rd_clear (noc_flush), .rd_pop (w_pop),
+    .rd_data (w_pop_entry), .rd_empty (w_empty)
   );
 
-  vcq_async_fifo #(.WIDTH(5), .ADDR_BITS(3), .SPARE(1)) u_b_fifo (
+  vcq_async_fifo #(.WIDTH(5), .ADDR_BITS(3), .SPARE(2)) u_b_fifo (
     .test_enable (1'b0), .wr_clk (noc_clk), .wr_clear (noc_clear), .wr_write (1'b0), .wr_push (b_push),
-    .wr_data (b_push_entry), .wr_full (), .wr_full_next (b_full_next), .rd_clk (core_clk),
-    .rd_clear (core_clear), .rd_pop (b_pop), .rd_data (b_pop_entry), .rd_empty (b_empty)
+    .wr_commit (1'b0), .wr_data (b_push_entry), .wr_full (), .wr_full_next (b_full_next), .wr_held (),
+    .wr_entries (), .rd_clk (core_clk), .rd_clear (core_clear), .rd_pop (b_pop), .rd_data (b_pop_entry),
+    .rd_empty (b_empty)
   );
 
   vcq_async_fifo #(.WIDTH(63), .ADDR_BITS(1)) u_ar_fifo (
-    .test_enable (1'b0), .wr_clk (core_clk), .wr_clear (core_clear), .wr_write (1'b0), .wr_push (ar_push),
-    .wr_data (ar_push_entry), .wr_full (), .wr_full_next (ar_full_next), .rd_clk (noc_clk), .rd_clear (noc_clear),
-    .rd_pop (ar_pop), .rd_data (ar_pop_entry), .rd_empty (ar_empty)
+    .test_enable (1'b0), .wr_clk (core_clk), .wr_clear (core_flush), .wr_write (1'b0), .wr_push (ar_push),
+    .wr_commit (1'b0), .wr_data (ar_push_entry), .wr_full (), .wr_full_next (ar_full_next), .wr_held (ar_held),
+    .wr_entries (ar_held_entry), .rd_clk (noc_clk), .rd_clear (noc_flush), .rd_pop (ar_pop),
+    .rd_data (ar_pop_entry), .rd_empty (ar_empty)
   );
 
   vcq_async_fifo #(.WIDTH(518), .ADDR_BITS(1), .SLICE(64)) u_r_fifo (
-    .test_enable (1'b0), .wr_clk (noc_clk), .wr_clear (noc_clear), .wr_write (1'b0), .wr_push (r_push),
-    .wr_data (r_push_entry), .wr_full (), .wr_full_next (r_full_next), .rd_clk (core_clk),
-    .rd_clear (core_clear), .rd_pop (r_pop), .rd_data (r_pop_entry), .rd_empty (r_empty)
+    .test_enable (1'b0), .wr_clk (noc_clk), .wr_clear (noc_clear), .wr_write (r_write), .wr_push (1'b0),
+    .wr_commit (r_commit), .wr_data (r_push_entry), .wr_full (), .wr_full_next (r_full_next), .wr_held (),
+    .wr_entries (), .rd_clk (core_clk), .rd_clear (core_clear), .rd_pop (r_pop), .rd_data (r_pop_entry),
+    .rd_empty (r_empty)
   );
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_w_held
+    assign w_held_queue[slot] = w_held_entry[slot][574:571];
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_ar_held
+    assign ar_held_queue[slot] = ar_held_entry[slot][62:59];
+  end
 
   vcq_axi_write u_axi_write (
     .clk (noc_clk), .rst_n (noc_rst_n), .test_enable (1'b0), .link_run (noc_run),
@@ -208,28 +233,29 @@ module vcq_merge_tb;
   vcq_axi_read u_axi_read (
     .clk (noc_clk), .rst_n (noc_rst_n), .test_enable (1'b0), .link_run (noc_run),
     .ar_empty (ar_empty), .ar_entry (ar_pop_entry), .ar_pop (ar_pop),
-    .r_push (r_push), .r_entry (r_push_entry), .r_full_next (r_full_next),
+    .r_write (r_write), .r_commit (r_commit), .r_entry (r_push_entry), .r_full_next (r_full_next),
     .axi_arid, .axi_araddr, .axi_arlen, .axi_arsize, .axi_arburst, .axi_arlock, .axi_arcache, .axi_arprot,
     .axi_arqos, .axi_arvalid, .axi_arready, .axi_rid, .axi_rdata, .axi_rresp, .axi_rlast, .axi_rvalid,
     .axi_rready
   );
 
   vcq_rdret u_rdret (
-    .clk (core_clk), .rst_n (core_rst_n), .link_run (core_run),
+    .clk (core_clk), .rst_n (func_rst_n), .link_run (core_run),
     .fetch_issue (ar_push), .fetch_id (ar_push_entry[62:59]), .fetch_busy (fetch_busy),
+    .fetch_load (core_clear), .fetch_drop (core_flush), .fetch_held (ar_held), .fetch_held_queue (ar_held_queue),
     .r_empty (r_empty), .r_entry (r_pop_entry), .r_pop (r_pop),
     .rr_valid (rr_valid_raw), .rr_last (rr_last_raw), .rr_head (rr_head_raw), .rr_data (rr_data_raw),
     .read_error (read_error)
   );
 
   vcq_rr_stage u_rr_west (
-    .clk (core_clk), .rst_n (core_rst_n), .test_enable (1'b0),
+    .clk (core_clk), .rst_n (func_rst_n), .test_enable (1'b0),
     .valid_in (rr_valid_raw[3:0]), .last_in (rr_last_raw[3:0]), .head_in (rr_head_raw), .data_in (rr_data_raw),
     .valid_out (rr_west_valid), .last_out (rr_west_last), .head_out (rr_west_head), .data_out (rr_west_data)
   );
 
   vcq_rr_stage u_rr_east (
-    .clk (core_clk), .rst_n (core_rst_n), .test_enable (1'b0),
+    .clk (core_clk), .rst_n (func_rst_n), .test_enable (1'b0),
     .valid_in (rr_valid_raw[7:4]), .last_in (rr_last_raw[7:4]), .head_in (rr_head_raw), .data_in (rr_data_raw),
     .valid_out (rr_east_valid), .last_out (rr_east_last), .head_out (rr_east_head), .data_out (rr_east_data)
   );
@@ -247,6 +273,7 @@ module vcq_merge_tb;
     bit           taken;
     realtime      taken_time;
     int           serial;
+    int           tag;
     int           core_epoch;
     bit           issued;
     int           error_beat;
@@ -258,7 +285,6 @@ module vcq_merge_tb;
   logic [39:6] model_offset[8];
 
   int      core_epoch = 0;
-  realtime link_down_time = -1.0;
   realtime core_reset_time = -1.0;
   int      request_serial = 0;
   int      writes_sent = 0;
@@ -289,7 +315,8 @@ module vcq_merge_tb;
     request = new();
     request.part       = part;
     request.head       = 1'($urandom_range(1));
-    request.serial     = request_serial++;
+    request.serial     = request_serial;
+    request.tag        = request_serial++;
     request.core_epoch = core_epoch;
     choice = $urandom_range(99);
     if (full_rate) choice = 0;
@@ -403,13 +430,123 @@ module vcq_merge_tb;
     end
   end
 
-  // a request taken before the link last went down may have been lost with the FIFOs
+  // A request is lost by a core reset, or by a NoC stop after the NoC side took it from its FIFO. One still
+  // in the write or fetch FIFO when the NoC side stops is presented after the round.
+  realtime noc_down_time = -1.0;
+  realtime w_pop_time[int];
+  realtime ar_pop_time[int];
+  bit      w_seen[int];
+
   function automatic bit may_be_lost(request_t request);
-    return request.core_epoch != core_epoch || (request.taken && request.taken_time <= link_down_time);
+    if (request.core_epoch != core_epoch) return 1'b1;
+    if (request.kind == 0) return w_pop_time.exists(request.tag) && w_pop_time[request.tag] <= noc_down_time;
+    return ar_pop_time.exists(request.tag) && ar_pop_time[request.tag] <= noc_down_time;
   endfunction
 
-  always @(negedge core_run) begin
-    link_down_time = $realtime;
+
+  always @(negedge noc_run) begin
+    noc_down_time = $realtime;
+  end
+
+  // The write and fetch FIFOs hold their requests in order. A push is matched to the next request of its
+  // queue, which must be the one that it carries.
+  int w_fifo_tags[$];
+  int ar_fifo_tags[$];
+  bit w_pushed[int];
+  bit ar_pushed[int];
+  int merge_epoch = 0;
+
+  // The merge takes the core reset two edges after rst_core_n and may take or push requests of the ending
+  // epoch until then. Those pushed after rst_core_n are not matched, because the round drops them.
+  always @(posedge core_clk) begin
+    if (!func_rst_n) merge_epoch <= core_epoch;
+  end
+
+  task automatic next_pushed(input int queue, input int kind, input logic [39:0] address, output int tag);
+    foreach (queue_expect[queue][index]) begin
+      request_t request;
+      bit       pushed;
+      request = queue_expect[queue][index];
+      pushed  = kind == 0 ? w_pushed.exists(request.tag) : ar_pushed.exists(request.tag);
+      if (request.kind == kind && request.core_epoch == merge_epoch && request.taken && !pushed) begin
+        if (request.expected_address != address) begin
+          note_error($sformatf("%s FIFO entry to %h on queue %0d, the next request goes to %h",
+                               kind == 0 ? "write" : "fetch", address, queue, request.expected_address));
+        end
+        if (kind == 0) w_pushed[request.tag] = 1'b1; else ar_pushed[request.tag] = 1'b1;
+        tag = request.tag;
+        return;
+      end
+    end
+    note_error($sformatf("%s FIFO entry to %h on queue %0d matches no request", kind == 0 ? "write" : "fetch", address,
+                         queue));
+    tag = -1;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (core_flush) begin
+      w_fifo_tags.delete();
+      ar_fifo_tags.delete();
+    end else if (!core_rst_n) begin
+      if (w_push) w_fifo_tags.push_back(-1);
+      if (ar_push) ar_fifo_tags.push_back(-1);
+    end else begin
+      int tag;
+      if (w_push) begin
+        next_pushed(int'(w_push_entry[574:571]), 0, w_push_entry[570:531], tag);
+        w_fifo_tags.push_back(tag);
+      end
+      if (ar_push) begin
+        next_pushed(int'(ar_push_entry[62:59]), 1, ar_push_entry[58:19], tag);
+        ar_fifo_tags.push_back(tag);
+      end
+    end
+  end
+
+  always @(posedge noc_clk) begin
+    if (w_pop) w_pop_time[w_fifo_tags.pop_front()] = $realtime;
+    if (ar_pop) ar_pop_time[ar_fifo_tags.pop_front()] = $realtime;
+  end
+
+  // Writes outstanding per queue: in the write FIFO, or taken by the NoC side since the last round and not yet
+  // answered. While the link runs every fence must equal this count.
+  int w_in_fifo[16];
+  int w_taken_out[16];
+  int fence_checks = 0;
+  int fence_loads = 0;
+  bit core_clear_before = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_run) begin
+      for (int queue = 0; queue < 16; queue++) begin
+        if (int'(u_merge.fence[queue]) != w_in_fifo[queue] + w_taken_out[queue]) begin
+          note_error($sformatf("fence of queue %0d is %0d, %0d writes in the FIFO and %0d taken", queue,
+                               u_merge.fence[queue], w_in_fifo[queue], w_taken_out[queue]));
+        end
+      end
+      fence_checks++;
+    end
+
+    if (core_clear) begin
+      int held;
+      held = 0;
+      for (int queue = 0; queue < 16; queue++) begin
+        if (core_flush) w_in_fifo[queue] = 0;
+        held += w_in_fifo[queue];
+        w_taken_out[queue] = 0;
+      end
+      if (held != 0 && !core_clear_before) fence_loads++;
+    end
+    core_clear_before = core_clear;
+    if (w_push) w_in_fifo[int'(w_push_entry[574:571])]++;
+    if (b_pop) w_taken_out[int'(b_pop_entry[4:1])]--;
+  end
+
+  always @(posedge noc_clk) begin
+    if (w_pop) begin
+      w_in_fifo[int'(w_pop_entry[574:571])]--;
+      w_taken_out[int'(w_pop_entry[574:571])]++;
+    end
   end
 
   // AXI subordinate: write channels
@@ -441,11 +578,6 @@ module vcq_merge_tb;
   bit      aw_was_valid = 1'b0;
   int      noc_cycle = 0;
   int      b_errors_sent = 0;
-  realtime noc_down_time = -1.0;
-
-  always @(negedge noc_run) begin
-    noc_down_time = $realtime;
-  end
 
   task automatic check_write(aw_t aw, w_t w);
     request_t     request;
@@ -484,6 +616,7 @@ module vcq_merge_tb;
       return;
     end
     void'(queue_expect[queue].pop_front());
+    w_seen[request.tag] = 1'b1;
     // an entry from before a core reset may only have been popped before the NoC side stopped; the bench
     // sees it valid one cycle after the pop
     if (request.core_epoch != core_epoch && aw.presented > noc_down_time + 2.0 * noc_half + 0.01 &&
@@ -876,6 +1009,38 @@ module vcq_merge_tb;
     drain(4000);
     check_drained("noc reset");
     finish_phase("noc reset");
+
+    // writes held in the write FIFO through a NoC reset: every one is presented after it, and the fences count
+    // them, so that a later fetch of their queue waits for their responses
+    begin
+      int loads;
+      loads = fence_loads;
+      for (int round = 0; round < 8; round++) begin
+        int held[$];
+        aw_ready_percent = 0;
+        w_ready_percent  = 0;
+        traffic_on       = 1'b1;
+        settle(150 + 20 * round);
+        held = w_fifo_tags;
+        if (held.size() != 4) note_error($sformatf("write FIFO holds %0d writes at the NoC reset", held.size()));
+        #($urandom_range(100) * 0.01);
+        noc_reset(20 + round % 3);
+        aw_ready_percent = (round % 2 == 0) ? 100 : 40;
+        w_ready_percent  = (round % 2 == 0) ? 100 : 40;
+        settle(300);
+        drain(4000);
+        foreach (held[index]) begin
+          if (!w_seen.exists(held[index])) note_error($sformatf("write %0d held through a NoC reset was never presented", held[index]));
+        end
+      end
+      if (fence_loads - loads < 8) note_error($sformatf("%0d rounds loaded fences with held writes", fence_loads - loads));
+      $display("held writes: %0d rounds loaded fences with held writes, fences checked at %0d edges", fence_loads - loads,
+               fence_checks);
+    end
+    aw_ready_percent = 60;
+    w_ready_percent  = 60;
+    check_drained("held writes");
+    finish_phase("held writes");
 
     // core resets in mid-traffic: no stale request and no stale response may follow
     for (int round = 0; round < 12; round++) begin
