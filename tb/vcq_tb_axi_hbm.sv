@@ -570,6 +570,17 @@ module vcq_tb_axi_hbm (
     end
   endfunction
 
+  // fetch that must not be presented
+  function automatic void forbid_fetch(input int tag);
+    foreach (rexp[addr]) begin
+      for (int i = rexp[addr].size() - 1; i >= 0; i--) begin
+        if (rexp[addr][i].tag == tag) begin
+          rexp[addr].delete(i);
+        end
+      end
+    end
+  endfunction
+
   function automatic bit same_request(input address_t a, input address_t b);
     return a.id === b.id && a.addr === b.addr && a.len === b.len && a.size === b.size && a.burst === b.burst
            && a.lock === b.lock && a.attr === b.attr;

@@ -2645,14 +2645,16 @@ module vcq_unit_tb;
       join
     endtask
 
-    task automatic stop_noc(input string what);
-      forbid_requests($sformatf("after the NoC reset (%s)", what));
+    task automatic stop_noc();
       noc_reset(NOC_RESET_CYCLES);
       back_pressure(100, 4, 8);
     endtask
 
     // fetches held behind one presented on AR. The fetch next to it is of the same ID in every round, because
-    // a count not taken back at its drop blocks the ID only after three rounds.
+    // a count not taken back at its drop blocks the ID only after three rounds. It is stepped alone, well ahead
+    // of the others, so that it is the one in the second output entry when the stop comes. In the NoC round the
+    // others fill the fetch FIFO and wait in the request ports, and every one of them must be presented after
+    // the reset.
     task automatic waiting_fetches(input bit noc, input int waiting_id, input int round, output int ids [$]);
       automatic string reset_name = noc ? "NoC" : "core";
       automatic string what = $sformatf("fetches held at a %s reset, round %0d", reset_name, round);
@@ -2661,6 +2663,8 @@ module vcq_unit_tb;
       automatic int latency;
       automatic int waiting;
       automatic longint fetches_before;
+      automatic int accepted_from;
+      automatic int accepted [16];
 
       do begin
         presented_id = pick(0, 2 * PARTS - 1);
@@ -2669,12 +2673,18 @@ module vcq_unit_tb;
       ids.push_back(presented_id);
       ids.push_back(waiting_id);
       for (int id = 0; id < 2 * PARTS; id++) begin
-        if (id != presented_id && id != waiting_id && pick(0, 3) == 0 && ids.size() < (noc ? 4 : 6)) begin
+        if (id != presented_id && id != waiting_id && pick(0, 3) == 0 && ids.size() < 6) begin
           ids.push_back(id);
         end
       end
       if (ids.size() == 2) begin
         ids.push_back(presented_id ^ 1);
+      end
+      while (noc && ids.size() < 6) begin
+        automatic int id = pick(0, 2 * PARTS - 1);
+        if (!(id inside {ids})) begin
+          ids.push_back(id);
+        end
       end
 
       // presented fetch
@@ -2689,6 +2699,7 @@ module vcq_unit_tb;
       tags.push_back(decode_step(waiting_id));
       wait_sent();
       core_cycles(latency + pick(8, 120));
+      phase_lossy = !noc;
       for (int i = 2; i < ids.size(); i++) begin
         tags.push_back(decode_step(ids[i]));
       end
@@ -2706,15 +2717,28 @@ module vcq_unit_tb;
       end
 
       if (noc) begin
-        // every fetch is lost and ends in error at its partition, so none of these steps may write
-        stop_noc(what);
-        foreach (tags[i]) begin
+        // The presented fetch and the one behind it are lost, and their steps may not write. The others are
+        // strict expectations, so each must be accepted once and its step must write the model's words.
+        for (int i = 0; i < 2; i++) begin
+          hbm.forbid_fetch(tags[i]);
           hbm.forbid_tag(tags[i]);
         end
-        core_cycles(40);
-        if (hbm.fetches != fetches_before) begin
-          fail($sformatf("%s: %0d fetches from before the NoC reset accepted after it", what, hbm.fetches - fetches_before));
+        accepted_from = hbm.ar_order.size();
+        stop_noc();
+        drain(20000, what);
+        for (int i = accepted_from; i < hbm.ar_order.size(); i++) begin
+          accepted[int'(hbm.ar_order[i])]++;
         end
+        foreach (ids[i]) begin
+          automatic int expected = (i < 2) ? 0 : 1;
+          if (accepted[ids[i]] != expected) begin
+            fail($sformatf("%s: fetch of id %0d accepted %0d times after the NoC reset, expected %0d", what, ids[i],
+                           accepted[ids[i]], expected));
+          end
+        end
+        $display("reset_waiting: %s, %0d fetches accepted after the NoC reset", what,
+                 hbm.ar_order.size() - accepted_from);
+        check_errors(0, 0, $sformatf("after %s", what));
       end else begin
         stop_core(what, 0, presented_id);
         while (hbm.fetches == fetches_before && hbm.cycle - hbm.forbidden_since < 200) begin
@@ -2805,7 +2829,7 @@ module vcq_unit_tb;
       end
 
       if (noc) begin
-        stop_noc(what);
+        stop_noc();
         hbm.settle_expectations();
         core_cycles(40);
         if (hbm.writes != writes_before) begin
