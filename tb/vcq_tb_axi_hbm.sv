@@ -163,6 +163,7 @@ module vcq_tb_axi_hbm (
   longint        writes = 0;
   longint        fetches = 0;
   logic [3:0]    aw_order [$];
+  logic [39:0]   aw_addresses [$];
   logic [3:0]    ar_order [$];
   longint        w_valid_cycles = 0;
   int            b_errors = 0;
@@ -581,6 +582,18 @@ module vcq_tb_axi_hbm (
     end
   endfunction
 
+  // write that must not be presented, and the bytes that it would have written
+  function automatic int forbid_write(input logic [39:0] addr);
+    int nbytes = 0;
+    if (wexp.exists(addr)) begin
+      if (wexp[addr].size() > 0) begin
+        nbytes = wexp[addr][0].nbytes;
+      end
+      wexp.delete(addr);
+    end
+    return nbytes;
+  endfunction
+
   function automatic bit same_request(input address_t a, input address_t b);
     return a.id === b.id && a.addr === b.addr && a.len === b.len && a.size === b.size && a.burst === b.burst
            && a.lock === b.lock && a.attr === b.attr;
@@ -687,6 +700,7 @@ module vcq_tb_axi_hbm (
       if (awvalid && awready) begin
         aw_q.push_back(aw);
         aw_order.push_back(aw.id);
+        aw_addresses.push_back(aw.addr);
         if (aw_budget > 0) begin
           aw_budget--;
         end

@@ -2756,9 +2756,12 @@ module vcq_unit_tb;
       phase_lossy = 0;
     endtask
 
-    // writes held behind one presented on AW and W. Before the NoC reset the six writes of a one-token group are
-    // given the time to reach the output buffer and the write FIFO, because one still in its assembler would be
-    // completed after the reset.
+    // writes held behind one presented on AW and W. In the NoC round one head has a group of one or two tokens
+    // and a decode step behind it. An identical group written with the readies high first gives the order of
+    // the group's writes in the head queue and the time the partition takes to issue them all, so the round can
+    // wait until they have reached the unit. The first two of that order are the presented write and the one in
+    // the second output entry. The others, in the write FIFO and the request ports, must be accepted after the
+    // reset in that order, and the step's fetch only after every one of them has its B.
     task automatic waiting_writes(input bit noc, input int round);
       automatic string reset_name = noc ? "NoC" : "core";
       automatic string what = $sformatf("writes held at a %s reset, round %0d", reset_name, round);
@@ -2771,15 +2774,34 @@ module vcq_unit_tb;
       automatic int spread = 0;
       automatic longint starts;
       automatic realtime fresh_time = 0;
+      automatic int head;
+      automatic int id;
+      automatic int tokens;
+      automatic int group_writes;
+      automatic int kept;
+      automatic head_sequence calibration;
+      automatic head_sequence group;
+      automatic int calibration_from;
+      automatic int accepted_from;
+      automatic logic [39:0] order [$];
+      automatic logic [39:0] accepted [$];
+      automatic int answered = 0;
+      automatic int waited = 0;
 
-      // time from the first to the sixth write of a one-token group, with the readies high
+      // order and spread of the group's writes, with the readies high
       if (noc) begin
-        automatic head_sequence s = new_sequence(part, pick(0, 1));
+        tokens = pick(1, 2);
+        head = pick(0, 1);
+        id = 2 * part + head;
+        group_writes = 1 + 5 * tokens;
+        kept = group_writes - 2;
+        calibration = new_sequence(part, head);
         starts = hbm.aw_starts;
-        plan_prefill(s, 1, END_WITH_LAST);
+        calibration_from = hbm.aw_addresses.size();
+        plan_prefill(calibration, tokens, END_WITH_LAST);
         flush_plan(part);
         wait_sent();
-        while (hbm.aw_starts < starts + 6 && spread < 3000) begin
+        while (hbm.aw_starts < starts + group_writes && spread < 3000) begin
           core_cycles(1);
           if (hbm.aw_starts > starts) begin
             spread++;
@@ -2788,13 +2810,14 @@ module vcq_unit_tb;
         drain(20000, $sformatf("%s, calibration", what));
       end
 
-      phase_lossy = 1;
+      phase_lossy = !noc;
       hbm.aw_ready_percent = 0;
       hbm.w_ready_percent = 0;
       writes_before = hbm.writes;
       if (noc) begin
-        automatic head_sequence s = new_sequence(part, pick(0, 1));
-        plan_prefill(s, 1, END_WITH_LAST);
+        group = new_sequence(part, head);
+        plan_prefill(group, tokens, END_WITH_LAST);
+        plan_decode(new_sequence(part, head, pick(1, 7)), 1);
         flush_plan(part);
       end else begin
         for (int p = 0; p < PARTS; p++) begin
@@ -2820,7 +2843,8 @@ module vcq_unit_tb;
       waiting = hbm.pending_writes(0) - 1;
       $display("reset_waiting: %s, write %010h of id %0d presented, %0d writes waiting behind it%s", what,
                presented_address, presented_id, waiting,
-               noc ? $sformatf(" (the group's writes %0d cycles apart with the readies high)", spread) : "");
+               noc ? $sformatf(" (a group of %0d writes and a decode step, the group's writes %0d cycles apart with the readies high)",
+                               group_writes, spread) : "");
       if (!axi_awvalid || hbm.writes != writes_before) begin
         fail($sformatf("%s: write %010h not held on AW at the stop", what, presented_address));
       end
@@ -2829,15 +2853,70 @@ module vcq_unit_tb;
       end
 
       if (noc) begin
-        stop_noc();
-        hbm.settle_expectations();
-        core_cycles(40);
-        if (hbm.writes != writes_before) begin
-          fail($sformatf("%s: %0d writes from before the NoC reset accepted after it", what, hbm.writes - writes_before));
+        // the round's group in the calibration group's order
+        for (int i = calibration_from; i < calibration_from + group_writes && i < hbm.aw_addresses.size(); i++) begin
+          automatic logic [39:0] address = hbm.aw_addresses[i];
+          if (address >= calibration.pages[0] && address < calibration.pages[0] + 40'd1024) begin
+            order.push_back(group.pages[0] + (address - calibration.pages[0]));
+          end else if (address >= calibration.scales[0] && address < calibration.scales[0] + 40'd32) begin
+            order.push_back(group.scales[0] + (address - calibration.scales[0]));
+          end else if (address >= calibration.tail && address < calibration.tail + 40'd2048) begin
+            order.push_back(group.tail + (address - calibration.tail));
+          end
         end
-        wait_quiet(4000, what, 120);
-        allow_requests();
-        phase_lossy = 0;
+        if (order.size() != group_writes) begin
+          fail($sformatf("%s: %0d writes of the calibration group on AW, expected %0d", what, order.size(), group_writes));
+          return;
+        end
+        if (presented_id != id || presented_address != order[0]) begin
+          fail($sformatf("%s: write %010h of id %0d presented first, expected %010h of id %0d", what, presented_address,
+                         presented_id, order[0], id));
+        end
+
+        // the first two are lost, and the B responses of the others come late
+        for (int i = 0; i < 2; i++) begin
+          automatic int bytes = hbm.forbid_write(order[i]);
+          for (int word = 0; word < bytes / 8; word++) begin
+            strict_words.delete(order[i][39:3] + 37'(word));
+          end
+        end
+        hbm.b_extra[id] = pick(100, 300);
+        accepted_from = hbm.aw_addresses.size();
+        stop_noc();
+
+        // write fence of the kept writes
+        while (!(axi_arvalid && axi_arid == 4'(id)) && waited < 4000) begin
+          noc_cycles(1);
+          waited++;
+          if (axi_bvalid && axi_bready && axi_bid == 4'(id)) begin
+            answered++;
+          end
+        end
+        hbm.b_extra[id] = 0;
+        if (waited >= 4000) begin
+          fail($sformatf("%s: no fetch of id %0d presented after the NoC reset", what, id));
+        end else if (answered != kept || hbm.writes != writes_before + kept) begin
+          fail($sformatf("%s: fetch of id %0d presented after %0d writes of the group were accepted and %0d answered, expected %0d",
+                         what, id, hbm.writes - writes_before, answered, kept));
+        end
+        drain(20000, what);
+
+        // order of the kept writes
+        for (int i = accepted_from; i < hbm.aw_addresses.size(); i++) begin
+          if (hbm.aw_addresses[i] inside {order}) begin
+            accepted.push_back(hbm.aw_addresses[i]);
+          end
+        end
+        if (accepted.size() != kept) begin
+          fail($sformatf("%s: %0d writes of the group accepted after the NoC reset, expected %0d", what, accepted.size(), kept));
+        end
+        foreach (accepted[i]) begin
+          if (i + 2 < order.size() && accepted[i] != order[i + 2]) begin
+            fail($sformatf("%s: write %0d after the NoC reset is %010h, expected %010h", what, i, accepted[i], order[i + 2]));
+          end
+        end
+        $display("reset_waiting: %s, %0d writes of the group accepted after the NoC reset, the step's fetch %0d NoC cycles after it",
+                 what, accepted.size(), waited);
         return;
       end
 
