@@ -2756,12 +2756,12 @@ module vcq_unit_tb;
       phase_lossy = 0;
     endtask
 
-    // writes held behind one presented on AW and W. In the NoC round one head has a group of one or two tokens
-    // and a decode step behind it. An identical group written with the readies high first gives the order of
-    // the group's writes in the head queue and the time the partition takes to issue them all, so the round can
-    // wait until they have reached the unit. The first two of that order are the presented write and the one in
-    // the second output entry. The others, in the write FIFO and the request ports, must be accepted after the
-    // reset in that order, and the step's fetch only after every one of them has its B.
+    // writes held behind one presented on AW and W. In the NoC round one head has a two-token group, whose 11
+    // writes fill both output entries and the write FIFO and leave five in the request ports, and a decode step
+    // behind it. An identical group written first with the readies high gives the order of the group's writes in
+    // the head queue, and the time the partition takes to issue them all. The first two of that order are the
+    // presented write and the one in the second output entry. The others must be accepted after the reset in
+    // that order, and the step's fetch only after every one of them has its B.
     task automatic waiting_writes(input bit noc, input int round);
       automatic string reset_name = noc ? "NoC" : "core";
       automatic string what = $sformatf("writes held at a %s reset, round %0d", reset_name, round);
@@ -2776,9 +2776,9 @@ module vcq_unit_tb;
       automatic realtime fresh_time = 0;
       automatic int head;
       automatic int id;
-      automatic int tokens;
-      automatic int group_writes;
-      automatic int kept;
+      automatic int tokens = 2;
+      automatic int group_writes = 1 + 5 * tokens;
+      automatic int kept = group_writes - 2;
       automatic head_sequence calibration;
       automatic head_sequence group;
       automatic int calibration_from;
@@ -2790,11 +2790,8 @@ module vcq_unit_tb;
 
       // order and spread of the group's writes, with the readies high
       if (noc) begin
-        tokens = pick(1, 2);
         head = pick(0, 1);
         id = 2 * part + head;
-        group_writes = 1 + 5 * tokens;
-        kept = group_writes - 2;
         calibration = new_sequence(part, head);
         starts = hbm.aw_starts;
         calibration_from = hbm.aw_addresses.size();
@@ -2843,8 +2840,7 @@ module vcq_unit_tb;
       waiting = hbm.pending_writes(0) - 1;
       $display("reset_waiting: %s, write %010h of id %0d presented, %0d writes waiting behind it%s", what,
                presented_address, presented_id, waiting,
-               noc ? $sformatf(" (a group of %0d writes and a decode step, the group's writes %0d cycles apart with the readies high)",
-                               group_writes, spread) : "");
+               noc ? $sformatf(" (the group's writes %0d cycles apart with the readies high)", spread) : "");
       if (!axi_awvalid || hbm.writes != writes_before) begin
         fail($sformatf("%s: write %010h not held on AW at the stop", what, presented_address));
       end
