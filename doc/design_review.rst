@@ -193,7 +193,8 @@ budget) before that was built.
        a write request that is half across the FIFO.
      - serious
      - Outstanding-fetch flags on the core side end each such fetch in error. Requests are assembled on the core
-       side, and every write is a single beat.
+       side, and every write is a single beat. The write and fetch FIFOs keep what the NoC side had not taken
+       through a round for a NoC reset alone, and the fences and outstanding fetches are loaded from them.
      - ``vcq_unit_tb +test=reset_noc``, ``+test=reset_stop`` with the stop reaching the merge and the read
        return at different edges, and ``+test=reset_assembly`` with the reset across the assembly and grant of a
        write
