@@ -40,6 +40,7 @@ type
     epoch: epoch_t;
     last: boolean;
     err: boolean;
+    kept: boolean;
   end;
   queue: record
     ent: array [0..QDEPTH-1] of msg;
@@ -99,26 +100,37 @@ var
   -- vcq_link_reset, core side; noc_seen is the NoC reset through the core side's reset synchronizer
   cst: core_hs;
   run_q: boolean;
+  owed: boolean;
+  drop: boolean;
   ack_sync: boolean;
   need_sync: boolean;
   noc_seen: boolean;
   noc_seen_sync: boolean;
 
-  -- vcq_link_reset, NoC side
+  -- vcq_link_reset, NoC side. drop_first tells that the NoC side must see drop before the next change of the
+  -- request, because drop changed at an earlier core edge.
   request_sync: boolean;
+  drop_sync: boolean;
+  drop_first: boolean;
   ack: boolean;
   noc_need: boolean;
   noc_run_q: boolean;
 
-  -- merge and read return, NoC side
+  -- merge and read return, NoC side; a B response or R beat taken and not yet committed to its FIFO
   aw_reg: msg;
   ar_reg: msg;
+  b_stage: msg;
+  r_stage: msg;
   w_out: array [head_t] of count_t;
   w_stale: boolean;
   r_out: array [head_t] of count_t;
   r_stale: array [head_t] of count_t;
   issued: array [head_t] of seq_t;
   issued_epoch: array [head_t] of epoch_t;
+
+  -- requests of each head transferred on AXI, or lost from the NoC side's output registers
+  transferred: array [head_t] of seq_t;
+  transferred_epoch: array [head_t] of epoch_t;
 
   -- AXI subordinate
   b_pend: array [head_t] of sub_queue;
@@ -305,28 +317,34 @@ begin
   end;
 end;
 
-function core_pointers_moved(): boolean;
+-- Every round clears the response and read FIFOs. The write and fetch FIFOs are flushed only while drop, as
+-- each side sees it, is set.
+function core_clear_pending(): boolean;
 begin
-  return fifo[f_w].wr_moved | fifo[f_ar].wr_moved | fifo[f_b].rd_moved | fifo[f_r].rd_moved;
+  return fifo[f_b].rd_moved | fifo[f_r].rd_moved | (drop & (fifo[f_w].wr_moved | fifo[f_ar].wr_moved));
 end;
 
-function noc_pointers_moved(): boolean;
+function noc_clear_pending(): boolean;
 begin
-  return fifo[f_w].rd_moved | fifo[f_ar].rd_moved | fifo[f_b].wr_moved | fifo[f_r].wr_moved;
+  return fifo[f_b].wr_moved | fifo[f_r].wr_moved | (drop_sync & (fifo[f_w].rd_moved | fifo[f_ar].rd_moved));
 end;
 
 procedure core_clear();
 begin
-  x_clear(f_w, true);
-  x_clear(f_ar, true);
+  if drop then
+    x_clear(f_w, true);
+    x_clear(f_ar, true);
+  end;
   x_clear(f_b, false);
   x_clear(f_r, false);
 end;
 
 procedure noc_clear();
 begin
-  x_clear(f_w, false);
-  x_clear(f_ar, false);
+  if drop_sync then
+    x_clear(f_w, false);
+    x_clear(f_ar, false);
+  end;
   x_clear(f_b, true);
   x_clear(f_r, true);
 end;
@@ -366,12 +384,51 @@ begin
       if b_pend[h].epoch[i] = e then return true; end;
     end;
   end;
-  return is_write(port, h, e) | is_write(aw_reg, h, e);
+  return is_write(port, h, e) | is_write(aw_reg, h, e) | is_write(b_stage, h, e);
+end;
+
+function staged(m: msg; h: head_t): count_t;
+begin
+  if isundefined(m.kind) then return 0; end;
+  if m.head != h then return 0; end;
+  return 1;
+end;
+
+function kept_tag(m: msg): boolean;
+begin
+  if isundefined(m.kind) then return false; end;
+  return !isundefined(m.kept);
+end;
+
+-- Requests of a head reach AXI in queue order, each once, and none is skipped unless the NoC side had taken it
+-- from its FIFO when rst_noc_n asserted.
+procedure count_transfer(m: msg);
+begin
+  alias h: m.head do
+    if m.epoch > transferred_epoch[h] then
+      transferred_epoch[h] := m.epoch;
+      transferred[h] := 0;
+    end;
+    if m.epoch = transferred_epoch[h] then
+      if m.seq < transferred[h] then error "request transferred on AXI twice"; end;
+      if m.seq > transferred[h] then
+        error "request lost at a NoC reset although the NoC side had not taken it";
+      end;
+      transferred[h] := m.seq + 1;
+    end;
+  end;
+end;
+
+-- the NoC side's output registers are lost with rst_noc_n
+procedure lose_output(var m: msg);
+begin
+  if !isundefined(m.kind) then count_transfer(m); end;
+  undefine m;
 end;
 
 function link_settled(): boolean;
 begin
-  return cst = c_idle & run_q & !trigger() & !noc_seen
+  return cst = c_idle & run_q & !owed & !trigger() & !noc_seen
     & noc_run_q & !request_sync & !ack & !noc_need & !ack_sync
     & (forall f: fifo_id do !fifo[f].broken end);
 end;
@@ -387,7 +444,8 @@ begin
          & w_out[h] = 0 & r_out[h] = 0 & b_pend[h].n = 0 & r_pend[h].n = 0
        end)
     & (forall f: fifo_id do fifo[f].n = 0 end)
-    & isundefined(aw_reg.kind) & isundefined(ar_reg.kind);
+    & isundefined(aw_reg.kind) & isundefined(ar_reg.kind)
+    & isundefined(b_stage.kind) & isundefined(r_stage.kind);
 end;
 
 -- sequencer actions
@@ -453,7 +511,6 @@ end;
 procedure func_logic_reset();
 begin
   for h: head_t do
-    fence[h] := 0;
     fetch_pending[h] := false;
     fetch_failed[h] := false;
     fetch_aborted[h] := false;
@@ -466,14 +523,17 @@ end;
 function func_logic_clear(): boolean;
 begin
   return isundefined(port.kind) & cfg_applied = 0 & func_epoch = core_epoch
-    & (forall h: head_t do fence[h] = 0 & !fetch_pending[h] & !fetch_failed[h] & !fetch_aborted[h] end);
+    & (forall h: head_t do !fetch_pending[h] & !fetch_failed[h] & !fetch_aborted[h] end);
 end;
 
--- the AXI subordinate is reset with the NoC and forgets its outstanding transactions
+-- The AXI subordinate is reset with the NoC and forgets its outstanding transactions. A response or beat that
+-- is not yet committed is cancelled.
 procedure noc_logic_reset();
 begin
-  undefine aw_reg;
-  undefine ar_reg;
+  lose_output(aw_reg);
+  lose_output(ar_reg);
+  undefine b_stage;
+  undefine r_stage;
   w_stale := false;
   for h: head_t do
     w_out[h] := 0;
@@ -493,10 +553,15 @@ begin
     eng_step[h] := 0;
     issued[h] := 0;
     issued_epoch[h] := 0;
+    transferred[h] := 0;
+    transferred_epoch[h] := 0;
+    fence[h] := 0;
   end;
   core_epoch := 0;
   core_logic_reset();
   func_logic_reset();
+  undefine aw_reg;
+  undefine ar_reg;
   noc_logic_reset();
   for f: fifo_id do
     undefine fifo[f].ent;
@@ -507,6 +572,10 @@ begin
   end;
   cst := c_idle;
   run_q := true;
+  owed := false;
+  drop := false;
+  drop_sync := false;
+  drop_first := false;
   ack_sync := false;
   need_sync := false;
   noc_seen := false;
@@ -775,18 +844,28 @@ end;
 
 -- synchronizers of vcq_link_reset, each a level that the other side sees some time later
 
+-- drop changes at least one core edge ahead of a change of the request that follows it, so the NoC side sees
+-- it first through a synchronizer of the same depth
 rule "NoC side sees the request"
-  request_sync != (cst = c_request)
+  request_sync != (cst = c_request) & !drop_first
 ==>
 begin
   request_sync := cst = c_request;
   if !request_sync then old_round := false; end;
 end;
 
+rule "NoC side sees drop"
+  drop_sync != drop
+==>
+begin
+  drop_sync := drop;
+  drop_first := false;
+end;
+
 -- The NoC side clears at the first edge after its acknowledge rises, and the core side sees the acknowledge
 -- two of its edges later at the earliest, so it never sees it before that clear.
 rule "core side sees the acknowledge"
-  ack_sync != ack & (!ack | !noc_pointers_moved())
+  ack_sync != ack & (!ack | !noc_clear_pending())
 ==>
 begin
   ack_sync := ack;
@@ -820,29 +899,63 @@ begin
   func_down := core_down();
 end;
 
--- vcq_link_reset, one core clock edge. While the link is down the fences are zero and the read return ends
--- every outstanding fetch in error. The merge and read return enter reset at the edge at which the link
--- stops, and they stay in it while func_rst_n is low.
+-- vcq_link_reset, one core clock edge, and the registers of the merge and read return that follow the link
+
+function core_next(): core_hs;
+begin
+  if func_down then
+    if cst = c_release & ack_sync then return c_release; end;
+    return c_request;
+  end;
+  switch cst
+  case c_idle:
+    if trigger() | owed then return c_request; end;
+  case c_request:
+    if ack_sync & !trigger() then return c_release; end;
+  case c_release:
+    if !ack_sync then return c_idle; end;
+  end;
+  return cst;
+end;
+
+function owed_next(): boolean;
+begin
+  if func_down then return true; end;
+  if cst = c_release & !ack_sync & drop then return false; end;
+  return owed;
+end;
+
+function drop_next(): boolean;
+begin
+  if cst = c_release then return drop & ack_sync; end;
+  return drop | owed | func_down;
+end;
+
+function run_next(): boolean;
+begin
+  return !trigger() & !owed & cst = c_idle;
+end;
+
+-- While the link is down each fence is loaded with the writes of its head in the write FIFO, and a fetch stays
+-- outstanding while the fetch FIFO holds it. The others end in error.
+function fetch_kept(h: head_t): boolean;
+begin
+  return in_fifo(f_ar, h) > 0;
+end;
+
+function link_down_changes(): boolean;
+begin
+  return exists h: head_t do
+    fence[h] != in_fifo(f_w, h) | (fetch_pending[h] & !fetch_kept(h)) | fetch_failed[h]
+  end;
+end;
+
 function core_edge_changes(): boolean;
 begin
-  if cst = c_request & ack_sync & core_pointers_moved() then return true; end;
-  if !core_run() & (exists h: head_t do fence[h] != 0 | fetch_pending[h] | fetch_failed[h] end) then
-    return true;
-  end;
+  if cst = c_request & ack_sync & core_clear_pending() then return true; end;
+  if !core_run() & link_down_changes() then return true; end;
   if func_down & !func_logic_clear() then return true; end;
-  if func_down then
-    if cst != c_request then return true; end;
-  else
-    switch cst
-    case c_idle:
-      if trigger() then return true; end;
-    case c_request:
-      if ack_sync & !trigger() then return true; end;
-    case c_release:
-      if !ack_sync then return true; end;
-    end;
-  end;
-  return run_q != (!trigger() & cst = c_idle);
+  return core_next() != cst | owed_next() != owed | drop_next() != drop | run_next() != run_q;
 end;
 
 rule "core clock edge of the link handshake"
@@ -850,27 +963,23 @@ rule "core clock edge of the link handshake"
 ==>
 var clearing: boolean;
 var next: core_hs;
+var next_owed: boolean;
+var next_drop: boolean;
+var next_run: boolean;
 begin
   clearing := cst = c_request & ack_sync;
-  next := cst;
-  if func_down then
-    next := c_request;
-  else
-    switch cst
-    case c_idle:
-      if trigger() then next := c_request; end;
-    case c_request:
-      if ack_sync & !trigger() then next := c_release; end;
-    case c_release:
-      if !ack_sync then next := c_idle; end;
-    end;
-  end;
+  next := core_next();
+  next_owed := owed_next();
+  next_drop := drop_next();
+  next_run := run_next();
 
   if !core_run() then
     for h: head_t do
-      fence[h] := 0;
-      if fetch_pending[h] then fetch_aborted[h] := true; end;
-      fetch_pending[h] := false;
+      fence[h] := in_fifo(f_w, h);
+      if fetch_pending[h] & !fetch_kept(h) then
+        fetch_aborted[h] := true;
+        fetch_pending[h] := false;
+      end;
       fetch_failed[h] := false;
     end;
   end;
@@ -882,8 +991,15 @@ begin
     core_clear();
   end;
 
-  run_q := !trigger() & cst = c_idle;
+  if (cst = c_request) != (next = c_request) & next_drop = drop & drop_sync != drop then
+    drop_first := true;
+  end;
+
   cst := next;
+  owed := next_owed;
+  drop := next_drop;
+  run_q := next_run;
+  if drop_sync = drop then drop_first := false; end;
 end;
 
 -- vcq_link_reset and the AXI manager, one NoC clock edge. While the link is down the outstanding writes are
@@ -893,7 +1009,7 @@ var total: 0..6;
 begin
   total := 0;
   for h: head_t do total := total + w_out[h]; end;
-  if ack & noc_pointers_moved() then return true; end;
+  if ack & noc_clear_pending() then return true; end;
   if ack != request_sync then return true; end;
   if noc_rst & !noc_need then return true; end;
   if !noc_rst & ack & request_sync & noc_need then return true; end;
@@ -902,8 +1018,11 @@ begin
   return !noc_run() & (exists h: head_t do r_stale[h] != r_out[h] end);
 end;
 
+-- A response or beat is committed two NoC edges after it is taken, so it is committed or dropped before the
+-- acknowledge rises.
 rule "NoC clock edge of the link handshake"
   noc_edge_changes()
+  & !(request_sync & !ack & (!isundefined(b_stage.kind) | !isundefined(r_stage.kind)))
 ==>
 var total: 0..6;
 var run: boolean;
@@ -942,6 +1061,9 @@ begin
     issued_epoch[h] := m.epoch;
     issued[h] := m.seq + 1;
   end;
+  if m.epoch != core_epoch & !core_down() then
+    error "request from before a core reset taken by the NoC side after the reset ends";
+  end;
 end;
 
 rule "NoC side issues a write"
@@ -976,6 +1098,7 @@ rule "AXI AW and W handshakes"
   !noc_rst & !isundefined(aw_reg.kind)
 ==>
 begin
+  count_transfer(aw_reg);
   s_push(b_pend[aw_reg.head], aw_reg.epoch, 1);
   undefine aw_reg;
 end;
@@ -987,48 +1110,53 @@ begin
   if write_unanswered(ar_reg.head, ar_reg.epoch) then
     error "fetch issued before an earlier write has its response";
   end;
+  count_transfer(ar_reg);
   s_push(r_pend[ar_reg.head], ar_reg.epoch, BEATS);
   undefine ar_reg;
 end;
 
 ruleset h: head_t do
   rule "AXI B handshake"
-    !noc_rst & b_pend[h].n > 0 & (w_stale | !noc_run() | can_push(f_b))
+    !noc_rst & b_pend[h].n > 0 & isundefined(b_stage.kind) & (w_stale | !noc_run() | can_push(f_b))
   ==>
-  var m: msg;
   begin
     if w_out[h] = 0 then error "B response with no write outstanding"; end;
     w_out[h] := w_out[h] - 1;
     if !w_stale & noc_run() then
-      undefine m;
-      m.kind := wr_resp;
-      m.head := h;
-      m.epoch := b_pend[h].epoch[0];
-      x_push(f_b, m);
+      undefine b_stage;
+      b_stage.kind := wr_resp;
+      b_stage.head := h;
+      b_stage.epoch := b_pend[h].epoch[0];
     end;
     s_pop(b_pend[h]);
   end;
 end;
 
+rule "NoC side commits a write response"
+  !isundefined(b_stage.kind)
+==>
+begin
+  if noc_run() then x_push(f_b, b_stage); end;
+  undefine b_stage;
+end;
+
 ruleset h: head_t; err: boolean do
   rule "AXI R handshake"
-    !noc_rst & r_pend[h].n > 0 & (r_stale[h] > 0 | !noc_run() | can_push(f_r))
+    !noc_rst & r_pend[h].n > 0 & isundefined(r_stage.kind) & (r_stale[h] > 0 | !noc_run() | can_push(f_r))
     & (!err | errors > 0)
   ==>
-  var m: msg;
   var last: boolean;
   begin
     if r_out[h] = 0 then error "R beat with no fetch outstanding"; end;
     if err then errors := errors - 1; end;
     last := r_pend[h].left[0] = 1;
     if r_stale[h] = 0 & noc_run() then
-      undefine m;
-      m.kind := rd_beat;
-      m.head := h;
-      m.epoch := r_pend[h].epoch[0];
-      m.last := last;
-      m.err := err;
-      x_push(f_r, m);
+      undefine r_stage;
+      r_stage.kind := rd_beat;
+      r_stage.head := h;
+      r_stage.epoch := r_pend[h].epoch[0];
+      r_stage.last := last;
+      r_stage.err := err;
     end;
     if last then
       if r_stale[h] > 0 & noc_run() then r_stale[h] := r_stale[h] - 1; end;
@@ -1038,6 +1166,16 @@ ruleset h: head_t; err: boolean do
       r_pend[h].left[0] := r_pend[h].left[0] - 1;
     end;
   end;
+end;
+
+-- The commit of a beat does not look at the link. A clear of the write pointer, while the acknowledge is high,
+-- takes precedence.
+rule "NoC side commits a read beat"
+  !isundefined(r_stage.kind)
+==>
+begin
+  if !ack then x_push(f_r, r_stage); end;
+  undefine r_stage;
 end;
 
 -- resets
@@ -1055,10 +1193,11 @@ begin
 end;
 
 -- A reset is released only once its own side has cleared its pointers in a round that the other side
--- acknowledged, and a core reset only once the merge and read return have taken it. The minimum length
--- covers both.
+-- acknowledged, and a core reset only once the merge and read return have taken it and the NoC side has seen
+-- drop. The minimum length covers all three.
 rule "core reset releases"
-  core_rst & func_epoch = core_epoch & cst = c_request & ack_sync & ack & request_sync & !core_pointers_moved()
+  core_rst & func_epoch = core_epoch & cst = c_request & ack_sync & ack & request_sync
+  & drop & drop_sync & !core_clear_pending()
 ==>
 begin
   core_rst := false;
@@ -1088,11 +1227,18 @@ begin
   old_round := request_sync & cst != c_request;
   noc_run_q := false;
   noc_logic_reset();
+  for f: fifo_id do
+    if core_writes(f) then
+      for i: 0..FDEPTH-1 do
+        if i < fifo[f].n then fifo[f].ent[i].kept := true; end;
+      end;
+    end;
+  end;
 end;
 
 -- the minimum length also covers u_noc_seen_sync
 rule "NoC reset releases"
-  noc_rst & noc_seen_sync & noc_need & need_sync & !old_round & ack & request_sync & !noc_pointers_moved()
+  noc_rst & noc_seen_sync & noc_need & need_sync & !old_round & ack & request_sync & !noc_clear_pending()
 ==>
 begin
   noc_rst := false;
@@ -1115,7 +1261,13 @@ invariant "the core side never runs while the NoC side acknowledges"
 invariant "the fence counts exactly the writes in flight"
   (link_settled() & !noc_rst & !core_down())
   -> forall h: head_t do
-       fence[h] = in_fifo(f_w, h) + (w_stale ? 0 : w_out[h]) + in_fifo(f_b, h)
+       fence[h] = in_fifo(f_w, h) + (w_stale ? 0 : w_out[h]) + staged(b_stage, h) + in_fifo(f_b, h)
+     end;
+
+invariant "every request reaches AXI unless the NoC side had taken it at a NoC reset"
+  quiescent()
+  -> forall h: head_t do
+       transferred_epoch[h] = core_epoch ? transferred[h] = seq_next[h] : seq_next[h] = 0
      end;
 
 cover "configuration packet taken with a prefill group open"
@@ -1136,6 +1288,21 @@ cover "core reset in release with the acknowledge still seen"
 
 cover "core logic held after a BIST run"
   bist_hold & !core_rst & cst = c_request & ack_sync;
+
+cover "write kept in the write FIFO across a NoC reset and presented after it"
+  kept_tag(aw_reg);
+
+cover "fetch kept in the fetch FIFO across a NoC reset and presented after it"
+  kept_tag(ar_reg);
+
+cover "write from before a core reset presented during it after a NoC reset"
+  kept_tag(aw_reg) & aw_reg.epoch != core_epoch;
+
+cover "core reset during a round for a NoC reset alone"
+  func_down & cst = c_request & ack_sync & !drop;
+
+cover "core reset in release after a round for a NoC reset alone"
+  func_down & cst = c_release & ack_sync & !drop;
 
 cover "traffic finished after every fault"
   quiescent() & core_events = 0 & noc_resets = 0 & errors = 0;
