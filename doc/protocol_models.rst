@@ -38,15 +38,17 @@ sequencer            prefill tokens, end-of-sequence beats, decode steps at k = 
                      queued later, when it leaves the rotation.
 head queues          2 requests per head
 request port         holds one write or one waiting fetch at a time, as the beat assembler does
-merge, core side     a fence counter per head, cleared while the core side does not run, and the configuration
-                     register
-read return          an outstanding-fetch, a failed-fetch and a lost-fetch flag per head
+merge, core side     a fence counter per head, which is loaded while the core side does not run with the writes of
+                     its head in the write FIFO, and the configuration register
+read return          an outstanding-fetch, a failed-fetch and a lost-fetch flag per head. While the core side does
+                     not run, a fetch that the fetch FIFO still holds stays outstanding and the others are lost.
 crossings            write, fetch, response and read FIFOs of 2 entries, each with the state of its two pointers
-handshake            the core states idle, request and release, the core run flop, and the NoC side's
-                     acknowledge, request bit for a round and run flag, with the synchronizers between them and
-                     those of both resets
-merge, NoC side      AW and AR output registers, one count of outstanding writes with a stale flag, and
-                     outstanding and stale read bursts per ID
+handshake            the core states idle, request and release, the core run flop, ``owed`` and ``drop``, and the
+                     NoC side's acknowledge, request bit for a round and run flag, with the synchronizers between
+                     them (``u_drop_sync`` among them) and those of both resets
+merge, NoC side      AW and AR output registers, one count of outstanding writes with a stale flag, outstanding
+                     and stale read bursts per ID, and one stage each for a B response and an R beat that have been
+                     taken and not yet committed to their FIFOs
 AXI subordinate      takes AW and W together, answers in order per ID and in any order across IDs, and may give an
                      R error on any beat. It is reset with ``rst_noc_n``.
 ==================== ==============================================================================================
@@ -67,7 +69,15 @@ A FIFO is the list of entries that its reader will see. Beside it the model keep
 left 0 since it was last cleared, and whether the FIFO is broken, which it is when one pointer has been cleared
 while the other had moved. A side clears its own pointers only. Clearing a pointer that has moved while the other
 side of the FIFO runs is an error, and so is any use of a broken FIFO. A pointer at 0 can be cleared at any time,
-because that changes nothing.
+because that changes nothing. After a round for a NoC reset alone the pointers of the write and fetch FIFOs are
+not at 0, so a later clear of them, after a core reset in release for example, is checked in full.
+
+Every round clears the response and read FIFOs. The write and fetch FIFOs are flushed only by a round after a
+core reset, the core side while ``drop`` is set and the NoC side while it sees ``drop`` through ``u_drop_sync``.
+After a NoC reset alone the NoC side presents the requests that it had not yet taken, and those in its AW and AR
+output registers are lost. A B response or R beat that the NoC side has taken waits in its stage until it is
+committed, and ``rst_noc_n`` cancels it there. A response is committed only while the NoC side runs. A beat is
+committed unless the acknowledge is high, because the clear of the write pointer then takes precedence.
 
 Each synchronizer of ``vcq_link_reset``, and ``u_func_reset_sync``, is a copy of its source that a rule of its own
 updates at any time. The core side's reset synchronizer of ``rst_noc_n`` asserts in the same step as the reset,
@@ -77,15 +87,48 @@ core edge at which the core side stops, because ``core_run`` is the run flop alo
 with the requests that it holds. A partition in reset ignores the read return, and the merge checks each write
 response against the core resets that it has taken itself.
 
+Because the synchronizers may take any time, the model adds the following timing assumptions. Each holds for
+synchronizers that resolve within three periods of their clock.
+
+* The NoC side sees a change of ``drop`` before a change of the request that follows it at a later ``clk_core``
+  edge. ``drop`` falls at the edge that enters idle, at least one ``clk_core`` period before the next request. The
+  NoC side acts on a change of the request at the third ``clk_noc`` edge after it at the earliest, and because a
+  ``clk_noc`` period is the shorter, that is at least the fourth edge after the change of ``drop``, which
+  ``u_drop_sync`` shows at the second edge, or the third when it resolves late. A late resolution together with
+  the full 800 ps skew that the crossing constraints allow between the two wires is not covered.
+* The core side sees the acknowledge rise only once the NoC side has made the clears of its first acknowledged
+  edge, as before.
+* A core reset is released only when ``drop`` is set and the NoC side sees it. ``drop`` rises within one edge of
+  the reset, or of the return to request after a reset in release, far inside the minimum length.
+* A B response or R beat taken before the NoC side stops is committed or dropped by the first clear of the
+  round, because it is committed two or three ``clk_noc`` edges after it is taken. The model resolves it before
+  the acknowledge rises, which gives the same outcome.
+
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-* Time, apart from the assumptions below. The credit loop bound and the reset lengths are not checked.
+* Time, apart from the assumptions above. The credit loop bound and the reset lengths are not checked.
 * Data words, addresses and strobes. Requests carry tags instead (head, position in the queue, configuration
-  value and the number of core resets before them), which the checks read.
+  value, the number of core resets before them and whether they were in a FIFO when ``rst_noc_n`` asserted),
+  which the checks read.
 * The positions of the FIFO pointers and the synchronized copies of them. Each side is taken to see the other
-  side's pointers as they are, so a clear acts on the other side at once, which is the worst case.
-* The request stage, the read-return stages and the partition stages of the spine.
+  side's pointers as they are, so a clear or a pop acts on the other side at once. This matters more now that the
+  core side reads the FIFOs: the fence load takes ``wr_held`` of the write FIFO and the kept fetches take
+  ``wr_held`` of the fetch FIFO, and both count from ``rd_bin_sync``, the core side's synchronized view of the
+  NoC side's read pointer. The model therefore shows a pop to the fence and the read return at once, the worst
+  case when the NoC side pops before the core side stops loading (C10). It does not show a view that lags behind
+  a pop or a flush, nor the counts that ``wr_held`` gives for a while after one pointer of a FIFO has been flushed
+  and the other has not. Both pass before the last load of a round in the RTL, which takes a few cycles.
+* The cycle by which the merge and read return follow the link. The RTL loads the fences and filters the kept
+  fetches from a copy of the run flop one cycle late, so it makes one more load at the edge after the core side
+  runs, and that load drops a write response taken in the cycle before it. The model makes its last load at the
+  edge at which the core side starts to run. A response cannot reach the core side that early, because a write
+  that the NoC side takes after the round needs some 5.6 ns to come back as a committed B entry and two more
+  ``clk_core`` edges to be seen.
+* The second response stage of ``vcq_axi_write``. The model holds one B response between AXI and the response
+  FIFO, where the RTL can hold two.
+* The request stage, the read-return stages and the partition stages of the spine, and the beat-by-beat assembly
+  of a write in the request port, which the port holds whole.
 * The tail write of a prefill group, which the pipeline model covers, and B error responses, which close the fence
   exactly as ``OKAY`` does.
 * A second core-side event or a second fault of one kind in a run, more than one fetch per head, more than one
@@ -99,22 +142,31 @@ Kind            Check
 =============== ================================================================================================
 ownership       In every state the engine's credits, the credit pulses in flight, the occupied slots and the
                 start-up credits still to come add up to 2. While the handshake is at rest, the fence of each
-                head equals its writes in the write FIFO, on AXI and not stale, and in the response FIFO. No
-                pointer is cleared while the other side of its FIFO runs, and the core side does not run while
-                the NoC side acknowledges.
+                head equals its writes in the write FIFO, on AXI and not stale, in the B stage and in the
+                response FIFO. No pointer is cleared while the other side of its FIFO runs, and the core side
+                does not run while the NoC side acknowledges.
 data            AR is accepted only when every earlier write of the head, from the same side of a core reset, has
                 its B response at the core, so a fetch returns the latest tail. No read data from before a core
                 reset reaches the partition, and a fetch that ends in error queues nothing.
 order           Requests of one head reach AXI in queue order, and none from before a core reset follows a later
                 one. The merge takes each request from before the barrier with the old configuration and each
                 later one with the new configuration, those of a group that was open at the barrier included.
+loss            A request of a head is skipped on AXI only if it was in the NoC side's AW or AR output register
+                when ``rst_noc_n`` asserted, and once the traffic has drained every request since the last core
+                reset has reached AXI or was lost from those registers. Requests in the head queues, in the
+                request port and in the write and fetch FIFOs at the NoC reset are therefore all presented after
+                the round. No request is transferred on AXI twice, and none from before a core reset is taken by
+                the NoC side after that reset ends.
 messages        A B response or R beat with nothing outstanding, a read return with no fetch, a FIFO entry of the
                 wrong kind, a FIFO used while its pointers disagree and the overflow of a buffer, queue, count or
                 engine counter are errors.
 deadlock        A state with no enabled rule is an error. The drained state has an idle rule of its own.
-covers          Seven scenarios, among them a NoC reset with a fetch outstanding, a stale response on AXI, a
-                core reset in release while the core side still sees the acknowledge, the hold after a BIST run,
-                and the stream drained after all three faults, must each be reached.
+covers          Twelve scenarios must each be reached, among them a NoC reset with a fetch outstanding, a stale
+                response on AXI, a core reset in release while the core side still sees the acknowledge, the
+                hold after a BIST run, a write and a fetch kept in their FIFOs across a NoC reset and presented
+                after it, a write from before a core reset presented during the reset after a NoC reset, a core
+                reset during a round for a NoC reset alone and in the release after one, and the stream drained
+                after all three faults.
 =============== ================================================================================================
 
 Pipeline model
@@ -233,28 +285,34 @@ covers          A finished group waiting behind a new group of its head, both he
 Results
 -------
 
-The runs below were made with rumur 2025.02.02 on one thread of a shared machine, so their times vary by a few
-tens of percent. A clean ``make model`` with ``MODEL_THREADS=1``, with generation and compilation, passed in 9
-minutes 36 seconds (234 s and 286 s for the two verifiers), and with its default of 4 threads in 2 minutes 50
-seconds.
+The runs below were made with rumur 2025.02.02 on a shared machine, so their times vary by a few tens of
+percent. The message-model runs and the first pipeline run used 3 threads, and the other pipeline runs one thread.
+A clean ``make -k model MODEL_THREADS=3``, with generation and compilation, took 2 minutes 27 seconds. It fails,
+because ``vcq_message`` stops at C10, and ``vcq_pipeline`` passes.
 
 ================================================ ============ ============= ======== ======== ==================
 Run                                              States       Rules fired   Time     Memory   Result
 ================================================ ============ ============= ======== ======== ==================
-``vcq_message``                                  9,848,135    44,801,484    234 s    1.14 GB  no error
-``vcq_message``, earlier core side               1,499,258    6,871,324     29 s     0.17 GB  C8
-``vcq_pipeline``                                 3,737,053    10,117,413    243 s    0.4 GB   no error
+``vcq_message``                                  358,715      1,520,423     3 s      0.05 GB  C10
+``vcq_message``, one thread                      605,118      2,588,098     13 s     0.08 GB  C10
+``vcq_message``, C10 change                      13,866,345   61,545,559    124 s    1.79 GB  no error
+``vcq_message``, C10 change for the fences only  2,402,947    10,885,669    19 s     0.30 GB  C10, fetch side
+``vcq_pipeline``                                 3,737,053    10,117,413    88 s     0.42 GB  no error
 ``vcq_pipeline``, spacing of 16 cycles           2,752,672    7,326,102     166 s    0.3 GB   C9
 ``vcq_pipeline``, ``CONFIG_PACKET`` true         7,150,000    19,688,177    453 s    \-       stopped, no error
 ``vcq_pipeline``, all three options true         2,250,000    10,081,059    182 s    \-       stopped, no error
 ================================================ ============ ============= ======== ======== ==================
 
+With several threads the search is not in a fixed order, so the states that ``vcq_message`` explores before C10
+vary from run to run (358,715 to 651,970 in the runs made). The run with the C10 change loads the fences and
+filters the kept fetches only at the core edges at which the core side clears, as the change proposed under C10
+does in the RTL. It reaches all twelve covers, and it shows how long the model takes once the RTL has such a
+change. C8 was found by the model before the write and fetch FIFOs kept their requests (1,499,258 states, 29 s,
+one thread), and that run was not repeated.
+
 The message model includes a core reset that asserts while the core side is in release and still sees the
-acknowledge of the last round. The earlier core side, which ran again 3 cycles after it entered release, failed
-in that case (C8), and the model then left it out unless ``RESET_IN_RELEASE`` was set. Now that the core side runs
-only in idle, the case passes and the option is gone. The run with the earlier core side leaves out the invariant
-that the core side does not run while the NoC side acknowledges, which such a core side breaks at once (see the
-rule removed below).
+acknowledge of the last round, after a round for a core reset and after one for a NoC reset alone. The earlier
+core side, which ran again 3 cycles after it entered release, failed in that case (C8).
 
 The pipeline model in ``make model`` has ``INPUT_GAPS``, ``WRITER_STALLS`` and ``CONFIG_PACKET`` false and the
 spacing of 24 cycles. The two runs with options turned on were stopped before they ended, so they checked only
@@ -262,20 +320,49 @@ the states that they reached. The run with the design's spacing of 16 cycles, ma
 ended at C9. C9 was first found with tail
 words of 4 slots, in a run of 761,999 states (43 s).
 
-Each of four rules that the checks depend on was removed in turn, and the models then failed as listed.
+Rules that the checks depend on were removed or changed in turn, and the models then failed as listed. The
+message-model rows marked C10 change were run on the model with that change, with 3 threads, and the other two
+message-model rows on the model before the write and fetch FIFOs kept their requests.
 
 =================================================================== ===============================================
-Rule removed                                                        First error
+Rule removed or changed                                             First error
 =================================================================== ===============================================
-a fetch waits for a fence of 0 (message model)                      requests of one head out of queue order, after
+a fetch waits for a fence of 0 (message model, C10 change)          requests of one head out of queue order, after
+                                                                    41,771 states
+the write and fetch FIFOs are flushed by every round, as before     the fence counts exactly the writes in flight,
+the keep (message model, C10 change)                                after 303,335 states
+a core reset in release goes to request at once (message model,     write pointer cleared while the reader runs,
+C10 change)                                                         after 383,576 states
+no fetch is kept, every outstanding fetch ends in error at a stop   read beat with no fetch outstanding, after
+(message model, C10 change)                                         2,187,976 states
+the NoC side may see the request before an earlier change of        deadlock with a broken fetch FIFO, after
+``drop`` (message model, C10 change)                                4,807,125 states
+a core reset is released without ``drop`` seen by the NoC side      request from before a core reset taken by the
+(message model, C10 change)                                         NoC side after the reset ends, after 3,470,230
+                                                                    states
+a B response or R beat may be committed after the acknowledge       the fence counts exactly the writes in flight,
+rises (message model, C10 change)                                   after 740,224 states
+the AW handshake leaves the write in the output register until      request transferred on AXI twice, after
+the NoC reset (message model, C10 change)                           229,785 states
+the NoC reset drops the last entry of the write FIFO (message       request lost at a NoC reset although the NoC
+model, C10 change)                                                  side had not taken it, after 2,410,786 states
+the same, with the check at each transfer removed (message model,   every request reaches AXI, after 2,612,258
+C10 change)                                                         states
+a fetch waits for a fence of 0 (message model, earlier)             requests of one head out of queue order, after
                                                                     12,962 states
 the core side runs only in idle, the earlier core side instead      the core side runs while the NoC side
-(message model)                                                     acknowledges, after 6,161 states
+(message model, earlier)                                            acknowledges, after 6,161 states
 a finish request waits for the older group's read-back (pipeline)   word quantized with the parameters of another
                                                                     group, after 246,543 states
 a leftover read waits for a feed of at most one word (pipeline)     quantizer feed overflow, after 21,459 states
 =================================================================== ===============================================
 
+The run without the order between ``drop`` and the request shows why that timing assumption is needed: after a
+round for a core reset and some traffic, ``u_drop_sync`` still showed ``drop`` set when the NoC side acknowledged
+the round for a later NoC reset, so the NoC side flushed its read pointers while the core side kept its write
+pointers. The run without ``drop`` at the release of a core reset shows the same for a core reset in release: the
+core side saw the acknowledge of the new round at its first edge in request, left it at the edge at which ``drop``
+rose, and neither side flushed. Both need a synchronizer faster than the design's, so neither is a counterexample.
 The other rule-removal checks and the liveness runs of the earlier models were not repeated for the present
 ones.
 
@@ -284,8 +371,9 @@ Counterexamples
 
 Each counterexample is given at the model's size, with the design's figures in parentheses, and it is a directed
 case of the bench run named with it. C1 to C7 were found by the models that were written before the RTL, with
-the handshake and the decode order that they then had. C8 and C9 were found by the present models, which follow
-the RTL, C8 with the core side of the link reset as it was before its fix.
+the handshake and the decode order that they then had. C8 to C10 were found by the present models, which follow
+the RTL, C8 with the core side of the link reset as it was before its fix. C10 stands in the present RTL, and no
+bench case covers it yet.
 
 C1, NoC reset in the cleared state (message model, first handshake)
   In the first version the NoC side raised a request bit on every NoC reset. After a BIST run and its core reset,
@@ -414,6 +502,38 @@ C9, clear too late for the next group (pipeline model, 4 slots a word)
   through the assertion at the first slot and through the codes and scales, which it checks bit-exactly. The margin
   at 8 lanes has not been measured. ``vcq_part_tb +test=clear_margin``, in the run ``+test=prefill+clear_margin``.
 
+C10, kept write taken before the fence load ends (message model)
+  The prefill group of head 1 ended with ``last``, and its write entered ``u_w_fifo`` (``w_push``), so the fence
+  of head 1 was 1. ``rst_noc_n`` asserted before ``vcq_axi_write`` had popped it, so the write was kept. The core
+  side saw the reset through ``u_noc_seen_sync`` and entered request, ``core_run_q`` fell, the NoC side saw the
+  request and raised ``ack``, and the core side saw ``ack_sync``. ``drop`` stayed low, so neither side flushed the
+  write FIFO. The NoC reset was released, ``noc_need`` fell, and the core side entered release. The NoC side saw
+  the request fall and dropped ``ack``, and at its next edge ``noc_run_q`` rose. The write FIFO was not empty, so
+  ``w_pop`` took the write into the output entry of ``vcq_axi_write`` and presented it on AW and W. The core side
+  then saw ``ack_sync`` fall, entered idle and raised ``core_run_q``. While ``link_was_running`` was still low the
+  merge loaded the fence of head 1 with ``held``, which counts from ``rd_bin_sync``, and the pop had already
+  reached that view, so the fence became 0 while the write was on AXI. Its B response then finds the fence at 0
+  (the merge's assertion), and the fence wraps to 31, which closes head queue 1 to writes and fetches until the
+  link next stops. With a second write of the head in flight, the fence reaches 0 after the first response, and a
+  fetch can pass it before the second. The read return fails the same way: ``pending & kept`` drops a kept fetch
+  that the NoC side has popped and issued on AR, the fetch ends in error at its partition, and its R beats then
+  arrive with no fetch outstanding (the model's run with the fence part of the change alone).
+
+  This needs no unusual timing. The NoC side pops two ``clk_noc`` edges (1.6 ns) after ``ack`` falls, and the pop
+  reaches ``rd_bin_sync`` at the second ``clk_core`` edge after it. The last load takes ``held`` after the fourth
+  ``clk_core`` edge after ``ack`` falls: two for ``u_ack_sync``, one to idle and one for ``core_run_q``. With both
+  synchronizers resolving at their second edge and no delay on the crossings, the pop is in that view at every
+  phase of the two clocks. For example, with ``ack`` falling at 0 and ``clk_core`` edges at 0.10, 0.99, 1.88, 2.77
+  and 3.66 ns, ``ack_sync`` falls at 0.99, the core side enters idle at 1.88 and runs from 2.77, the pop at 1.6 ns
+  reaches ``rd_bin_sync`` at 2.77, and the load at 3.66 ns takes it.
+
+  The smallest change found loads the fences in ``vcq_merge``, and applies ``kept`` in ``vcq_rdret``, only at the
+  edges at which ``core_clear`` is high, and holds them while the link is down otherwise. ``core_clear`` is high
+  only while the core side is in request and sees the acknowledge, so the NoC side is stopped and its last pop has
+  reached ``rd_bin_sync`` by then, and the last load is made at the edge at which the core side enters release,
+  before the NoC side can run again. Lost fetches are then marked at those edges rather than at the stop. The
+  message model with this change passes (Results). The change is not in the RTL.
+
 Decisions
 ---------
 
@@ -424,18 +544,20 @@ The documents leave the following open, and the models take these choices.
 * The BIST hold acts on the merge and read return as a core reset does. The edge registers are held too, so no
   credit pulse reaches the engine during a run.
 * A reset is released only after its own side has cleared its pointers in a round that the other side
-  acknowledged. A core reset also lasts until the merge and read return have entered reset. A NoC reset also
+  acknowledged. A core reset also lasts until the merge and read return have entered reset and until the NoC side
+  sees ``drop``. A NoC reset also
   lasts until the core side has seen it through ``u_noc_seen_sync`` and has seen its request bit and, when it
   asserted during a release, until the NoC side has seen that round's request fall. This is what the minimum
   lengths of the specification cover (Resets, Minimum lengths).
 * The NoC side clears its pointers at the first edge after its acknowledge rises, and the core side sees the
   acknowledge only after that, because its synchronizer needs two of its edges. The model therefore lets the core
-  side see a rising acknowledge only once the NoC pointers are at 0.
-* While the core side does not run, the fences are zero and outstanding fetches are marked as lost. The RTL
-  clears the fences a cycle after the stop and issues a beat a cycle after its grant, so no beat or response is
-  counted in either cycle, and the model applies both at the core edge.
+  side see a rising acknowledge only once the NoC side has cleared the pointers that the round clears.
+* While the core side does not run, each fence is loaded with the writes of its head in the write FIFO, and an
+  outstanding fetch is marked as lost unless the fetch FIFO holds it. The RTL does both from a copy of the run
+  flop a cycle late and issues a beat a cycle after its grant, and the model applies them at the core edge (What
+  it leaves out).
 * The NoC side stops in the step in which ``rst_noc_n`` asserts. In the RTL its run flag falls at the next edge,
-  and a write popped in that cycle is lost with the reset, as the writes in the FIFO are.
+  and a write popped in that cycle is lost with the reset, as one in the output registers is.
 * An R error on any beat of a fetch ends the fetch at once with ``rr_last`` and ``rr_valid`` low, and the rest of
   its burst is dropped.
 * "Work from earlier tokens that is not yet queued" includes a vector in the rotation that ends a group, and "all
