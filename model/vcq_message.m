@@ -103,6 +103,7 @@ var
   owed: boolean;
   drop: boolean;
   ack_sync: boolean;
+  ack_seen: boolean;
   need_sync: boolean;
   noc_seen: boolean;
   noc_seen_sync: boolean;
@@ -577,6 +578,7 @@ begin
   drop_sync := false;
   drop_first := false;
   ack_sync := false;
+  ack_seen := false;
   need_sync := false;
   noc_seen := false;
   noc_seen_sync := false;
@@ -911,7 +913,7 @@ begin
   case c_idle:
     if trigger() | owed then return c_request; end;
   case c_request:
-    if ack_sync & !trigger() then return c_release; end;
+    if ack_sync & ack_seen & !trigger() then return c_release; end;
   case c_release:
     if !ack_sync then return c_idle; end;
   end;
@@ -936,26 +938,32 @@ begin
   return !trigger() & !owed & cst = c_idle;
 end;
 
--- While the link is down each fence is loaded with the writes of its head in the write FIFO, and a fetch stays
--- outstanding while the fetch FIFO holds it. The others end in error.
-function fetch_kept(h: head_t): boolean;
+-- At the clear of a round each fence is loaded with the writes of its head in the write FIFO, and a fetch stays
+-- outstanding while the fetch FIFO holds it. The others end in error. A round that drops the FIFOs' contents
+-- loads zero and ends every fetch.
+function fence_load(h: head_t): count_t;
 begin
-  return in_fifo(f_ar, h) > 0;
+  if drop then return 0; end;
+  return in_fifo(f_w, h);
 end;
 
-function link_down_changes(): boolean;
+function fetch_kept(h: head_t): boolean;
 begin
-  return exists h: head_t do
-    fence[h] != in_fifo(f_w, h) | (fetch_pending[h] & !fetch_kept(h)) | fetch_failed[h]
-  end;
+  return !drop & in_fifo(f_ar, h) > 0;
+end;
+
+function clear_changes(): boolean;
+begin
+  return exists h: head_t do fence[h] != fence_load(h) | (fetch_pending[h] & !fetch_kept(h)) end;
 end;
 
 function core_edge_changes(): boolean;
 begin
-  if cst = c_request & ack_sync & core_clear_pending() then return true; end;
-  if !core_run() & link_down_changes() then return true; end;
+  if cst = c_request & ack_sync & (core_clear_pending() | clear_changes()) then return true; end;
+  if !core_run() & (exists h: head_t do fetch_failed[h] end) then return true; end;
   if func_down & !func_logic_clear() then return true; end;
-  return core_next() != cst | owed_next() != owed | drop_next() != drop | run_next() != run_q;
+  return core_next() != cst | owed_next() != owed | drop_next() != drop | run_next() != run_q
+    | ack_seen != ack_sync;
 end;
 
 rule "core clock edge of the link handshake"
@@ -973,13 +981,17 @@ begin
   next_drop := drop_next();
   next_run := run_next();
 
-  if !core_run() then
+  if clearing then
     for h: head_t do
-      fence[h] := in_fifo(f_w, h);
+      fence[h] := fence_load(h);
       if fetch_pending[h] & !fetch_kept(h) then
         fetch_aborted[h] := true;
         fetch_pending[h] := false;
       end;
+    end;
+  end;
+  if !core_run() then
+    for h: head_t do
       fetch_failed[h] := false;
     end;
   end;
@@ -999,6 +1011,7 @@ begin
   owed := next_owed;
   drop := next_drop;
   run_q := next_run;
+  ack_seen := ack_sync;
   if drop_sync = drop then drop_first := false; end;
 end;
 
@@ -1193,11 +1206,10 @@ begin
 end;
 
 -- A reset is released only once its own side has cleared its pointers in a round that the other side
--- acknowledged, and a core reset only once the merge and read return have taken it and the NoC side has seen
--- drop. The minimum length covers all three.
+-- acknowledged, and a core reset only once the merge and read return have taken it. The minimum length
+-- covers both. A round that has not yet dropped the write and fetch FIFOs is owed.
 rule "core reset releases"
-  core_rst & func_epoch = core_epoch & cst = c_request & ack_sync & ack & request_sync
-  & drop & drop_sync & !core_clear_pending()
+  core_rst & func_epoch = core_epoch & cst = c_request & ack_sync & ack & request_sync & !core_clear_pending()
 ==>
 begin
   core_rst := false;
