@@ -38,14 +38,15 @@ sequencer            prefill tokens, end-of-sequence beats, decode steps at k = 
                      queued later, when it leaves the rotation.
 head queues          2 requests per head
 request port         holds one write or one waiting fetch at a time, as the beat assembler does
-merge, core side     a fence counter per head, which is loaded while the core side does not run with the writes of
-                     its head in the write FIFO, and the configuration register
-read return          an outstanding-fetch, a failed-fetch and a lost-fetch flag per head. While the core side does
-                     not run, a fetch that the fetch FIFO still holds stays outstanding and the others are lost.
+merge, core side     a fence counter per head, which is loaded at the clear of each round with the writes of its
+                     head in the write FIFO, or with zero when the round drops them, and the configuration register
+read return          an outstanding-fetch, a failed-fetch and a lost-fetch flag per head. At the clear of a round a
+                     fetch that the fetch FIFO still holds stays outstanding, unless the round drops it, and the
+                     others are lost.
 crossings            write, fetch, response and read FIFOs of 2 entries, each with the state of its two pointers
-handshake            the core states idle, request and release, the core run flop, ``owed`` and ``drop``, and the
-                     NoC side's acknowledge, request bit for a round and run flag, with the synchronizers between
-                     them (``u_drop_sync`` among them) and those of both resets
+handshake            the core states idle, request and release, the core run flop, ``ack_seen``, ``owed`` and
+                     ``drop``, and the NoC side's acknowledge, request bit for a round and run flag, with the
+                     synchronizers between them (``u_drop_sync`` among them) and those of both resets
 merge, NoC side      AW and AR output registers, one count of outstanding writes with a stale flag, outstanding
                      and stale read bursts per ID, and one stage each for a B response and an R beat that have been
                      taken and not yet committed to their FIFOs
@@ -88,7 +89,8 @@ with the requests that it holds. A partition in reset ignores the read return, a
 response against the core resets that it has taken itself.
 
 Because the synchronizers may take any time, the model adds the following timing assumptions. Each holds for
-synchronizers that resolve within three periods of their clock.
+synchronizers that resolve within three periods of their clock. A core reset is not held until the round has
+dropped the write and fetch FIFOs, because ``owed`` keeps that round due after the release.
 
 * The NoC side sees a change of ``drop`` before a change of the request that follows it at a later ``clk_core``
   edge. ``drop`` falls at the edge that enters idle, at least one ``clk_core`` period before the next request. The
@@ -98,8 +100,6 @@ synchronizers that resolve within three periods of their clock.
   the full 800 ps skew that the crossing constraints allow between the two wires is not covered.
 * The core side sees the acknowledge rise only once the NoC side has made the clears of its first acknowledged
   edge, as before.
-* A core reset is released only when ``drop`` is set and the NoC side sees it. ``drop`` rises within one edge of
-  the reset, or of the return to request after a reset in release, far inside the minimum length.
 * A B response or R beat taken before the NoC side stops is committed or dropped by the first clear of the
   round, because it is committed two or three ``clk_noc`` edges after it is taken. The model resolves it before
   the acknowledge rises, which gives the same outcome.
@@ -117,14 +117,14 @@ What it leaves out
   ``wr_held`` of the fetch FIFO, and both count from ``rd_bin_sync``, the core side's synchronized view of the
   NoC side's read pointer. The model therefore shows a pop to the fence and the read return at once, the worst
   case when the NoC side pops before the core side stops loading (C10). It does not show a view that lags behind
-  a pop or a flush, nor the counts that ``wr_held`` gives for a while after one pointer of a FIFO has been flushed
-  and the other has not. Both pass before the last load of a round in the RTL, which takes a few cycles.
-* The cycle by which the merge and read return follow the link. The RTL loads the fences and filters the kept
-  fetches from a copy of the run flop one cycle late, so it makes one more load at the edge after the core side
-  runs, and that load drops a write response taken in the cycle before it. The model makes its last load at the
-  edge at which the core side starts to run. A response cannot reach the core side that early, because a write
-  that the NoC side takes after the round needs some 5.6 ns to come back as a committed B entry and two more
-  ``clk_core`` edges to be seen.
+  a pop, which the RTL allows for by holding the request, and so the clear, for one edge after the acknowledge is
+  seen (``ack_seen``). It does not show the counts that ``wr_held`` gives while one pointer of a FIFO has been
+  flushed and the other has not either, which the RTL avoids by loading zero in a round that flushes.
+* The cycle by which the merge and read return follow the clear. The RTL loads the fences and applies the kept
+  fetches from a copy of ``core_clear`` and ``core_flush`` one cycle late, so its last load comes at the edge after
+  the core side enters release. The model makes its loads at the edges of the clear itself. The NoC side cannot
+  take a request in between, because it sees the request fall two ``clk_noc`` edges after it at the earliest and
+  runs two edges after that.
 * The second response stage of ``vcq_axi_write``. The model holds one B response between AXI and the response
   FIFO, where the RTL can hold two.
 * The request stage, the read-return stages and the partition stages of the spine, and the beat-by-beat assembly
@@ -287,32 +287,35 @@ Results
 
 The runs below were made with rumur 2025.02.02 on a shared machine, so their times vary by a few tens of
 percent. The message-model runs and the first pipeline run used 3 threads, and the other pipeline runs one thread.
-A clean ``make -k model MODEL_THREADS=3``, with generation and compilation, took 2 minutes 27 seconds. It fails,
-because ``vcq_message`` stops at C10, and ``vcq_pipeline`` passes.
+A clean ``make model MODEL_THREADS=3``, with generation and compilation, passed in 4 minutes 33 seconds (133 s and
+88 s for the two verifiers).
 
-================================================ ============ ============= ======== ======== ==================
-Run                                              States       Rules fired   Time     Memory   Result
-================================================ ============ ============= ======== ======== ==================
-``vcq_message``                                  358,715      1,520,423     3 s      0.05 GB  C10
-``vcq_message``, one thread                      605,118      2,588,098     13 s     0.08 GB  C10
-``vcq_message``, C10 change                      13,866,345   61,545,559    124 s    1.79 GB  no error
-``vcq_message``, C10 change for the fences only  2,402,947    10,885,669    19 s     0.30 GB  C10, fetch side
-``vcq_pipeline``                                 3,737,053    10,117,413    88 s     0.42 GB  no error
-``vcq_pipeline``, spacing of 16 cycles           2,752,672    7,326,102     166 s    0.3 GB   C9
-``vcq_pipeline``, ``CONFIG_PACKET`` true         7,150,000    19,688,177    453 s    \-       stopped, no error
-``vcq_pipeline``, all three options true         2,250,000    10,081,059    182 s    \-       stopped, no error
-================================================ ============ ============= ======== ======== ==================
+==================================================== ============ ============= ======== ======== ==============
+Run                                                  States       Rules fired   Time     Memory   Result
+==================================================== ============ ============= ======== ======== ==============
+``vcq_message``                                      15,375,182   69,017,247    137 s    1.95 GB  no error
+``vcq_message``, link of 57b167d                     358,715      1,520,423     3 s      0.05 GB  C10
+``vcq_message``, link of 57b167d, one thread         605,118      2,588,098     13 s     0.08 GB  C10
+``vcq_message``, link of 57b167d, loads at the clear 13,866,345   61,545,559    124 s    1.79 GB  no error
+``vcq_message``, the same for the fences only        2,402,947    10,885,669    19 s     0.30 GB  C10, fetches
+``vcq_pipeline``                                     3,737,053    10,117,413    88 s     0.42 GB  no error
+``vcq_pipeline``, spacing of 16 cycles               2,752,672    7,326,102     166 s    0.3 GB   C9
+``vcq_pipeline``, ``CONFIG_PACKET`` true             7,150,000    19,688,177    453 s    \-       stopped, no error
+``vcq_pipeline``, all three options true             2,250,000    10,081,059    182 s    \-       stopped, no error
+==================================================== ============ ============= ======== ======== ==============
 
-With several threads the search is not in a fixed order, so the states that ``vcq_message`` explores before C10
-vary from run to run (358,715 to 651,970 in the runs made). The run with the C10 change loads the fences and
-filters the kept fetches only at the core edges at which the core side clears, as the change proposed under C10
-does in the RTL. It reaches all twelve covers, and it shows how long the model takes once the RTL has such a
-change. C8 was found by the model before the write and fetch FIFOs kept their requests (1,499,258 states, 29 s,
-one thread), and that run was not repeated.
+The runs marked with the link of 57b167d follow the crossings as they were before the fix of C10: the fences and
+kept fetches loaded at every core edge while the core side does not run, no ``ack_seen``, and a core reset held
+until ``drop`` is set and seen by the NoC side. With loads at the clear alone, the change first proposed for C10,
+that model passed as well. With several threads the search is not in a fixed order, so the states explored before
+an error vary from run to run (358,715 to 651,970 in the runs made with the link of 57b167d). C8 was found by the
+model before the write and fetch FIFOs kept their requests (1,499,258 states, 29 s, one thread), and that run was
+not repeated.
 
 The message model includes a core reset that asserts while the core side is in release and still sees the
-acknowledge of the last round, after a round for a core reset and after one for a NoC reset alone. The earlier
-core side, which ran again 3 cycles after it entered release, failed in that case (C8).
+acknowledge of the last round, after a round for a core reset and after one for a NoC reset alone, and a core
+reset during a round for a NoC reset alone. The earlier core side, which ran again 3 cycles after it entered
+release, failed in the first case (C8).
 
 The pipeline model in ``make model`` has ``INPUT_GAPS``, ``WRITER_STALLS`` and ``CONFIG_PACKET`` false and the
 spacing of 24 cycles. The two runs with options turned on were stopped before they ended, so they checked only
@@ -321,33 +324,35 @@ ended at C9. C9 was first found with tail
 words of 4 slots, in a run of 761,999 states (43 s).
 
 Rules that the checks depend on were removed or changed in turn, and the models then failed as listed. The
-message-model rows marked C10 change were run on the model with that change, with 3 threads, and the other two
-message-model rows on the model before the write and fetch FIFOs kept their requests.
+message-model rows marked earlier were run on the model before the write and fetch FIFOs kept their requests,
+and the others on the present one with 3 threads.
 
 =================================================================== ===============================================
 Rule removed or changed                                             First error
 =================================================================== ===============================================
-a fetch waits for a fence of 0 (message model, C10 change)          requests of one head out of queue order, after
-                                                                    41,771 states
-the write and fetch FIFOs are flushed by every round, as before     the fence counts exactly the writes in flight,
-the keep (message model, C10 change)                                after 303,335 states
-a core reset in release goes to request at once (message model,     write pointer cleared while the reader runs,
-C10 change)                                                         after 383,576 states
-no fetch is kept, every outstanding fetch ends in error at a stop   read beat with no fetch outstanding, after
-(message model, C10 change)                                         2,187,976 states
-the NoC side may see the request before an earlier change of        deadlock with a broken fetch FIFO, after
-``drop`` (message model, C10 change)                                4,807,125 states
-a core reset is released without ``drop`` seen by the NoC side      request from before a core reset taken by the
-(message model, C10 change)                                         NoC side after the reset ends, after 3,470,230
+fences and kept fetches loaded at the clear, the loads of 57b167d   the fence counts exactly the writes in flight
+instead (message model)                                             (C10), after 972,646 states
+the request held one edge after the acknowledge is seen             request from before a core reset taken by the
+(``ack_seen``, message model)                                       NoC side after the reset ends, after 3,850,372
                                                                     states
-a B response or R beat may be committed after the acknowledge       the fence counts exactly the writes in flight,
-rises (message model, C10 change)                                   after 740,224 states
-the AW handshake leaves the write in the output register until      request transferred on AXI twice, after
-the NoC reset (message model, C10 change)                           229,785 states
-the NoC reset drops the last entry of the write FIFO (message       request lost at a NoC reset although the NoC
-model, C10 change)                                                  side had not taken it, after 2,410,786 states
-the same, with the check at each transfer removed (message model,   every request reaches AXI, after 2,612,258
-C10 change)                                                         states
+a core reset in release waits there (message model)                 write pointer cleared while the reader runs,
+                                                                    after 2,151,287 states
+the write and fetch FIFOs kept by a round for a NoC reset alone     request lost at a NoC reset although the NoC
+(message model)                                                     side had not taken it, after 1,119,145 states
+a fetch in the fetch FIFO kept outstanding at the clear (message    read beat with no fetch outstanding, after
+model)                                                              5,560,144 states
+a fetch waits for a fence of 0 (message model)                      requests of one head out of queue order, after
+                                                                    65,801 states
+the NoC side sees an earlier change of ``drop`` before the request  FIFO written while its pointers disagree, after
+(timing assumption, message model)                                  1,754,306 states
+a B response or R beat resolved before the acknowledge rises        the fence counts exactly the writes in flight,
+(timing assumption, message model)                                  after 1,059,160 states
+the AW handshake takes the write out of the output register, left   request transferred on AXI twice, after
+there until the NoC reset instead (message model)                   560,466 states
+the NoC reset also drops the last entry of the write FIFO (message  request lost at a NoC reset although the NoC
+model)                                                              side had not taken it, after 3,130,820 states
+the same, with the check at each transfer removed (message model)   every request reaches AXI unless the NoC side
+                                                                    had taken it, after 7,320,964 states
 a fetch waits for a fence of 0 (message model, earlier)             requests of one head out of queue order, after
                                                                     12,962 states
 the core side runs only in idle, the earlier core side instead      the core side runs while the NoC side
@@ -357,14 +362,14 @@ a finish request waits for the older group's read-back (pipeline)   word quantiz
 a leftover read waits for a feed of at most one word (pipeline)     quantizer feed overflow, after 21,459 states
 =================================================================== ===============================================
 
-The run without the order between ``drop`` and the request shows why that timing assumption is needed: after a
-round for a core reset and some traffic, ``u_drop_sync`` still showed ``drop`` set when the NoC side acknowledged
-the round for a later NoC reset, so the NoC side flushed its read pointers while the core side kept its write
-pointers. The run without ``drop`` at the release of a core reset shows the same for a core reset in release: the
-core side saw the acknowledge of the new round at its first edge in request, left it at the edge at which ``drop``
-rose, and neither side flushed. Both need a synchronizer faster than the design's, so neither is a counterexample.
-The other rule-removal checks and the liveness runs of the earlier models were not repeated for the present
-ones.
+Without ``ack_seen`` the core side could see the acknowledge of the round that follows a core reset in release at
+its first edge in request, and leave request at the edge at which ``drop`` rose, so that neither side flushed and
+a write from before the reset went out after it. This needs the acknowledge within one ``clk_core`` period of the
+request, which the synchronizers do not allow, and the model of 57b167d passed only because it held the core reset
+until ``drop`` was seen. Without the order between ``drop`` and the request, ``u_drop_sync`` still showed ``drop``
+set from a round for a core reset when the NoC side acknowledged the round for a later NoC reset, so the NoC side
+flushed its read pointers while the core side kept its write pointers. The other rule-removal checks and the
+liveness runs of the earlier models were not repeated for the present ones.
 
 Counterexamples
 ---------------
@@ -372,8 +377,7 @@ Counterexamples
 Each counterexample is given at the model's size, with the design's figures in parentheses, and it is a directed
 case of the bench run named with it. C1 to C7 were found by the models that were written before the RTL, with
 the handshake and the decode order that they then had. C8 to C10 were found by the present models, which follow
-the RTL, C8 with the core side of the link reset as it was before its fix. C10 stands in the present RTL, and no
-bench case covers it yet.
+the RTL, C8 with the core side of the link reset and C10 with the crossings as they were before their fixes.
 
 C1, NoC reset in the cleared state (message model, first handshake)
   In the first version the NoC side raised a request bit on every NoC reset. After a BIST run and its core reset,
@@ -502,7 +506,7 @@ C9, clear too late for the next group (pipeline model, 4 slots a word)
   through the assertion at the first slot and through the codes and scales, which it checks bit-exactly. The margin
   at 8 lanes has not been measured. ``vcq_part_tb +test=clear_margin``, in the run ``+test=prefill+clear_margin``.
 
-C10, kept write taken before the fence load ends (message model)
+C10, kept write taken before the fence load ends (message model, crossings of 57b167d)
   The prefill group of head 1 ended with ``last``, and its write entered ``u_w_fifo`` (``w_push``), so the fence
   of head 1 was 1. ``rst_noc_n`` asserted before ``vcq_axi_write`` had popped it, so the write was kept. The core
   side saw the reset through ``u_noc_seen_sync`` and entered request, ``core_run_q`` fell, the NoC side saw the
@@ -527,12 +531,15 @@ C10, kept write taken before the fence load ends (message model)
   and 3.66 ns, ``ack_sync`` falls at 0.99, the core side enters idle at 1.88 and runs from 2.77, the pop at 1.6 ns
   reaches ``rd_bin_sync`` at 2.77, and the load at 3.66 ns takes it.
 
-  The smallest change found loads the fences in ``vcq_merge``, and applies ``kept`` in ``vcq_rdret``, only at the
+  The change first found loads the fences in ``vcq_merge``, and applies ``kept`` in ``vcq_rdret``, only at the
   edges at which ``core_clear`` is high, and holds them while the link is down otherwise. ``core_clear`` is high
-  only while the core side is in request and sees the acknowledge, so the NoC side is stopped and its last pop has
-  reached ``rd_bin_sync`` by then, and the last load is made at the edge at which the core side enters release,
-  before the NoC side can run again. Lost fetches are then marked at those edges rather than at the stop. The
-  message model with this change passes (Results). The change is not in the RTL.
+  only while the core side is in request and sees the acknowledge, so the NoC side is stopped, and the last load is
+  made before the NoC side can run again. The RTL now does this from copies of ``core_clear`` and ``core_flush`` a
+  cycle late near the fences and the read return, loads zero and ends every outstanding fetch in a round that
+  flushes, and holds the request for one edge after the acknowledge is seen (``ack_seen``), so that the clear
+  lasts two edges and the second of them sees the NoC side's last read pointer settled even when one bit of it
+  was late. The present model passes with it (Results). No directed bench case was written for C10 here, and
+  whether ``vcq_unit_tb +test=reset_noc`` fails on the loads of 57b167d was not checked.
 
 Decisions
 ---------
@@ -544,18 +551,17 @@ The documents leave the following open, and the models take these choices.
 * The BIST hold acts on the merge and read return as a core reset does. The edge registers are held too, so no
   credit pulse reaches the engine during a run.
 * A reset is released only after its own side has cleared its pointers in a round that the other side
-  acknowledged. A core reset also lasts until the merge and read return have entered reset and until the NoC side
-  sees ``drop``. A NoC reset also
+  acknowledged. A core reset also lasts until the merge and read return have entered reset. A NoC reset also
   lasts until the core side has seen it through ``u_noc_seen_sync`` and has seen its request bit and, when it
   asserted during a release, until the NoC side has seen that round's request fall. This is what the minimum
   lengths of the specification cover (Resets, Minimum lengths).
 * The NoC side clears its pointers at the first edge after its acknowledge rises, and the core side sees the
   acknowledge only after that, because its synchronizer needs two of its edges. The model therefore lets the core
   side see a rising acknowledge only once the NoC side has cleared the pointers that the round clears.
-* While the core side does not run, each fence is loaded with the writes of its head in the write FIFO, and an
-  outstanding fetch is marked as lost unless the fetch FIFO holds it. The RTL does both from a copy of the run
-  flop a cycle late and issues a beat a cycle after its grant, and the model applies them at the core edge (What
-  it leaves out).
+* At the clear of a round each fence is loaded with the writes of its head in the write FIFO, and an outstanding
+  fetch is marked as lost unless the fetch FIFO holds it. The RTL does both a cycle after the clear, and the
+  model at the core edge of the clear (What it leaves out). The RTL issues a beat a cycle after its grant, so no
+  beat is counted in the first cycle after a stop, and the model stops counting at the core edge.
 * The NoC side stops in the step in which ``rst_noc_n`` asserts. In the RTL its run flag falls at the next edge,
   and a write popped in that cycle is lost with the reset, as one in the output registers is.
 * An R error on any beat of a fetch ends the fetch at once with ``rr_last`` and ``rr_valid`` low, and the rest of
