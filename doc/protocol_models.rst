@@ -294,9 +294,9 @@ A clean ``make model MODEL_THREADS=3``, with generation and compilation, passed 
 Run                                                  States       Rules fired   Time     Memory   Result
 ==================================================== ============ ============= ======== ======== ==============
 ``vcq_message``                                      15,375,182   69,017,247    137 s    1.95 GB  no error
-``vcq_message``, link of 57b167d                     358,715      1,520,423     3 s      0.05 GB  C10
-``vcq_message``, link of 57b167d, one thread         605,118      2,588,098     13 s     0.08 GB  C10
-``vcq_message``, link of 57b167d, loads at the clear 13,866,345   61,545,559    124 s    1.79 GB  no error
+``vcq_message``, link of a12daf0                     358,715      1,520,423     3 s      0.05 GB  C10
+``vcq_message``, link of a12daf0, one thread         605,118      2,588,098     13 s     0.08 GB  C10
+``vcq_message``, link of a12daf0, loads at the clear 13,866,345   61,545,559    124 s    1.79 GB  no error
 ``vcq_message``, the same for the fences only        2,402,947    10,885,669    19 s     0.30 GB  C10, fetches
 ``vcq_pipeline``                                     3,737,053    10,117,413    88 s     0.42 GB  no error
 ``vcq_pipeline``, spacing of 16 cycles               2,752,672    7,326,102     166 s    0.3 GB   C9
@@ -304,11 +304,11 @@ Run                                                  States       Rules fired   
 ``vcq_pipeline``, all three options true             2,250,000    10,081,059    182 s    \-       stopped, no error
 ==================================================== ============ ============= ======== ======== ==============
 
-The runs marked with the link of 57b167d follow the crossings as they were before the fix of C10: the fences and
+The runs marked with the link of a12daf0 follow the crossings as they were before the fix of C10: the fences and
 kept fetches loaded at every core edge while the core side does not run, no ``ack_seen``, and a core reset held
 until ``drop`` is set and seen by the NoC side. With loads at the clear alone, the change first proposed for C10,
 that model passed as well. With several threads the search is not in a fixed order, so the states explored before
-an error vary from run to run (358,715 to 651,970 in the runs made with the link of 57b167d). C8 was found by the
+an error vary from run to run (358,715 to 651,970 in the runs made with the link of a12daf0). C8 was found by the
 model before the write and fetch FIFOs kept their requests (1,499,258 states, 29 s, one thread), and that run was
 not repeated.
 
@@ -330,7 +330,7 @@ and the others on the present one with 3 threads.
 =================================================================== ===============================================
 Rule removed or changed                                             First error
 =================================================================== ===============================================
-fences and kept fetches loaded at the clear, the loads of 57b167d   the fence counts exactly the writes in flight
+fences and kept fetches loaded at the clear, the loads of a12daf0   the fence counts exactly the writes in flight
 instead (message model)                                             (C10), after 972,646 states
 the request held one edge after the acknowledge is seen             request from before a core reset taken by the
 (``ack_seen``, message model)                                       NoC side after the reset ends, after 3,850,372
@@ -365,7 +365,7 @@ a leftover read waits for a feed of at most one word (pipeline)     quantizer fe
 Without ``ack_seen`` the core side could see the acknowledge of the round that follows a core reset in release at
 its first edge in request, and leave request at the edge at which ``drop`` rose, so that neither side flushed and
 a write from before the reset went out after it. This needs the acknowledge within one ``clk_core`` period of the
-request, which the synchronizers do not allow, and the model of 57b167d passed only because it held the core reset
+request, which the synchronizers do not allow, and the model of a12daf0 passed only because it held the core reset
 until ``drop`` was seen. Without the order between ``drop`` and the request, ``u_drop_sync`` still showed ``drop``
 set from a round for a core reset when the NoC side acknowledged the round for a later NoC reset, so the NoC side
 flushed its read pointers while the core side kept its write pointers. The other rule-removal checks and the
@@ -506,7 +506,7 @@ C9, clear too late for the next group (pipeline model, 4 slots a word)
   through the assertion at the first slot and through the codes and scales, which it checks bit-exactly. The margin
   at 8 lanes has not been measured. ``vcq_part_tb +test=clear_margin``, in the run ``+test=prefill+clear_margin``.
 
-C10, kept write taken before the fence load ends (message model, crossings of 57b167d)
+C10, kept write taken before the fence load ends (message model, crossings of a12daf0)
   The prefill group of head 1 ended with ``last``, and its write entered ``u_w_fifo`` (``w_push``), so the fence
   of head 1 was 1. ``rst_noc_n`` asserted before ``vcq_axi_write`` had popped it, so the write was kept. The core
   side saw the reset through ``u_noc_seen_sync`` and entered request, ``core_run_q`` fell, the NoC side saw the
@@ -539,7 +539,7 @@ C10, kept write taken before the fence load ends (message model, crossings of 57
   flushes, and holds the request for one edge after the acknowledge is seen (``ack_seen``), so that the clear
   lasts two edges and the second of them sees the NoC side's last read pointer settled even when one bit of it
   was late. The present model passes with it (Results). No directed bench case was written for C10 here, and
-  whether ``vcq_unit_tb +test=reset_noc`` fails on the loads of 57b167d was not checked.
+  whether ``vcq_unit_tb +test=reset_noc`` fails on the loads of a12daf0 was not checked.
 
 Decisions
 ---------
