@@ -538,8 +538,11 @@ C10, kept write taken before the fence load ends (message model, crossings of a1
   cycle late near the fences and the read return, loads zero and ends every outstanding fetch in a round that
   flushes, and holds the request for one edge after the acknowledge is seen (``ack_seen``), so that the clear
   lasts two edges and the second of them sees the NoC side's last read pointer settled even when one bit of it
-  was late. The present model passes with it (Results). No directed bench case was written for C10 here, and
-  whether ``vcq_unit_tb +test=reset_noc`` fails on the loads of a12daf0 was not checked.
+  was late. The present model passes with it (Results). On the loads of a12daf0 the unit bench failed in three runs,
+  ``+test=reset_noc+reset_stop`` with the merge's assertion of a write response for queue 8 with no write
+  outstanding, and ``+test=reset_sweep+reset_release`` and ``+test=reset_all+reset_waiting`` with the read
+  return's assertion of read data with no fetch outstanding. The merge and read-return tests of ``make
+  unit-tests`` fail on a copy that loads whenever the link is down.
 
 Decisions
 ---------
