@@ -380,10 +380,13 @@ Reset             Minimum length    Clears, and what is lost
 ================= ================= ====================================================================
 
 After ``rst_core_n`` asserts, the NoC side takes writes and fetches from the core side for at most four
-``clk_core`` and three ``clk_noc`` periods (6.0 ns). Each one that it takes is presented on AXI at once, or as soon
-as the one ahead of it is accepted, and one still waiting behind another when the NoC side stops is dropped. No
-write or fetch from before a core reset is therefore presented on AXI for the first time after the reset ends,
-though one already presented holds its valid until the subordinate accepts it.
+``clk_core`` and three ``clk_noc`` periods (6.0 ns). A core reset that asserts in the release of a round for a NoC
+reset alone, or up to three ``clk_core`` periods before it, waits for that round to end, and the NoC side may take
+the requests kept through the round for at most seven ``clk_core`` and seven ``clk_noc`` periods (11.8 ns). Each
+one that it takes is presented on AXI at once, or as soon as the one ahead of it is accepted, and one still
+waiting behind another when the NoC side stops is dropped. Both times are shorter than the minimum length of
+``rst_core_n``, so no write or fetch from before a core reset is presented on AXI for the first time after the
+reset ends, though one already presented holds its valid until the subordinate accepts it.
 
 The resets may be asserted and released in any order and at any time relative to one another, subject to the
 credit start-up rule for ``rst_core_n``.

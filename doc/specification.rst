@@ -1282,7 +1282,11 @@ ns), and the handshake above follows from the NoC side seeing the request. This 
 A core reset that asserts in release waits there for the round in progress to end and then enters request, which
 takes up to the same 7.65 ns before the handshake above. The drop that it asks for is owed to that next round,
 which drops the queued requests whether or not the reset has ended by then, and the core side does not run before
-it. This case therefore sets no minimum length.
+it. Meanwhile the NoC side may take requests kept through a round for a NoC reset alone, until it sees the new
+request: three ``clk_core`` periods to see the reset, 3.20 ns for the NoC side to see the request fall and drop
+its acknowledge, 2.67 ns to see that, 0.89 ns to enter request and 2.40 ns for the NoC side to see it, 11.82 ns in
+all. It presents or drops each such request before the minimum length of 16 ``clk_core`` cycles (14.2 ns) has
+passed, so none is presented for the first time after the reset ends.
 
 The partitions, the spine stages and the fence counters clear within a few cycles of the synchronized reset, well
 inside the handshake. Minimum lengths of 16 ``clk_core`` and 20 ``clk_noc`` cycles, with the other clock running,
