@@ -15,8 +15,9 @@ partitions (grey) along the north, above the spine band with the top's logic, wh
 merge, the FIFOs and the AXI side under partitions 3 and 4; all signal pins are on the south edge.
 
 The design is **not signed off**, and its present RTL has not been laid out: the crossing reset stop
-(b967cf1) and the TAP's update edge (5fd278a) changed the top's RTL after U25, the last signed-off top layout, was
-built, and the top is to be built again from synthesis with them (run U27, below). The partition was: run P8, made by `make signoff-part`, gives SIGNOFF PASS with
+(b967cf1), the TAP's update edge (5fd278a) and the crossings' handling of a NoC reset (a12daf0, f822057) changed
+the top's RTL after U25, the last signed-off top layout, was built, and the top is to be built again from
+synthesis with them (run U27, below). The partition was: run P8, made by `make signoff-part`, gives SIGNOFF PASS with
 30 checks. The current flow's build of it, with the hot-spot grid and a second ECO pass at a 20 ps setup margin
 (P12), passes every sign-off check but the bench's `forced_alloc` test (setup +15.8 ps, hold +7.1 ps), so with
 that test's rows in signoff/pending its verdict is SIGNOFF OPEN. The top, run U25, passes every check of
@@ -56,8 +57,14 @@ edge of TCK in Update-IR and Update-DR, since a BIST start waited for the next r
 `bist_tck_stop`, which failed before); b967cf1 takes the link stop from a flop alone and gives the core side of
 the crossings both resets through a two-stage synchronizer, since a NoC reset could lose a decode fetch and a core
 reset could advance a write FIFO's pointer without its entry (bench test `reset_stop` with the simulation-only
-stop-skew model, which failed before). A later RTL change needs a reason from a report, a review or a failing
-test, given in its commit.
+stop-skew model, which failed before); a12daf0 commits an R beat or B response two NoC edges after it is taken,
+through flops that the NoC reset clears, since a beat that the subordinate withdrew in reset was written and sent
+to another partition (bench test `reset_rbeat`, which failed before), keeps the requests that the NoC side had not
+taken through a round for a NoC reset alone, since a write granted in the edges before the core side stopped was
+cleared with the FIFO (bench test `reset_assembly`, which failed before), and takes the reset off the BIST start's
+path to the unreset pattern register; f822057 loads the fences and the kept fetches at the clear of the round,
+since the message model found them loaded after the NoC side had restarted (counterexample C10). A later RTL
+change needs a reason from a report, a review or a failing test, given in its commit.
 
 ## Targets against results
 
@@ -103,6 +110,16 @@ Closed:
   an asynchronous change of the stop reach the merge and the read return one edge apart, passes (16 NoC resets in
   the grant window, 297 fetches on AR); before the change it failed at the third NoC reset with a fetch never
   ended. The minimum length of `rst_noc_n` is 20 `clk_noc` cycles (specification, Minimum lengths).
+- On the RTL and its bench: at a NoC reset the NoC side loses only what it has taken, and nothing that the
+  subordinate did not transfer reaches a partition (a12daf0, f822057). `reset_rbeat` (8 NoC resets inside the
+  cycle in which `axi_rready` is high for an R beat, with the subordinate showing another ID and other data in
+  reset) and `reset_assembly` (16 NoC resets at 0.3 ns steps across the assembly and grant of a write) pass; before
+  the change the first failed in its first trial with read data for a queue with no fetch outstanding, and the
+  second lost the group's ninth write in 8 of 16 trials, though undisturbed it reached AW 5.4 ns after the
+  assertion. `reset_waiting`'s NoC rounds check the new rule: the presented request and the one behind it are
+  lost, and the others are accepted once after the reset, in order. The message model follows these crossings and
+  passes (15.4 million states); on a12daf0 alone it fails at C10 (Mombasa-VCQ protocol models, Counterexamples).
+  `make unit-tests` passes with tests of the kept FIFOs, the drop flag and the loads.
 - Specification, interface manual, protocol model results and the review table in doc/, with the top's clock
   distribution planned in the specification (Levels and clocks) and its reviews (rows K1 to K24).
 - Murphi message and pipeline models (`make model`), which follow the RTL's crossing handshake, its release after
@@ -113,7 +130,9 @@ Closed:
   write arbiter's mutant is caught by the unit bench's check of the write round robin, and the three survivors
   have a written reason in the specification (Verification, Mutants).
 - The unit bench's `reset_waiting` stops the link while requests wait behind the presented one on AR and on AW
-  with W; it fails on copies of the RTL that keep or present a waiting request or do not take its count back.
+  with W. Its core-reset rounds failed on copies of the RTL before a12daf0 that keep or present a waiting request
+  or do not take its count back. Its NoC rounds check the rule of a12daf0 and fail on the RTL before it, on a copy
+  whose fences load zero and on one that drops the kept fetches.
 - The crossing reset handshake is asserted in the FIFO and link test, with synchronizers that resolve one edge
   late at random (`make unit-tests`); it fails on the link reset before 9de443d (217 of 703 episodes) and passes
   now.
