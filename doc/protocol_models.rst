@@ -454,8 +454,9 @@ C8, core reset in the release state (message model)
   longest time.
 
   The core side now runs again only in idle, which it enters once it sees the acknowledge fall. It leaves the
-  crossings alone in release, so a core reset there finds its pointers still cleared from the round that has just
-  ended, and the clear that it makes in request changes nothing. The cleared NoC pointers change before the
+  crossings alone in release, and a core reset there waits in release until it sees the acknowledge fall before it
+  enters request, so no clear acts on the acknowledge of the round that has just ended. That wait matters since the
+  write and fetch FIFOs keep their pointers through a round for a NoC reset alone (a12daf0). The cleared NoC pointers change before the
   acknowledge falls and cross through synchronizers of the same depth, so they have settled in the core side's
   view by the time it runs. The ``vcq_message`` run of ``make model`` reaches the case (its cover of a core reset
   in release while the acknowledge is still seen) and passes, and its invariant that the core side does not run
@@ -465,8 +466,8 @@ C8, core reset in the release state (message model)
   ``last``, and its writes are held at the merge under a NoC reset. During the reset ``clk_noc`` is shifted so that
   one of its edges comes 0.044 to 0.756 ns before a ``clk_core`` edge, in 9 steps, and ``rst_noc_n`` is released
   just after that ``clk_core`` edge. ``rst_core_n`` then asserts for 16 cycles, 4 to 13 cycles after the release,
-  so that at each step it falls in every cycle from the entry to release to 2 cycles after the core side runs again
-  (release cycles 0 to 8). The writes from before the core reset may be completed or lost. Once no write is open on
+  so that at each step it falls in every cycle from the entry to release to about 2 cycles after the core side
+  runs again. The writes from before the core reset may be completed or lost. Once no write is open on
   AXI after the reset, any write that was not requested after it fails the run, and fresh traffic is checked
   bit-exactly after the 10 trials of each step. The run has late synchronizers on (Mombasa-VCQ specification,
   Verification), and the bench, which sees only the ports, does not assert that the core side stays stopped
