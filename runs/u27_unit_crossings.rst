@@ -70,3 +70,73 @@ the flow now does.
 
 U27
 ---
+
+``make part-gds part-final-views`` was followed by the partition's sign-off (``make signoff-part-run JOBS=6``) on
+the rebuilt P12, with the gate-level pending row narrowed to the ``forced_alloc`` run. It gave **SIGNOFF OPEN**
+with 26 checks passing and bench, coverage, mutants and gatesim open on their pending rows. Gatesim judged all 24
+items: 22 passed, and the two of ``test=single_head+forced_alloc,seed=3`` (synthesized and final netlist) failed
+as the RTL run does::
+
+    OPEN  gatesim      22 of 24 items passed, 1924 s
+        fail synth/test=single_head+forced_alloc,seed=3: fails from seed1, seed2, seed3, ones: BENCH FAIL ...
+        fail final/test=single_head+forced_alloc,seed=3: fails from seed1, seed2, seed3, ones: BENCH FAIL ...
+
+The run was not recorded (no ``--record``), and the partition's figures in the README remain those of P12.
+
+U27
+---
+
+``make unit-gds`` started at 58dd596 on the rebuilt P12's final views. Synthesis gave 34,279 cells in the top with its
+partition stages and without the partitions, by the synthesis report's count (U18 to U26 are listed at 33,883,
+and the two counts were not compared cell by cell). By the end of this session it had passed placement, the clock
+stages and global routing, and was in detailed routing. Figures are the flow's own:
+
+=============== ================ ================ ========================================================
+Stage           Setup WNS        Hold WNS         Note
+=============== ================ ================ ========================================================
+clock (cts)     -4.8 ps          -24.0 ps         TNS -74.9 ps
+global route    -62.4 ps         -27.2 ps         TNS -16,678 ps, no overflow, 1,556,782 um of wire
+=============== ================ ================ ========================================================
+
+The worst paths at global routing are the merge's write selects from ``old_pending_q`` (-62.4 ps into
+``u_merge.w_select[67]``), the stream inputs of partition 3 (``ss3_data[122]``, -62.0 ps) and the crossing reset
+into the west read-return stage (``u_func_reset_sync.stage[1]`` to ``u_rr_west.last_out[0]``, -60.3 ps). In the
+path-delay group, ``rst_core_n`` reaches ``g_spine[7].u_rq_stage.port_ready_n`` through partition 7's stage at
+-49.9 ps against its 888.9 ps bound. The ECO passes, which closed paths of these kinds in U18 to U25, are still to
+run. Congestion at global routing, from the router's final report::
+
+    M2    20.64%   M3    12.38%   M4    24.01%   M5    3.78%   M6    20.60%   M7    0.00%
+    Total 14.04%, overflow 0 / 0 / 0
+
+.. image:: pictures/u27_unit_groute.png
+
+The picture, by ``scripts/layout_picture.py`` from the global-routed database, shows the same arrangement as
+U25: the partitions along the north and the top's logic in the spine band, densest under partitions 3 and 4.
+
+The reset bound
+---------------
+
+The commit of R beats and B responses rests on every path from ``rst_noc_n`` to the flops that it clears staying
+within one ``clk_noc`` period. The constraints bound the reset ports with ``set_max_delay``, but STA times a reset
+synchronizer's asynchronous clear only to its reset pin, so the paths beyond it, through the clear arc to
+``noc_rst_n`` and its loads, were not timed by the flow. The project's flat timing in func at SS now times them
+with the clear arcs enabled (``reset_assertion`` in ``make own-checks``). On U27's placed netlist, without wires::
+
+    reset_assertion: pass  rst_core_n: worst slack 142.9 ps to u_part7/u_seq/desc_first[2]$_DFFE_PP_/D, 11172 endpoints, 11168 beyond the synchronizers
+    reset_assertion: pass  rst_noc_n: worst slack 278.4 ps to u_axi_read.outstanding[27]$_SDFF_PN0_/D, 114 endpoints, 111 beyond the synchronizers
+
+On the bad netlist of ``make own-checks-fails``, which now also puts 40 buffers in front of the R commit
+flop, made here from the placed database and run through the func and SS flat timing alone (not through the
+whole target), it fails::
+
+    reset_assertion: FAIL  rst_noc_n: worst slack -558.7 ps to u_axi_read.r_commit$_SDFF_PN0_/D, 114 endpoints, 111 beyond the synchronizers
+
+The path to ``u_axi_read.r_commit`` arrived at 296.5 ps at global placement. The check has not run on a routed
+database with parasitics; it will with the own checks of U27. Whether the sign-off command's slack check times
+these arcs was not determined, so the project's check stands for it.
+
+Not done
+--------
+
+U27 has not been routed to the end, through its ECO passes, signed off at either level or run through the own
+checks. Every top figure in the README is still U25's.

@@ -92,7 +92,12 @@ set net [[$block findBTerm {ss1_data[0]}] getNet]
 set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 chain slow_input $buffer $net NULL 40 $loads
 
-puts "late clock on [$late getName], slow input ss1_data\[0\], three flops before ss0_credit"
+# a long chain in front of the R commit flop, which the NoC reset must reach within its bound
+set commit [$block findInst {u_axi_read.r_commit$_SDFF_PN0_}]
+set pin [$commit findITerm D]
+chain slow_commit $buffer [$pin getNet] NULL 40 [list $pin]
+
+puts "late clock on [$late getName], slow input ss1_data\[0\], three flops before ss0_credit, slow R commit"
 
 set physical {}
 foreach lib [$db getLibs] {

@@ -174,6 +174,9 @@ foreach {side word} {max setup min hold} {
 }
 
 source [file join [file dirname [info script]] port_clocks.tcl]
+if {$mode eq "func" && $corner eq "slow"} {
+  source [file join [file dirname [info script]] reset_assertion.tcl]
+}
 if {$::env(VCQ_CREDIT_CHECK) eq "1"} {
   source [file join [file dirname [info script]] credit_loop.tcl]
 }

@@ -73,7 +73,7 @@ own-floorplan:
 	$(call own_floorplan,$(OWN_UNIT_ODB),final,$(OWN_OUT)/floorplan_unit_final.log)
 
 # Each check must fail on a bad input. The top's netlist gets a delayed clock on one port register, a long
-# chain on one stream input and three more flops in front of ss0_credit.
+# chain on one stream input and one in front of the R commit flop, and three more flops in front of ss0_credit.
 OWN_BAD = $(OWN_OUT)/bad
 
 own-flat-fails:
@@ -84,6 +84,7 @@ own-flat-fails:
 	grep -q '^flat_timing: FAIL  setup/func/slow' $(OWN_BAD)/flat/flat.log
 	grep -q '^port_clocks: FAIL  unit/clk_core/func/slow' $(OWN_BAD)/flat/flat.log
 	grep -q '^credit_loop: FAIL  ss0_credit' $(OWN_BAD)/flat/flat.log
+	grep -q '^reset_assertion: FAIL  rst_noc_n' $(OWN_BAD)/flat/flat.log
 
 own-slvt-fails:
 	@mkdir -p $(OWN_BAD)

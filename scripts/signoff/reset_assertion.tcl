@@ -1,0 +1,32 @@
+set check reset_assertion
+
+# The max delays on the reset ports bound each reset's assertion from its pin. The reset synchronizers clear
+# asynchronously, and STA takes a clear arc through to the synchronizer's output only with these arcs enabled.
+# The NoC side's commit of R beats and B responses rests on the whole assertion path, through the synchronizer
+# to every flop that the reset clears, staying inside the bound, so it is timed here.
+set sta_preset_clear_arcs_enabled 1
+
+foreach {port commits} {rst_core_n {} rst_noc_n {*r_commit* *b_held$*}} {
+  set ends [find_timing_paths -from [get_ports $port] -path_delay max -sort_by_slack \
+              -group_path_count 1000000 -endpoint_path_count 1]
+  set names [lmap end $ends {get_full_name [get_property $end endpoint]}]
+  set beyond [llength [lsearch -all -inline -not $names *reset_sync*]]
+  set missing {}
+  foreach pattern $commits {
+    if {[llength [lsearch -all -inline $names "u_axi_*$pattern"]] == 0} {
+      lappend missing $pattern
+    }
+  }
+  if {[llength $ends] == 0} {
+    result 0 $port "no path from the port is timed"
+    continue
+  }
+  set worst [lindex $ends 0]
+  set slack [get_property $worst slack]
+  result [expr {$slack >= 0 && $beyond > 0 && [llength $missing] == 0}] $port \
+    [format "worst slack %.1f ps to %s, %d endpoints, %d beyond the synchronizers%s" $slack \
+       [get_full_name [get_property $worst endpoint]] [llength $ends] $beyond \
+       [expr {[llength $missing] ? ", none at [join $missing {, }]" : ""}]]
+}
+
+set sta_preset_clear_arcs_enabled 0

@@ -219,19 +219,28 @@ Closed:
   backgrounds, and with five planted stuck and coupling faults in five partitions, each reported over JTAG with
   its SRAM; 6,400 clk_core cycles a run (runs/bist_netlist.rst).
 - Four-state Icarus simulation at both levels (`make fourstate`): no control output is unknown after reset.
+- The partition's sign-off on the rebuilt P12 with the gate-level pending row narrowed to the `forced_alloc` run
+  (`make signoff-part-run`, not recorded): gatesim judged all 24 items, 22 pass and the two of that run fail as
+  the RTL run does; SIGNOFF OPEN with 26 checks passing and bench, coverage, mutants and gatesim open on their
+  pending rows.
 - The project's own sign-off scripts (`make own-checks`, `make ir-whole`), each with a failing case
   (`make own-checks-fails`, `make ir-whole-fails`, `make fourstate-fails`, `make scan-shift-fails`,
   `make check-floorplan-fails`), and `make handoff` for the hand-off views.
 
 Open (each also in signoff/pending where a sign-off check covers it):
-- The top with the crossing reset stop (b967cf1) and the TAP's update edge (5fd278a) has not been laid out or
-  signed off at either level, nor run through the own checks. The build folder was lost with a change of
-  machine, so `make part-gds part-final-views` is rebuilding P12 (the partition's files are unchanged; it reached
-  its first ECO pass in this session), and U27 will be `make unit-gds` from synthesis on its views. The top's
-  flow, with its seven ECO passes, takes longer than a session. Until U27 is signed off, every top figure in this
-  README is U25's, a layout of the RTL before those two changes. The ECO passes are the flow's own stages and
-  will run on U27 as on U18 to U26. The partition's sign-off with the gate-level pending row narrowed to the
-  `forced_alloc` run has not been run yet either.
+- The top with the crossing reset stop (b967cf1), the TAP's update edge (5fd278a) and the crossings' handling of
+  a NoC reset (a12daf0, f822057) has not been laid out to the end or signed off at either level, nor run through
+  the own checks. P12 was built again from the committed files (its router again ended with 385 violations of its
+  own), and U27, `make unit-gds` from synthesis at 58dd596 on its views, was in detailed routing when this
+  session ended, with setup -62.4 ps and hold -27.2 ps in the flow's view at global routing and no overflow
+  (runs/u27_unit_crossings.rst). The top's flow, with its seven ECO passes, takes longer than a session. Until
+  U27 is signed off, every top figure in this README is U25's, a layout of the RTL before those changes. The ECO
+  passes are the flow's own stages and will run on U27 as on U18 to U26.
+- The NoC side's commit of R beats and B responses relies on every path from `rst_noc_n` to the flops that it
+  clears, through the reset synchronizer's clear arc, staying within one `clk_noc` period. The flow times the
+  port's max delay only to the synchronizer's reset pin. The own flat timing now times the whole path with the
+  clear arcs enabled (`reset_assertion`, 278.4 ps of slack on U27's placed netlist without wires, and -558.7 ps on the bad netlist
+  with 40 buffers in front of the R commit flop); it has not run on a routed layout, and whether sign-off's slack check covers these arcs was not determined.
 - Top, own checks (U25 with P12): the flat port-clock check counts the top's port registers from the mean over
   every `clk_core` register, the partitions' included (842.6 ps), and 6 edge registers are 45.1 ps early against
   44.4 ps (`g_spine[5].u_edge.rx_data[15]` at 797.5 ps). Sign-off, which counts from the top's own registers
