@@ -170,9 +170,9 @@ R       ``axi_rready``                                                        ``
 ``axi_awlen``, ``awsize``, ``awburst``, ``awlock``, ``wlast``, ``arsize``, ``arburst`` and ``arlock`` are
 constants, because a write is always a single-beat burst of 64 bytes and a fetch an INCR burst of 64-byte beats.
 ``axi_bresp[0]`` and ``axi_rresp[0]`` are not read. ``axi_rready`` rises only in the cycle after an R beat is
-first offered, and not in the two cycles after a beat is taken, so the unit takes at most one R beat in three
-``clk_noc`` cycles. All valids and readies are
-low while ``rst_noc_n`` is asserted.
+first offered, and not in the two cycles after a beat is written into the read FIFO, so the unit takes at most
+one kept R beat in three ``clk_noc`` cycles. A beat that it drops does not hold the ready, so dropped beats can be
+taken one in two cycles. All valids and readies are low while ``rst_noc_n`` is asserted.
 
 No register of the unit is reachable from the NoC. The AXI attributes and the address offsets of the partitions
 are set in-band, by configuration packets on the sub-streams, before the traffic that needs them.

@@ -533,9 +533,10 @@ in the cycle after from a second register, so the response FIFO keeps two entrie
 at most 5 entries are in use. The read side raises ``axi_rready`` in the cycle after an R beat is first offered,
 and the beat is written into the read FIFO in that cycle unless it is dropped. The write leaves the FIFO's write
 pointer alone. Two cycles later a commit advances the pointer and so makes the beat visible to the core side, and
-the ready stays low until then, so R takes a beat in every third NoC cycle at most. That is still faster than the
-read return passes beats on (one in four core cycles). The write, the commit and the entry gates of the read FIFO
-are decided from the registered ready and R fields, not from ``axi_rvalid``. The two registers of a response and
+the ready stays low until then, so R takes a beat that it keeps in every third NoC cycle at most, and one that it
+drops in every second. That is still faster than the read return passes beats on (one in four core cycles). The
+write, the commit and the entry gates of the read FIFO are decided from the registered ready and R fields, not
+from ``axi_rvalid``. The two registers of a response and
 the two of a commit are cleared by the NoC reset, for the reason given in Resets.
 
 Each port adds its offset to the upper 34 bits of its header address in a register of its own, the target

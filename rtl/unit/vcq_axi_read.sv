@@ -129,8 +129,9 @@ module vcq_axi_read (
   // path runs from the R inputs to the entry gates or through the drop decision. It is made visible to the core
   // side two cycles later, through two flops that the reset clears. A reset that asserts before the write edge
   // has reached the second of them by then, since the reset input is bounded to one NoC period, so a beat that
-  // the subordinate withdrew in reset is never committed. R takes a beat every third cycle at most, which is
-  // still faster than the read return hands them on.
+  // the subordinate withdrew in reset is never committed. R takes a beat that it keeps every third cycle at most,
+  // which is still faster than the read return hands them on; a dropped beat does not hold the ready, so dropped
+  // beats can be taken every second cycle.
   assign r_offered = axi_rvalid & ~axi_rready;
   assign r_drop    = ~link_run | (stale[r_id] != 2'd0) | (outstanding[r_id] == 2'd0);
   assign r_write   = r_ready & ~r_drop;
