@@ -121,7 +121,11 @@ set_multicycle_path -setup 2 -from [read_return_data] -through [get_pins {u_part
 set_multicycle_path -hold 1 -from [read_return_data] -through [get_pins {u_part*/rr_data[*]}]
 
 # resets assert asynchronously and are released through a synchronizer in each domain, so they are bounded
-# to one period of the fastest clock that they reach and carry no hold check
+# to one period of the fastest clock that they reach and carry no hold check. The bound holds from the pin
+# through each synchronizer's asynchronous clear to every register that the reset clears, which the NoC side's
+# commit of R beats and B responses relies on (specification, Resets). The timer takes a clear arc through to
+# the synchronizer's output only with these arcs enabled, so they are enabled for every corner of this mode.
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay -ignore_clock_latency 888.889 -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 800 -from [get_ports rst_noc_n]

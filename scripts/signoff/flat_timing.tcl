@@ -174,7 +174,7 @@ foreach {side word} {max setup min hold} {
 }
 
 source [file join [file dirname [info script]] port_clocks.tcl]
-if {$mode eq "func" && $corner eq "slow"} {
+if {$mode eq "func"} {
   source [file join [file dirname [info script]] reset_assertion.tcl]
 }
 if {$::env(VCQ_CREDIT_CHECK) eq "1"} {

@@ -3,8 +3,11 @@ set check reset_assertion
 # The max delays on the reset ports bound each reset's assertion from its pin. The reset synchronizers clear
 # asynchronously, and STA takes a clear arc through to the synchronizer's output only with these arcs enabled.
 # The NoC side's commit of R beats and B responses rests on the whole assertion path, through the synchronizer
-# to every flop that the reset clears, staying inside the bound, so it is timed here.
-set sta_preset_clear_arcs_enabled 1
+# to every flop that the reset clears, staying inside the bound. The functional constraints enable the arcs, so
+# that the setup check of every corner, sign-off's among them, times that path; this check fails where they
+# don't, and names the worst path from each reset pin and whether it reaches the commit registers.
+result [expr {[info exists ::sta_preset_clear_arcs_enabled] && $::sta_preset_clear_arcs_enabled}] clear_arcs \
+  "asynchronous clear arcs [expr {[info exists ::sta_preset_clear_arcs_enabled] && $::sta_preset_clear_arcs_enabled ? {enabled} : {left untimed}}] by the constraints"
 
 foreach {port commits} {rst_core_n {} rst_noc_n {*r_commit* *b_held$*}} {
   set ends [find_timing_paths -from [get_ports $port] -path_delay max -sort_by_slack \
@@ -29,4 +32,3 @@ foreach {port commits} {rst_core_n {} rst_noc_n {*r_commit* *b_held$*}} {
        [expr {[llength $missing] ? ", none at [join $missing {, }]" : ""}]]
 }
 
-set sta_preset_clear_arcs_enabled 0

@@ -47,7 +47,7 @@ own-checks-fails: own-flat-fails own-slvt-fails own-floorplan-fails
 own_flat = VCQ_MODE=$(1) VCQ_CORNER=$(2) VCQ_OUT=$(3) \
            VCQ_PART_NETLIST=$(OWN_PART_NETLIST) VCQ_UNIT_NETLIST=$(4) \
            VCQ_PART_SPEF=$(OWN_PART_SPEF_$(2)) VCQ_UNIT_SPEF=$(OWN_UNIT_SPEF_$(2)) VCQ_SPEF_OPTIONAL=$(OWN_SPEF_OPTIONAL) \
-           VCQ_SDC=$(OWN_SDC_$(1)) VCQ_LIBS="$(OWN_LIBS_$(2))" VCQ_MACRO_LIBS="$(OWN_MACRO_LIBS)" \
+           VCQ_SDC=$(or $(5),$(OWN_SDC_$(1))) VCQ_LIBS="$(OWN_LIBS_$(2))" VCQ_MACRO_LIBS="$(OWN_MACRO_LIBS)" \
            VCQ_CREDIT_CHECK=$(if $(filter func-slow,$(1)-$(2)),1,0) VCQ_CREDIT_CYCLES=4 \
            $(OWN_STA) $(OWN_SCRIPTS)/flat_timing.tcl
 
@@ -74,6 +74,8 @@ own-floorplan:
 
 # Each check must fail on a bad input. The top's netlist gets a delayed clock on one port register, a long
 # chain on one stream input and one in front of the R commit flop, and three more flops in front of ss0_credit.
+# The good netlist is then timed with functional constraints that leave the reset synchronizers' clear arcs
+# untimed.
 OWN_BAD = $(OWN_OUT)/bad
 
 own-flat-fails:
@@ -85,6 +87,11 @@ own-flat-fails:
 	grep -q '^port_clocks: FAIL  unit/clk_core/func/slow' $(OWN_BAD)/flat/flat.log
 	grep -q '^credit_loop: FAIL  ss0_credit' $(OWN_BAD)/flat/flat.log
 	grep -q '^reset_assertion: FAIL  rst_noc_n' $(OWN_BAD)/flat/flat.log
+	@mkdir -p $(OWN_BAD)/flat_arcs
+	grep -v 'sta_preset_clear_arcs_enabled' $(OWN_SDC_func) > $(OWN_BAD)/func_no_clear_arcs.sdc
+	! $(call own_flat,func,slow,$(OWN_BAD)/flat_arcs,$(OWN_UNIT_NETLIST),$(OWN_BAD)/func_no_clear_arcs.sdc) > $(OWN_BAD)/flat_arcs/flat.log 2>&1
+	$(OWN_RESULTS) $(OWN_BAD)/flat_arcs/flat.log
+	grep -q '^reset_assertion: FAIL  clear_arcs' $(OWN_BAD)/flat_arcs/flat.log
 
 own-slvt-fails:
 	@mkdir -p $(OWN_BAD)
