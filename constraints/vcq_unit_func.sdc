@@ -121,11 +121,31 @@ set_multicycle_path -setup 2 -from [read_return_data] -through [get_pins {u_part
 set_multicycle_path -hold 1 -from [read_return_data] -through [get_pins {u_part*/rr_data[*]}]
 
 # resets assert asynchronously and are released through a synchronizer in each domain, so they are bounded
-# to one period of the fastest clock that they reach and carry no hold check. The bound holds from the pin
-# through each synchronizer's asynchronous clear to every register that the reset clears, which the NoC side's
-# commit of R beats and B responses relies on (specification, Resets). The timer takes a clear arc through to
-# the synchronizer's output only with these arcs enabled, so they are enabled for every corner of this mode.
+# to one period of the fastest clock that they reach and carry no hold check. The NoC reset's bound holds from
+# the pin through its synchronizers' asynchronous clear to every register that the reset clears, which the NoC
+# side's commit of R beats and B responses relies on (specification, Resets). The timer takes a clear arc through
+# to a synchronizer's output only with these arcs enabled, so they are enabled for every corner of this mode.
 set ::sta_preset_clear_arcs_enabled 1
+
+# The core reset's bound ends at its synchronizers' reset pins: the logic behind u_func_reset_sync samples no
+# asynchronous assertion, and a partition with its edge registers and request stage is cleared by any cycle with
+# its rst_n low (specification, Resets), so no register relies on when the assertion arrives past them. The clear
+# arcs of the core reset's synchronizers (u_core_reset_sync and the partition stages' u_sync, 18 flops) are
+# therefore disabled; their recovery and removal checks stay.
+proc core_reset_synchronizers {} {
+  set cells {}
+  foreach cell [all_registers -cells] {
+    if {[regexp {^(u_core_reset_sync|g_spine\[[0-9]+\]\.u_part_stage/u_sync)\.stage\[[01]\]} [get_full_name $cell]]} {
+      lappend cells $cell
+    }
+  }
+  if {[llength $cells] != 18} {
+    error "core reset synchronizers: [llength $cells] flops found, 18 expected"
+  }
+  return $cells
+}
+# the core reset's synchronizers pass no clear arc, as stated above
+set_disable_timing -from RESETN -to QN [core_reset_synchronizers]
 set_max_delay -ignore_clock_latency 888.889 -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 800 -from [get_ports rst_noc_n]

@@ -9,11 +9,19 @@ set check reset_assertion
 result [expr {[info exists ::sta_preset_clear_arcs_enabled] && $::sta_preset_clear_arcs_enabled}] clear_arcs \
   "asynchronous clear arcs [expr {[info exists ::sta_preset_clear_arcs_enabled] && $::sta_preset_clear_arcs_enabled ? {enabled} : {left untimed}}] by the constraints"
 
-foreach {port commits} {rst_core_n {} rst_noc_n {*r_commit* *b_held$*}} {
-  set ends [find_timing_paths -from [get_ports $port] -path_delay max -sort_by_slack \
-              -group_path_count 1000000 -endpoint_path_count 1]
+# rst_noc_n must reach past its synchronizers to the commit registers of R and B. rst_core_n's bound ends at its
+# synchronizers, whose clear arcs the constraints disable, so nothing past them may be timed from it.
+foreach {port past commits} {rst_core_n 0 {} rst_noc_n 1 {*r_commit* *b_held$*}} {
+  # paths that end at a clocked check or port; the others stop where case analysis holds a mux (test mode)
+  set ends {}
+  foreach end [find_timing_paths -from [get_ports $port] -path_delay max -sort_by_slack \
+                 -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[get_property $end endpoint_clock] ni {"" NULL}} {
+      lappend ends $end
+    }
+  }
   set names [lmap end $ends {get_full_name [get_property $end endpoint]}]
-  set beyond [llength [lsearch -all -inline -not $names *reset_sync*]]
+  set beyond [llength [lsearch -all -inline -regexp -not $names {_sync\.stage\[[01]\]}]]
   set missing {}
   foreach pattern $commits {
     if {[llength [lsearch -all -inline $names "u_axi_*$pattern"]] == 0} {
@@ -26,9 +34,9 @@ foreach {port commits} {rst_core_n {} rst_noc_n {*r_commit* *b_held$*}} {
   }
   set worst [lindex $ends 0]
   set slack [get_property $worst slack]
-  result [expr {$slack >= 0 && $beyond > 0 && [llength $missing] == 0}] $port \
-    [format "worst slack %.1f ps to %s, %d endpoints, %d beyond the synchronizers%s" $slack \
+  set reach [expr {$past ? $beyond > 0 : $beyond == 0}]
+  result [expr {$slack >= 0 && $reach && [llength $missing] == 0}] $port \
+    [format "worst slack %.1f ps to %s, %d endpoints, %d past the synchronizers%s" $slack \
        [get_full_name [get_property $worst endpoint]] [llength $ends] $beyond \
        [expr {[llength $missing] ? ", none at [join $missing {, }]" : ""}]]
 }
-

@@ -12,6 +12,8 @@ OWN_PART_SPEF_slow ?= $(OWN_SIGNOFF)/vcq_part/parasitics/SS.spef
 OWN_PART_SPEF_fast ?= $(OWN_SIGNOFF)/vcq_part/parasitics/FF.spef
 OWN_UNIT_SPEF_slow ?= $(OWN_SIGNOFF)/vcq_unit/parasitics/SS.spef
 OWN_UNIT_SPEF_fast ?= $(OWN_SIGNOFF)/vcq_unit/parasitics/FF.spef
+OWN_PART_SPEF_typical ?= $(OWN_SIGNOFF)/vcq_part/parasitics/TT.spef
+OWN_UNIT_SPEF_typical ?= $(OWN_SIGNOFF)/vcq_unit/parasitics/TT.spef
 OWN_PART_FLOORPLAN_ODB ?= build/vcq_part/floorplan.odb
 OWN_PART_ODB ?= build/vcq_part/final.odb
 OWN_UNIT_PLACED_ODB ?= build/vcq_unit/placed.odb
@@ -29,9 +31,11 @@ OWN_CELL_LIBS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_21
                 SIMPLE_%_nldm_211120.lib.gz
 OWN_LIBS_slow ?= $(foreach vt,RVT LVT SLVT,$(patsubst %,$(OWN_NLDM)/asap7sc7p5t_%,$(subst %,$(vt)_SS,$(OWN_CELL_LIBS))))
 OWN_LIBS_fast ?= $(foreach vt,RVT LVT SLVT,$(patsubst %,$(OWN_NLDM)/asap7sc7p5t_%,$(subst %,$(vt)_FF,$(OWN_CELL_LIBS))))
+OWN_LIBS_typical ?= $(foreach vt,RVT LVT SLVT,$(patsubst %,$(OWN_NLDM)/asap7sc7p5t_%,$(subst %,$(vt)_TT,$(OWN_CELL_LIBS))))
 OWN_MACRO_LIBS ?= $(OWN_NLDM)/fakeram7_64x256.lib $(OWN_NLDM)/fakeram_256x64.lib
 
-OWN_FLAT = func-slow func-fast shift-slow shift-fast
+# functional timing at each corner that sign-off times, so that reset_assertion runs at all three
+OWN_FLAT = func-slow func-typical func-fast shift-slow shift-fast
 OWN_STA = sta -no_init -no_splash -exit -threads $(OWN_THREADS)
 OWN_OPENROAD = openroad -no_init -no_splash -exit -threads $(OWN_THREADS)
 OWN_RESULTS = grep -E '^[a-z_ ]+: (pass|FAIL|note)|^own checks:'
