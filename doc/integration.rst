@@ -199,7 +199,10 @@ x = 666.6 to 670.4 um, and the other JTAG and test pins east of it, at x = 820.6
      - in
      - none
      - asserted asynchronously. The route inside is bounded by 888.9 ps, 800 ps and 20 ns from the pin, with
-       no hold check. In mode ``shift`` they are plain inputs with 2,000 ps outside on ``clk_test``.
+       no hold check: for ``rst_core_n`` to its synchronizers' reset pins, for ``rst_noc_n`` through its
+       synchronizers' asynchronous clear to every register and output that the NoC reset reaches, and for
+       ``jtag_trst_n`` through the TAP's registers. In mode ``shift`` they are plain inputs with 2,000 ps outside
+       on ``clk_test``.
    * - ``jtag_tms``, ``jtag_tdi``
      - in
      - ``jtag_tck``

@@ -1174,7 +1174,10 @@ moment, which can be before the unit's own reset reaches its flops. An R beat or
 core side only two ``clk_noc`` edges after the edge that took it, through two flops that the NoC reset clears. A
 reset that asserted before the taking edge has reached the second flop by the next edge, because every path from
 ``rst_noc_n`` is bounded to one ``clk_noc`` period (800 ps), so a beat or response that the subordinate withdrew is
-never made visible.
+never made visible. The functional constraints time that bound through the synchronizers' asynchronous clear,
+which STA passes only with its clear arcs enabled. The core reset's bound ends at its synchronizers' reset pins,
+whose clear arcs the constraints disable, since no register relies on when the core reset's assertion arrives
+past them.
 
 One domain alone
 ~~~~~~~~~~~~~~~~

@@ -17,7 +17,7 @@ merge, the FIFOs and the AXI side under partitions 3 and 4; all signal pins are 
 The design is **not signed off**, and its present RTL has not been laid out: the crossing reset stop
 (b967cf1), the TAP's update edge (5fd278a) and the crossings' handling of a NoC reset (a12daf0, f822057) changed
 the top's RTL after U25, the last signed-off top layout, was built, and the top is to be built again from
-synthesis with them (run U27, below). The partition was: run P8, made by `make signoff-part`, gives SIGNOFF PASS with
+synthesis with them (run U28, below). The partition was: run P8, made by `make signoff-part`, gives SIGNOFF PASS with
 30 checks. The current flow's build of it, with the hot-spot grid and a second ECO pass at a 20 ps setup margin
 (P12), passes every sign-off check but the bench's `forced_alloc` test (setup +15.8 ps, hold +7.1 ps), so with
 that test's rows in signoff/pending its verdict is SIGNOFF OPEN. The top, run U25, passes every check of
@@ -230,17 +230,30 @@ Closed:
 Open (each also in signoff/pending where a sign-off check covers it):
 - The top with the crossing reset stop (b967cf1), the TAP's update edge (5fd278a) and the crossings' handling of
   a NoC reset (a12daf0, f822057) has not been laid out to the end or signed off at either level, nor run through
-  the own checks. P12 was built again from the committed files (its router again ended with 385 violations of its
-  own), and U27, `make unit-gds` from synthesis at 58dd596 on its views, was in detailed routing when this
-  session ended, with setup -62.4 ps and hold -27.2 ps in the flow's view at global routing and no overflow
-  (runs/u27_unit_crossings.rst). The top's flow, with its seven ECO passes, takes longer than a session. Until
-  U27 is signed off, every top figure in this README is U25's, a layout of the RTL before those changes. The ECO
-  passes are the flow's own stages and will run on U27 as on U18 to U26.
+  the own checks. U27, `make unit-gds` from synthesis at 58dd596, reached detailed routing (setup -62.4 ps and
+  hold -27.2 ps in the flow's view at global routing, no overflow; runs/u27_unit_crossings.rst), and its build
+  folder was then lost with a change of machine. P12 was built again from the committed files a third time (its
+  router again ended with 385 violations of its own), and U28, `make unit-gds` from synthesis at 573835e on its
+  final views with the changed functional constraints below, was in its first stages when this session ended
+  (runs/u28_unit_reset_bound.rst). The top's flow, with its seven ECO passes, takes longer than a session. Until
+  U28 is signed off, every top figure in this README is U25's, a layout of the RTL before those changes. The ECO
+  passes are the flow's own stages and will run on U28 as on U18 to U26.
 - The NoC side's commit of R beats and B responses relies on every path from `rst_noc_n` to the flops that it
-  clears, through the reset synchronizer's clear arc, staying within one `clk_noc` period. The flow times the
-  port's max delay only to the synchronizer's reset pin. The own flat timing now times the whole path with the
-  clear arcs enabled (`reset_assertion`, 278.4 ps of slack on U27's placed netlist without wires, and -558.7 ps on the bad netlist
-  with 40 buffers in front of the R commit flop); it has not run on a routed layout, and whether sign-off's slack check covers these arcs was not determined.
+  clears, through the reset synchronizer's clear arc, staying within one `clk_noc` period. Where it is checked:
+  the functional constraints enable the asynchronous clear arcs (`sta_preset_clear_arcs_enabled`, with the core
+  reset's 18 synchronizer flops excepted, since no register relies on when its assertion arrives past them), so
+  the flow's repairs and sign-off's setup check at SS, TT and FF time the bound, and a miss fails sign-off's
+  verdict; `reset_assertion` in the own flat timing at the same three corners names the worst path from each
+  reset pin, fails unless `rst_noc_n` reaches the R and B commit registers, and fails on constraints without the
+  setting (`make own-checks-fails`). Not yet checked on a routed layout: on a trial placement without repair,
+  `rst_noc_n` missed by -83.7 ps at `axi_arvalid`, a path the flow already repaired before, and -558.7 ps on
+  U27's bad netlist with 40 buffers in front of the R commit flop (runs/u28_unit_reset_bound.rst,
+  runs/u27_unit_crossings.rst). Whether sign-off's reports show these paths is to be read on U28's sign-off.
+- Core reset, a weakness found by reasoning and not analysed or tested: the partitions, their edge registers and
+  their request stages and relays take `rst_n` from their partition stage, whose synchronizer passes the
+  assertion of `rst_core_n` at once, while the merge takes `func_rst_n` two or three `clk_core` edges later. Their
+  flops sample the asynchronous assertion, so for those edges the merge can take from a request stage whose flops
+  were cleared at different edges. No bench test asserts `rst_core_n` inside a cycle at that point.
 - Top, own checks (U25 with P12): the flat port-clock check counts the top's port registers from the mean over
   every `clk_core` register, the partitions' included (842.6 ps), and 6 edge registers are 45.1 ps early against
   44.4 ps (`g_spine[5].u_edge.rx_data[15]` at 797.5 ps). Sign-off, which counts from the top's own registers
