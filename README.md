@@ -63,7 +63,8 @@ to another partition (bench test `reset_rbeat`, which failed before), keeps the 
 taken through a round for a NoC reset alone, since a write granted in the edges before the core side stopped was
 cleared with the FIFO (bench test `reset_assembly`, which failed before), and takes the reset off the BIST start's
 path to the unreset pattern register; f822057 loads the fences and the kept fetches at the clear of the round,
-since the message model found them loaded after the NoC side had restarted (counterexample C10). A later RTL
+since the message model found them loaded after the NoC side had restarted (counterexample C10); 7454310 changes
+only a comment of `vcq_axi_read`, on the rate at which R beats are taken. A later RTL
 change needs a reason from a report, a review or a failing test, given in its commit.
 
 ## Targets against results
