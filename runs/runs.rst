@@ -497,13 +497,13 @@ U7 the flow's estimate after the clock tree.
    * - U28
      - vcq_unit, 4
      - 573835e RTL and flow (U27's RTL; functional constraints time the NoC reset through its synchronizers' clear arcs), P12's views built a third time
-     - make unit-gds from synthesis; STAGE_U28
-     - not read
-     - not read
+     - make unit-gds from synthesis; placed, in the clock stages at the end of the session, ECO passes not run
+     - -115.4 at placement (u_merge.in_ready[7]), flow's view; rst_noc_n's bound -47.6 at axi_arvalid
+     - -2,241 at placement, flow's view
      - not read
      - not read
      - not routed
-     - SYNTH_U28
+     - 34,279 top cells synthesized with the partition stages, 1,491 x 217 um die
 
 Records: P1, P2 and P3 in `partition placement <p2_partition_placement.rst>`_, U1, U2 and U3 in `top placement
 <u2_unit_placement.rst>`_, P4 in `partition to routed GDS <p4_partition_route.rst>`_, U4 in `top level toward

@@ -61,8 +61,12 @@ with the changed constraints.
 U28
 ---
 
-``make unit-gds`` started at 573835e on P12's final views. It was in its first stages when this record was
-written, and the session's time was too short for the top's flow with its seven ECO passes. U28 is to be routed to
+``make unit-gds`` started at 573835e on P12's final views. Synthesis gave 34,279 top cells with the partition
+stages, as for U27. After placement the flow's view had setup at -115.4 ps (``u_merge.in_ready[7]``, TNS
+-2,241 ps), the worst NoC path at -64.2 ps (``axi_wdata[150]``), and in the path-delay group, which now holds
+the NoC reset through its synchronizers, -47.6 ps at ``axi_arvalid`` and +35.2 ps at ``u_axi_read.stale[13]``.
+It was in the clock stages when this record was written, and the session was too short for the top's
+flow with its seven ECO passes. U28 is to be routed to
 the end, signed off at both levels and run through the own checks, whose ``reset_assertion`` then times the bound
 on the routed and extracted layout at the three corners; until then that bound has been timed only on placed
 databases without wires, and whether sign-off's own reports show these paths is to be read from U28's sign-off.
