@@ -28,7 +28,10 @@ UNIT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
            VCQ_PART_VIEWS=$(UNIT_VIEWS) \
            VCQ_SDC=$(UNIT_SDC) \
            VCQ_DONT_USE="$(PART_DONT_USE)"
-UNIT_OPENROAD = $(UNIT_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+# The top's stages repeat exactly only at one thread count. From run U29 on it is 14, since the top's stages run
+# alone on the machine's 15 cores once the partition is built (U28 and before: 8); synthesis keeps NUM_CORES.
+UNIT_THREADS = 14
+UNIT_OPENROAD = $(UNIT_ENV) openroad -no_init -no_splash -exit -threads $(UNIT_THREADS)
 
 .PHONY: unit-synth unit-floorplan unit-pdn unit-bumps unit-global-place unit-stitch unit-place unit-timing
 
@@ -97,7 +100,7 @@ $(UNIT_BUILD)/stitch.digest: $(UNIT_BUILD)/global_place.odb flow/tcl/scan_stitch
 	$(call digest,$(UNIT_VT))
 
 $(UNIT_BUILD)/stitched.odb: $(UNIT_BUILD)/stitch.digest
-	$(UNIT_ENV) VCQ_SETTINGS=$(UNIT_SCAN_SETTINGS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	$(UNIT_ENV) VCQ_SETTINGS=$(UNIT_SCAN_SETTINGS) openroad -no_init -no_splash -exit -threads $(UNIT_THREADS) \
 	  -log $(UNIT_BUILD)/logs/stitch.log flow/tcl/scan_stitch.tcl
 
 $(UNIT_BUILD)/placed.digest: $(UNIT_BUILD)/stitched.odb $(UNIT_VIEWS)/vcq_part_slow.lib flow/tcl/unit_place.tcl \
@@ -114,7 +117,7 @@ $(UNIT_BUILD)/timing.digest: $(UNIT_BUILD)/placed.odb $(UNIT_VIEWS)/vcq_part_slo
 	$(call digest,$(UNIT_VT))
 
 $(UNIT_BUILD)/reports/func_groups.rpt: $(UNIT_BUILD)/timing.digest
-	$(UNIT_ENV) VCQ_SDC=constraints/vcq_unit_func.sdc openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	$(UNIT_ENV) VCQ_SDC=constraints/vcq_unit_func.sdc openroad -no_init -no_splash -exit -threads $(UNIT_THREADS) \
 	  -log $(UNIT_BUILD)/logs/timing.log flow/tcl/unit_timing.tcl
 
 # clock tree, routing and the final database, by the stages that the partition uses
@@ -160,7 +163,7 @@ $(UNIT_BUILD)/balance.digest: $(UNIT_BUILD)/cts.odb $(UNIT_CORNER_VIEWS) $(UNIT_
 	$(call digest,$(UNIT_VT) $(PART_DONT_USE))
 
 $(UNIT_BUILD)/balance.odb: $(UNIT_BUILD)/balance.digest
-	$(UNIT_ENV) VCQ_ROUTE_SETTINGS=flow/vcq_unit/route_settings.tcl openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	$(UNIT_ENV) VCQ_ROUTE_SETTINGS=flow/vcq_unit/route_settings.tcl openroad -no_init -no_splash -exit -threads $(UNIT_THREADS) \
 	  -log $(UNIT_BUILD)/logs/balance.log flow/tcl/route_balance.tcl
 
 $(UNIT_BUILD)/groute.digest: $(UNIT_BUILD)/balance.odb $(UNIT_CORNER_VIEWS) flow/tcl/route.tcl flow/tcl/corners.tcl $(UNIT_CONSTRAINTS) \
@@ -169,7 +172,7 @@ $(UNIT_BUILD)/groute.digest: $(UNIT_BUILD)/balance.odb $(UNIT_CORNER_VIEWS) flow
 
 $(UNIT_BUILD)/groute.odb: $(UNIT_BUILD)/groute.digest
 	$(UNIT_ENV) VCQ_ROUTE_SETTINGS=flow/vcq_unit/route_settings.tcl VCQ_ROUTE_INPUT=$(UNIT_BUILD)/balance.odb \
-	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(UNIT_BUILD)/logs/groute.log flow/tcl/route.tcl
+	  openroad -no_init -no_splash -exit -threads $(UNIT_THREADS) -log $(UNIT_BUILD)/logs/groute.log flow/tcl/route.tcl
 
 $(UNIT_BUILD)/routed.digest: $(UNIT_BUILD)/groute.odb flow/tcl/droute.tcl $(UNIT_SETTINGS) $(UNIT_CLOSURE) FORCE
 	$(call digest)
@@ -193,7 +196,7 @@ $(UNIT_BUILD)/eco.digest: $(UNIT_BUILD)/routed.odb $(UNIT_ECO_PARASITICS)/SS.spe
 	$(call digest,$(UNIT_VT) $(PART_DONT_USE))
 
 $(UNIT_BUILD)/eco.odb: $(UNIT_BUILD)/eco.digest
-	$(ROUTE_SLOT) $(UNIT_ENV) VCQ_ECO_PARASITICS=$(UNIT_ECO_PARASITICS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	$(ROUTE_SLOT) $(UNIT_ENV) VCQ_ECO_PARASITICS=$(UNIT_ECO_PARASITICS) openroad -no_init -no_splash -exit -threads $(UNIT_THREADS) \
 	  -log $(UNIT_BUILD)/logs/eco.log flow/tcl/eco.tcl
 
 # A second ECO pass repairs on sign-off's parasitics of the first pass's routed database, whose new nets the first
@@ -213,7 +216,7 @@ $(UNIT_BUILD)/eco2.digest: $(UNIT_BUILD)/eco.odb $(UNIT_ECO2_PARASITICS)/SS.spef
 
 $(UNIT_BUILD)/eco2.odb: $(UNIT_BUILD)/eco2.digest
 	$(ROUTE_SLOT) $(UNIT_ENV) VCQ_ECO_SETTINGS=flow/vcq_unit/eco2_settings.tcl VCQ_ECO_INPUT=$(UNIT_BUILD)/eco.odb VCQ_ECO_OUTPUT=$@ \
-	  VCQ_ECO_PARASITICS=$(UNIT_ECO2_PARASITICS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  VCQ_ECO_PARASITICS=$(UNIT_ECO2_PARASITICS) openroad -no_init -no_splash -exit -threads $(UNIT_THREADS) \
 	  -log $(UNIT_BUILD)/logs/eco2.log flow/tcl/eco.tcl
 
 # A third ECO pass moves clock pins for the setup misses left on sign-off's extraction of the second pass's
@@ -234,7 +237,7 @@ $(UNIT_BUILD)/eco3.digest: $(UNIT_BUILD)/eco2.odb $(UNIT_ECO3_PARASITICS)/SS.spe
 
 $(UNIT_BUILD)/eco3.odb: $(UNIT_BUILD)/eco3.digest
 	$(ROUTE_SLOT) $(UNIT_ENV) VCQ_ECO_SETTINGS=flow/vcq_unit/eco3_settings.tcl VCQ_ECO_INPUT=$(UNIT_BUILD)/eco2.odb VCQ_ECO_OUTPUT=$@ \
-	  VCQ_ECO_PARASITICS=$(UNIT_ECO3_PARASITICS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  VCQ_ECO_PARASITICS=$(UNIT_ECO3_PARASITICS) openroad -no_init -no_splash -exit -threads $(UNIT_THREADS) \
 	  -log $(UNIT_BUILD)/logs/eco3.log flow/tcl/eco.tcl
 
 # A fourth ECO pass moves clock buffers that share a rail off it (unit_eco_clock_spread.tcl), makes hold room on
@@ -257,7 +260,7 @@ $(UNIT_BUILD)/eco4.digest: $(UNIT_BUILD)/eco3.odb $(UNIT_ECO4_PARASITICS)/SS.spe
 
 $(UNIT_BUILD)/eco4.odb: $(UNIT_BUILD)/eco4.digest
 	$(ROUTE_SLOT) $(UNIT_ENV) VCQ_ECO_SETTINGS=flow/vcq_unit/eco4_settings.tcl VCQ_ECO_INPUT=$(UNIT_BUILD)/eco3.odb VCQ_ECO_OUTPUT=$@ \
-	  VCQ_ECO_PARASITICS=$(UNIT_ECO4_PARASITICS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  VCQ_ECO_PARASITICS=$(UNIT_ECO4_PARASITICS) openroad -no_init -no_splash -exit -threads $(UNIT_THREADS) \
 	  -log $(UNIT_BUILD)/logs/eco4.log flow/tcl/eco.tcl
 
 # A fifth ECO pass runs the fourth pass's edits again on sign-off's extraction of its routed database, and then
@@ -280,7 +283,7 @@ $(UNIT_BUILD)/eco5.digest: $(UNIT_BUILD)/eco4.odb $(UNIT_ECO5_PARASITICS)/SS.spe
 
 $(UNIT_BUILD)/eco5.odb: $(UNIT_BUILD)/eco5.digest
 	$(ROUTE_SLOT) $(UNIT_ENV) VCQ_ECO_SETTINGS=flow/vcq_unit/eco5_settings.tcl VCQ_ECO_INPUT=$(UNIT_BUILD)/eco4.odb VCQ_ECO_OUTPUT=$@ \
-	  VCQ_ECO_PARASITICS=$(UNIT_ECO5_PARASITICS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  VCQ_ECO_PARASITICS=$(UNIT_ECO5_PARASITICS) openroad -no_init -no_splash -exit -threads $(UNIT_THREADS) \
 	  -log $(UNIT_BUILD)/logs/eco5.log flow/tcl/eco.tcl
 
 # A sixth ECO pass only repairs, on sign-off's extraction of the fifth pass's routed database, with the outputs'
@@ -301,7 +304,7 @@ $(UNIT_BUILD)/eco6.digest: $(UNIT_BUILD)/eco5.odb $(UNIT_ECO6_PARASITICS)/SS.spe
 
 $(UNIT_BUILD)/eco6.odb: $(UNIT_BUILD)/eco6.digest
 	$(ROUTE_SLOT) $(UNIT_ENV) VCQ_ECO_SETTINGS=flow/vcq_unit/eco6_settings.tcl VCQ_ECO_INPUT=$(UNIT_BUILD)/eco5.odb VCQ_ECO_OUTPUT=$@ \
-	  VCQ_ECO_PARASITICS=$(UNIT_ECO6_PARASITICS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  VCQ_ECO_PARASITICS=$(UNIT_ECO6_PARASITICS) openroad -no_init -no_splash -exit -threads $(UNIT_THREADS) \
 	  -log $(UNIT_BUILD)/logs/eco6.log flow/tcl/eco.tcl
 
 # A seventh ECO pass takes out the balance stage in front of a late partition clock pin, on sign-off's extraction
@@ -322,7 +325,7 @@ $(UNIT_BUILD)/eco7.digest: $(UNIT_BUILD)/eco6.odb $(UNIT_ECO7_PARASITICS)/SS.spe
 
 $(UNIT_BUILD)/eco7.odb: $(UNIT_BUILD)/eco7.digest
 	$(ROUTE_SLOT) $(UNIT_ENV) VCQ_ECO_SETTINGS=flow/vcq_unit/eco7_settings.tcl VCQ_ECO_INPUT=$(UNIT_BUILD)/eco6.odb VCQ_ECO_OUTPUT=$@ \
-	  VCQ_ECO_PARASITICS=$(UNIT_ECO7_PARASITICS) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  VCQ_ECO_PARASITICS=$(UNIT_ECO7_PARASITICS) openroad -no_init -no_splash -exit -threads $(UNIT_THREADS) \
 	  -log $(UNIT_BUILD)/logs/eco7.log flow/tcl/eco.tcl
 
 # the top is finished from its seventh ECO's database
@@ -330,7 +333,7 @@ $(UNIT_BUILD)/final.digest: $(UNIT_BUILD)/eco7.odb flow/tcl/finish.tcl $(UNIT_CL
 	$(call digest)
 
 $(UNIT_BUILD)/final.odb: $(UNIT_BUILD)/final.digest
-	$(ROUTE_SLOT) $(UNIT_ENV) VCQ_FINISH_DB=$(UNIT_BUILD)/eco7.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	$(ROUTE_SLOT) $(UNIT_ENV) VCQ_FINISH_DB=$(UNIT_BUILD)/eco7.odb openroad -no_init -no_splash -exit -threads $(UNIT_THREADS) \
 	  -log $(UNIT_BUILD)/logs/finish.log flow/tcl/finish.tcl
 
 $(UNIT_BUILD)/final.def $(UNIT_BUILD)/final.v $(UNIT_BUILD)/final.spef: $(UNIT_BUILD)/final.odb ;
@@ -358,9 +361,9 @@ $(UNIT_BUILD)/final_timing.digest: $(UNIT_BUILD)/final.odb $(UNIT_BUILD)/final.s
 	$(call digest,$(UNIT_VT))
 
 $(UNIT_BUILD)/reports/cts_%.rpt: $(UNIT_BUILD)/cts_timing.digest
-	$(UNIT_ENV) VCQ_DB=$(UNIT_BUILD)/cts.odb VCQ_STAGE=cts VCQ_CORNER=$* openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	$(UNIT_ENV) VCQ_DB=$(UNIT_BUILD)/cts.odb VCQ_STAGE=cts VCQ_CORNER=$* openroad -no_init -no_splash -exit -threads $(UNIT_THREADS) \
 	  -log $(UNIT_BUILD)/logs/cts_timing_$*.log flow/tcl/unit_corner_timing.tcl
 
 $(UNIT_BUILD)/reports/final_%.rpt: $(UNIT_BUILD)/final_timing.digest
 	$(UNIT_ENV) VCQ_DB=$(UNIT_BUILD)/final.odb VCQ_SPEF=$(UNIT_BUILD)/final.spef VCQ_STAGE=final VCQ_CORNER=$* \
-	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(UNIT_BUILD)/logs/final_timing_$*.log flow/tcl/unit_corner_timing.tcl
+	  openroad -no_init -no_splash -exit -threads $(UNIT_THREADS) -log $(UNIT_BUILD)/logs/final_timing_$*.log flow/tcl/unit_corner_timing.tcl
