@@ -14,13 +14,14 @@ include formal/formal.mk
 
 .PHONY: ci ci-function ci-part ci-unit lock bench mutants unit-early unit-tests
 
-# ci: the function checks, the partition through global placement, and the early sign-off of both levels
+# ci: the function checks, the partition from its committed files through global placement and the checks of its
+# release, and the early sign-off of both levels
 ci: lock
-	$(MAKE) -j 3 ci-function ci-part ci-unit
+	$(MAKE) -j 3 PART_FROM=build UNIT_FROM=build ci-function ci-part ci-unit
 
 ci-function: bench mutants
 
-ci-part: part-ci check-floorplan-fails
+ci-part: part-ci check-floorplan-fails part-release-fails
 
 ci-unit: unit-early
 

@@ -39,6 +39,25 @@ define openroad_stage
 	$(PART_OPENROAD) -log $(PART_BUILD)/logs/$(2).log $(1)
 endef
 
+# The partition's layout is made by the stages below (PART_FROM=build), or unpacked from its release in the
+# repository (PART_FROM=release) when the release's digest of inputs matches the checkout's (flow/release.mk).
+# The release's inputs are every file that the partition's stages read, the variables that reach them, the
+# tools' versions and the platform's file list; as in the stages' own digests, the rules' text is not one.
+PART_RELEASE = release/vcq_part
+PART_RELEASE_SOURCES = $(sort $(PART_RTL) $(wildcard flow/vcq_part/*) flow/stream_gds.py \
+                       $(or $(UNIT_SETTINGS),flow/vcq_unit/settings.tcl) \
+                       $(filter-out flow/tcl/unit_% flow/tcl/handoff%,$(wildcard flow/tcl/*.tcl)) \
+                       $(wildcard constraints/vcq_part_*.sdc) $(wildcard signoff/vcq_part*.toml) designs/vcq_part.json)
+PART_RELEASE_VARS = PART_THREADS=$(PART_THREADS) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+                    'PART_DONT_USE=$(PART_DONT_USE)' 'PART_VT=$(PART_VT)' PART_BUILD=$(PART_BUILD)
+PART_RELEASE_ARGS = --release $(PART_RELEASE) --source $(PART_RELEASE_SOURCES) --var $(PART_RELEASE_VARS)
+ifndef PART_FROM
+PART_RELEASE_STATE := $(shell python3 scripts/release.py state $(PART_RELEASE_ARGS))
+PART_FROM = $(if $(filter current,$(PART_RELEASE_STATE)),release,build)
+endif
+
+ifeq ($(PART_FROM),build)
+
 $(PART_BUILD)/synth.digest: $(PART_CONFIG) $(PART_RTL) flow/tcl/synth_registers.tcl FORCE
 	$(call digest,$(PART_DONT_USE))
 
@@ -86,9 +105,10 @@ $(PART_BUILD)/placed.digest: $(PART_BUILD)/stitched.odb flow/tcl/place.tcl flow/
 
 $(PART_BUILD)/placed.odb: $(PART_BUILD)/placed.digest
 	$(call openroad_stage,flow/tcl/place.tcl,place)
+endif
 
 # the feed sites are signoff's power sources for the partition, kept under signoff/ and rewritten when they move
-part-sources: $(PART_BUILD)/pdn.odb
+part-sources: $(PART_BUILD)/power_sources.toml
 	cmp -s $(PART_BUILD)/power_sources.toml signoff/vcq_part.sources.toml || cp $(PART_BUILD)/power_sources.toml signoff/vcq_part.sources.toml
 
 # ci: the partition through global placement, its floorplan check and the early sign-off of its constraints
@@ -130,6 +150,7 @@ VIEWS_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 
 part-views: $(PART_VIEWS)/vcq_part.lef $(PART_VIEWS)/vcq_part_slow.lib $(PART_VIEWS)/vcq_part_typical.lib $(PART_VIEWS)/vcq_part_fast.lib
 
+ifeq ($(PART_FROM),build)
 $(PART_BUILD)/power_sources.toml: $(PART_BUILD)/pdn.odb ;
 
 $(PART_BUILD)/views.digest: $(PART_BUILD)/placed.odb $(PART_BUILD)/power_sources.toml flow/tcl/part_views.tcl $(UNIT_SETTINGS) \
@@ -142,6 +163,7 @@ $(PART_VIEWS)/vcq_part_%.lib: $(PART_BUILD)/views.digest
 
 # the slow session writes the abstract too
 $(PART_VIEWS)/vcq_part.lef $(PART_VIEWS)/vcq_part_latency_slow.txt: $(PART_VIEWS)/vcq_part_slow.lib ;
+endif
 
 # clock tree, routing and the final database
 PART_FINAL_VIEWS ?= $(PART_BUILD)/final_views
@@ -161,6 +183,7 @@ part-gds: $(PART_BUILD)/final.gds
 part-final-views: $(PART_FINAL_VIEWS)/vcq_part.lef $(PART_FINAL_VIEWS)/vcq_part_slow.lib $(PART_FINAL_VIEWS)/vcq_part_typical.lib \
                   $(PART_FINAL_VIEWS)/vcq_part_fast.lib
 
+ifeq ($(PART_FROM),build)
 $(PART_BUILD)/cts.digest: $(PART_BUILD)/placed.odb flow/tcl/cts.tcl flow/tcl/cts_repair.tcl flow/tcl/scan_reorder.tcl flow/tcl/corners.tcl constraints/vcq_part_flow.sdc \
                           constraints/vcq_part_func.sdc $(PART_SETTINGS) $(PART_CLOSURE) FORCE
 	$(call digest,$(PART_VT) $(PART_DONT_USE))
@@ -244,6 +267,7 @@ $(PART_FINAL_VIEWS)/vcq_part_%.lib: $(PART_BUILD)/final_views.digest
 	  VCQ_CORNER=$* openroad -no_init -no_splash -exit -threads 2 -log $(PART_BUILD)/logs/final_views_$*.log flow/tcl/part_views.tcl
 
 $(PART_FINAL_VIEWS)/vcq_part.lef $(PART_FINAL_VIEWS)/vcq_part_latency_slow.txt: $(PART_FINAL_VIEWS)/vcq_part_slow.lib ;
+endif
 
 # Static drop of a placed, clock-tree or globally routed database at the per-instance power of a sign-off run, for
 # judging grid and placement changes before routing. It is an estimate of the flow's own, not sign-off.
@@ -262,3 +286,5 @@ part-ir-estimate: $(PART_IR_DB)
 	  python3 scripts/ir_picture.py $(PART_IR_OUT)/$$net.voltage.csv $$([ $$net = VDD ] && echo 0.7 || echo 0) \
 	    $(PART_IR_OUT)/$$net.png 500 > $(PART_IR_OUT)/$$net.picture.log || exit 1; \
 	done
+
+include flow/release.mk

@@ -371,9 +371,20 @@ SymbiYosys (`sby`) with ABC and Z3.
 | `make formal` | the SymbiYosys proofs of the rotation window and of the sequencer's forced allocation (under an hour; undecided fails) |
 | `make model` | both Murphi models |
 | `make unit-tests` | the unit testbenches of single modules in tests/unit |
+| `make part-release PART_RUN=P..` | packs the partition's layout files that the top, both sign-offs, the own checks and the hand-off read into release/vcq_part, with the digest of their inputs |
+| `make unit-checkpoint STAGE=... UNIT_RUN=U..` | packs the top's result of one stage (placed to eco7) and the earlier files that later stages and sign-off read into release/vcq_unit, with the digest of the inputs up to it |
+| `make part-release-state unit-checkpoint-state` | whether each is current for the checkout and machine, or the first input that differs |
 
 `.ci/run` runs `make ci`. build/ holds every result and is rebuilt from committed files; each stage is redone when
-the content of its inputs changes.
+the content of its inputs changes. The partition's release and the top's checkpoint are build products kept in
+the repository, written by scripts/release.py: while the digest of a level's inputs (every source file that its
+stages read, the variables that reach them, the tools' versions and the platform's file list) matches the one
+recorded, make unpacks the files into build/ and checks their content in place of running the stages that made
+them (`PART_FROM=release`, `UNIT_FROM=STAGE`); once any input differs, the stages run (`PART_FROM=build`,
+`UNIT_FROM=build`, which can also be set by hand). They stand for a build because the stages repeat exactly at
+their pinned thread counts. `make ci` always builds from the committed sources, and `make part-release-fails`,
+in it, shows the state check failing on a changed variable and source and the unpacking failing on a changed
+content.
 
 The partition's figures come from the sign-off run of P8 (RTL of 94dcd42, the partition's files of commit 0f0bc49,
 `make signoff-part` in build/vcq_part; runs/signoff.csv still holds P7's figures, within 2% of P8's) and, where
