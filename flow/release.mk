@@ -2,7 +2,7 @@
 # the handoff read, compressed under release/vcq_part with the digest of their inputs (scripts/release.py). With
 # PART_FROM=release these files have no stages behind them: each is unpacked into the build folder, and its
 # content is checked against the recorded one. The partition's sign-off is run on them as on a build.
-PART_RELEASE_FILES = $(addprefix vcq_part/,synth.v floorplan.odb stitched.odb final.odb final.v final.spef final.gds \
+PART_RELEASE_FILES = $(addprefix vcq_part/,synth.v floorplan.odb stitched.odb final.odb final.v final.gds \
                        power_sources.toml) \
                      $(foreach views,views final_views,$(addprefix vcq_part/$(views)/,vcq_part.lef \
                        $(foreach corner,slow typical fast,vcq_part_$(corner).lib vcq_part_latency_$(corner).txt)))
