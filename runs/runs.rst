@@ -504,6 +504,16 @@ U7 the flow's estimate after the clock tree.
      - not read
      - not routed
      - 34,279 top cells synthesized with the partition stages, 1,491 x 217 um die
+   * - U29
+     - vcq_unit, 4
+     - 573835e RTL and constraints, flow 7c5d11f (top at 14 threads), P12 built a fourth time and released
+     - make unit-gds from synthesis; routed, kept as a checkpoint, ECO passes not run
+     - -120.5 at global routing (g_spine[2].u_rq_stage.read_index into port 2's assembler), flow's view; rst_noc_n's bound -0.6 at axi_arvalid
+     - -15,839 at global routing, flow's view
+     - -44.1 at global routing, flow's view
+     - 0
+     - router: 0 violations
+     - 34,279 top cells synthesized with the partition stages, 1,491 x 217 um die
 
 Records: P1, P2 and P3 in `partition placement <p2_partition_placement.rst>`_, U1, U2 and U3 in `top placement
 <u2_unit_placement.rst>`_, P4 in `partition to routed GDS <p4_partition_route.rst>`_, U4 in `top level toward
@@ -514,4 +524,4 @@ routing <u4_unit_route.rst>`_, P5 in `partition ECO <p5_partition_eco.rst>`_, U5
 <u8a_unit_clock_trial.rst>`_, U8, U8b and U8c in `top routed on the signed-off partition <u8_unit_route.rst>`_, U9 in `top with the clock balanced
 again in the ECO <u9_unit_eco.rst>`_, U9b, U9c, U9d, U10 and U11 at global routing in `top with scan hold repaired last and the merge's registers
 <u9b_unit_eco.rst>`_, U11 routed, U11e, U12a, U12, U13a and U13 in `top with the changed merge routed, and the
-request stages under their partitions <u11_unit_route.rst>`_, P9 in `partition hot spots, trial to global routing <p9_part_ir_trial.rst>`_, P10, P11 and P12 in `partition with the hot-spot grid <p10_partition.rst>`_, U14 and U15 in `clock gates sized to their loads, and the top on P10's partition <u14_unit_gates_u15.rst>`_, U16 to U18 in `the top's clock balanced again on a global route <u16_unit_balance.rst>`_, U18's sign-off and U19 in `the top's sign-off after its second ECO pass, and a third pass on the clock pins <u18_unit_signoff.rst>`_, U20 to U22 in `the top's third ECO pass with detours, launch moves and hold room <u20_unit_eco.rst>`_. U23 and U24 in `the top's clock buffers moved off shared rails, and a fifth ECO pass <u23_unit_eco5.rst>`_. U25 and U26 in `the top through a sixth ECO pass that only repairs <u25_unit_eco6.rst>`_. U27 in `the top from synthesis on the changed crossings and TAP <u27_unit_crossings.rst>`_. U28 in `the NoC reset's bound through its synchronizers, and the top from synthesis again <u28_unit_reset_bound.rst>`_. The BIST on the final netlists of U6 and P6 is in `BIST over JTAG <bist_netlist.rst>`_.
+request stages under their partitions <u11_unit_route.rst>`_, P9 in `partition hot spots, trial to global routing <p9_part_ir_trial.rst>`_, P10, P11 and P12 in `partition with the hot-spot grid <p10_partition.rst>`_, U14 and U15 in `clock gates sized to their loads, and the top on P10's partition <u14_unit_gates_u15.rst>`_, U16 to U18 in `the top's clock balanced again on a global route <u16_unit_balance.rst>`_, U18's sign-off and U19 in `the top's sign-off after its second ECO pass, and a third pass on the clock pins <u18_unit_signoff.rst>`_, U20 to U22 in `the top's third ECO pass with detours, launch moves and hold room <u20_unit_eco.rst>`_. U23 and U24 in `the top's clock buffers moved off shared rails, and a fifth ECO pass <u23_unit_eco5.rst>`_. U25 and U26 in `the top through a sixth ECO pass that only repairs <u25_unit_eco6.rst>`_. U27 in `the top from synthesis on the changed crossings and TAP <u27_unit_crossings.rst>`_. U28 in `the NoC reset's bound through its synchronizers, and the top from synthesis again <u28_unit_reset_bound.rst>`_. U29 and P12's fourth build in `the partition released into the repository, and the top from synthesis at 14 threads <u29_unit_release.rst>`_. The BIST on the final netlists of U6 and P6 is in `BIST over JTAG <bist_netlist.rst>`_.

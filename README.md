@@ -16,8 +16,9 @@ merge, the FIFOs and the AXI side under partitions 3 and 4; all signal pins are 
 
 The design is **not signed off**, and its present RTL has not been laid out: the crossing reset stop
 (b967cf1), the TAP's update edge (5fd278a) and the crossings' handling of a NoC reset (a12daf0, f822057) changed
-the top's RTL after U25, the last signed-off top layout, was built, and the top is to be built again from
-synthesis with them (run U28, below). The partition was: run P8, made by `make signoff-part`, gives SIGNOFF PASS with
+the top's RTL after U25 was built. U25 is the last finished top layout, and none of these four mends is in it.
+The top is being built again from synthesis with them: run U29, from the head of main, is routed with no violation and has not yet been through its ECO passes,
+finish or sign-off (below). The partition was: run P8, made by `make signoff-part`, gives SIGNOFF PASS with
 30 checks. The current flow's build of it, with the hot-spot grid and a second ECO pass at a 20 ps setup margin
 (P12), passes every sign-off check but the bench's `forced_alloc` test (setup +15.8 ps, hold +7.1 ps), so with
 that test's rows in signoff/pending its verdict is SIGNOFF OPEN. The top, run U25, passes every check of
@@ -231,14 +232,17 @@ Closed:
 Open (each also in signoff/pending where a sign-off check covers it):
 - The top with the crossing reset stop (b967cf1), the TAP's update edge (5fd278a) and the crossings' handling of
   a NoC reset (a12daf0, f822057) has not been laid out to the end or signed off at either level, nor run through
-  the own checks. U27, `make unit-gds` from synthesis at 58dd596, reached detailed routing (setup -62.4 ps and
-  hold -27.2 ps in the flow's view at global routing, no overflow; runs/u27_unit_crossings.rst), and its build
-  folder was then lost with a change of machine. P12 was built again from the committed files a third time (its
-  router again ended with 385 violations of its own), and U28, `make unit-gds` from synthesis at 573835e on its
-  final views with the changed functional constraints below, was in its first stages when this session ended
-  (runs/u28_unit_reset_bound.rst). The top's flow, with its seven ECO passes, takes longer than a session. Until
-  U28 is signed off, every top figure in this README is U25's, a layout of the RTL before those changes. The ECO
-  passes are the flow's own stages and will run on U28 as on U18 to U26.
+  the own checks. U27 (58dd596) reached detailed routing and U28 (573835e) its clock stages before their build
+  folders were lost with a change of machine. U29, `make unit-gds` from synthesis at 7c5d11f on the same RTL and
+  constraints as U28, was routed with no violation (37 minutes at 14 threads) and stopped there at the end of the
+  session (runs/u29_unit_release.rst). After global routing its flow's view had setup at
+  -120.5 ps (`g_spine[2].u_rq_stage.read_index` into port 2's assembler, launched 170 ps after the capture
+  clock), hold at -44.1 ps and no overflow; the NoC reset's bound at `axi_arvalid` was -0.6 ps there, from -47.6
+  ps at placement. Its seven ECO passes, finish, sign-off and own checks have not run. Until a layout of the
+  present RTL is signed off, every top figure in this README is U25's, a layout of the RTL before those changes.
+  P12's layout is now kept in the repository (release/vcq_part, `make part-release`), so that a new machine
+  starts the top without rebuilding the partition (3.5 hours at its 6 threads), and U29's routed database is kept
+  as release/vcq_unit (`make unit-checkpoint STAGE=routed`), from which `make unit-gds` runs the ECO passes on.
 - The NoC side's commit of R beats and B responses relies on every path from `rst_noc_n` to the flops that it
   clears, through the reset synchronizer's clear arc, staying within one `clk_noc` period. Where it is checked:
   the functional constraints enable the asynchronous clear arcs (`sta_preset_clear_arcs_enabled`, with the core
@@ -388,7 +392,8 @@ content.
 
 The partition's figures come from the sign-off run of P8 (RTL of 94dcd42, the partition's files of commit 0f0bc49,
 `make signoff-part` in build/vcq_part; runs/signoff.csv still holds P7's figures, within 2% of P8's) and, where
-marked, from P12 (`make part-gds part-final-views` at 4c8af0b, signed off from the project's checkout). The top's
+marked, from P12 (`make part-gds part-final-views` at 4c8af0b, signed off from the project's checkout; built a
+fourth time at 8b005aa with the same sign-off figures and kept as release/vcq_part at 7c5d11f). The top's
 come from U25 (`make unit-gds` at d93e719 on U24's fifth pass, built at 6e0915f on U23's fourth, built at aacc8cf
 from U18's second pass, itself built at 4f4f90c on P12's views; `signoff run --record` from the checkout of
 442699a), and where marked from U24, U22, U19 (signed off from 4f22690), U18, U9d, U11e, U9 or earlier runs; each table row names its run.
