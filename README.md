@@ -243,6 +243,11 @@ Open (each also in signoff/pending where a sign-off check covers it):
   P12's layout is now kept in the repository (release/vcq_part, `make part-release`), so that a new machine
   starts the top without rebuilding the partition (3.5 hours at its 6 threads), and U29's routed database is kept
   as release/vcq_unit (`make unit-checkpoint STAGE=routed`), from which `make unit-gds` runs the ECO passes on.
+- The partition's release and the top's checkpoint stand for builds only while the stages repeat exactly at their
+  pinned thread counts and the digest covers every input. The first is seen, not proven: P12 gave the same
+  router result and sign-off figures in four builds, and U29's placement the same figures as U28's. The digest
+  leaves out the make rules' own text, as the stages' digests do, so a change to a rule alone does not mark
+  either stale. From a clean clone, the first ECO stage's rules were read with `make -n` and not run.
 - The NoC side's commit of R beats and B responses relies on every path from `rst_noc_n` to the flops that it
   clears, through the reset synchronizer's clear arc, staying within one `clk_noc` period. Where it is checked:
   the functional constraints enable the asynchronous clear arcs (`sta_preset_clear_arcs_enabled`, with the core
